@@ -1,0 +1,163 @@
+========================
+Hallstatt-GDC Interface
+========================
+
+1 Ports
+=======
+
+The block has the ports listed below, with ``LANES`` = 4. Directions are seen from the block.
+
+=====================  ===  =====  ==============  ======  ==========================================
+Port                   Dir  Width  Clock           Edge    Function
+=====================  ===  =====  ==============  ======  ==========================================
+``clk_ref``            in   1      (clock)         south   100 MHz PLL reference
+``rst_n``              in   1      asynchronous    south   core and reference reset, active low
+``clk_fabric``         in   1      (clock)         east    533 MHz fabric clock
+``fabric_rst_n``       in   1      asynchronous    east    fabric reset, active low
+``isp_clk_o``          out  1      (clock)         west    ``clk_core`` forwarded to the ISP
+``s_axis_tvalid``      in   1      ``isp_clk``     west    stream valid
+``s_axis_tready``      out  1      ``isp_clk``     west    stream ready
+``s_axis_tdata``       in   48     ``isp_clk``     west    4 pixels, pixel i in bits 12i + 11 to 12i
+``s_axis_tuser``       in   1      ``isp_clk``     west    first beat of a frame
+``s_axis_tlast``       in   1      ``isp_clk``     west    last beat of a row
+``m_axi_awaddr``       out  32     ``clk_fabric``  east    burst address
+``m_axi_awlen``        out  8      ``clk_fabric``  east    always 3 (4 beats)
+``m_axi_awsize``       out  3      ``clk_fabric``  east    always 4 (16 bytes)
+``m_axi_awburst``      out  2      ``clk_fabric``  east    always 1 (INCR)
+``m_axi_awvalid``      out  1      ``clk_fabric``  east    address valid
+``m_axi_awready``      in   1      ``clk_fabric``  east    address ready
+``m_axi_wdata``        out  128    ``clk_fabric``  east    8 pixels, pixel i in bits 16i + 11 to 16i
+``m_axi_wstrb``        out  16     ``clk_fabric``  east    always all ones
+``m_axi_wlast``        out  1      ``clk_fabric``  east    last beat of a burst
+``m_axi_wvalid``       out  1      ``clk_fabric``  east    data valid
+``m_axi_wready``       in   1      ``clk_fabric``  east    data ready
+``m_axi_bresp``        in   2      ``clk_fabric``  east    write response
+``m_axi_bvalid``       in   1      ``clk_fabric``  east    response valid
+``m_axi_bready``       out  1      ``clk_fabric``  east    response ready
+``ahb_hsel``           in   1      ``clk_fabric``  east    slave select
+``ahb_haddr``          in   12     ``clk_fabric``  east    byte address
+``ahb_htrans``         in   2      ``clk_fabric``  east    transfer type
+``ahb_hwrite``         in   1      ``clk_fabric``  east    write
+``ahb_hsize``          in   3      ``clk_fabric``  east    transfer size
+``ahb_hwdata``         in   32     ``clk_fabric``  east    write data
+``ahb_hready``         in   1      ``clk_fabric``  east    bus ready
+``ahb_hreadyout``      out  1      ``clk_fabric``  east    slave ready
+``ahb_hrdata``         out  32     ``clk_fabric``  east    read data
+``ahb_hresp``          out  1      ``clk_fabric``  east    error response
+``irq``                out  1      ``clk_fabric``  east    interrupt, active high level
+``scan_en``            in   1      test            south   scan shift enable
+``scan_mode``          in   1      test            south   test mode, forces the PLL bypass
+``scan_in``            in   16     test            south   chain inputs
+``scan_out``           out  16     test            south   chain outputs
+=====================  ===  =====  ==============  ======  ==========================================
+
+In functional use ``scan_en`` and ``scan_mode`` are held low.
+
+2 Pixel stream
+==============
+
+The stream follows AXI4-Stream. A beat is transferred on a rising edge of ``isp_clk_o`` at which ``s_axis_tvalid`` and
+``s_axis_tready`` are both high. Every row of a frame has ``IN_W`` / 4 beats, the last with ``s_axis_tlast``. The first
+beat of a frame carries ``s_axis_tuser``.
+
+``s_axis_tready`` is low while either domain is in reset, until every tile slot has been cleared after a reset, and
+while the tile controller has not yet given the row two ahead of its last pass the slots that it needs (section 3.8 of
+the specification). In normal frames, back to back and without blanking, it stays high.
+
+Once ready after a reset, the block accepts and discards beats until one carries ``s_axis_tuser``, so a source that
+cannot withdraw a beat is never stalled by a reset. A beat with ``s_axis_tuser`` in the middle of a frame ends that
+frame as if its last row had ended and starts a new one, and sets ``STREAM_ERROR``. A row whose ``s_axis_tlast`` comes
+early or late sets ``STREAM_ERROR``; the row is taken as ending at the beat that carries ``s_axis_tlast``, and beats
+of a row beyond ``IN_W`` / 4 are dropped. Rows after row ``IN_H`` - 1 are discarded until the next ``s_axis_tuser``.
+
+3 AXI4 write master
+===================
+
+The master writes 4-beat INCR bursts of 16-byte beats with ID 0, one burst per tile row (section 3.9 of the
+specification). Address and data channels are independent: an address may lead or follow its data. At most 8 bursts
+are outstanding. Responses return in order, since all bursts share one ID. A response of SLVERR or DECERR sets the
+``AXI_ERROR`` event; the burst is not repeated. After ``rst_n`` alone the master completes the address and data of any burst whose address or first beat it has
+issued, waits for its responses, and only then drops its pending tiles. ``fabric_rst_n`` resets the master with the
+rest of the fabric side, and its valid outputs fall at once. ``m_axi_bready`` is high whenever the fabric side is out
+of reset.
+
+4 AHB-Lite slave
+================
+
+The slave takes 32-bit transfers (``ahb_hsize`` = 2) on word addresses. A NONSEQ or SEQ transfer with ``ahb_hsel`` and
+``ahb_hready`` high is taken in its address phase. Reads have no wait states. A write completes in one data phase,
+except a write to ``COMMIT`` or ``PLL_CFG`` while the previous transfer of that register is unacknowledged, which
+holds ``ahb_hreadyout`` low until the acknowledge (about 10 cycles of ``clk_ref`` for ``PLL_CFG`` and a few core
+cycles for ``COMMIT``, longer during the first row of a frame). A transfer of another size gets a two-cycle ERROR
+response and changes nothing. Addresses that no register uses read as zero and ignore writes. ``ahb_hreadyout`` is low
+throughout fabric reset.
+
+5 Registers
+===========
+
+The registers are listed below by offset. Reserved bits read as zero.
+
+======  ==============  ======  ===========  ==================================================================
+Offset  Name            Access  Reset        Fields
+======  ==============  ======  ===========  ==================================================================
+0x000   ``ID``          RO      0x4744_0104  block code 0x4744, version 1, ``LANES`` in bits 3:0
+0x004   ``CTRL``        RW      0x0000_0000  bit 0 ``IRQ_DONE_EN``, bit 1 ``IRQ_ERROR_EN``
+0x008   ``STATUS``      RO      --           bit 0 ``BUSY``, bit 1 ``COMMIT_PENDING``, bit 2 ``PLL_PENDING``, bit 3 ``PLL_LOCK``, bit 4 ``CORE_READY``
+0x00C   ``EVENT``       W1C     0x0000_0000  bit 0 ``FRAME_DONE``, bit 1 ``AXI_ERROR``, bit 2 ``COEF_ERROR``, bit 3 ``BANK_CONFLICT``, bit 4 ``STREAM_ERROR``, bit 5 ``SLOT_MISS``
+0x010   ``FRAME_COUNT`` RO      0x0000_0000  bits 15:0 frames done since fabric reset, wrapping
+0x020   ``IN_SIZE``     set     0x0600_0800  bits 11:0 ``IN_W``, bits 27:16 ``IN_H``
+0x024   ``OUT_SIZE``    set     0x00F0_0028  bits 5:0 ``OUT_TCOLS``, bits 25:16 ``OUT_BANDS``
+0x030   ``FWD_A``       set     0x0000_A000  bits 17:0, A
+0x034   ``FWD_B``       set     0x0000_0000  bits 17:0, B
+0x038   ``FWD_C``       set     0x0000_0000  bits 27:0, C
+0x03C   ``FWD_D``       set     0x0000_0000  bits 17:0, D
+0x040   ``FWD_E``       set     0x0000_A000  bits 17:0, E
+0x044   ``FWD_F``       set     0x0000_0000  bits 27:0, F
+0x050   ``INV_P``       set     0x0001_999A  bits 19:0, P
+0x054   ``INV_Q``       set     0x0000_0000  bits 19:0, Q
+0x058   ``INV_R``       set     0x0000_0000  bits 31:0, R
+0x05C   ``INV_S``       set     0x0000_0000  bits 19:0, S
+0x060   ``INV_T``       set     0x0001_999A  bits 19:0, T
+0x064   ``INV_W``       set     0x0000_0000  bits 31:0, W
+0x070   ``DST_BASE``    set     0x0000_0000  bits 31:6 destination of tile (0, 0), 64-byte aligned
+0x074   ``DST_STRIDE``  set     0x0000_0A00  bits 15:6 bytes between output rows, multiple of 64
+0x078   ``FILL``        set     0x0000_0000  bits 11:0 value of output pixels that no window writes
+0x07C   ``COMMIT``      WO      --           any write commits the set registers (section 6 of the specification)
+0x080   ``PLL_CFG``     RW      0x0000_0535  bits 6:0 ``FBDIV`` (53), bits 11:8 ``REFDIV`` (5), bit 16 ``BYPASS``
+======  ==============  ======  ===========  ==================================================================
+
+The set registers (marked "set") read back the last value written. Their reset values form a valid set: a 2,048 x
+1,536 input scaled by 0.625 onto a 1,280 x 960 grid, destination 0, stride 2,560 bytes, fill 0. That set is also the
+committed copy after fabric reset. Coefficient fields are sign-extended on read.
+
+``BUSY`` is high from an accepted ``s_axis_tuser`` beat until the frame is done. ``COMMIT_PENDING`` and
+``PLL_PENDING`` are high while a transfer of that register is unacknowledged. ``PLL_LOCK`` is the synchronized lock.
+``CORE_READY`` is high when the core domain is out of reset and has cleared its slots.
+
+``irq`` is high while (``FRAME_DONE`` and ``IRQ_DONE_EN``) or (any of bits 5:1 of ``EVENT`` and ``IRQ_ERROR_EN``).
+Events from the core side (``BANK_CONFLICT``, ``STREAM_ERROR``, ``SLOT_MISS``) are sticky in the core until the next
+accepted ``s_axis_tuser`` beat and set the ``EVENT`` bit on the rising edge of their synchronized level, so each kind
+is reported at most once per frame.
+
+6 Requests that meet
+====================
+
+The outcome of every case in which two requests meet on one address or resource is given below.
+
+================================================  ==================================================================
+Case                                              Outcome
+================================================  ==================================================================
+Write to ``COMMIT`` while a commit is pending     waits (``ahb_hreadyout`` low) until the acknowledge, then commits the set as it is then
+Write to ``PLL_CFG`` while its transfer pends     waits until the acknowledge, then starts a new transfer
+Write to a set register while a commit pends      completes at once; the committed copy in flight is not changed
+Commit during a frame                             acknowledged when the core holds it, except during a frame's first row; takes effect at the next frame
+Two commits before a frame starts                 the newer pending set replaces the older one; the frame uses the newer
+Refused commit                                    ``COEF_ERROR`` set, committed copy unchanged, nothing sent
+Two lanes on one bank in one cycle                the lower lane is written, the other dropped, ``BANK_CONFLICT`` set
+Slot clear and lane write on one bank             the lane write goes first, the clear waits for a free cycle
+Line-buffer read and write in one cycle           always different addresses (the write lags the read by one beat)
+Lane write with no slot for its band              dropped, ``SLOT_MISS`` set
+``EVENT`` write-one-to-clear and a new event      the new event wins and the bit stays set
+AXI response SLVERR or DECERR                     ``AXI_ERROR`` set, the frame continues, no retry
+Access in the first cycle after a reset ends      AHB: served normally once ``ahb_hreadyout`` is high; stream: ``s_axis_tready`` stays low until slots are clear
+================================================  ==================================================================

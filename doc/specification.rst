@@ -1,0 +1,491 @@
+==========================================
+Hallstatt-GDC Streaming Affine Warp Engine
+==========================================
+
+1 Design
+========
+
+Hallstatt-GDC warps a camera frame onto the grid of a thermal sensor as the frame streams in. The ISP delivers four
+12-bit pixels per core cycle on an AXI4-Stream. Each of four lanes takes one 2x2 window of the input, forward-maps its
+four corners, picks the one integer output position that the mapped window can cover, maps that position back, and
+interpolates it bilinearly from the window. The result is written into on-chip output banks that hold 32x4-pixel
+tiles. Finished tiles are written to memory through a 128-bit AXI4 write master on the fabric clock. Software sets the
+transform, the frame geometry and the PLL through a 32-bit AHB-Lite slave.
+
+The method is the interpolate-before-buffering mapping of the reference paper ("Affine transformation FPGA implementation
+with interpolation before buffering", section 3). The paper's six modules (corner coordinates, forward mapping,
+coordinate selection, inverse mapping, sliding window and bilinear interpolation) appear in every lane, with two
+changes: the forward map is stepped by accumulators instead of multipliers, and the coordinate selection nominates a
+point with a guard band, while the inverse map alone decides which window owns it (section 3.4).
+
+The block is one flat ASAP7 level, ``gdc``, with top module ``gdc_top``. It holds 24 SRAM macros
+(``fakeregfile_128x64``), one PLL macro (``pll_core``, instance ``u_pll``) and about 50,000 standard cells.
+
+The main figures are listed below.
+
+=========================================  ===========================================
+Item                                       Value
+=========================================  ===========================================
+Core clock ``clk_core``                    1.06 GHz (943 ps), from the PLL, 100 MHz x 53 / 5
+Fabric clock ``clk_fabric``                533 MHz (1,876 ps), asynchronous
+Reference clock ``clk_ref``                100 MHz
+Lanes (``LANES``)                          4
+Input                                      4 pixels of 12 bits per core cycle, rows of 256 to 2,048 pixels
+Throughput                                 4,240 Mpixel/s sustained
+Output grid                                up to 1,280 pixels (40 tile columns) by 2,048 rows
+Output tile                                32 x 4 pixels, 16-bit containers, 256 bytes
+Magnification                              at most 0.70, rotation within +-2 degrees
+Latency, input register to bank write      15 core cycles (limit 18)
+Memories                                   24 x fakeregfile_128x64 (4 line buffer, 20 output banks)
+=========================================  ===========================================
+
+2 Lane count
+============
+
+The lane count ``LANES`` (package ``gdc_pkg``) sizes the stream width (12 x ``LANES`` data bits), the line-buffer word
+(``LANES`` pixels) and the number of ``warp_lane`` copies. The requirements accept 3 to 5 lanes. Three lanes are
+excluded: 4 macros x 128 words x 3 pixels hold 1,536 pixels, short of the 2,048-pixel row, and the throughput would be
+3,180 Mpixel/s. Five lanes fit the same four banks, because five windows span at most 3.62 output columns. The lane
+count is set by the cell count of the first synthesis at ``LANES`` = 4, and becomes 5 only if that brings the count
+nearer 50,000. The macro count is 24 for either value. The chosen value and the count are recorded in the run table.
+
+3 Function
+==========
+
+3.1 Coordinates and frames
+--------------------------
+
+An input frame has ``IN_W`` columns and ``IN_H`` rows. ``IN_W`` is a multiple of 4 from 256 to 2,048, and ``IN_H`` is
+from 2 to 2,048. Input pixel (x, y) has column x and row y, both from 0. The stream carries beat k of row y as the
+pixels x = 4k to 4k + 3, pixel 0 of the beat in data bits 11:0. ``s_axis_tuser`` marks the first beat of a frame and
+``s_axis_tlast`` the last beat of each row.
+
+The output grid has ``OUT_TCOLS`` tile columns (1 to 40) and ``OUT_BANDS`` bands (1 to 512). Output pixel (u, v) has
+column u from 0 to 32 ``OUT_TCOLS`` - 1 and row v from 0 to 4 ``OUT_BANDS`` - 1. Tile column t holds u = 32t to
+32t + 31, and band r holds v = 4r to 4r + 3. The tile (t, r) is the unit of buffering and of the AXI writes.
+
+3.2 Transform
+-------------
+
+Software programs the forward map and its inverse, both derived from one transform by rounding each coefficient to
+nearest. The forward map is
+
+    u = A x + B y + C,    v = D x + E y + F
+
+and the inverse map is
+
+    x = P u + Q v + R,    y = S u + T v + W
+
+The formats are given in the following table. All values are two's complement.
+
+==================  =======  ==============  ==============================
+Coefficients        Bits     Fraction bits   Range
+==================  =======  ==============  ==============================
+A, B, D, E          18       16              -2 to +2
+C, F                28       16              -2,048 to +2,048
+P, Q, S, T          20       16              -8 to +8
+R, W                32       16              -32,768 to +32,768
+==================  =======  ==============  ==============================
+
+A commit is refused (section 6.2) unless all of the following hold. These bounds are the envelope of magnification
+0.70 and rotation 2 degrees: 0.70 (cos 2 + sin 2) = 0.7240 and 0.70 sin 2 = 0.0244.
+
+- A > 0 and E > 0
+- \|A\| + \|B\| <= 47,448 (0.7240) and \|D\| + \|E\| <= 47,448
+- \|B\| <= 1,638 (0.0250) and \|D\| <= 1,638
+- ``IN_W`` is a multiple of 4 from 256 to 2,048, ``IN_H`` is from 2 to 2,048
+- ``OUT_TCOLS`` is from 1 to 40, ``OUT_BANDS`` from 1 to 512
+- ``DST_STRIDE`` is at least 64 ``OUT_TCOLS``
+
+Offsets C, F, R and W are not checked. The accumulators wrap at 24 bits (section 3.3), so a transform that maps an
+input corner outside -2,048 to +2,048 gives undefined output positions but never breaks the block.
+
+3.3 Corner accumulators
+-----------------------
+
+Beat k of input row y gives lane l (0 to ``LANES`` - 1) the window whose top-left pixel is
+
+    x = ``LANES`` k + l - 1,    y0 = y - 1
+
+The window holds input pixels (x, y0), (x + 1, y0), (x, y0 + 1) and (x + 1, y0 + 1). A window exists when x >= 0 and
+y >= 1. Lane 0 of beat 0 and every lane of row 0 carry no window.
+
+Each lane keeps one accumulator for u and one for v of each of the four corners (dx, dy) of its window. An accumulator
+is signed 24-bit with 12 fraction bits. At the first beat of a row it is loaded with the row base, which is computed
+exactly from the 16-fraction-bit coefficients and then rounded once:
+
+    base_u(l, dx, dy) = A (l - 1 + dx) + B (y - 1 + dy) + C      (16 fraction bits, exact)
+
+    acc_u = round12(base_u),   round12(z) = floor(z / 16 + 1/2) in units of 2^-12
+
+At each later beat of the row, every u accumulator adds the column step
+
+    step_u = round12(``LANES`` A)
+
+and the v accumulators do the same with D, E, F. The addition wraps modulo 2^24. This add and its restart select close
+in one core cycle.
+
+The row base is exact for each row, so the accumulators drift only along one row. The step carries at most half an
+LSB of error, so over the 511 steps of a 2,048-pixel row the drift is at most 511 x 2^-13 = 0.0624 pixel, plus 2^-13
+from the rounding of the base. All four corners of a lane step by the same amount, so the drift moves the mapped window
+without changing its size.
+
+3.4 Nomination and ownership
+----------------------------
+
+Each lane nominates at most one output point per window. With umin and umax the least and greatest of the four u
+accumulators, and the guard band G = 512 LSB (0.125 pixel), the candidate column is
+
+    U = floor(umax + G)
+
+and U is nominated when U >= umin - G. The row V is found from the v accumulators in the same way. A window nominates
+(U, V) when both axes nominate, the window exists, and 0 <= U < 32 ``OUT_TCOLS`` and 0 <= V < 4 ``OUT_BANDS``.
+
+The inverse map then decides ownership. For the nominated (U, V) the lane computes exactly, with 16 fraction bits,
+
+    x' = P U + Q V + R,    y' = S U + T V + W
+
+and keeps the point only if floor(x') = x and floor(y') = y0. This is a half-open check: the window owns the points
+whose inverse lies in [x, x + 1) x [y0, y0 + 1). The windows tile the input plane, so every output point whose
+inverse lies in [0, ``IN_W`` - 1) x [0, ``IN_H`` - 1) has exactly one owner, and points whose inverse lies outside
+that region are never written.
+
+The guard band is derived as follows. The owner of a point must nominate it, so the point's column must lie in
+[umin - G, umax + G] of its owner's accumulators. Three errors separate the two: the accumulator drift (0.0625 pixel,
+section 3.3); the difference between the rounded forward map and the inverse of the rounded inverse map, at most
+2^-17 x 4,096 = 0.031 pixel from A to F and 0.724 x 2^-17 x 2,560 = 0.014 pixel from P to W; and no rounding in the
+inverse map itself, which is exact. The sum is 0.108 pixel, so G = 0.125 holds it with 0.017 pixel to spare. G must
+also stay below 0.138 pixel: a window spans at most 0.7240 + 2^-12 pixel on each axis, so the nomination interval
+is at most 0.7243 + 2G = 0.974 pixel long and holds at most one integer. Each window therefore nominates at most one
+point, which is the point it owns whenever it owns one.
+
+One beat's windows span at most 4 x 0.7240 = 2.90 output columns and 0.7240 + 3 x 0.0250 = 0.80 output rows. The points
+that they own therefore share one output row and fall in distinct columns less than 4 apart, so they fall in distinct
+banks (u mod 4). The crossbar still checks (section 3.7).
+
+3.5 Weights and interpolation
+-----------------------------
+
+The weights are the top 10 fraction bits of the inverse-mapped position, truncated:
+
+    fx = floor(frac(x') x 1,024),    fy = floor(frac(y') x 1,024)
+
+With the window pixels p00 = (x, y0), p10 = (x + 1, y0), p01 = (x, y0 + 1), p11 = (x + 1, y0 + 1), the output pixel is
+
+    top    = p00 (1,024 - fx) + p10 fx
+    bottom = p01 (1,024 - fx) + p11 fx
+    out    = floor((top (1,024 - fy) + bottom fy + 2^19) / 2^20)
+
+All products are exact. The result is at most 4,095.
+
+3.6 Line buffer
+---------------
+
+The line buffer holds the previous input row in four macros of 128 words, one word per beat (``LANES`` pixels,
+48 bits). Beat k of a row lies in macro k div 128 at address k mod 128. When beat k of row y is in the input register,
+the line buffer reads beat k of row y - 1, and writes beat k of row y one cycle later, so a read and a write never
+meet on one address. The window of lane 0 takes its left column from the last pixel of the previous beat, which the
+line buffer carries in a register for both rows.
+
+3.7 Crossbar and output banks
+-----------------------------
+
+The crossbar routes each lane's owned point to bank u mod 4 in two register stages (lane side and bank side) and a
+bank write register. If two lanes address one bank in a cycle, which the transform limits exclude, the lower lane is
+written, the other point is dropped and the sticky ``BANK_CONFLICT`` event is set.
+
+Each of the four banks holds five macros. The tile slot s (0 or 1) of tile column t lies in macro k = t div 8 of every
+bank. A pixel (u, v) held in slot s is stored at
+
+    bank    = u mod 4
+    macro   = u div 256
+    address = 16 (t mod 8) + 8 s + 2 (v mod 4) + ((u div 16) mod 2)
+    lane    = (u div 4) mod 4
+
+Lane p of a word holds the pixel value in bits 12p + 11 to 12p and a written flag in bit 48 + p. A bank write sets
+one pixel and its flag through the bit mask. Bits 52 to 63 are unused. The flag replaces a clear to the fill value: a
+slot is cleared by zeroing the flags of its 32 words, and the drain substitutes the frame's own fill value for every
+pixel whose flag is 0, so the fill value of one frame never leaks into the next.
+
+3.8 Tile slots
+--------------
+
+Each tile column owns two slots. A slot is in one of five states: free, filling (holding band r), done (complete,
+waiting to be drained), draining, and clearing. A slot records its band number, whether any pixel was written into it
+and the frame it belongs to.
+
+A band r of tile column t can be written only by windows whose bottom row lies between two limits, which follow
+from the exact inverse map at the four corners of the band in that column:
+
+    first(t, r) = floor(min over corners of y') + 1,     corners u = 32t and 32t + 31, v = 4r
+    last(t, r)  = floor(max over corners of y') + 1,     corners u = 32t and 32t + 31, v = 4r + 3
+
+Within the transform limits, first(t, r + 2) exceeds last(t, r) + 2, so the rows up to two ahead of any completion
+write only the two oldest open bands of a column.
+
+The tile controller keeps, for each tile column, the oldest open band r_t. It runs a pass over all tile columns each
+time the marker of the end of input row y leaves the lane pipeline, which is after every write of that row. In the
+pass, for each tile column:
+
+1. While last(t, r_t) <= y, band r_t is complete: a filling slot with written pixels becomes done; a filling slot
+   with none is freed at once; r_t advances.
+2. Each of the bands r_t and r_t + 1 with first(t, r) <= y + 2 gets a free slot, unless it has one already. Slots are
+   taken through a free-slot pointer, not by band parity.
+
+The input may accept row y + 2 only after the pass of row y has given every such band a slot. A pass that finds no free
+slot for a band is repeated after each slot release, and the input waits meanwhile. Before row 1 of a frame a pass
+for row -1 runs. At the end of the frame's last row every open band completes, and the remaining bands are left to the
+drain (section 3.9).
+
+Lane writes look up the slot of band V div 4 in tile column U div 32 among the filling slots of that column. A write
+that finds no slot is dropped and sets the sticky ``SLOT_MISS`` event; the allocation rule above excludes it.
+
+A done slot is handed to the fabric side (section 3.9), which reads it and then releases it. A released slot is
+cleared: its 8 words in each of the 4 banks get their flags zeroed, in bank write cycles that no lane uses, and the slot
+is then free. After any reset every word of the 20 bank macros is cleared (128 cycles) before the input accepts data.
+
+3.9 Tile drain
+--------------
+
+The tile controller sends the fabric side one message per done slot and one end-of-frame message per frame. Done slots
+are sent ahead of end-of-frame messages, and an end-of-frame message only once no done slot of its frame is left. Each
+message carries the frame's descriptor (``DST_BASE``, ``DST_STRIDE``, ``FILL``, ``OUT_TCOLS``, ``OUT_BANDS``) and a
+frame tag, so settings committed for the next frame never reach the tiles of the current one.
+
+The drain writes the whole output grid of every frame. Bands that no window writes take no slot and are written by the
+drain itself with the fill value: for each tile column it keeps the next band to write, and before an image tile of
+band r it writes fill tiles for the bands from that point up to r - 1. After the end-of-frame message it writes fill
+tiles for every remaining band of every tile column, at lower priority than image tiles of the next frame. The drain
+keeps these tables for two frames, so one frame's remaining fill overlaps the next frame's image tiles.
+
+Within the image of a convex input frame, the bands that hold image pixels in one tile column are contiguous, so each
+tile column's fill consists of one run above and one run below the image.
+
+A tile is written as 4 bursts, one per tile row, each of 4 beats of 128 bits (INCR, 16-byte beats). Beat j of tile
+row q of tile (t, r) holds the pixels u = 32t + 8j to 32t + 8j + 7 of row v = 4r + q, pixel i in bits 16i + 15 to 16i
+with bits 15 to 12 zero. Its address is
+
+    ``DST_BASE`` + (4r + q) ``DST_STRIDE`` + 64t
+
+so bursts are 64-byte aligned and never cross a 4 KB boundary. The drain reads a tile row as two words from each bank,
+substitutes the fill value for unflagged pixels, sends the beats, and releases the slot after its last read. Up to 8
+bursts may be outstanding. A response other than OKAY sets the sticky ``AXI_ERROR`` event; the data is not sent again.
+
+A frame is done when its end-of-frame message has been taken, every one of its tiles has been written and every
+response has been received. The drain then raises ``FRAME_DONE`` and counts the frame.
+
+3.10 Pipeline and latency
+-------------------------
+
+The budget from the input register to the output-bank write is given below. The requirements allow 18 core cycles.
+
+===============================================  ======
+Stage                                            Cycles
+===============================================  ======
+Input register                                   1
+Line-buffer read, registered at the macro; window assembly   2
+Accumulators and candidate select                2
+Inverse map (pipelined multiply)                 3
+Window check and weights                         1
+Bilinear interpolation (two lerps) and rounding  3
+Crossbar lane side, bank side, bank write register   3
+Total                                            15
+===============================================  ======
+
+Each stage carries a valid bit. The only stall point is the input (``s_axis_tready``), so no stall signal fans out across
+the lanes. The end-of-row marker travels with the last beat of each row and leaves the pipeline after its writes.
+
+4 Interfaces
+============
+
+The ports, the stream and bus protocols and the register map are given in the interface document (doc/interface.rst,
+"Hallstatt-GDC Interface"), which also states the outcome wherever two requests meet on one address or resource.
+
+5 Clocks and resets
+===================
+
+5.1 Clocks
+----------
+
+The clocks are listed below. The uncertainty figures are the requirements' and apply in both modes.
+
+=================  =================================================  ========  ==========  ==========
+Clock              Source                                             func      shift       Setup, hold
+=================  =================================================  ========  ==========  ==========
+``clk_core``       PLL output ``u_pll/clk_out``                       943 ps    10 ns       30, 10 ps
+``isp_clk``        ``clk_core`` forwarded on port ``isp_clk_o``       943 ps    10 ns       30, 10 ps
+``clk_fabric``     port ``clk_fabric``, asynchronous                  1,876 ps  10 ns       50, 10 ps
+``clk_ref``        port ``clk_ref``                                   10 ns     10 ns       50, 10 ps
+=================  =================================================  ========  ==========  ==========
+
+In ``shift`` mode ``scan_mode`` forces the PLL bypass, and ``clk_core`` is ``clk_ref`` passed through the PLL. The PLL's
+behavioral model gives an average period of 943.4 ps, so the throughput figure is that of 1.06 GHz.
+
+The core clock tree starts at the PLL output in the south-west corner. The root clock gates sit just north-east of the
+PLL keep-out. An always-on branch serves the input receiver, the reset synchronizers and ``isp_clk_o``. Gated branches
+serve each lane, the line buffer, the bank write side and the tile controller's table.
+
+5.2 Resets
+----------
+
+``rst_n`` resets the core and reference domains and ``fabric_rst_n`` the fabric domain. Each is asserted
+asynchronously and released through a synchronizer in its domain. The core release also waits for the synchronized PLL
+lock, since ``clk_core`` does not run before lock. All other flip-flops have synchronous resets, because the kit's scan
+flip-flops have no asynchronous reset. The handshake outputs (``s_axis_tready``, ``m_axi_awvalid``, ``m_axi_wvalid``,
+``m_axi_bready``, ``ahb_hreadyout``) are gated by the asynchronously asserted reset of their domain, so no port accepts
+or offers a transfer while the logic behind it is in reset. ``ahb_hreadyout`` is held low during fabric reset, which
+departs from AHB-Lite.
+
+A reset of either domain resets both ends of every hand-off between the core and fabric domains: each end's link
+reset is the OR of both resets, asserted asynchronously and released in its own domain. The hand-offs use four-phase
+request and acknowledge levels, so an end that leaves reset first holds its request until the other end answers.
+
+The outcome of each reset alone is as follows.
+
+- ``rst_n`` alone: the frame in progress is abandoned. The core side clears every slot (section 3.8), the PLL settings
+  return to their defaults and are then reloaded from ``PLL_CFG``, and the committed transform set is sent again. The
+  fabric side finishes any AXI burst it has started, drops the tiles it has not started, and counts no frame done for
+  the abandoned frame.
+- ``fabric_rst_n`` alone: the registers return to their reset values, the fabric side drops its pending tiles after
+  finishing any started burst, and the core side abandons its frame and clears every slot, since its tiles can no longer
+  be drained. The reset values of the transform set are sent to the core.
+- After either reset, once both sides are ready and every slot is clear, ``s_axis_tready`` rises and the input
+  discards beats until one carries ``s_axis_tuser``. That beat starts the next frame. The ISP need not restart its
+  stream.
+
+5.3 Crossings
+-------------
+
+The crossings are listed below. Every multi-bit crossing is a held register with a request and acknowledge.
+
+==============================  ===============  ==================================================================
+Crossing                        Direction        Scheme
+==============================  ===============  ==================================================================
+Transform commit                fabric to core   held set, four-phase handshake, acknowledged when the core holds a pending copy
+PLL settings                    fabric to ref    held register, four-phase handshake, reloaded after any reset
+Tile ready                      core to fabric   held message, four-phase handshake
+Tile released                   fabric to core   held slot number, four-phase handshake
+Core status and events          core to fabric   two-flop synchronizers on sticky levels
+PLL lock                        PLL to all       two-flop synchronizers
+Resets                          all              asynchronous assert, synchronized release
+Pixel data                      core to fabric   the output-bank macros, written on the core clock and read on the fabric clock
+==============================  ===============  ==================================================================
+
+6 Settings
+==========
+
+6.1 Register sets
+-----------------
+
+Software writes the set registers (geometry, transform, destination and fill) and then writes ``COMMIT``. A commit
+that passes the checks of section 3.2 copies the set into the committed copy, which is held for the crossing and sent
+to the core. The core acknowledges once it has stored the copy as pending. The newest pending set takes effect at the
+next accepted ``s_axis_tuser`` beat: the lanes and the tile controller switch to it at the end of that frame's first
+row, which carries no windows, and the frame's descriptor goes with its tiles (section 3.9). A commit made in the
+middle of a frame therefore applies to the next frame.
+
+A write to ``COMMIT`` while the previous commit is still unacknowledged waits with ``ahb_hreadyout`` low until the
+acknowledge. The core holds its acknowledge during the first row of a frame, so the set in effect for a frame is the
+newest one acknowledged before that frame's ``s_axis_tuser`` beat.
+
+6.2 Refused commits
+-------------------
+
+A commit whose set fails the checks of section 3.2 sets the ``COEF_ERROR`` event, is not sent, and leaves the
+committed copy as it was. The set registers keep the written values.
+
+6.3 PLL settings
+----------------
+
+``PLL_CFG`` is held for its crossing to ``clk_ref``. A write while the previous one is unacknowledged waits with
+``ahb_hreadyout`` low. The ``pll_ctrl`` registers drive the PLL's configuration pins from ``clk_ref`` flip-flops, which
+meet the pins' 150 ps setup and 60 ps hold to the reference. After any reset the register's value is sent again, so the
+PLL and the register always agree once the transfer is done.
+
+7 Test and power
+================
+
+7.1 Scan
+--------
+
+Every flip-flop but the reset synchronizers' is a scan flip-flop (the kit's SDFH for rising-edge and SDFL for
+falling-edge flip-flops), swapped in after the floorplan. The flip-flops are stitched by location after a first global
+placement into 16 chains, each within one clock domain (core, fabric or ref), and no chain ends on a synchronizer's
+first stage. In ``shift`` mode ``scan_mode`` forces the PLL bypass and lets each reset port reach its domain directly,
+and ``scan_en`` enables every clock gate.
+
+7.2 Clock gating and idle
+-------------------------
+
+Between frames, once the last frame is done and no slot is left to clear, the root clock gates of the lanes, the line
+buffer, the bank write side and the tile controller's table are off. The tile controller's table has its own gate,
+enabled at row ends, hand-offs and releases. Each SRAM wrapper gates its macro's read and write clocks with the port
+enables, because the macro's view charges 1.345 pJ on every clock edge. ``tile_drain`` gates itself when no tile is
+pending, and the AHB registers are gated by their write enables. An accepted ``s_axis_tuser`` beat turns the root
+gates on again, and the always-on input receiver holds the beat until they are.
+
+Idle standard-cell power must stay within 15% of full load with the PLL locked. At most 28% of cells may be SLVT.
+
+8 Floorplan and power grid
+==========================
+
+8.1 Outline
+-----------
+
+The core outline is a rectangle of 1.3:1, width to height, sized for 52% starting utilization of standard cells and
+macros over the core. The floorplan script derives it from the synthesized cell area:
+
+    core area = (cell area + 24 x 280.9 um2 + 484 um2) / 0.52,    width = sqrt(1.3 x core area)
+
+The first estimate of 8,000 um2 of cells gives about 195 x 150 um. The measured figures are in the run table and are
+frozen at RTL freeze.
+
+8.2 Placement of blocks
+-----------------------
+
+Data flows west to east. The PLL sits in the south-west corner inside a 4 um keep-out for cells and routing, with
+``clk_ref`` below it on the south edge and ``isp_clk_o`` on the west edge just above it. The ISP pins sit in the middle
+of the west edge, with the input receiver behind them. The four line-buffer macros form one column about 30 um in from
+the west edge, mirrored so that their pins face east to the lanes. The lanes are stacked north to south between that
+column and the bank array. The 20 bank macros form an array of 5 columns (macro k) by 4 rows (bank b). Columns are
+paired back to back, so that two columns face one channel holding their write and read registers and falling-edge
+launch flip-flops. The drain, the AHB registers and the fabric clock root sit along the east edge with the AXI and AHB
+pins. The floorplan script sets a density limit for each region, at most 65% in the lane region, because scan, the
+clock tree and repair add 20% to 35% of cell area on this kit.
+
+8.3 Power grid
+--------------
+
+The core grid has M1 rails, straps on M5 and M6 tied to the macros' supply pins, and main straps on M8 and M9 sized for
+about 2.3 W/mm2 over the bank array. It is fed at points along the M9 straps under each bump pad. The PLL has its own
+pair, ``VDDPLL`` and ``VSSPLL``, on its own M8 and M9 straps over the PLL and its keep-out, fed by two bumps over the
+PLL itself. The core straps stop at the keep-out. The static drop limits are 2.5% on each core rail and 2% on the PLL
+pair, with 1.5 mW for each SRAM and 4 mA for the PLL.
+
+9 Memories
+==========
+
+All 24 macros are ``fakeregfile_128x64``: two clocks, one read and one write port, 128 words of 64 bits with a bit
+mask. The kit gives only a typical view, so timing applies a 10% derate to it and every figure that rests on it is an
+estimate. Its access time is 218 ps and its inputs need 50 ps of setup and hold.
+
+Every macro sits behind the wrapper ``sram_1r1w_128x64``, whose timing is the following. A request registered on the
+rising edge at the start of cycle n is captured by falling-edge flip-flops in the middle of cycle n, which gives the
+macro's inputs half a period of hold at every corner. The macro reads or writes at the rising edge that ends cycle n.
+Read data is registered at the end of cycle n + 1 and is valid throughout cycle n + 2. Each port's macro clock passes a
+clock gate enabled by that port's captured enable.
+
+==============  =====  ============  ============  ============================================
+Use             Count  Write clock   Read clock    Organization
+==============  =====  ============  ============  ============================================
+Line buffer     4      ``clk_core``  ``clk_core``  512 words of 4 pixels, beat k in macro k div 128
+Output banks    20     ``clk_core``  ``clk_fabric``  bank b = u mod 4, macro k = u div 256, section 3.7
+==============  =====  ============  ============  ============================================
+
+10 Verification
+===============
+
+The reference model (package ``gdc_model_pkg``) computes sections 3.3 to 3.9 bit for bit and is the testbench's
+scoreboard. The testbench is self-checking and writes the figure ``throughput_mpix_s``: input pixels accepted per
+microsecond of the time in which ``s_axis_tvalid`` is high, over a sustained run of at least three back-to-back frames
+without blanking. The design review's findings each have a test or run, listed in the design review record.
