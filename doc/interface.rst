@@ -88,7 +88,7 @@ The slave takes 32-bit transfers (``ahb_hsize`` = 2) on word addresses. A NONSEQ
 ``ahb_hready`` high is taken in its address phase. Reads have no wait states. A write completes in one data phase,
 except a write to ``COMMIT`` or ``PLL_CFG`` while the previous transfer of that register is unacknowledged, which
 holds ``ahb_hreadyout`` low until the acknowledge (about 10 cycles of ``clk_ref`` for ``PLL_CFG`` and a few core
-cycles for ``COMMIT``, longer during the first row of a frame). A transfer of another size gets a two-cycle ERROR
+cycles for ``COMMIT``, longer from an accepted ``s_axis_tuser`` beat until the new frame's settings switch). A transfer of another size gets a two-cycle ERROR
 response and changes nothing. Addresses that no register uses read as zero and ignore writes. ``ahb_hreadyout`` is low
 throughout fabric reset.
 
@@ -150,12 +150,12 @@ Case                                              Outcome
 Write to ``COMMIT`` while a commit is pending     waits (``ahb_hreadyout`` low) until the acknowledge, then commits the set as it is then
 Write to ``PLL_CFG`` while its transfer pends     waits until the acknowledge, then starts a new transfer
 Write to a set register while a commit pends      completes at once; the committed copy in flight is not changed
-Commit during a frame                             acknowledged when the core holds it, except during a frame's first row; takes effect at the next frame
+Commit during a frame                             acknowledged when the core holds it, except from a frame's ``s_axis_tuser`` to its settings switch; takes effect at the next frame
 Two commits before a frame starts                 the newer pending set replaces the older one; the frame uses the newer
 Refused commit                                    ``COEF_ERROR`` set, committed copy unchanged, nothing sent
 Two lanes on one bank in one cycle                the lower lane is written, the other dropped, ``BANK_CONFLICT`` set
 Slot clear and lane write on one bank             the lane write goes first, the clear waits for a free cycle
-Line-buffer read and write in one cycle           always different addresses (the write lags the read by one beat)
+Line-buffer read and write in one cycle           different addresses (the write lags the read by one beat), except after a row of one beat, a ``STREAM_ERROR`` case, when the read of the next row's first beat returns undefined data
 Lane write with no slot for its band              dropped, ``SLOT_MISS`` set
 ``EVENT`` write-one-to-clear and a new event      the new event wins and the bit stays set
 AXI response SLVERR or DECERR                     ``AXI_ERROR`` set, the frame continues, no retry

@@ -110,9 +110,9 @@ Beat k of input row y gives lane l (0 to ``LANES`` - 1) the window whose top-lef
 The window holds input pixels (x, y0), (x + 1, y0), (x, y0 + 1) and (x + 1, y0 + 1). A window exists when x >= 0 and
 y >= 1. Lane 0 of beat 0 and every lane of row 0 carry no window.
 
-Each lane keeps one accumulator for u and one for v of each of the four corners (dx, dy) of its window. An accumulator
-is signed 24-bit with 12 fraction bits. At the first beat of a row it is loaded with the row base, which is computed
-exactly from the 16-fraction-bit coefficients and then rounded once:
+The four corners (dx, dy) of a window map to u and v as below. An accumulator is signed 24-bit with 12 fraction bits.
+At the first beat of a row it is loaded with the row base, which is computed exactly from the 16-fraction-bit
+coefficients and then rounded once:
 
     base_u(l, dx, dy) = A (l - 1 + dx) + B (y - 1 + dy) + C      (16 fraction bits, exact)
 
@@ -124,6 +124,11 @@ At each later beat of the row, every u accumulator adds the column step
 
 and the v accumulators do the same with D, E, F. The addition wraps modulo 2^24. This add and its restart select close
 in one core cycle.
+
+Each lane keeps only the two accumulators of each axis that bound the window. A > 0 and E > 0 are checked at
+commit, so the sign of B tells which corners give the least and greatest u, and the sign of D does the same for v.
+Rounding is monotonic and every corner steps by the same amount, so the two accumulators give exactly the least and
+greatest of the four corner values that the formulas above define.
 
 The row base is exact for each row, so the accumulators drift only along one row. The step carries at most half an
 LSB of error, so over the 511 steps of a 2,048-pixel row the drift is at most 511 x 2^-13 = 0.0624 pixel, plus 2^-13
@@ -330,8 +335,9 @@ serve each lane, the line buffer, the bank write side and the tile controller's 
 
 ``rst_n`` resets the core and reference domains and ``fabric_rst_n`` the fabric domain. Each is asserted
 asynchronously and released through a synchronizer in its domain. The core release also waits for the synchronized PLL
-lock, since ``clk_core`` does not run before lock. All other flip-flops have synchronous resets, because the kit's scan
-flip-flops have no asynchronous reset. The handshake outputs (``s_axis_tready``, ``m_axi_awvalid``, ``m_axi_wvalid``,
+lock, since ``clk_core`` does not run before lock. Every other flip-flop that holds control state (valid bits, states,
+counters, enables) has a synchronous reset, because the kit's scan flip-flops have no asynchronous reset. Data
+registers that a valid bit qualifies have no reset. The handshake outputs (``s_axis_tready``, ``m_axi_awvalid``, ``m_axi_wvalid``,
 ``m_axi_bready``, ``ahb_hreadyout``) are gated by the asynchronously asserted reset of their domain, so no port accepts
 or offers a transfer while the logic behind it is in reset. ``ahb_hreadyout`` is held low during fabric reset, which
 departs from AHB-Lite.
@@ -380,13 +386,15 @@ Pixel data                      core to fabric   the output-bank macros, written
 Software writes the set registers (geometry, transform, destination and fill) and then writes ``COMMIT``. A commit
 that passes the checks of section 3.2 copies the set into the committed copy, which is held for the crossing and sent
 to the core. The core acknowledges once it has stored the copy as pending. The newest pending set takes effect at the
-next accepted ``s_axis_tuser`` beat: the lanes and the tile controller switch to it at the end of that frame's first
-row, which carries no windows, and the frame's descriptor goes with its tiles (section 3.9). A commit made in the
+next accepted ``s_axis_tuser`` beat. The lanes and the tile controller switch to it once the previous frame's last
+write has left the pipeline and its final pass is done, which falls within the new frame's first row, since that row
+carries no windows. The set then stays in effect until the frame's last write has left the pipeline, and the frame's
+descriptor goes with its tiles (section 3.9). A commit made in the
 middle of a frame therefore applies to the next frame.
 
 A write to ``COMMIT`` while the previous commit is still unacknowledged waits with ``ahb_hreadyout`` low until the
-acknowledge. The core holds its acknowledge during the first row of a frame, so the set in effect for a frame is the
-newest one acknowledged before that frame's ``s_axis_tuser`` beat.
+acknowledge. The core holds its acknowledge from an accepted ``s_axis_tuser`` beat until the switch, so the set in
+effect for a frame is the newest one acknowledged before that frame's ``s_axis_tuser`` beat.
 
 6.2 Refused commits
 -------------------
@@ -400,7 +408,9 @@ committed copy as it was. The set registers keep the written values.
 ``PLL_CFG`` is held for its crossing to ``clk_ref``. A write while the previous one is unacknowledged waits with
 ``ahb_hreadyout`` low. The ``pll_ctrl`` registers drive the PLL's configuration pins from ``clk_ref`` flip-flops, which
 meet the pins' 150 ps setup and 60 ps hold to the reference. After any reset the register's value is sent again, so the
-PLL and the register always agree once the transfer is done.
+PLL and the register always agree once the transfer is done. A change of ``FBDIV`` or ``REFDIV`` makes the PLL relock,
+and ``clk_core`` stops until it has. The core is not reset by it, so software changes these fields only between frames,
+with the stream stopped.
 
 7 Test and power
 ================
