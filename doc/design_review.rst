@@ -1,0 +1,139 @@
+=============================
+Hallstatt-GDC Design Review
+=============================
+
+1 Scope
+=======
+
+The architecture plan was reviewed before design work by reviewers who had no part in it and were given only the
+requirements and the plan. They worked concrete cases through it and reported only faults that they could show. A
+second reading of the plan against the requirements added four cases (S1 to S4). Each fault below gives its failing
+case, its severity, the fix now in the specification, and the testbench run (``+test=NAME``, section 3 of the
+verification document) or flow run that covers it.
+
+2 Findings
+==========
+
+The findings are listed below in the order in which they were reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Rounded column steps drift the corner accumulators by up to 0.0625 pixel along a 2,048-pixel row, and up to
+       0.117 pixel more over 960 rows if the row base is accumulated. The owning window then misses a point on its
+       edge, and the neighbour's window check drops it, so 1.3% to 2.6% of output pixels read as fill.
+     - serious
+     - Row base exact for every row; nomination of floor(max + G) when an integer lies in [min - G, max + G], with
+       G = 0.125 pixel derived from drift and coefficient rounding; ownership by the half-open check on the exact
+       inverse map (specification 3.3, 3.4).
+     - ``r1_zero``, ``r1_plus2``, ``r1_minus2``, ``r1_half``: every output pixel whose inverse lies inside the input is
+       compared with an independent inverse-map model, which does not use the accumulators.
+   * - R2
+     - Handshake outputs from synchronously reset flip-flops accept one beat at the first edge after ``rst_n`` falls,
+       and before PLL lock no core flip-flop is reset, so ``m_axi_awvalid`` and ``irq`` are unknown for the lock time.
+     - serious
+     - Handshake outputs gated by the asynchronously asserted reset of their domain; ``ahb_hreadyout`` low in fabric
+       reset; each end of a hand-off reset by either domain's reset (specification 5.2).
+     - ``reset_core``, ``reset_fabric``: each reset alone on a handshake cycle in mid-traffic, an access in the first
+       cycle after it ends. The four-state reset simulation with ``clk_core`` stopped for the lock time is a project
+       script of the sign-off run.
+   * - R3
+     - Toggle hand-offs lose their parity when one domain is reset: the PLL keeps its defaults while the register
+       reads back the programmed value, or a fabric reset commits reset values mid-frame, or a slot is freed twice.
+     - serious
+     - Four-phase hand-offs reset at both ends by either reset; settings resent by level after any reset; a reset
+       abandons the frame and every slot is cleared (specification 5.2, 5.3).
+     - ``reset_core``, ``reset_fabric``: resets after odd and even counts of PLL writes, commits and tiles, then a
+       bit-exact frame with no tile address written twice.
+   * - R4
+     - Settings crossings without an acknowledge: two PLL writes one data phase apart give a pulse that ``clk_ref``
+       misses, and a second write can change held bits while they are captured.
+     - serious
+     - Request and acknowledge for the PLL settings and the transform commit; a write to a held register waits
+       with ``ahb_hreadyout`` low (specification 6).
+     - ``settings``: PLL writes and commits one and two fabric cycles apart; the PLL pins end at the second value
+       and never show a mix.
+   * - R5
+     - The lane-count rule could pick 3 lanes, which cannot hold a 2,048-pixel row; the plan also wrongly claimed
+       that 5 lanes need a fifth bank.
+     - serious
+     - ``LANES`` is 4 or 5, with 3 excluded and its reason given; 5 lanes keep four banks (specification 2).
+     - The first synthesis record in the run table gives the cell count and the choice; ``r1_zero`` streams
+       2,048-pixel rows.
+   * - R6
+     - Fill-only bands queue through slots ahead of image bands and stall back-to-back frames by 1,900 to 3,300
+       cycles; bands below the image never complete, so the last frame never finishes.
+     - serious
+     - Fill-only bands take no slot and are written by the drain; a free-slot pointer per tile column; every open
+       band completes at the frame's last row; idle starts after frame done (specification 3.8, 3.9, 7.2).
+     - ``workload``: three back-to-back frames, ``s_axis_tready`` never drops, ``throughput_mpix_s`` is 4,240;
+       ``idle``: one frame then silence, every tile counted and ``FRAME_DONE`` seen.
+   * - R7
+     - Ungated SRAM clocks charge 1.345 pJ on every edge, 108 mW for the 24 macros against the 36 mW of the grid
+       budget.
+     - serious
+     - Each SRAM wrapper gates its read and write clocks with the port enables (specification 9).
+     - Sign-off's ``power`` figure on the ``workload`` run and its ``ir`` check.
+   * - R8
+     - The lane strip of a 195 x 150 um core is about 90% full once the line-buffer column and five bank channels
+       are placed.
+     - serious
+     - Channel widths derived from their contents; bank columns paired back to back; a density limit per region,
+       at most 65% in the lane region (specification 8).
+     - The floorplan density report and the flow through global placement in CI.
+   * - R9
+     - One feed point per bump misses the 2.5% drop limit (2.9% to 3.8%), and 20 um of M9 strap from a bump beside
+       the PLL already exceeds the PLL pair's 3.5 ohm.
+     - serious
+     - Feed points along the M9 straps under each bump pad; M8 and M9 pitch sized for 2.3 W/mm2; the PLL's bumps
+       over the PLL (specification 8.3).
+     - Sign-off's ``ir`` check with 1.5 mW per macro, and the project's PLL-pair drop script.
+   * - R10
+     - A clock advance gives the SRAMs' 50 ps hold at SS but only 27 to 33 ps at FF, which would need thousands of
+       hold buffers.
+     - serious
+     - Every macro input launched from falling-edge flip-flops in the SRAM wrapper (specification 9).
+     - Sign-off's hold slack at FF on the macro pins in both modes, and the hold-buffer count in the run table.
+   * - R11
+     - The tile controller's slot table on the always-on branch (about 1,680 flip-flops) uses most of the idle
+       budget.
+     - minor
+     - The table has its own clock gate, enabled at row ends, hand-offs and releases (specification 7.2).
+     - The idle-power script on the ``idle`` run.
+   * - R12
+     - ``isp_clk`` is not defined in ``shift``, so the ISP ports are unconstrained there.
+     - minor
+     - ``isp_clk`` is generated on ``isp_clk_o`` in both modes (specification 5.1).
+     - Sign-off's ``constrained`` check in ``shift``.
+   * - S1
+     - After a reset in mid-frame the ISP may hold a mid-row beat that it cannot withdraw; an input that waits for
+       ``s_axis_tuser`` before raising ``s_axis_tready`` hangs for good.
+     - serious
+     - Once ready, the input accepts and discards beats until one carries ``s_axis_tuser`` (specification 5.2).
+     - ``reset_core``, ``reset_fabric``: the ISP holds a mid-row beat through the reset.
+   * - S2
+     - No rule said which frame a commit applies to. Applying on arrival warps the rest of a frame with the next
+       camera's set, and acknowledging only at the next frame start can hang software in the second write.
+     - serious
+     - Acknowledge once the core holds a pending copy; the newest copy applies from the next accepted
+       ``s_axis_tuser``; destination and fill travel with each frame's tiles (specification 3.9, 6.1).
+     - ``settings``: a commit in mid-frame with a different destination and fill for the next frame.
+   * - S3
+     - At a frame change, 40 tiles complete together, and a tile column that the next frame needs early can wait
+       behind the others, stalling the input by over 200 cycles in rotated back-to-back frames.
+     - serious
+     - Image tiles are drained ahead of all fill tiles, and fill tiles need no slot (specification 3.9).
+     - ``rotated``: back-to-back frames at magnification 0.625 and rotation 2 degrees, ``s_axis_tready`` never drops.
+   * - S4
+     - Slots keep old pixels after a reset, and a later frame that covers fewer pixels shows them.
+     - serious
+     - Every slot's written flags are cleared after any reset before ``s_axis_tready`` rises, and the drain
+       substitutes the fill value for every unflagged pixel (specification 3.7, 3.8).
+     - ``reset_core``, ``reset_fabric``: the frame after the reset covers fewer pixels than the one before.
