@@ -1,0 +1,290 @@
+// ----------------------------------------------------------------------------
+// isp_rx.sv    Pixel stream receiver and frame sequencer
+// ----------------------------------------------------------------------------
+
+module isp_rx
+  import gdc_pkg::*;
+(
+  input  logic                       clk_core,
+  input  logic                       core_rst_n,
+
+  // pixel stream
+  input  logic                       s_axis_tvalid,
+  output logic                       s_axis_tready,
+  input  logic [BEAT_BITS-1:0]       s_axis_tdata,
+  input  logic                       s_axis_tuser,
+  input  logic                       s_axis_tlast,
+
+  // datapath
+  output logic                       beat_valid,
+  output logic [BEAT_BITS-1:0]       beat_data,
+  output logic [BEAT_INDEX_BITS-1:0] beat_index,
+  output logic [ROW_BITS-1:0]        row_index,
+  output logic                       row_start,
+  output logic                       row_end,
+  output logic                       frame_end,
+  output logic                       frame_start,
+  input  logic                       pipe_empty,
+  input  logic                       bank_conflict,
+  input  logic                       slot_miss,
+
+  // tile controller
+  input  logic [11:0]                rows_allowed,
+  input  logic                       initial_pass_done,
+  input  logic                       clear_all_done,
+  input  logic                       tile_busy,
+
+  // settings
+  input  logic                       settings_loaded,
+  input  logic [9:0]                 pending_width_beats,
+  input  logic [11:0]                pending_in_height,
+
+  // root clock gate enables
+  output logic                       pipe_enable,
+  output logic                       bank_enable,
+
+  // status for the fabric side
+  output logic [2:0]                 core_events,
+  output logic                       core_busy,
+  output logic                       core_ready
+);
+
+  // input register
+  logic                       out_valid_q;
+  logic [BEAT_BITS-1:0]       out_data_q;
+  logic [BEAT_INDEX_BITS-1:0] out_index_q;
+  logic [ROW_BITS-1:0]        out_row_q;
+  logic                       out_row_start_q;
+  logic                       out_row_end_q;
+  logic                       out_frame_end_q;
+  logic                       hold_q;
+  logic                       hold_last_q;
+  logic                       frame_start_q;
+  logic                       frame_start_delayed_q;
+
+  // frame state
+  logic                       tready_q;
+  logic                       in_frame_q;
+  logic                       overflow_q;
+  logic [BEAT_INDEX_BITS-1:0] beat_count_q;
+  logic [ROW_BITS-1:0]        row_count_q;
+  logic [BEAT_INDEX_BITS-1:0] last_beat_q;
+  logic [ROW_BITS-1:0]        last_row_q;
+
+  // status
+  logic                       pipe_enable_q;
+  logic                       bank_enable_q;
+  logic [2:0]                 events_q;
+  logic                       core_ready_q;
+
+  // decode
+  logic                       accept;
+  logic                       start;
+  logic                       cut;
+  logic                       in_row;
+  logic                       keep;
+  logic                       row_done;
+  logic                       at_last_beat;
+  logic                       at_last_row;
+  logic                       stream_error;
+  logic                       row_allowed;
+  logic                       limit_stale;
+  logic                       activity;
+
+  // ---------------------------------------------------------------------------
+  // Beat decode
+  // ---------------------------------------------------------------------------
+
+  assign accept       = s_axis_tvalid && tready_q;
+  assign start        = accept && s_axis_tuser;
+  assign cut          = start && in_frame_q;
+  assign in_row       = accept && !s_axis_tuser && in_frame_q;
+  assign keep         = in_row && !overflow_q;
+  assign row_done     = in_row && s_axis_tlast;
+  assign at_last_beat = beat_count_q == last_beat_q;
+  assign at_last_row  = row_count_q == last_row_q;
+
+  // Rows are at least 64 beats and frames at least 2 rows, so tlast on the
+  // frame's first beat is always early.
+  assign stream_error = cut || (start && s_axis_tlast) || (keep && (s_axis_tlast != at_last_beat));
+
+  // ---------------------------------------------------------------------------
+  // Frame state
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      in_frame_q <= 1'b0;
+      overflow_q <= 1'b0;
+    end else if (start) begin
+      in_frame_q <= 1'b1;
+      overflow_q <= 1'b0;
+    end else if (row_done) begin
+      in_frame_q <= !at_last_row;
+      overflow_q <= 1'b0;
+    end else if (keep) begin
+      overflow_q <= at_last_beat;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (start) begin
+      beat_count_q <= s_axis_tlast ? '0 : BEAT_INDEX_BITS'(1);
+      row_count_q  <= s_axis_tlast ? ROW_BITS'(1) : '0;
+    end else if (row_done) begin
+      beat_count_q <= '0;
+      row_count_q  <= row_count_q + 1'b1;
+    end else if (keep) begin
+      beat_count_q <= beat_count_q + 1'b1;
+    end
+  end
+
+  // The geometry is taken in the frame start cycle, once the pending set is
+  // frozen. Beat 1 is still checked against the previous values, which give
+  // the same result for any valid width and height.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      last_beat_q <= '1;
+      last_row_q  <= '1;
+    end else if (frame_start_q) begin
+      last_beat_q <= BEAT_INDEX_BITS'(pending_width_beats - 10'd1);
+      last_row_q  <= ROW_BITS'(pending_in_height - 12'd1);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Input register
+  // ---------------------------------------------------------------------------
+
+  // A frame start that cuts a frame is held one cycle behind the end marker
+  // of the frame that it ends.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      out_valid_q           <= 1'b0;
+      out_row_start_q       <= 1'b0;
+      out_row_end_q         <= 1'b0;
+      out_frame_end_q       <= 1'b0;
+      hold_q                <= 1'b0;
+      frame_start_q         <= 1'b0;
+      frame_start_delayed_q <= 1'b0;
+    end else begin
+      out_valid_q           <= (start && !cut) || keep || hold_q;
+      out_row_start_q       <= (start && !cut) || hold_q || (keep && (beat_count_q == '0));
+      out_row_end_q         <= (start && s_axis_tlast) || cut || row_done || (hold_q && hold_last_q);
+      out_frame_end_q       <= cut || (row_done && at_last_row);
+      hold_q                <= cut;
+      frame_start_q         <= start;
+      frame_start_delayed_q <= frame_start_q;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (accept) begin
+      out_data_q <= s_axis_tdata;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    out_index_q <= (start || hold_q) ? '0 : beat_count_q;
+    out_row_q   <= ((start && !cut) || hold_q) ? '0 : row_count_q;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (cut) begin
+      hold_last_q <= s_axis_tlast;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Ready
+  // ---------------------------------------------------------------------------
+
+  // Row 1 and later wait for the tile controller's pass of two rows before.
+  // Its row limit and pass flag still refer to the previous frame in the two
+  // cycles after frame_start, so neither is trusted then.
+  assign limit_stale = frame_start_q || frame_start_delayed_q;
+
+  always_comb begin
+    if (start) begin
+      row_allowed = !s_axis_tlast;
+    end else if (row_done) begin
+      row_allowed = at_last_row
+                 || (!limit_stale && initial_pass_done && ({1'b0, row_count_q} < rows_allowed));
+    end else begin
+      row_allowed = !in_frame_q
+                 || (row_count_q == '0)
+                 || (!limit_stale && initial_pass_done && ({1'b0, row_count_q} <= rows_allowed));
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      tready_q <= 1'b0;
+    end else begin
+      tready_q <= settings_loaded && clear_all_done && !cut && row_allowed;
+    end
+  end
+
+  // Low from the asynchronous assertion of the core reset
+  assign s_axis_tready = tready_q && core_rst_n;
+
+  // ---------------------------------------------------------------------------
+  // Root clock gate enables
+  // ---------------------------------------------------------------------------
+
+  // The gates stay on through reset, so that the synchronous resets reach
+  // every gated flop.
+  assign activity = in_frame_q || start || out_valid_q || out_row_end_q || !pipe_empty;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      pipe_enable_q <= 1'b1;
+      bank_enable_q <= 1'b1;
+    end else begin
+      pipe_enable_q <= activity;
+      bank_enable_q <= activity || tile_busy;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Events and status
+  // ---------------------------------------------------------------------------
+
+  // A new event wins over the clear at a frame start
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      events_q <= '0;
+    end else begin
+      events_q <= (start ? 3'b000 : events_q) | {slot_miss, stream_error, bank_conflict};
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      core_ready_q <= 1'b0;
+    end else begin
+      core_ready_q <= clear_all_done;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Outputs
+  // ---------------------------------------------------------------------------
+
+  assign beat_valid  = out_valid_q;
+  assign beat_data   = out_data_q;
+  assign beat_index  = out_index_q;
+  assign row_index   = out_row_q;
+  assign row_start   = out_row_start_q;
+  assign row_end     = out_row_end_q;
+  assign frame_end   = out_frame_end_q;
+  assign frame_start = frame_start_q;
+  assign pipe_enable = pipe_enable_q;
+  assign bank_enable = bank_enable_q;
+  assign core_events = events_q;
+
+  // Levels read by the fabric side, idle from the asynchronous reset
+  assign core_busy  = bank_enable_q && core_rst_n;
+  assign core_ready = core_ready_q && core_rst_n;
+
+endmodule
