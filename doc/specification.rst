@@ -247,7 +247,8 @@ that finds no slot is dropped and sets the sticky ``SLOT_MISS`` event; the alloc
 
 A done slot is handed to the fabric side (section 3.9), which reads it and then releases it. A released slot is
 cleared: its 8 words in each of the 4 banks get their flags zeroed, in bank write cycles that no lane uses, and the slot
-is then free. After any reset every word of the 20 bank macros is cleared (128 cycles) before the input accepts data.
+is then free. After any reset every word of the 20 bank macros is cleared, one macro of each bank at a time (640 cycles), before the
+input accepts data.
 
 3.9 Tile drain
 --------------
