@@ -95,4 +95,14 @@ module pll_core #(
   assign clk_out = bypass ? ref_clk : (lock_state & vco_clk);
   assign lock    = lock_state;
 
+  // ---------------------------------------------------------------------------
+  // Testbench observation
+  // ---------------------------------------------------------------------------
+
+  // The configuration pins as each reference edge samples them, recorded in
+  // the testbench package pll_observe_pkg, which is compiled ahead of this model.
+  always @(posedge ref_clk) begin
+    pll_observe_pkg::sample(bypass, fbdiv, refdiv, $realtime);
+  end
+
 endmodule
