@@ -35,7 +35,7 @@ Throughput                                 4,240 Mpixel/s sustained
 Output grid                                up to 1,280 pixels (40 tile columns) by 2,048 rows
 Output tile                                32 x 4 pixels, 16-bit containers, 256 bytes
 Magnification                              at most 0.70, rotation within +-2 degrees
-Latency, input register to bank write      15 core cycles (limit 18)
+Latency, input register to bank write      16 core cycles (limit 18)
 Memories                                   24 x fakeregfile_128x64 (4 line buffer, 20 output banks)
 =========================================  ===========================================
 
@@ -187,10 +187,10 @@ All products are exact. The result is at most 4,095.
 ---------------
 
 The line buffer holds the previous input row in four macros of 128 words, one word per beat (``LANES`` pixels,
-48 bits). Beat k of a row lies in macro k div 128 at address k mod 128. When beat k of row y is in the input register,
-the line buffer reads beat k of row y - 1, and writes beat k of row y one cycle later, so a read and a write never
-meet on one address. The window of lane 0 takes its left column from the last pixel of the previous beat, which the
-line buffer carries in a register for both rows.
+48 bits). Beat k of a row lies in macro k div 128 at address k mod 128. When beat k of row y is in the beat register
+(section 3.10), the line buffer reads beat k of row y - 1, and writes beat k of row y one cycle later, so a read and a
+write never meet on one address. The window of lane 0 takes its left column from the last pixel of the previous beat,
+which the line buffer carries in a register for both rows.
 
 3.7 Crossbar and output banks
 -----------------------------
@@ -284,18 +284,21 @@ response has been received. The drain then raises ``FRAME_DONE`` and counts the 
 -------------------------
 
 The budget from the input register to the output-bank write is given below. The requirements allow 18 core cycles.
+The input register takes the stream pins with no logic in front of it but the valid qualifier. The beat register
+behind it holds the decoded beat with its column, row and markers, and feeds the line buffer and the lanes.
 
 ===============================================  ======
 Stage                                            Cycles
 ===============================================  ======
 Input register                                   1
+Beat register, row and frame counters            1
 Line-buffer read, registered at the macro; window assembly   2
 Accumulators and candidate select                2
 Inverse map (pipelined multiply)                 3
 Window check and weights                         1
 Bilinear interpolation (two lerps) and rounding  3
 Crossbar lane side, bank side, bank write register   3
-Total                                            15
+Total                                            16
 ===============================================  ======
 
 Each stage carries a valid bit. The only stall point is the input (``s_axis_tready``), so no stall signal fans out across
@@ -485,6 +488,10 @@ rising edge at the start of cycle n is captured by falling-edge flip-flops in th
 macro's inputs half a period of hold at every corner. The macro reads or writes at the rising edge that ends cycle n.
 Read data is registered at the end of cycle n + 1 and is valid throughout cycle n + 2. Each port's macro clock passes a
 clock gate enabled by that port's captured enable.
+
+The wrapper registers only the data bits that its user needs (48 in the line buffer, 52 in the output banks) and
+drives the macro's other mask bits low, so those bits are never written. The line buffer writes whole words and its
+wrappers have no mask register.
 
 ==============  =====  ============  ============  ============================================
 Use             Count  Write clock   Read clock    Organization

@@ -8,7 +8,8 @@ module bank_xbar
   localparam int U_BITS     = COLUMN_BITS + $clog2(TILE_WIDTH),
   localparam int V_BITS     = BAND_BITS + $clog2(TILE_HEIGHT),
   localparam int MACRO_BITS = $clog2(BANK_MACROS),
-  localparam int ENTRIES    = TILE_COLUMNS * SLOTS
+  localparam int ENTRIES    = TILE_COLUMNS * SLOTS,
+  localparam int USED_BITS  = FLAG_BASE + WORD_PIXELS
 ) (
   input  logic                                  clk_bank,
   input  logic                                  core_rst_n,
@@ -39,11 +40,10 @@ module bank_xbar
   output logic [BANKS-1:0]                      clear_ready,
 
   // bank write register
-  output logic [BANKS-1:0]                      bank_wr_enable,
-  output logic [BANKS-1:0][MACRO_BITS-1:0]      bank_wr_macro,
+  output logic [BANKS-1:0][BANK_MACROS-1:0]     bank_wr_enable,
   output logic [BANKS-1:0][ADDRESS_BITS-1:0]    bank_wr_address,
-  output logic [BANKS-1:0][WORD_BITS-1:0]       bank_wr_data,
-  output logic [BANKS-1:0][WORD_BITS-1:0]       bank_wr_mask,
+  output logic [BANKS-1:0][USED_BITS-1:0]       bank_wr_data,
+  output logic [BANKS-1:0][USED_BITS-1:0]       bank_wr_mask,
 
   // markers and events
   output logic                                  pipe_row_end,
@@ -184,23 +184,45 @@ module bank_xbar
   // Bank write register: lane writes first, clears in the free cycles
   // --------------------------------------------------------------------------
 
-  logic [BANKS-1:0]                    write_clear;
-  logic [BANKS-1:0][PIXEL_BITS-1:0]    write_pixel;
-  logic [BANKS-1:0][WORD_PIXELS-1:0]   write_lane;
-  logic                                write_row_end;
-  logic                                write_frame_end;
+  logic [BANKS-1:0][MACRO_BITS-1:0]  next_macro;
+  logic [BANKS-1:0][WORD_PIXELS-1:0] next_lane;
+  logic [BANKS-1:0][USED_BITS-1:0]   next_mask;
+  logic [BANKS-1:0]                  write_from_lane;
+  logic [BANKS-1:0][PIXEL_BITS-1:0]  write_pixel;
+  logic                              write_row_end;
+  logic                              write_frame_end;
 
   assign clear_ready = ~bank_valid;
 
+  // A lane write sets its pixel and flag, a clear zeroes all four flags
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      next_macro[b] = bank_valid[b] ? bank_u[b][U_BITS-1 -: MACRO_BITS] : clear_macro[b*MACRO_BITS +: MACRO_BITS];
+      next_lane[b]  = bank_valid[b] ? WORD_PIXELS'(1) << bank_u[b][BANK_BITS +: PIXEL_SELECT] : '0;
+      next_mask[b]  = '0;
+      for (int p = 0; p < WORD_PIXELS; p++) begin
+        next_mask[b][p*PIXEL_BITS +: PIXEL_BITS] = {PIXEL_BITS{next_lane[b][p]}};
+        next_mask[b][FLAG_BASE + p]              = next_lane[b][p] || !bank_valid[b];
+      end
+    end
+  end
+
+  // The macro select is decoded in this stage, and the mask is held bit for
+  // bit, so the wrappers' falling-edge flops see plain register outputs
+  // within their half cycle.
   always_ff @(posedge clk_bank) begin
     if (!core_rst_n) begin
       bank_wr_enable  <= '0;
-      write_clear     <= '0;
+      write_from_lane <= '0;
       write_row_end   <= 1'b0;
       write_frame_end <= 1'b0;
     end else begin
-      bank_wr_enable  <= bank_valid | clear_valid;
-      write_clear     <= ~bank_valid & clear_valid;
+      for (int b = 0; b < BANKS; b++) begin
+        for (int k = 0; k < BANK_MACROS; k++) begin
+          bank_wr_enable[b][k] <= (bank_valid[b] || clear_valid[b]) && (next_macro[b] == MACRO_BITS'(k));
+        end
+      end
+      write_from_lane <= bank_valid;
       write_row_end   <= bank_row_end;
       write_frame_end <= bank_frame_end;
     end
@@ -209,29 +231,21 @@ module bank_xbar
   // Word address: tile column mod 8, slot, row in the band, half of the tile
   always_ff @(posedge clk_bank) begin
     for (int b = 0; b < BANKS; b++) begin
-      write_pixel[b] <= bank_pixel[b];
+      write_pixel[b]  <= bank_pixel[b];
+      bank_wr_mask[b] <= next_mask[b];
       if (bank_valid[b]) begin
-        bank_wr_macro[b]   <= bank_u[b][U_BITS-1 -: MACRO_BITS];
         bank_wr_address[b] <= {bank_u[b][TILE_SHIFT +: COLUMN_SELECT], bank_slot[b], bank_row[b], bank_u[b][TILE_SHIFT-1]};
-        write_lane[b]      <= WORD_PIXELS'(1) << bank_u[b][BANK_BITS +: PIXEL_SELECT];
       end else begin
-        bank_wr_macro[b]   <= clear_macro[b*MACRO_BITS +: MACRO_BITS];
         bank_wr_address[b] <= clear_address[b*ADDRESS_BITS +: ADDRESS_BITS];
-        write_lane[b]      <= '0;
       end
     end
   end
 
-  // A lane write sets its pixel and flag, a clear zeroes all four flags
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_wr_data[b] = '0;
-      bank_wr_mask[b] = '0;
       for (int p = 0; p < WORD_PIXELS; p++) begin
         bank_wr_data[b][p*PIXEL_BITS +: PIXEL_BITS] = write_pixel[b];
-        bank_wr_data[b][FLAG_BASE + p]              = !write_clear[b];
-        bank_wr_mask[b][p*PIXEL_BITS +: PIXEL_BITS] = {PIXEL_BITS{write_lane[b][p]}};
-        bank_wr_mask[b][FLAG_BASE + p]              = write_lane[b][p] || write_clear[b];
+        bank_wr_data[b][FLAG_BASE + p]              = write_from_lane[b];
       end
     end
   end
@@ -240,10 +254,16 @@ module bank_xbar
   // Reports, markers and occupancy
   // --------------------------------------------------------------------------
 
+  logic [BANKS-1:0][MACRO_BITS-1:0] write_macro;
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      write_report_valid[b]                           = bank_wr_enable[b] && !write_clear[b];
-      write_report_tcol[b*COLUMN_BITS +: COLUMN_BITS] = {bank_wr_macro[b], bank_wr_address[b][ADDRESS_BITS-1 -: COLUMN_SELECT]};
+      write_macro[b] = '0;
+      for (int k = 0; k < BANK_MACROS; k++) begin
+        write_macro[b] = write_macro[b] | (MACRO_BITS'(k) & {MACRO_BITS{bank_wr_enable[b][k]}});
+      end
+      write_report_valid[b]                           = write_from_lane[b];
+      write_report_tcol[b*COLUMN_BITS +: COLUMN_BITS] = {write_macro[b], bank_wr_address[b][ADDRESS_BITS-1 -: COLUMN_SELECT]};
       write_report_slot[b]                            = bank_wr_address[b][ADDRESS_BITS-1-COLUMN_SELECT];
     end
   end

@@ -59,6 +59,7 @@ module gdc_top
   localparam int U_BITS     = COLUMN_BITS + $clog2(TILE_WIDTH);
   localparam int V_BITS     = BAND_BITS + $clog2(TILE_HEIGHT);
   localparam int ENTRIES    = TILE_COLUMNS * SLOTS;
+  localparam int USED_BITS  = FLAG_BASE + WORD_PIXELS;
 
   // --------------------------------------------------------------------------
   // Clocks and resets
@@ -229,6 +230,7 @@ module gdc_top
   logic                       row_start;
   logic                       row_end;
   logic                       frame_end;
+  logic                       frame_end_next;
   logic                       frame_start;
   logic                       pipe_row_end;
   logic                       pipe_frame_end;
@@ -241,6 +243,8 @@ module gdc_top
   logic                       clear_all_done;
   logic                       tile_busy;
 
+  // Frame ends are counted as they are decoded, in step with the frame start,
+  // so the end of a cut frame is counted before the next switch can arm.
   settings_rx u_settings_rx (
     .clk_core            (clk_core),
     .core_rst_n          (core_rst_n),
@@ -248,7 +252,7 @@ module gdc_top
     .commit_ready        (core_commit_ready),
     .commit_data         (core_commit_data),
     .frame_start         (frame_start),
-    .frame_end           (frame_end),
+    .frame_end           (frame_end_next),
     .pipe_frame_end      (pipe_frame_end),
     .final_pass_done     (final_pass_done),
     .active_settings     (active_settings),
@@ -273,6 +277,7 @@ module gdc_top
     .row_start           (row_start),
     .row_end             (row_end),
     .frame_end           (frame_end),
+    .frame_end_next      (frame_end_next),
     .frame_start         (frame_start),
     .pipe_empty          (pipe_empty),
     .bank_conflict       (bank_conflict),
@@ -352,11 +357,10 @@ module gdc_top
   logic [BANKS*MACRO_BITS-1:0]          clear_macro;
   logic [BANKS*ADDRESS_BITS-1:0]        clear_address;
   logic [BANKS-1:0]                     clear_ready;
-  logic [BANKS-1:0]                     bank_wr_enable;
-  logic [BANKS-1:0][MACRO_BITS-1:0]     bank_wr_macro;
+  logic [BANKS-1:0][BANK_MACROS-1:0]    bank_wr_enable;
   logic [BANKS-1:0][ADDRESS_BITS-1:0]   bank_wr_address;
-  logic [BANKS-1:0][WORD_BITS-1:0]      bank_wr_data;
-  logic [BANKS-1:0][WORD_BITS-1:0]      bank_wr_mask;
+  logic [BANKS-1:0][USED_BITS-1:0]      bank_wr_data;
+  logic [BANKS-1:0][USED_BITS-1:0]      bank_wr_mask;
   logic                                 bank_rd_enable;
   logic [MACRO_BITS-1:0]                bank_rd_macro;
   logic [ADDRESS_BITS-1:0]              bank_rd_address;
@@ -383,7 +387,6 @@ module gdc_top
     .clear_address      (clear_address),
     .clear_ready        (clear_ready),
     .bank_wr_enable     (bank_wr_enable),
-    .bank_wr_macro      (bank_wr_macro),
     .bank_wr_address    (bank_wr_address),
     .bank_wr_data       (bank_wr_data),
     .bank_wr_mask       (bank_wr_mask),
@@ -402,7 +405,6 @@ module gdc_top
       .fabric_link_rst_n (fabric_link_rst_n),
       .scan_en           (scan_en),
       .bank_wr_enable    (bank_wr_enable[bank]),
-      .bank_wr_macro     (bank_wr_macro[bank]),
       .bank_wr_address   (bank_wr_address[bank]),
       .bank_wr_data      (bank_wr_data[bank]),
       .bank_wr_mask      (bank_wr_mask[bank]),

@@ -23,6 +23,7 @@ module isp_rx
   output logic                       row_start,
   output logic                       row_end,
   output logic                       frame_end,
+  output logic                       frame_end_next,
   output logic                       frame_start,
   input  logic                       pipe_empty,
   input  logic                       bank_conflict,
@@ -50,6 +51,12 @@ module isp_rx
 );
 
   // input register
+  logic                       capture_valid_q;
+  logic [BEAT_BITS-1:0]       capture_data_q;
+  logic                       capture_user_q;
+  logic                       capture_last_q;
+
+  // beat register
   logic                       out_valid_q;
   logic [BEAT_BITS-1:0]       out_data_q;
   logic [BEAT_INDEX_BITS-1:0] out_index_q;
@@ -60,7 +67,6 @@ module isp_rx
   logic                       hold_q;
   logic                       hold_last_q;
   logic                       frame_start_q;
-  logic                       frame_start_delayed_q;
 
   // frame state
   logic                       tready_q;
@@ -78,7 +84,6 @@ module isp_rx
   logic                       core_ready_q;
 
   // decode
-  logic                       accept;
   logic                       start;
   logic                       cut;
   logic                       in_row;
@@ -87,100 +92,137 @@ module isp_rx
   logic                       at_last_beat;
   logic                       at_last_row;
   logic                       stream_error;
+  logic                       in_frame_next;
+  logic [ROW_BITS-1:0]        row_count_next;
+
+  // ready
+  logic                       incoming;
+  logic                       incoming_start;
+  logic                       incoming_row_done;
+  logic                       incoming_cut;
+  logic                       next_at_last_row;
   logic                       row_allowed;
   logic                       limit_stale;
   logic                       activity;
 
   // ---------------------------------------------------------------------------
+  // Input register
+  // ---------------------------------------------------------------------------
+
+  // The stream ports reach only these flops and the ready flop, and only the
+  // valid bit passes a gate on its way in.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      capture_valid_q <= 1'b0;
+    end else begin
+      capture_valid_q <= s_axis_tvalid && tready_q;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    capture_data_q <= s_axis_tdata;
+    capture_user_q <= s_axis_tuser;
+    capture_last_q <= s_axis_tlast;
+  end
+
+  // ---------------------------------------------------------------------------
   // Beat decode
   // ---------------------------------------------------------------------------
 
-  assign accept       = s_axis_tvalid && tready_q;
-  assign start        = accept && s_axis_tuser;
+  assign start        = capture_valid_q && capture_user_q;
   assign cut          = start && in_frame_q;
-  assign in_row       = accept && !s_axis_tuser && in_frame_q;
+  assign in_row       = capture_valid_q && !capture_user_q && in_frame_q;
   assign keep         = in_row && !overflow_q;
-  assign row_done     = in_row && s_axis_tlast;
+  assign row_done     = in_row && capture_last_q;
   assign at_last_beat = beat_count_q == last_beat_q;
   assign at_last_row  = row_count_q == last_row_q;
 
   // Rows are at least 64 beats and frames at least 2 rows, so tlast on the
   // frame's first beat is always early.
-  assign stream_error = cut || (start && s_axis_tlast) || (keep && (s_axis_tlast != at_last_beat));
+  assign stream_error = cut || (start && capture_last_q) || (keep && (capture_last_q != at_last_beat));
 
   // ---------------------------------------------------------------------------
   // Frame state
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
-      in_frame_q <= 1'b0;
-      overflow_q <= 1'b0;
-    end else if (start) begin
-      in_frame_q <= 1'b1;
-      overflow_q <= 1'b0;
+  always_comb begin
+    in_frame_next  = in_frame_q;
+    row_count_next = row_count_q;
+    if (start) begin
+      in_frame_next  = 1'b1;
+      row_count_next = capture_last_q ? ROW_BITS'(1) : '0;
     end else if (row_done) begin
-      in_frame_q <= !at_last_row;
-      overflow_q <= 1'b0;
-    end else if (keep) begin
-      overflow_q <= at_last_beat;
+      in_frame_next  = !at_last_row;
+      row_count_next = row_count_q + 1'b1;
     end
   end
 
   always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      in_frame_q <= 1'b0;
+      overflow_q <= 1'b0;
+    end else begin
+      in_frame_q <= in_frame_next;
+      if (start || row_done) begin
+        overflow_q <= 1'b0;
+      end else if (keep) begin
+        overflow_q <= at_last_beat;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    row_count_q <= row_count_next;
     if (start) begin
-      beat_count_q <= s_axis_tlast ? '0 : BEAT_INDEX_BITS'(1);
-      row_count_q  <= s_axis_tlast ? ROW_BITS'(1) : '0;
+      beat_count_q <= capture_last_q ? '0 : BEAT_INDEX_BITS'(1);
     end else if (row_done) begin
       beat_count_q <= '0;
-      row_count_q  <= row_count_q + 1'b1;
     end else if (keep) begin
       beat_count_q <= beat_count_q + 1'b1;
     end
   end
 
-  // The geometry is taken in the frame start cycle, once the pending set is
-  // frozen. Beat 1 is still checked against the previous values, which give
-  // the same result for any valid width and height.
+  // The geometry is taken as the frame start is decoded. The settings hold
+  // their acknowledge from that cycle on, so the pending set is final.
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       last_beat_q <= '1;
       last_row_q  <= '1;
-    end else if (frame_start_q) begin
+    end else if (start) begin
       last_beat_q <= BEAT_INDEX_BITS'(pending_width_beats - 10'd1);
       last_row_q  <= ROW_BITS'(pending_in_height - 12'd1);
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Input register
+  // Beat register
   // ---------------------------------------------------------------------------
 
   // A frame start that cuts a frame is held one cycle behind the end marker
   // of the frame that it ends.
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
-      out_valid_q           <= 1'b0;
-      out_row_start_q       <= 1'b0;
-      out_row_end_q         <= 1'b0;
-      out_frame_end_q       <= 1'b0;
-      hold_q                <= 1'b0;
-      frame_start_q         <= 1'b0;
-      frame_start_delayed_q <= 1'b0;
+      out_valid_q     <= 1'b0;
+      out_row_start_q <= 1'b0;
+      out_row_end_q   <= 1'b0;
+      out_frame_end_q <= 1'b0;
+      hold_q          <= 1'b0;
+      frame_start_q   <= 1'b0;
     end else begin
-      out_valid_q           <= (start && !cut) || keep || hold_q;
-      out_row_start_q       <= (start && !cut) || hold_q || (keep && (beat_count_q == '0));
-      out_row_end_q         <= (start && s_axis_tlast) || cut || row_done || (hold_q && hold_last_q);
-      out_frame_end_q       <= cut || (row_done && at_last_row);
-      hold_q                <= cut;
-      frame_start_q         <= start;
-      frame_start_delayed_q <= frame_start_q;
+      out_valid_q     <= (start && !cut) || keep || hold_q;
+      out_row_start_q <= (start && !cut) || hold_q || (keep && (beat_count_q == '0));
+      out_row_end_q   <= (start && capture_last_q) || cut || row_done || (hold_q && hold_last_q);
+      out_frame_end_q <= frame_end_next;
+      hold_q          <= cut;
+      frame_start_q   <= start;
     end
   end
 
+  assign frame_end_next = cut || (row_done && at_last_row);
+
   always_ff @(posedge clk_core) begin
-    if (accept) begin
-      out_data_q <= s_axis_tdata;
+    if (capture_valid_q) begin
+      out_data_q <= capture_data_q;
     end
   end
 
@@ -191,7 +233,7 @@ module isp_rx
 
   always_ff @(posedge clk_core) begin
     if (cut) begin
-      hold_last_q <= s_axis_tlast;
+      hold_last_q <= capture_last_q;
     end
   end
 
@@ -199,21 +241,31 @@ module isp_rx
   // Ready
   // ---------------------------------------------------------------------------
 
+  // The beat taken at this edge is decoded only in the next cycle, so ready
+  // is set from the frame state after the beat now in decode and from the
+  // flags of the beat now offered. Those flags reach only this flop.
+  assign incoming          = s_axis_tvalid && tready_q;
+  assign incoming_start    = incoming && s_axis_tuser;
+  assign incoming_cut      = incoming_start && in_frame_next;
+  assign incoming_row_done = incoming && !s_axis_tuser && in_frame_next && s_axis_tlast;
+  assign next_at_last_row  = row_count_next == last_row_q;
+
   // Row 1 and later wait for the tile controller's pass of two rows before.
-  // Its row limit and pass flag still refer to the previous frame in the two
-  // cycles after frame_start, so neither is trusted then.
-  assign limit_stale = frame_start_q || frame_start_delayed_q;
+  // Its row limit and pass flag still refer to the previous frame in the
+  // cycle that decodes the frame start and the one after, so neither is
+  // trusted then.
+  assign limit_stale = start || frame_start_q;
 
   always_comb begin
-    if (start) begin
+    if (incoming_start) begin
       row_allowed = !s_axis_tlast;
-    end else if (row_done) begin
-      row_allowed = at_last_row
-                 || (!limit_stale && initial_pass_done && ({1'b0, row_count_q} < rows_allowed));
+    end else if (incoming_row_done) begin
+      row_allowed = next_at_last_row
+                 || (!limit_stale && initial_pass_done && ({1'b0, row_count_next} < rows_allowed));
     end else begin
-      row_allowed = !in_frame_q
-                 || (row_count_q == '0)
-                 || (!limit_stale && initial_pass_done && ({1'b0, row_count_q} <= rows_allowed));
+      row_allowed = !in_frame_next
+                 || (row_count_next == '0)
+                 || (!limit_stale && initial_pass_done && ({1'b0, row_count_next} <= rows_allowed));
     end
   end
 
@@ -221,7 +273,7 @@ module isp_rx
     if (!core_rst_n) begin
       tready_q <= 1'b0;
     end else begin
-      tready_q <= settings_loaded && clear_all_done && !cut && row_allowed;
+      tready_q <= settings_loaded && clear_all_done && !incoming_cut && row_allowed;
     end
   end
 
@@ -271,6 +323,10 @@ module isp_rx
   // Outputs
   // ---------------------------------------------------------------------------
 
+  // The frame start and frame_end_next come from decode, in the cycle after
+  // the edge that takes their beat, so the settings hold their acknowledge
+  // from the cycle after a tuser beat. The datapath gets its markers from the
+  // beat register one cycle later.
   assign beat_valid  = out_valid_q;
   assign beat_data   = out_data_q;
   assign beat_index  = out_index_q;
@@ -278,7 +334,7 @@ module isp_rx
   assign row_start   = out_row_start_q;
   assign row_end     = out_row_end_q;
   assign frame_end   = out_frame_end_q;
-  assign frame_start = frame_start_q;
+  assign frame_start = start;
   assign pipe_enable = pipe_enable_q;
   assign bank_enable = bank_enable_q;
   assign core_events = events_q;

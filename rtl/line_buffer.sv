@@ -9,7 +9,7 @@ module line_buffer
   input  logic                                core_rst_n,
   input  logic                                scan_en,
 
-  // input register
+  // beat register
   input  logic                                beat_valid,
   input  logic [BEAT_BITS-1:0]                beat_data,
   input  logic [BEAT_INDEX_BITS-1:0]          beat_index,
@@ -33,10 +33,10 @@ module line_buffer
   // Read of the previous row
   // --------------------------------------------------------------------------
 
-  // The request comes straight from the input register, so the macro reads
+  // The request comes straight from the beat register, so the macro reads
   // beat k of row y - 1 in the cycle that beat k of row y is registered.
   logic [LINE_MACROS-1:0]                read_enable;
-  logic [LINE_MACROS-1:0][WORD_BITS-1:0] read_data;
+  logic [LINE_MACROS-1:0][BEAT_BITS-1:0] read_data;
 
   always_comb begin
     for (int m = 0; m < LINE_MACROS; m++) begin
@@ -66,8 +66,6 @@ module line_buffer
   end
 
   logic [LINE_MACROS-1:0] write_enable;
-  logic [WORD_BITS-1:0]   write_data;
-  logic [WORD_BITS-1:0]   write_mask;
 
   always_comb begin
     for (int m = 0; m < LINE_MACROS; m++) begin
@@ -75,20 +73,21 @@ module line_buffer
     end
   end
 
-  assign write_data = WORD_BITS'(data_1);
-  assign write_mask = WORD_BITS'({BEAT_BITS{1'b1}});
-
   // --------------------------------------------------------------------------
   // Macros
   // --------------------------------------------------------------------------
 
-  sram_1r1w_128x64 u_ram [LINE_MACROS-1:0] (
+  // Whole beats are written, so the wrapper drops its mask
+  sram_1r1w_128x64 #(
+    .DATA_BITS (BEAT_BITS),
+    .MASKED    (1'b0)
+  ) u_ram [LINE_MACROS-1:0] (
     .wr_clk      (clk_lbuf),
     .wr_reset    (!core_rst_n),
     .wr_enable   (write_enable),
     .wr_address  (index_1[ADDRESS_BITS-1:0]),
-    .wr_data     (write_data),
-    .wr_mask     (write_mask),
+    .wr_data     (data_1),
+    .wr_mask     ({BEAT_BITS{1'b1}}),
     .rd_clk      (clk_lbuf),
     .rd_reset    (!core_rst_n),
     .rd_enable   (read_enable),
@@ -121,7 +120,7 @@ module line_buffer
     macro_2 <= index_1[BEAT_INDEX_BITS-1:ADDRESS_BITS];
   end
 
-  assign upper_row = read_data[macro_2][BEAT_BITS-1:0];
+  assign upper_row = read_data[macro_2];
 
   // Last pixel of the previous beat, the left column of lane 0
   always_ff @(posedge clk_lbuf) begin

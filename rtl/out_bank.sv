@@ -5,7 +5,8 @@
 module out_bank
   import gdc_pkg::*;
 #(
-  localparam int MACRO_BITS = $clog2(BANK_MACROS)
+  localparam int MACRO_BITS = $clog2(BANK_MACROS),
+  localparam int USED_BITS  = FLAG_BASE + WORD_PIXELS
 ) (
   input  logic                    clk_bank,
   input  logic                    core_rst_n,
@@ -14,11 +15,10 @@ module out_bank
   input  logic                    scan_en,
 
   // write side, from the bank write register
-  input  logic                    bank_wr_enable,
-  input  logic [MACRO_BITS-1:0]   bank_wr_macro,
+  input  logic [BANK_MACROS-1:0]  bank_wr_enable,
   input  logic [ADDRESS_BITS-1:0] bank_wr_address,
-  input  logic [WORD_BITS-1:0]    bank_wr_data,
-  input  logic [WORD_BITS-1:0]    bank_wr_mask,
+  input  logic [USED_BITS-1:0]    bank_wr_data,
+  input  logic [USED_BITS-1:0]    bank_wr_mask,
 
   // read side, from the tile drain
   input  logic                    bank_rd_enable,
@@ -28,22 +28,14 @@ module out_bank
 );
 
   // --------------------------------------------------------------------------
-  // Sizes
+  // Read macro select
   // --------------------------------------------------------------------------
 
-  localparam int USED_BITS = FLAG_BASE + WORD_PIXELS;
-
-  // --------------------------------------------------------------------------
-  // Macro selects
-  // --------------------------------------------------------------------------
-
-  logic [BANK_MACROS-1:0] write_enable;
   logic [BANK_MACROS-1:0] read_enable;
 
   always_comb begin
     for (int k = 0; k < BANK_MACROS; k++) begin
-      write_enable[k] = bank_wr_enable && (bank_wr_macro == MACRO_BITS'(k));
-      read_enable[k]  = bank_rd_enable && (bank_rd_macro == MACRO_BITS'(k));
+      read_enable[k] = bank_rd_enable && (bank_rd_macro == MACRO_BITS'(k));
     end
   end
 
@@ -51,12 +43,16 @@ module out_bank
   // Macros
   // --------------------------------------------------------------------------
 
-  logic [BANK_MACROS-1:0][WORD_BITS-1:0] read_data;
+  logic [BANK_MACROS-1:0][USED_BITS-1:0] read_data;
 
-  sram_1r1w_128x64 u_ram [BANK_MACROS-1:0] (
+  // four pixels and their flags
+  sram_1r1w_128x64 #(
+    .DATA_BITS (USED_BITS),
+    .MASKED    (1'b1)
+  ) u_ram [BANK_MACROS-1:0] (
     .wr_clk      (clk_bank),
     .wr_reset    (!core_rst_n),
-    .wr_enable   (write_enable),
+    .wr_enable   (bank_wr_enable),
     .wr_address  (bank_wr_address),
     .wr_data     (bank_wr_data),
     .wr_mask     (bank_wr_mask),
@@ -92,9 +88,9 @@ module out_bank
   // Padded to a power of two, so every select value reads a defined word
   localparam int TABLE_SIZE = 1 << MACRO_BITS;
 
-  logic [TABLE_SIZE-1:0][WORD_BITS-1:0] read_table;
+  logic [TABLE_SIZE-1:0][USED_BITS-1:0] read_table;
 
-  assign read_table   = (TABLE_SIZE*WORD_BITS)'(read_data);
-  assign bank_rd_data = WORD_BITS'(read_table[read_macro_2][USED_BITS-1:0]);
+  assign read_table   = (TABLE_SIZE*USED_BITS)'(read_data);
+  assign bank_rd_data = WORD_BITS'(read_table[read_macro_2]);
 
 endmodule

@@ -15,7 +15,7 @@ module warp_lane
   // settings
   input  settings_t                  active_settings,
 
-  // input register
+  // beat register
   input  logic                       beat_valid,
   input  logic [BEAT_INDEX_BITS-1:0] beat_index,
   input  logic [ROW_BITS-1:0]        row_index,
@@ -78,6 +78,12 @@ module warp_lane
   // Settings
   // --------------------------------------------------------------------------
 
+  // The slopes are copied into the lane, so each settings bit drives one load
+  // a lane, and the offsets, steps and partial products below start from
+  // local registers. The settings change only at the switch, during row 0,
+  // which carries no windows. Row 1 waits at the input for the tile
+  // controller's pass that follows the switch, which takes far longer than
+  // this copy and the offset sums.
   logic signed [17:0] coef_a;
   logic signed [17:0] coef_b;
   logic signed [27:0] coef_c;
@@ -91,17 +97,20 @@ module warp_lane
   logic signed [19:0] coef_t;
   logic signed [31:0] coef_w;
 
-  assign coef_a = active_settings.fwd_a;
-  assign coef_b = active_settings.fwd_b;
+  always_ff @(posedge clk_lane) begin
+    coef_a <= active_settings.fwd_a;
+    coef_b <= active_settings.fwd_b;
+    coef_d <= active_settings.fwd_d;
+    coef_e <= active_settings.fwd_e;
+    coef_p <= active_settings.inv_p;
+    coef_q <= active_settings.inv_q;
+    coef_s <= active_settings.inv_s;
+    coef_t <= active_settings.inv_t;
+  end
+
   assign coef_c = active_settings.fwd_c;
-  assign coef_d = active_settings.fwd_d;
-  assign coef_e = active_settings.fwd_e;
   assign coef_f = active_settings.fwd_f;
-  assign coef_p = active_settings.inv_p;
-  assign coef_q = active_settings.inv_q;
   assign coef_r = active_settings.inv_r;
-  assign coef_s = active_settings.inv_s;
-  assign coef_t = active_settings.inv_t;
   assign coef_w = active_settings.inv_w;
 
   // --------------------------------------------------------------------------
