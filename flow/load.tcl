@@ -1,0 +1,87 @@
+# ----------------------------------------------------------------------------
+# load.tcl    Libraries, design and constraints for a flow stage
+# ----------------------------------------------------------------------------
+
+source flow/settings.tcl
+
+set_thread_count $thread_count
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+foreach lib $::env(FLOW_SLOW_LIBS) {
+  read_liberty $lib
+}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+# A stage starts from the netlist or from the database of the stage before
+if {[info exists ::env(FLOW_IN_DB)] && $::env(FLOW_IN_DB) ne ""} {
+  read_db $::env(FLOW_IN_DB)
+} else {
+  read_lef $::env(FLOW_TECH_LEF)
+  foreach lef $::env(FLOW_CELL_LEFS) {
+    read_lef $lef
+  }
+  foreach lef $::env(FLOW_MACRO_LEFS) {
+    read_lef $lef
+  }
+  read_verilog $::env(FLOW_NETLIST)
+  link_design $design_top
+}
+
+# A check may keep what reading the constraints printed
+if {[info exists sdc_log]} { log_begin $sdc_log }
+read_sdc $::env(FLOW_SDC)
+if {[info exists sdc_log]} { log_end }
+source $::env(FLOW_PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Saving
+# ----------------------------------------------------------------------------
+
+# Cells added by the stage take their supplies by the rules of the grid
+proc save_stage {} {
+  global_connect
+  set out $::env(FLOW_OUT)
+  file mkdir [file dirname $out]
+  write_db  $out.odb
+  write_def $out.def
+  write_verilog $out.v
+}
+
+# Region density limits steer global placement, but the legalizer reads any
+# blockage that is not soft as hard, and DEF has no soft partial blockage.
+# They are soft only while the legalizer runs.
+proc region_limits {soft} {
+  foreach blockage [$::block getBlockages] {
+    set density [$blockage getMaxDensity]
+    if {$density == 0} continue
+    set box [$blockage getBBox]
+    set copy [odb::dbBlockage_create $::block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    $copy setMaxDensity $density
+    if {$soft} { $copy setSoft }
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# Sequential cells, by the library's own word
+proc is_sequential {inst} {
+  set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+  return [expr {$cell ne "" && [get_property $cell is_sequential]}]
+}
+
+# Array indexes in an instance name, outermost first
+proc name_indexes {name} {
+  return [lmap {match index} [regexp -all -inline {(\d+)\\?\]} $name] {set index}]
+}
+
+proc um {value} {
+  return [expr {round($value * $::dbu)}]
+}

@@ -1,0 +1,51 @@
+# ----------------------------------------------------------------------------
+# place.tcl    Repair at the slow corner and detailed placement
+# ----------------------------------------------------------------------------
+
+source flow/load.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $::env(FLOW_DONT_USE)
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# A buffer at every switching port, then slews, loads and fan-out, then setup
+# against the derated slow corner
+buffer_ports
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+
+region_limits 1
+detailed_placement
+improve_placement
+check_placement
+region_limits 0
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {fanout cap slew}
+
+# Threshold flavours
+set flavours [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour] && ![string match TAPCELL* $master]} {
+    dict incr flavours $flavour
+  }
+}
+set counted [tcl::mathop::+ {*}[dict values $flavours]]
+dict for {flavour count} $flavours {
+  puts [format "place: %-2s %6d cells %5.1f %%" $flavour $count [expr {100.0 * $count / $counted}]]
+}
+
+save_stage

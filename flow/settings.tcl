@@ -1,0 +1,122 @@
+# ----------------------------------------------------------------------------
+# settings.tcl    Layout settings of gdc_top by flow stage
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+set design_top         gdc_top
+set site_name          asap7sc7p5t
+set tap_master         TAPCELL_ASAP7_75t_R
+set sram_master        fakeregfile_128x64
+set pll_master         pll_core
+set pll_instance       u_pll
+set thread_count       8
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Outline
+set core_utilization   0.52
+set aspect_ratio       1.3
+set core_margin        2.16
+
+# PLL in the south-west corner, keep-out for cells and routing
+set pll_keepout        4.0
+set pll_route_layers   {M1 M2 M3 M4 M5 M6 M7}
+set pll_pin_clearance  0.1
+
+# Line-buffer column, pins facing east
+set line_buffer_match  {*u_line_buffer*}
+set line_buffer_x      30.0
+set line_buffer_gap    2.7
+
+# Output-bank array: of the indexes in a macro's name, the first is the bank
+# (row) and the last the macro (column, 256 output columns each)
+set bank_match         {*u_out_bank*}
+set bank_row_gap       2.7
+
+# East strip east of the array, for these units; the west strip holds the
+# rest of the core's unit beside the PLL
+set east_units         {*u_tile_drain* *u_ahb_regs*}
+set east_min_width     8.0
+
+# Rows are cut this far around each SRAM, leaving room for pin access
+set sram_halo          1.08
+
+# Channel sizing: flop growth from the scan swap, and the density that the
+# channel cells are planned at
+set scan_flop_growth   1.25
+set channel_density    0.60
+set channel_min_width  4.32
+
+# Region density limits at the floorplan
+set lane_max_density   65
+set west_max_density   70
+set channel_max_density 70
+set east_max_density   70
+
+# Taps
+set tap_distance       25
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_hor_layer      M4
+set pin_ver_layer      M5
+set isp_pin_span       30.0
+set pin_corner_avoid   2.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set strap_width_m5     0.12
+set strap_pitch_m5     10.8
+set strap_width_m6     0.288
+set strap_pitch_m6     10.8
+set strap_width_m7     0.544
+set strap_width_top    1.6
+set strap_pitch_top    16.0
+set bump_pitch         50.0
+set bump_pad           16.0
+set bump_point_step    2.0
+set pll_bump_pad       10.0
+set pll_strap_width    1.6
+set pll_strap_pitch    6.4
+
+# Cut pitches that keep the via arrays above M6 inside the deck's spacing
+set cut_pitch_m6_m7    {0.078 0.078}
+set cut_pitch_m7_m8    {0.114 0.114}
+set cut_pitch_m8_m9    {0.114 0.114}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density      0.60
+set placement_overflow 0.10
+set signal_layers      M2-M7
+set clock_layers       M4-M7
+set setup_margin       0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chains by clock domain, in the order of the scan ports: about 12,700 core
+# flops in 11 chains and 4,700 fabric flops in 4 keep the longest chain under
+# 1,200 flops.
+set scan_chain_domains {
+  core   core   core   core   core   core   core   core
+  core   core   core   fabric fabric fabric fabric ref
+}
+set scan_swap_map      {DFFHQN SDFH DFFLQN SDFL}
+set asynchronous_ports {rst_n fabric_rst_n}
+set scan_row_bin       5.4
+set scan_port_buffer   BUFx4_ASAP7_75t_R
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 24
