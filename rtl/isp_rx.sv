@@ -337,10 +337,12 @@ module isp_rx
   assign frame_start = start;
   assign pipe_enable = pipe_enable_q;
   assign bank_enable = bank_enable_q;
-  assign core_events = events_q;
 
-  // Levels read by the fabric side, idle from the asynchronous reset
-  assign core_busy  = bank_enable_q && core_rst_n;
-  assign core_ready = core_ready_q && core_rst_n;
+  // Levels read by the fabric side, idle from the asynchronous reset. The
+  // event flops hold no value until clk_core runs after lock, so they are
+  // gated too.
+  assign core_events = events_q & {3{core_rst_n}};
+  assign core_busy   = bank_enable_q && core_rst_n;
+  assign core_ready  = core_ready_q && core_rst_n;
 
 endmodule
