@@ -256,16 +256,27 @@ input accepts data.
 The tile controller sends the fabric side one message per done slot and one end-of-frame message per frame. Done slots
 are sent ahead of end-of-frame messages, and an end-of-frame message only once no done slot of its frame is left. Each
 message carries the frame's descriptor (``DST_BASE``, ``DST_STRIDE``, ``FILL``, ``OUT_TCOLS``, ``OUT_BANDS``) and a
-frame tag, so settings committed for the next frame never reach the tiles of the current one.
+frame tag, so settings committed for the next frame never reach the tiles of the current one. The tag of the first
+frame after a reset is 1, and the tag alternates from frame to frame.
 
-The drain writes the whole output grid of every frame. Bands that no window writes take no slot and are written by the
-drain itself with the fill value: for each tile column it keeps the next band to write, and before an image tile of
-band r it writes fill tiles for the bands from that point up to r - 1. After the end-of-frame message it writes fill
-tiles for every remaining band of every tile column, at lower priority than image tiles of the next frame. The drain
-keeps these tables for two frames, so one frame's remaining fill overlaps the next frame's image tiles.
+The drain writes every band of every frame's output grid exactly once. Bands that no window writes take no slot and
+are written by the drain itself as fill tiles, in which every pixel has the frame's fill value. Image tiles are
+drained ahead of fill tiles. For each frame and tile column the drain keeps the next band to write below the image and
+the number of bands above the image that still need fill, which is called the column's gap. The first image tile of a
+tile column, with band r, is written at once, and bands 0 to r - 1 become the gap. The later image tiles of the column
+follow in band order.
+
+Fill tiles are started only while no message can be taken. A fill tile that has started is finished, so an image tile
+waits for at most the four bursts of one fill tile to be queued. While a frame's image tiles arrive, the fill writes
+the gaps of its tile columns, from the band next to the image up to band 0. After the end-of-frame message it writes
+every band that is left in every tile column, the gap first and then the bands below the image. Where two frames have
+fill left, the older frame is served first. The drain keeps these tables for two frames, so one frame's remaining fill
+overlaps the next frame's image tiles. A message of the frame after next, whose tag is still held, waits until the
+older frame with that tag is done.
 
 Within the image of a convex input frame, the bands that hold image pixels in one tile column are contiguous, so each
-tile column's fill consists of one run above and one run below the image.
+tile column has at most one gap above its image and one run of fill below it. If a later image tile of a column skips
+bands, the skipped bands are written as fill tiles ahead of it.
 
 A tile is written as 4 bursts, one per tile row, each of 4 beats of 128 bits (INCR, 16-byte beats). Beat j of tile
 row q of tile (t, r) holds the pixels u = 32t + 8j to 32t + 8j + 7 of row v = 4r + q, pixel i in bits 16i + 15 to 16i
@@ -274,11 +285,14 @@ with bits 15 to 12 zero. Its address is
     ``DST_BASE`` + (4r + q) ``DST_STRIDE`` + 64t
 
 so bursts are 64-byte aligned and never cross a 4 KB boundary. The drain reads a tile row as two words from each bank,
-substitutes the fill value for unflagged pixels, sends the beats, and releases the slot after its last read. Up to 8
-bursts may be outstanding. A response other than OKAY sets the sticky ``AXI_ERROR`` event; the data is not sent again.
+substitutes the fill value for unflagged pixels, sends the beats, and releases the slot after its last read. Three
+half rows are read ahead of the data channel, so a tile takes 16 fabric cycles when the channel is always ready. Up to
+8 bursts may be outstanding. A response other than OKAY sets the sticky ``AXI_ERROR`` event, and the data is not sent
+again.
 
-A frame is done when its end-of-frame message has been taken, every one of its tiles has been written and every
-response has been received. The drain then raises ``FRAME_DONE`` and counts the frame.
+A frame is done when its end-of-frame message has been taken, every one of its tiles has been written, every response
+has been received and every earlier frame has been reported done. The drain then raises ``FRAME_DONE`` and counts the
+frame, so frames are reported done in the order in which they started.
 
 3.10 Pipeline and latency
 -------------------------

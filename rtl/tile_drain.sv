@@ -64,11 +64,16 @@ module tile_drain
   localparam int COUNT_BITS    = 4;
   localparam int HALF_PIXELS   = 16;
   localparam int BEAT_PIXELS   = 8;
+  localparam int HALF_DEPTH    = 3;
   localparam int SLOT_COLUMNS  = COLUMN_BITS - MACRO_BITS;
 
   localparam logic [1:0] FRAME_IDLE  = 2'd0;
   localparam logic [1:0] FRAME_IMAGE = 2'd1;
   localparam logic [1:0] FRAME_FILL  = 2'd2;
+
+  // The tile controller tags the first frame after a reset 1 and alternates
+  // from there, so frames are reported done in tag order starting at 1.
+  localparam logic FIRST_TAG = 1'b1;
 
   logic link_reset;
   logic channel_reset;
@@ -108,112 +113,207 @@ module tile_drain
   // Frame tables
   // --------------------------------------------------------------------------
 
-  // Tables per frame tag
+  // Per frame tag and tile column: the next band to write below the image,
+  // and the count of bands above the first image tile still to be filled.
+  // This gap is filled from the band next to the image up to band 0.
 
-  logic [1:0]             frame_state_q      [2];
-  descriptor_t            frame_descriptor_q [2];
-  logic [COLUMN_BITS-1:0] fill_column_q      [2];
-  logic                   fill_first_q;
-  logic [RANK_BITS-1:0]   next_band          [2][TILE_COLUMNS];
+  logic [1:0]              frame_state_q      [2];
+  descriptor_t             frame_descriptor_q [2];
+  logic [COLUMN_BITS-1:0]  fill_cursor_q      [2];
+  logic [1:0]              gap_pending_q;
+  logic                    oldest_tag_q;
+  logic [RANK_BITS-1:0]    next_band          [2][TILE_COLUMNS];
+  logic [BAND_BITS-1:0]    gap_bands          [2][TILE_COLUMNS];
+  logic [TILE_COLUMNS-1:0] gap_open           [2];
+  logic [COLUMN_BITS-1:0]  first_gap_column   [2];
 
-  logic                   message_tag;
-  logic [1:0]             message_state;
-  logic                   message_workable;
-  logic                   message_end;
-  logic                   message_gap;
-  logic [1:0]             fill_work;
-  logic                   fill_tag;
-  logic                   fill_open;
-  logic                   lookup_tag;
-  logic [COLUMN_BITS-1:0] lookup_column;
-  logic [RANK_BITS-1:0]   lookup_next;
-  logic                   schedule;
-  logic                   table_init;
-  logic                   eof_take;
-  logic                   gap_job;
-  logic                   image_job;
-  logic                   fill_step;
-  logic                   fill_job;
-  logic                   fill_advance;
-  logic                   job_start;
-  logic                   enter_fill;
-  logic [1:0]             done_ready;
-  logic                   done_tag;
+  logic                    message_tag;
+  logic [1:0]              message_state;
+  logic                    message_workable;
+  logic                    message_end;
+  logic [1:0]              fill_work;
 
-  logic                   job_valid_q;
-  logic                   job_tag_q;
-  logic [COUNT_BITS-1:0]  burst_count_q [2];
+  logic                    job_valid_q;
+  logic                    job_tag_q;
+  logic [COUNT_BITS-1:0]   burst_count_q [2];
 
   assign message_tag      = message_q.frame_tag;
   assign message_state    = frame_state_q[message_tag];
   assign message_end      = message_q.kind == MESSAGE_END_OF_FRAME;
   assign message_workable = message_valid_q && (message_state != FRAME_FILL);
 
-  // Fill work, older frame first
+  // Lowest column with a gap
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      fill_work[k] = (frame_state_q[k] == FRAME_FILL)
-                  && (fill_column_q[k] < frame_descriptor_q[k].out_tcols);
+      first_gap_column[k] = '0;
+      for (int c = TILE_COLUMNS - 1; c >= 0; c--) begin
+        if (gap_open[k][c]) begin
+          first_gap_column[k] = COLUMN_BITS'(c);
+        end
+      end
     end
   end
 
-  assign fill_tag  = (&fill_work) ? fill_first_q : fill_work[1];
+  // Fill work: gaps before the end of frame, every column after it
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      fill_work[k] = ((frame_state_q[k] == FRAME_IMAGE) && gap_pending_q[k])
+                  || ((frame_state_q[k] == FRAME_FILL) && (fill_cursor_q[k] < frame_descriptor_q[k].out_tcols));
+    end
+  end
 
-  // Next-band read for the message or the fill
-  assign lookup_tag    = message_workable ? message_tag : fill_tag;
-  assign lookup_column = message_workable ? message_q.tcol : fill_column_q[fill_tag];
-  assign lookup_next   = next_band[lookup_tag][lookup_column];
-  assign message_gap   = lookup_next < {1'b0, message_q.band};
-  assign fill_open     = lookup_next < frame_descriptor_q[fill_tag].out_bands;
+  // --------------------------------------------------------------------------
+  // Table lookup
+  // --------------------------------------------------------------------------
 
-  // Messages, with the fill tiles before them in their column, go ahead of
-  // the fill that follows an end of frame.
+  // The column of the waiting message and the column of the fill are read
+  // and judged in one cycle and acted on in the next. The fill column is
+  // chosen a cycle before its read. Every action writes the tables or moves
+  // a cursor, so a lookup is used only when neither of the two cycles before
+  // it took an action.
+
+  logic                   fill_tag_next;
+  logic                   fill_tag_q;
+  logic [COLUMN_BITS-1:0] fill_column_q;
+  logic [RANK_BITS-1:0]   message_next;
+  logic                   message_fresh;
+  logic                   message_in_order;
+  logic [BAND_BITS-1:0]   message_band;
+  logic [RANK_BITS-1:0]   fill_next;
+  logic [BAND_BITS-1:0]   fill_gap;
+  logic                   fill_gap_open;
+  logic                   fill_after_end;
+  logic                   fill_below_open;
+  logic [BAND_BITS-1:0]   fill_band;
+  logic                   action;
+  logic                   action_q;
+
+  logic                   lookup_valid_q;
+  logic                   lookup_message_q;
+  logic                   lookup_tag_q;
+  logic [COLUMN_BITS-1:0] lookup_column_q;
+  logic [BAND_BITS-1:0]   lookup_band_q;
+  logic                   lookup_in_order_q;
+  logic                   lookup_fresh_q;
+  logic                   lookup_work_q;
+  logic                   lookup_gap_q;
+  logic                   lookup_open_q;
+  logic                   lookup_after_end_q;
+
+  // Message column
+  assign message_next     = message_tag ? next_band[1][message_q.tcol] : next_band[0][message_q.tcol];
+  assign message_fresh    = message_next == '0;
+  assign message_in_order = message_fresh || (message_next >= {1'b0, message_q.band});
+  assign message_band     = message_in_order ? message_q.band : message_next[BAND_BITS-1:0];
+
+  // Fill column, older frame first
+  assign fill_tag_next   = fill_work[oldest_tag_q] ? oldest_tag_q : !oldest_tag_q;
+  assign fill_next       = fill_tag_q ? next_band[1][fill_column_q] : next_band[0][fill_column_q];
+  assign fill_gap        = fill_tag_q ? gap_bands[1][fill_column_q] : gap_bands[0][fill_column_q];
+  assign fill_gap_open   = fill_gap != '0;
+  assign fill_after_end  = frame_state_q[fill_tag_q] == FRAME_FILL;
+  assign fill_below_open = fill_after_end && (fill_next < frame_descriptor_q[fill_tag_q].out_bands);
+  assign fill_band       = fill_gap_open ? fill_gap - 1'b1 : fill_next[BAND_BITS-1:0];
+
+  always_ff @(posedge clk_fabric) begin
+    if (link_reset) begin
+      action_q       <= 1'b1;
+      lookup_valid_q <= 1'b0;
+      fill_tag_q     <= FIRST_TAG;
+    end else begin
+      action_q       <= action;
+      lookup_valid_q <= !action && !action_q;
+      fill_tag_q     <= fill_tag_next;
+    end
+  end
+
+  always_ff @(posedge clk_fabric) begin
+    fill_column_q <= fill_cursor_q[fill_tag_next];
+  end
+
+  always_ff @(posedge clk_fabric) begin
+    lookup_message_q   <= message_workable;
+    lookup_tag_q       <= message_workable ? message_tag : fill_tag_q;
+    lookup_column_q    <= message_workable ? message_q.tcol : fill_column_q;
+    lookup_band_q      <= message_workable ? message_band : fill_band;
+    lookup_in_order_q  <= message_in_order;
+    lookup_fresh_q     <= message_fresh;
+    lookup_work_q      <= fill_work[fill_tag_q];
+    lookup_gap_q       <= fill_gap_open;
+    lookup_open_q      <= fill_gap_open || fill_below_open;
+    lookup_after_end_q <= fill_after_end;
+  end
+
+  // --------------------------------------------------------------------------
+  // Scheduling
+  // --------------------------------------------------------------------------
+
+  // Image tiles go ahead of every fill tile, and the fill runs only while no
+  // message waits. The first image tile of a column is written at once and
+  // leaves the bands above it to the fill as the gap. A later skip in the
+  // same column, which contiguous image bands never leave, is filled ahead
+  // of its tile.
+
+  logic schedule;
+  logic table_init;
+  logic eof_take;
+  logic message_tile;
+  logic image_job;
+  logic skip_job;
+  logic fill_step;
+  logic fill_job;
+  logic fill_advance;
+  logic job_start;
+  logic next_write;
+  logic gap_write;
+
   assign schedule     = !job_valid_q;
   assign table_init   = schedule && message_workable && (message_state == FRAME_IDLE);
   assign eof_take     = schedule && message_workable && (message_state == FRAME_IMAGE) && message_end;
-  assign gap_job      = schedule && message_workable && (message_state == FRAME_IMAGE) && !message_end && message_gap;
-  assign image_job    = schedule && message_workable && (message_state == FRAME_IMAGE) && !message_end && !message_gap;
-  assign fill_step    = schedule && !message_workable && (|fill_work);
-  assign fill_job     = fill_step && fill_open;
-  assign fill_advance = fill_step && !fill_open;
-  assign job_start    = gap_job || image_job || fill_job;
-  assign enter_fill   = (table_init && message_end) || eof_take;
+  assign message_tile = schedule && message_workable && (message_state == FRAME_IMAGE) && !message_end
+                     && lookup_valid_q && lookup_message_q;
+  assign image_job    = message_tile && lookup_in_order_q;
+  assign skip_job     = message_tile && !lookup_in_order_q;
+  assign fill_step    = schedule && !message_workable && lookup_valid_q && !lookup_message_q && lookup_work_q;
+  assign fill_job     = fill_step && lookup_open_q;
+  assign fill_advance = fill_step && !lookup_open_q && lookup_after_end_q;
+  assign job_start    = image_job || skip_job || fill_job;
+  assign next_write   = image_job || skip_job || (fill_job && !lookup_gap_q);
+  assign gap_write    = (image_job && lookup_fresh_q) || (fill_job && lookup_gap_q);
+  assign action       = table_init || eof_take || job_start || fill_advance;
 
   assign message_consume = (table_init && message_end) || eof_take || image_job;
 
-  // Frame done
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      done_ready[k] = (frame_state_q[k] == FRAME_FILL)
-                   && (fill_column_q[k] >= frame_descriptor_q[k].out_tcols)
-                   && (burst_count_q[k] == '0)
-                   && !(job_valid_q && (job_tag_q == 1'(k)));
-    end
-  end
+  // --------------------------------------------------------------------------
+  // Frame sequence
+  // --------------------------------------------------------------------------
 
-  assign done_tag = !done_ready[0];
+  logic done_ready;
+
+  // Only the oldest frame can be reported done
+  assign done_ready = (frame_state_q[oldest_tag_q] == FRAME_FILL)
+                   && (fill_cursor_q[oldest_tag_q] >= frame_descriptor_q[oldest_tag_q].out_tcols)
+                   && (burst_count_q[oldest_tag_q] == '0)
+                   && !(job_valid_q && (job_tag_q == oldest_tag_q));
 
   always_ff @(posedge clk_fabric) begin
     if (link_reset) begin
       frame_state_q[0] <= FRAME_IDLE;
       frame_state_q[1] <= FRAME_IDLE;
-      fill_first_q     <= 1'b0;
+      oldest_tag_q     <= FIRST_TAG;
       frame_done       <= 1'b0;
     end else begin
-      frame_done <= |done_ready;
+      frame_done <= done_ready;
 
-      if (|done_ready) begin
-        frame_state_q[done_tag] <= FRAME_IDLE;
+      if (done_ready) begin
+        frame_state_q[oldest_tag_q] <= FRAME_IDLE;
+        oldest_tag_q                <= !oldest_tag_q;
       end
 
       if (table_init) begin
         frame_state_q[message_tag] <= message_end ? FRAME_FILL : FRAME_IMAGE;
       end else if (eof_take) begin
         frame_state_q[message_tag] <= FRAME_FILL;
-      end
-
-      if (enter_fill && (frame_state_q[!message_tag] != FRAME_FILL)) begin
-        fill_first_q <= message_tag;
       end
     end
   end
@@ -224,12 +324,26 @@ module tile_drain
     end
   end
 
+  // The fill cursor follows the lowest gap until the end of frame, then
+  // sweeps every column once.
   always_ff @(posedge clk_fabric) begin
     for (int k = 0; k < 2; k++) begin
       if ((table_init || eof_take) && (message_tag == 1'(k))) begin
-        fill_column_q[k] <= '0;
-      end else if (fill_advance && (fill_tag == 1'(k))) begin
-        fill_column_q[k] <= fill_column_q[k] + 1'b1;
+        fill_cursor_q[k] <= '0;
+      end else if (frame_state_q[k] == FRAME_IMAGE) begin
+        fill_cursor_q[k] <= first_gap_column[k];
+      end else if (fill_advance && (lookup_tag_q == 1'(k))) begin
+        fill_cursor_q[k] <= lookup_column_q + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_fabric) begin
+    if (link_reset) begin
+      gap_pending_q <= '0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        gap_pending_q[k] <= (frame_state_q[k] == FRAME_IMAGE) && (|gap_open[k]);
       end
     end
   end
@@ -242,40 +356,56 @@ module tile_drain
   logic [BAND_BITS-1:0]   job_band_q;
   logic                   job_image_q;
   logic                   job_slot_q;
+  logic [9:0]             job_stride_q;
   logic [1:0]             job_row_q;
+  logic                   job_half_q;
   logic                   job_ready_q;
   logic [OFFSET_BITS-1:0] job_offset_q;
   logic [UNIT_BITS-1:0]   job_base_q;
-  logic                   job_new_tag;
-  logic [COLUMN_BITS-1:0] job_new_column;
-  logic [BAND_BITS-1:0]   job_new_band;
-  logic [9:0]             job_stride;
+  logic [RANK_BITS-1:0]   job_next_band;
+  logic [OFFSET_BITS-6:0] product_low;
+  logic [OFFSET_BITS-6:0] product_high;
   logic                   push;
   logic                   queue_room;
   logic                   burst_room;
 
-  assign job_new_tag    = fill_job ? fill_tag : message_tag;
-  assign job_new_column = fill_job ? fill_column_q[fill_tag] : message_q.tcol;
-  assign job_new_band   = image_job ? message_q.band : lookup_next[BAND_BITS-1:0];
-  assign job_stride     = frame_descriptor_q[job_tag_q].dst_stride;
+  assign job_next_band = {1'b0, lookup_band_q} + 1'b1;
 
   for (genvar k = 0; k < 2; k++) begin : g_frame
     for (genvar c = 0; c < TILE_COLUMNS; c++) begin : g_column
+      logic                 select;
       logic [RANK_BITS-1:0] next_q;
+      logic [BAND_BITS-1:0] gap_q;
+
+      assign select = job_start && (lookup_tag_q == 1'(k)) && (lookup_column_q == COLUMN_BITS'(c));
 
       always_ff @(posedge clk_fabric) begin
         if (table_init && (message_tag == 1'(k))) begin
           next_q <= '0;
-        end else if (job_start && (job_new_tag == 1'(k)) && (job_new_column == COLUMN_BITS'(c))) begin
-          next_q <= {1'b0, job_new_band} + 1'b1;
+        end else if (select && next_write) begin
+          next_q <= job_next_band;
+        end
+      end
+
+      always_ff @(posedge clk_fabric) begin
+        if (table_init && (message_tag == 1'(k))) begin
+          gap_q <= '0;
+        end else if (select && gap_write) begin
+          gap_q <= lookup_band_q;
         end
       end
 
       assign next_band[k][c] = next_q;
+      assign gap_bands[k][c] = gap_q;
+      assign gap_open[k][c]  = gap_q != '0;
     end
   end
 
-  // Four bursts a tile, address base + (4r + q) stride + t in 64-byte units
+  // Four bursts a tile, address base + (4r + q) stride + t in 64-byte units.
+  // The product 4r stride is formed in two steps of five stride bits.
+  assign product_low  = {job_band_q, 2'b00} * job_stride_q[4:0];
+  assign product_high = {job_band_q, 2'b00} * job_stride_q[9:5];
+
   always_ff @(posedge clk_fabric) begin
     if (link_reset) begin
       job_valid_q <= 1'b0;
@@ -288,19 +418,25 @@ module tile_drain
 
   always_ff @(posedge clk_fabric) begin
     if (job_start) begin
-      job_tag_q    <= job_new_tag;
-      job_column_q <= job_new_column;
-      job_band_q   <= job_new_band;
+      job_tag_q    <= lookup_tag_q;
+      job_column_q <= lookup_column_q;
+      job_band_q   <= lookup_band_q;
       job_image_q  <= image_job;
       job_slot_q   <= message_q.slot;
+      job_stride_q <= frame_descriptor_q[lookup_tag_q].dst_stride;
+      job_base_q   <= frame_descriptor_q[lookup_tag_q].dst_base;
       job_row_q    <= '0;
+      job_half_q   <= 1'b0;
       job_ready_q  <= 1'b0;
+    end else if (job_valid_q && !job_ready_q && !job_half_q) begin
+      job_offset_q <= OFFSET_BITS'(product_low);
+      job_base_q   <= job_base_q + UNIT_BITS'(job_column_q);
+      job_half_q   <= 1'b1;
     end else if (job_valid_q && !job_ready_q) begin
-      job_offset_q <= OFFSET_BITS'({job_band_q, 2'b00}) * OFFSET_BITS'(job_stride);
-      job_base_q   <= frame_descriptor_q[job_tag_q].dst_base + UNIT_BITS'(job_column_q);
+      job_offset_q <= job_offset_q + {product_high, 5'b00000};
       job_ready_q  <= 1'b1;
     end else if (push) begin
-      job_offset_q <= job_offset_q + OFFSET_BITS'(job_stride);
+      job_offset_q <= job_offset_q + OFFSET_BITS'(job_stride_q);
       job_row_q    <= job_row_q + 1'b1;
     end
   end
@@ -482,10 +618,11 @@ module tile_drain
   assign read_last      = entry_release_q[read_entry] && read_half_q;
   assign buffered       = {1'b0, fifo_count_q} + 3'(stage_valid_q[0]) + 3'(stage_valid_q[1]) + 3'(stage_valid_q[2]);
 
-  // Two half rows buffered or in flight. A read may start in the cycle that
-  // frees one, so beats leave every cycle.
+  // Three half rows buffered or in flight. A half row is popped five cycles
+  // after its read starts and a read may start in the cycle that frees one,
+  // so beats leave every cycle.
   assign read_start = read_available
-                   && ((buffered < 3'd2) || ((buffered == 3'd2) && beat_pop))
+                   && ((buffered < 3'(HALF_DEPTH)) || ((buffered == 3'(HALF_DEPTH)) && beat_pop))
                    && (!read_last || release_free);
 
   assign read_info.image        = entry_image_q[read_entry];
@@ -548,15 +685,18 @@ module tile_drain
   // Data channel
   // --------------------------------------------------------------------------
 
-  logic [HALF_PIXELS*PIXEL_BITS-1:0] fifo_pixels_q [2];
-  logic [QUEUE_BITS:0]               fifo_burst_q  [2];
-  logic [1:0]                        fifo_last_q;
-  logic                              fifo_write_q;
-  logic                              fifo_read_q;
+  logic [HALF_PIXELS*PIXEL_BITS-1:0] fifo_pixels_q [HALF_DEPTH];
+  logic [QUEUE_BITS:0]               fifo_burst_q  [HALF_DEPTH];
+  logic [HALF_DEPTH-1:0]             fifo_last_q;
+  logic [1:0]                        fifo_write_q;
+  logic [1:0]                        fifo_read_q;
   logic                              beat_high_q;
   logic                              head_ok;
   logic                              head_drop;
   logic                              data_handshake;
+  logic [HALF_PIXELS*PIXEL_BITS-1:0] head_pixels;
+  logic [QUEUE_BITS:0]               head_burst;
+  logic                              head_last;
   logic [BEAT_PIXELS*PIXEL_BITS-1:0] beat_pixels;
 
   always_ff @(posedge clk_fabric) begin
@@ -567,8 +707,13 @@ module tile_drain
     end
   end
 
+  // Entry at the read pointer, which stays below 3
+  assign head_pixels = fifo_read_q[1] ? fifo_pixels_q[2] : fifo_pixels_q[{1'b0, fifo_read_q[0]}];
+  assign head_burst  = fifo_read_q[1] ? fifo_burst_q[2]  : fifo_burst_q[{1'b0, fifo_read_q[0]}];
+  assign head_last   = fifo_read_q[1] ? fifo_last_q[2]   : fifo_last_q[{1'b0, fifo_read_q[0]}];
+
   // Half rows of dropped bursts are discarded without a beat
-  assign head_ok        = (fifo_burst_q[fifo_read_q] - data_pointer_q) < (tail_q - data_pointer_q);
+  assign head_ok        = (head_burst - data_pointer_q) < (tail_q - data_pointer_q);
   assign data_valid     = (fifo_count_q != '0) && head_ok;
   assign head_drop      = (fifo_count_q != '0) && !head_ok;
   assign data_handshake = m_axi_wvalid && m_axi_wready;
@@ -578,17 +723,17 @@ module tile_drain
 
   always_ff @(posedge clk_fabric) begin
     if (channel_reset) begin
-      fifo_write_q <= 1'b0;
-      fifo_read_q  <= 1'b0;
+      fifo_write_q <= '0;
+      fifo_read_q  <= '0;
       fifo_count_q <= '0;
       beat_high_q  <= 1'b0;
       data_open_q  <= 1'b0;
     end else begin
       if (stage_valid_q[2]) begin
-        fifo_write_q <= !fifo_write_q;
+        fifo_write_q <= (fifo_write_q == 2'(HALF_DEPTH - 1)) ? 2'd0 : fifo_write_q + 1'b1;
       end
       if (beat_pop) begin
-        fifo_read_q <= !fifo_read_q;
+        fifo_read_q <= (fifo_read_q == 2'(HALF_DEPTH - 1)) ? 2'd0 : fifo_read_q + 1'b1;
       end
       fifo_count_q <= fifo_count_q + 2'(stage_valid_q[2]) - 2'(beat_pop);
 
@@ -602,7 +747,7 @@ module tile_drain
     end
   end
 
-  assign beat_pixels = fifo_pixels_q[fifo_read_q][beat_high_q*BEAT_PIXELS*PIXEL_BITS +: BEAT_PIXELS*PIXEL_BITS];
+  assign beat_pixels = head_pixels[beat_high_q*BEAT_PIXELS*PIXEL_BITS +: BEAT_PIXELS*PIXEL_BITS];
 
   always_comb begin
     for (int i = 0; i < BEAT_PIXELS; i++) begin
@@ -611,7 +756,7 @@ module tile_drain
   end
 
   assign m_axi_wvalid = data_valid && fabric_rst_n_sync;
-  assign m_axi_wlast  = fifo_last_q[fifo_read_q] && beat_high_q;
+  assign m_axi_wlast  = head_last && beat_high_q;
   assign m_axi_wstrb  = 16'hffff;
 
   // --------------------------------------------------------------------------
