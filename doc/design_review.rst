@@ -42,8 +42,8 @@ The findings are listed below in the order in which they were reported.
      - Handshake outputs gated by the asynchronously asserted reset of their domain; ``ahb_hreadyout`` low in fabric
        reset; each end of a hand-off reset by either domain's reset (specification 5.2).
      - ``reset_core``, ``reset_fabric``: each reset alone on a handshake cycle in mid-traffic, an access in the first
-       cycle after it ends. The four-state reset simulation with ``clk_core`` stopped for the lock time is a project
-       script of the sign-off run.
+       cycle after it ends. ``make check-reset``: a four-state simulation with ``clk_core`` stopped for the lock time,
+       in which no control output may be unknown.
    * - R3
      - Toggle hand-offs lose their parity when one domain is reset: the PLL keeps its defaults while the register
        reads back the programmed value, or a fabric reset commits reset values mid-frame, or a slot is freed twice.
@@ -129,7 +129,9 @@ The findings are listed below in the order in which they were reported.
      - At a frame change, 40 tiles complete together, and a tile column that the next frame needs early can wait
        behind the others, stalling the input by over 200 cycles in rotated back-to-back frames.
      - serious
-     - Image tiles are drained ahead of all fill tiles, and fill tiles need no slot (specification 3.9).
+     - Image tiles are drained ahead of all fill tiles, and fill tiles need no slot; a pass that finds a tile
+       column short of a slot marks it and goes on, and the done tiles of every marked column are sent first
+       (specification 3.8, 3.9).
      - ``rotated``: back-to-back frames at magnification 0.625 and rotation 2 degrees, ``s_axis_tready`` never drops.
    * - S4
      - Slots keep old pixels after a reset, and a later frame that covers fewer pixels shows them.
@@ -137,3 +139,9 @@ The findings are listed below in the order in which they were reported.
      - Every slot's written flags are cleared after any reset before ``s_axis_tready`` rises, and the drain
        substitutes the fill value for every unflagged pixel (specification 3.7, 3.8).
      - ``reset_core``, ``reset_fabric``: the frame after the reset covers fewer pixels than the one before.
+
+3 Open coverage
+===============
+
+Some covering runs need the routed layout, which does not exist yet: the power and drop figures (R7, R9), hold at the
+fast corner on the macro pins (R10) and the idle power figure (R11). These rows stay open until those runs are made.

@@ -237,18 +237,24 @@ pass, for each tile column:
 2. Each of the bands r_t and r_t + 1 with first(t, r) <= y + 2 gets a free slot, unless it has one already. Slots are
    taken through a free-slot pointer, not by band parity.
 
-The input may accept row y + 2 only after the pass of row y has given every such band a slot. A pass that finds no free
-slot for a band is repeated after each slot release, and the input waits meanwhile. Before row 1 of a frame a pass
-for row -1 runs. At the end of the frame's last row every open band completes, and the remaining bands are left to the
-drain (section 3.9).
+A tile column that has no free slot for such a band is marked short, and the pass goes on with the next column. Each
+time a slot of a short column has been cleared, the column is taken up again and the slot goes to the band that lacks
+one. The pass ends once it has visited every tile column and no column is short, and the next pass starts only then.
+The input may accept row y + 2 only after the pass of row y has ended, so the input waits while any column is short.
+
+Before row 1 of a frame a pass for row -1 runs. Row 0 carries no windows, so this pass completes the bands with
+last(t, r) <= 0, which take no slot, and gives slots to the bands r_t and r_t + 1 with first(t, r) <= 1. At the end of
+the frame's last row every open band completes, and the remaining bands are left to the drain (section 3.9).
 
 Lane writes look up the slot of band V div 4 in tile column U div 32 among the filling slots of that column. A write
 that finds no slot is dropped and sets the sticky ``SLOT_MISS`` event; the allocation rule above excludes it.
 
-A done slot is handed to the fabric side (section 3.9), which reads it and then releases it. A released slot is
-cleared: its 8 words in each of the 4 banks get their flags zeroed, in bank write cycles that no lane uses, and the slot
-is then free. After any reset every word of the 20 bank macros is cleared, one macro of each bank at a time (640 cycles), before the
-input accepts data.
+A done slot is handed to the fabric side (section 3.9), which reads it and then releases it. The done slots of short
+columns are handed over first, lowest tile column first and no more of a column than it lacks, together with one done
+slot of each column whose two slots are both done. The other done slots follow in the order in which their bands
+complete. A released slot is cleared: its 8 words in each of the 4 banks get their flags zeroed, in bank write cycles
+that no lane uses, and the slot is then free. After any reset every word of the 20 bank macros is cleared, one macro
+of each bank at a time (640 cycles), before the input accepts data.
 
 3.9 Tile drain
 --------------

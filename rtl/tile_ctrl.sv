@@ -82,15 +82,14 @@ module tile_ctrl
   localparam logic [3:0] CURSOR_LOAD       = 4'd1;
   localparam logic [3:0] CURSOR_SUB_T      = 4'd2;
   localparam logic [3:0] CURSOR_ADD_FOUR_T = 4'd3;
-  localparam logic [3:0] CURSOR_ADD_ROW    = 4'd4;
-  localparam logic [3:0] CURSOR_SUB_ROW    = 4'd5;
-  localparam logic [3:0] CURSOR_ADD_SLOPE  = 4'd6;
-  localparam logic [3:0] CURSOR_SUB_S      = 4'd7;
-  localparam logic [3:0] CURSOR_ROW_STEP   = 4'd8;
-  localparam logic [3:0] CURSOR_ROW_TARGET = 4'd9;
-  localparam logic [3:0] CURSOR_SEARCH     = 4'd10;
-  localparam logic [3:0] CURSOR_SWEEP      = 4'd11;
-  localparam logic [3:0] CURSOR_DRAIN      = 4'd12;
+  localparam logic [3:0] CURSOR_SUB_ROW    = 4'd4;
+  localparam logic [3:0] CURSOR_ADD_SLOPE  = 4'd5;
+  localparam logic [3:0] CURSOR_SUB_S      = 4'd6;
+  localparam logic [3:0] CURSOR_ROW_STEP   = 4'd7;
+  localparam logic [3:0] CURSOR_ROW_TARGET = 4'd8;
+  localparam logic [3:0] CURSOR_SEARCH     = 4'd9;
+  localparam logic [3:0] CURSOR_SWEEP      = 4'd10;
+  localparam logic [3:0] CURSOR_DRAIN      = 4'd11;
 
   localparam logic [RANK_BITS:0] DELTA_PLUS_ONE  = (RANK_BITS+1)'(1);
   localparam logic [RANK_BITS:0] DELTA_MINUS_ONE = '1;
@@ -160,15 +159,22 @@ module tile_ctrl
   logic [SLOT_COUNT-1:0]    slot_free;
   logic [SLOT_COUNT-1:0]    slot_filling;
   logic [SLOT_COUNT-1:0]    slot_done;
+  logic [SLOT_COUNT-1:0]    slot_available;
   logic [SLOT_COUNT-1:0]    report_hit;
   logic [RANK_BITS-1:0]     column_rank   [TILE_COLUMNS];
   logic [TILE_COLUMNS-1:0]  column_pointer;
+  logic [TILE_COLUMNS-1:0]  column_short_band;
+  logic [TILE_COLUMNS-1:0]  column_short_next;
+  logic [TILE_COLUMNS-1:0]  column_short;
 
   always_comb begin
     for (int i = 0; i < SLOT_COUNT; i++) begin
-      slot_free[i]    = slot_state[i] == SLOT_FREE;
-      slot_filling[i] = slot_state[i] == SLOT_FILLING;
-      slot_done[i]    = slot_state[i] == SLOT_DONE;
+      slot_free[i]      = slot_state[i] == SLOT_FREE;
+      slot_filling[i]   = slot_state[i] == SLOT_FILLING;
+      slot_done[i]      = slot_state[i] == SLOT_DONE;
+      slot_available[i] = (slot_state[i] == SLOT_FREE)
+                       || (slot_state[i] == SLOT_DRAINING)
+                       || (slot_state[i] == SLOT_CLEARING);
     end
   end
 
@@ -205,6 +211,9 @@ module tile_ctrl
   logic        cursor_search_q;
   logic        request_valid_q;
   logic        pass_finish_q;
+  logic        swept_q;
+  logic        any_short_q;
+  logic        pass_settled;
   logic        cursor_idle;
   logic        frame_end_apply;
   logic        switch_apply;
@@ -313,6 +322,8 @@ module tile_ctrl
   // They step by 4T a band, 32S a column and one row a pass, and stay below
   // 2^32 in magnitude for any 20-bit S and T. A step takes two cycles: the
   // action and addend are registered first, so the add runs from registers.
+  // Row 0 carries no windows, so the row -1 pass takes y = 0 in last and
+  // prior, and the pass of row 0 steps only the two first margins.
 
   localparam int OPERAND_FOUR_T = 0;
   localparam int OPERAND_SLOPE  = 1;
@@ -373,6 +384,16 @@ module tile_ctrl
   logic [RANK_BITS-1:0]   target_read;
   logic [COLUMN_BITS-1:0] end_column;
   logic [COLUMN_BITS-1:0] next_column;
+  logic [COLUMN_BITS-1:0] retry_scan_q;
+  logic [COLUMN_BITS-1:0] retry_column_q;
+  logic [COLUMN_BITS-1:0] retry_check;
+  logic                   retry_step;
+  logic                   cleared_valid_q;
+  logic [COLUMN_BITS-1:0] cleared_column_q;
+  logic                   retry_enable;
+  logic                   retry_hit;
+  logic                   retry_short_band;
+  logic                   retry_short_next;
 
   assign column_count     = active_settings.out_tcols;
   assign band_count       = active_settings.out_bands;
@@ -437,7 +458,7 @@ module tile_ctrl
           cursor_state_next         = CURSOR_ROW_STEP;
           next_operand[OPERAND_ROW] = 1'b1;
           next_negate               = 1'b1;
-          next_enable               = 4'b1111;
+          next_enable               = cursor_search_q ? 4'b1100 : 4'b1111;
         end
       end
 
@@ -455,12 +476,6 @@ module tile_ctrl
       end
 
       CURSOR_ADD_FOUR_T: begin
-        cursor_state_next         = CURSOR_ADD_ROW;
-        next_operand[OPERAND_ROW] = 1'b1;
-        next_enable               = 4'b0011;
-      end
-
-      CURSOR_ADD_ROW: begin
         cursor_state_next         = CURSOR_SUB_ROW;
         next_operand[OPERAND_ROW] = 1'b1;
         next_negate               = 1'b1;
@@ -576,6 +591,10 @@ module tile_ctrl
                                           : {1'b0, cursor_column_q} - 1'b1;
       end
 
+      CURSOR_DRAIN: begin
+        target_index = {1'b0, retry_column_q};
+      end
+
       default: begin
         target_index = cursor_ascending_q ? {1'b0, cursor_column_q} + 7'd2
                                           : {1'b0, cursor_column_q} - 7'd2;
@@ -676,20 +695,25 @@ module tile_ctrl
   logic       emit_write_q;
   logic       emit_read_q;
   logic [1:0] emit_count_q;
+  logic       emit_push;
   logic       decision_pop;
+  logic       retry_valid_q;
+  logic       retry_take;
 
   assign emit_room = emit_count_q != 2'd2;
 
-  assign emit_new.column     = cursor_column_q;
-  assign emit_new.band       = cursor_band_q;
+  // A retry entry carries the column's stored band and the bands it lacks
+  assign emit_push           = emit || retry_take;
+  assign emit_new.column     = retry_enable ? retry_column_q : cursor_column_q;
+  assign emit_new.band       = retry_enable ? target_read : cursor_band_q;
   assign emit_new.complete   = emit_complete;
-  assign emit_new.need_first = first_margin_q[MARGIN_MSB] && cursor_below_end_q;
-  assign emit_new.need_next  = next_first_margin_q[MARGIN_MSB] && cursor_next_below_q;
-  assign emit_new.set_rank   = cursor_search_q;
+  assign emit_new.need_first = retry_enable ? retry_short_band : first_margin_q[MARGIN_MSB] && cursor_below_end_q;
+  assign emit_new.need_next  = retry_enable ? retry_short_next : next_first_margin_q[MARGIN_MSB] && cursor_next_below_q;
+  assign emit_new.set_rank   = cursor_search_q && !retry_enable;
   assign emit_new.last       = sweep_done;
 
   always_ff @(posedge clk_table) begin
-    if (emit) begin
+    if (emit_push) begin
       emit_entry_q[emit_write_q] <= emit_new;
     end
   end
@@ -700,13 +724,13 @@ module tile_ctrl
       emit_read_q  <= 1'b0;
       emit_count_q <= '0;
     end else begin
-      if (emit) begin
+      if (emit_push) begin
         emit_write_q <= !emit_write_q;
       end
       if (decision_pop) begin
         emit_read_q <= !emit_read_q;
       end
-      emit_count_q <= emit_count_q + {1'b0, emit} - {1'b0, decision_pop};
+      emit_count_q <= emit_count_q + {1'b0, emit_push} - {1'b0, decision_pop};
     end
   end
 
@@ -748,6 +772,8 @@ module tile_ctrl
   logic [SLOTS-1:0]       decision_upper;
   logic                   decision_pointer_write;
   logic                   decision_pointer;
+  logic                   short_band_new;
+  logic                   short_next_new;
 
   logic [COLUMN_BITS-1:0] request_column_q;
   logic                   request_complete_q;
@@ -818,24 +844,20 @@ module tile_ctrl
   assign first_slot   = free_pointer ? info_pointer : !info_pointer;
 
   // The pointer names the slot to take next, which is also the older of two
-  // held slots.
+  // held slots. A column left short of a slot is marked, and the pass goes on.
   always_comb begin
     decision_allocate      = '0;
     decision_upper         = '0;
     decision_pointer_write = 1'b0;
     decision_pointer       = first_slot;
-    decision_pop           = 1'b0;
-    if (decision_active) begin
-      if (head.complete) begin
-        decision_pop = 1'b1;
-      end else if (want_band && want_next) begin
+    if (decision_active && !head.complete) begin
+      if (want_band && want_next) begin
         if (free_pointer && free_other) begin
           decision_allocate[first_slot]  = 1'b1;
           decision_allocate[!first_slot] = 1'b1;
           decision_upper[!first_slot]    = 1'b1;
           decision_pointer_write         = 1'b1;
           decision_pointer               = first_slot;
-          decision_pop                   = 1'b1;
         end else if (free_pointer || free_other) begin
           decision_allocate[first_slot] = 1'b1;
           decision_pointer_write        = 1'b1;
@@ -847,13 +869,14 @@ module tile_ctrl
           decision_upper[first_slot]    = want_next && !want_band;
           decision_pointer_write        = 1'b1;
           decision_pointer              = !first_slot;
-          decision_pop                  = 1'b1;
         end
-      end else begin
-        decision_pop = 1'b1;
       end
     end
   end
+
+  assign decision_pop   = decision_active;
+  assign short_band_new = want_band && !free_pointer && !free_other;
+  assign short_next_new = want_next && !(want_band ? free_pointer && free_other : free_pointer || free_other);
 
   assign decision_write = decision_active && (head.complete || head.set_rank || (|decision_allocate));
 
@@ -861,11 +884,41 @@ module tile_ctrl
     if (!core_rst_n) begin
       request_valid_q <= 1'b0;
       bubble_q        <= 1'b0;
-      pass_finish_q   <= 1'b0;
     end else begin
       request_valid_q <= decision_write;
       bubble_q        <= decision_write;
-      pass_finish_q   <= decision_pop && head.last && !abort;
+    end
+  end
+
+  // Pass end: every column visited and none short
+  assign pass_settled = swept_q
+                     && !pass_finish_q
+                     && !any_short_q
+                     && (emit_count_q == '0)
+                     && !info_valid_q
+                     && !retry_valid_q;
+
+  always_ff @(posedge clk_table) begin
+    if (!core_rst_n || abort) begin
+      swept_q       <= 1'b0;
+      pass_finish_q <= 1'b0;
+    end else begin
+      if (decision_pop && head.last) begin
+        swept_q <= 1'b1;
+      end else if (pass_finish_q) begin
+        swept_q <= 1'b0;
+      end
+      pass_finish_q <= pass_settled;
+    end
+  end
+
+  // A column marked in this cycle counts at once
+  always_ff @(posedge clk_table) begin
+    if (!core_rst_n || abort) begin
+      any_short_q <= 1'b0;
+    end else begin
+      any_short_q <= (|column_short)
+                  || (decision_active && !head.complete && (short_band_new || short_next_new));
     end
   end
 
@@ -888,9 +941,11 @@ module tile_ctrl
   // Message sender: scan
   // --------------------------------------------------------------------------
 
-  // Done slots of a column without a free slot go first, lowest column
-  // first, as the row -1 pass waits on them in that order. Other done slots
-  // follow the order in which bands complete, which the sign of S gives.
+  // Done slots go first from the columns that a pass left short, as many as
+  // each lacks, and one from a column whose two slots are both done. These go
+  // lowest column first, the order in which the row -1 pass marks them. Other
+  // done slots follow the order in which bands complete, which the sign of S
+  // gives.
 
   logic [SCAN_BITS-1:0]     scan_count_q;
   logic                     round_valid_q;
@@ -936,7 +991,9 @@ module tile_ctrl
     for (int c = 0; c < TILE_COLUMNS; c++) begin
       column_done0[c]  = slot_done[2*c];
       column_done1[c]  = slot_done[2*c+1];
-      column_urgent[c] = !slot_free[2*c] && !slot_free[2*c+1];
+      column_urgent[c] = (column_short_band[c] && column_short_next[c])
+                      || (column_short[c] && !slot_available[2*c] && !slot_available[2*c+1])
+                      || (slot_done[2*c] && slot_done[2*c+1]);
       column_tag0[c]   = slot_tag[2*c];
       column_tag1[c]   = slot_tag[2*c+1];
     end
@@ -1173,6 +1230,65 @@ module tile_ctrl
   end
 
   // --------------------------------------------------------------------------
+  // Retries of short columns
+  // --------------------------------------------------------------------------
+
+  // After its sweep a pass stays open while any column is short. A column
+  // whose clear has just finished is checked first, and a rotating count
+  // checks the others, one a cycle. A short column with a free slot is
+  // queued again with the bands that it lacks. A column queued twice is
+  // harmless, because every decision reads the column afresh.
+
+  assign retry_enable = (cursor_state_q == CURSOR_DRAIN) && !frame_end_pending_q;
+  assign retry_take   = retry_valid_q && retry_enable && emit_room;
+  assign retry_step   = !retry_valid_q || retry_take;
+  assign retry_check  = cleared_valid_q ? cleared_column_q : retry_scan_q;
+
+  always_comb begin
+    retry_hit        = 1'b0;
+    retry_short_band = 1'b0;
+    retry_short_next = 1'b0;
+    for (int c = 0; c < TILE_COLUMNS; c++) begin
+      if (retry_check == COLUMN_BITS'(c)) begin
+        retry_hit = column_short[c] && (slot_free[2*c] || slot_free[2*c+1]);
+      end
+      if (retry_column_q == COLUMN_BITS'(c)) begin
+        retry_short_band = column_short_band[c];
+        retry_short_next = column_short_next[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_table) begin
+    if (!core_rst_n || !retry_enable) begin
+      retry_valid_q   <= 1'b0;
+      retry_scan_q    <= '0;
+      cleared_valid_q <= 1'b0;
+    end else begin
+      if (retry_step) begin
+        retry_valid_q  <= retry_hit;
+        retry_column_q <= retry_check;
+      end
+
+      if (retry_step && !cleared_valid_q) begin
+        retry_scan_q <= (retry_scan_q == COLUMN_BITS'(TILE_COLUMNS - 1)) ? '0 : retry_scan_q + 1'b1;
+      end
+
+      if (clear_finish) begin
+        cleared_valid_q <= 1'b1;
+      end else if (retry_step) begin
+        cleared_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_table) begin
+    if (clear_finish) begin
+      cleared_column_q <= clear_column_q;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Slot table
   // --------------------------------------------------------------------------
 
@@ -1244,6 +1360,8 @@ module tile_ctrl
   for (genvar c = 0; c < TILE_COLUMNS; c++) begin : g_column
     logic                 pointer_q;
     logic [RANK_BITS-1:0] rank_q;
+    logic                 short_band_q;
+    logic                 short_next_q;
     logic                 column_request;
 
     assign column_request = request_valid_q && (request_column_q == COLUMN_BITS'(c));
@@ -1262,8 +1380,22 @@ module tile_ctrl
       end
     end
 
-    assign column_pointer[c] = pointer_q;
-    assign column_rank[c]    = rank_q;
+    // Bands still without a slot
+    always_ff @(posedge clk_table) begin
+      if (!core_rst_n || abort) begin
+        short_band_q <= 1'b0;
+        short_next_q <= 1'b0;
+      end else if (decision_active && !head.complete && (head.column == COLUMN_BITS'(c))) begin
+        short_band_q <= short_band_new;
+        short_next_q <= short_next_new;
+      end
+    end
+
+    assign column_pointer[c]    = pointer_q;
+    assign column_rank[c]       = rank_q;
+    assign column_short_band[c] = short_band_q;
+    assign column_short_next[c] = short_next_q;
+    assign column_short[c]      = short_band_q || short_next_q;
   end
 
   // --------------------------------------------------------------------------
