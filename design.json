@@ -65,12 +65,12 @@
       "+test=r1_minus2 +pll_lock_ns=200",
       "+test=r1_half +pll_lock_ns=200",
       "+test=stalls +pll_lock_ns=200",
-      "+test=reset_core +seed=1 +pll_lock_ns=200",
       "+test=reset_core +seed=2 +pll_lock_ns=200",
       "+test=reset_fabric +pll_lock_ns=200",
       "+test=settings +pll_lock_ns=200",
       "+test=rotated +pll_lock_ns=200",
-      "+test=idle +pll_lock_ns=200"
+      "+test=idle +pll_lock_ns=200",
+      "+test=tall +pll_lock_ns=200"
     ]
   },
   "spec": "doc/specification.rst",

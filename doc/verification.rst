@@ -33,6 +33,7 @@ kit sequential cell models         The clock gate cell, from the platform's Veri
 ``clk_ref`` has a 10 ns period, or the period given by ``+period_ns``. ``clk_fabric`` has a 1.876 ns period and a
 start phase drawn from the seed. The core clock comes from the PLL model inside the design, and the ISP source is
 clocked by ``isp_clk_o``, as the ISP is. ``+pll_lock_ns=200`` shortens the PLL model's lock time from 2 us.
+``scan_en`` is held low, and ``scan_mode`` is low except in the last part of the ``settings`` run.
 
 Every bench model drives its outputs 0.1 ns after the rising edge and samples the design's outputs at the falling
 edge. Verilator evaluates logic on a derived clock (the PLL output, the clock gates) after the bench's updates at the
@@ -108,7 +109,7 @@ distinct banks and one output row, and first(t, r + 2) > last(t, r) + 2) held fo
 ======
 
 The runs are listed below. Each is started with ``+test=NAME``, ``+seed=N`` where given, and
-``+pll_lock_ns=200``. Together they take about 17 seconds in Verilator, after a build of about 30 seconds.
+``+pll_lock_ns=200``. Together they take about 26 seconds in Verilator, after a build of about 50 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -146,8 +147,8 @@ The runs are listed below. Each is started with ``+test=NAME``, ``+seed=N`` wher
        set, ``irq`` follows ``EVENT`` and ``CTRL`` and falls when the events are cleared. No burst is repeated.
      - R6
      - ``cycles``
-   * - ``reset_core`` (seeds 1 and 2)
-     - Two rounds, after odd and even counts of PLL writes and commits. A frame completes, then ``rst_n`` is
+   * - ``reset_core`` (seed 2)
+     - Four rounds, after odd and even counts of PLL writes and commits in turn. A frame completes, then ``rst_n`` is
        asserted on a cycle whose edge would take a mid-row beat, for 20 to 60 ns. ``s_axis_tready`` falls at once,
        the source holds the beat through the reset, ``s_axis_tready`` stays low for at least 128 core cycles after
        the release, an AHB read in the first fabric cycle after the release is served, and the PLL pins return to
@@ -163,15 +164,23 @@ The runs are listed below. Each is started with ``+test=NAME``, ``+seed=N`` wher
      - R2, R3, S1, S4
      - ``cycles``
    * - ``settings``
-     - Reset values, read-back with reserved bits and sign extension, unused addresses, two-cycle ERROR responses
-       to other sizes. Refused commits, one check broken at a time just past its limit, set ``COEF_ERROR`` and
-       leave the committed set in use; commits exactly at each limit are accepted. ``PLL_CFG`` written twice one
-       and two fabric cycles apart, six times at drifting reference phases: the second write waits, the pins show
-       only written values and end at the second, and the core clock period at ``isp_clk_o`` matches. Commits one
-       and two cycles apart, and a set register written behind a commit. A commit in mid-frame applies to the next
-       frame with another destination and fill; a commit in a frame's first row stays pending until the row ends.
-       A frame cut short by ``s_axis_tuser`` and a late ``s_axis_tlast`` set ``STREAM_ERROR``, and rows past
-       ``IN_H`` are discarded.
+     - Reset values, read-back with reserved bits and sign extension, unused addresses, two-cycle ERROR responses to
+       other sizes. Refused commits, one check broken at a time just past its limit, set ``COEF_ERROR`` and leave the
+       committed set in use; commits exactly at each limit are accepted. ``PLL_CFG`` written twice one and two fabric
+       cycles apart, six times at drifting reference phases: the second write waits, the pins show only written
+       values and end at the second, and the core clock period at ``isp_clk_o`` matches. ``BYPASS`` set at the same
+       dividers, then with a divider change: the pins follow and the core period is the reference period, 10 ns.
+       ``rst_n`` alone for 50 ns while bypassed returns the pins to their defaults and then to ``PLL_CFG``, so the
+       PLL relocks while the core clock runs from ``clk_ref``. ``s_axis_tready`` must not rise until 640 core cycles
+       after that lock, since the core release waits for it. ``PLL_CFG`` is then restored and the period checked
+       again. Commits one and two cycles apart, and a set register written behind a commit. A commit in mid-frame
+       applies to the next frame with another destination and fill; a commit in a frame's first row stays pending
+       until the row ends. A frame cut short by ``s_axis_tuser`` and a late ``s_axis_tlast`` set ``STREAM_ERROR``,
+       and rows past ``IN_H`` are discarded. Last, both resets are asserted, ``scan_mode`` is raised with ``scan_en``
+       low and the resets are released. The core period at ``isp_clk_o`` is the reference period and the PLL bypass
+       pin is high. ``rst_n``, released just after a core edge, reaches the core without a synchronizer, so
+       ``s_axis_tready`` rises by the 642nd core edge: the 640-cycle clear, the edge that ends the reset and the
+       ready register. The registers read their reset values and a frame of 256 x 8 pixels is bit-exact.
      - R4, S2
      - ``cycles``
    * - ``rotated``
@@ -186,6 +195,16 @@ The runs are listed below. Each is started with ``+test=NAME``, ``+seed=N`` wher
        then, ``BUSY`` is low, and no AXI traffic occurs in the idle window.
      - R6, R11
      - ``idle_start_ns``, ``idle_end_ns``, ``cycles``
+   * - ``tall``
+     - Two frames of 256 x 8 pixels at -2 degrees, at magnification 0.70 and 0.40, offset so that the top corner of
+       the image is the only inside pixel of its band, in tile columns 5 and 3. That pixel lies in bank 1 and is
+       written in the last beat of input row 1, while the first beat of row 2 writes bank 1 in another band. Then
+       three frames of 256 x 1,024 pixels at magnification 0.70 and 0 degrees, 0.625 and 0 degrees, and 0.70 and 2
+       degrees, in which a row step of a row base that is wrong by 2^-11 pixel or more moves the last rows past the
+       guard band. The rotated frame also checks with ``lane_result`` that the accumulators nominate every point
+       whose inverse lies inside. Every pixel bit-exact.
+     - R1
+     - ``cycles``
 
 4 Figures
 =========
@@ -214,3 +233,65 @@ power (findings R6, R7 and R11) are measured by the project's scripts on these r
 through ``pll_observe_pkg``, which the PLL model updates at each reference edge, so every file list that holds the
 model must also hold that package. Setup and hold of the PLL pins to the reference are timing checks, not
 testbench checks.
+
+6 Project checks
+================
+
+The checks below cover targets that the sign-off command does not measure. Each is a make target that prints its
+figures as ``FIGURE NAME VALUE`` lines and fails when a figure misses its limit or the run does not complete.
+``make -k own-checks`` runs all four.
+
+=================  =========================  ========  ==================================================================
+Target             Figure                     Limit     Input
+=================  =========================  ========  ==================================================================
+``check-reset``    ``reset_unknown_outputs``  0         RTL, ``tests/reset_check_tb.sv``
+``check-latency``  ``latency_cycles``         18        RTL, ``tests/latency_tb.sv``
+``check-shares``   ``slvt_share_pct``         28        placed database, ``scripts/check_shares.tcl``
+``check-shares``   ``utilization_pct``        none      placed database, ``scripts/check_shares.tcl``
+``check-scan``     ``scan_chains_passed``     16 of 16  netlist of the second global placement, ``tests/scan_shift_tb.sv``
+=================  =========================  ========  ==================================================================
+
+6.1 Reset
+---------
+
+The design is simulated in four states from an unknown start. Both resets are asserted at 0.5 ns and released
+together at 200 ns. The PLL model locks 1,500 ns after its settings become valid, so the core clock stays stopped
+for about 1,300 ns after the resets end. The PLL's bypass pin is held low over the first reference edge, before its
+register is reset, because the PLL model would otherwise pass an unknown edge to the core and reset the core
+flip-flops early. During the lock time the bench reads ``ID``, sets both enables in ``CTRL``, reads ``STATUS`` and
+``EVENT``, and offers a frame start on the stream. From 40 ns until 1,500 ns after lock, every single-bit output
+(``s_axis_tready``, ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_wlast``, ``m_axi_bready``, ``ahb_hreadyout``,
+``ahb_hresp``, ``irq`` and ``isp_clk_o``) is judged at each change and at each fabric clock edge. The figure is the
+number of these outputs that were unknown at any time. The run also fails if the core clock runs before lock or if
+``PLL_LOCK`` and ``CORE_READY`` are not set at the end.
+
+6.2 Latency
+-----------
+
+One frame of 256 x 12 pixels at magnification 0.625 and 2 degrees is run through the design with the testbench's
+ISP source, AXI memory and AHB master. For every beat in the input register of ``isp_rx``, the reference model's
+``lane_result`` gives the points that the beat's windows own. Each write of the bank write register of ``bank_xbar``
+is matched to one of these points by output column, row in the band and value. A write's latency counts the core
+edges from the one that loads the input register to the one at which the macro writes, which is how the budget of
+the specification counts its stages. Every owned point must be written exactly once, and the figure is the largest
+latency.
+
+6.3 SLVT share and utilization
+------------------------------
+
+The placed database is read after repair (``build/gdc/7_place.odb``). The SLVT share is the count of SLVT cells over
+all standard cells except taps and fillers. Utilization is the area of the same cells and of the macros over the core
+area. The flow derives the outline from the first synthesis, so utilization is recorded against the 52% starting
+target and has no limit.
+
+6.4 Scan shift
+--------------
+
+The stitched netlist is simulated with the kit's cell models and without timing, with ``scan_mode`` and ``scan_en``
+high and every clock at 10 ns, the core clock passing through the PLL bypass. The chain lengths are read from the
+stitching report. A different pseudo-random sequence is shifted into each of the 16 chains, and 96 bits are compared
+at each ``scan_out`` as many cycles later as the chain has flip-flops, inverted once for each stage because SDFH has
+only a QN output. A chain that starts with falling-edge flip-flops takes each bit half a cycle after it is driven, so
+its bits appear one cycle earlier. The kit
+models only the regular threshold flavour, so the low and super-low threshold cells are simulated with renamed
+copies of those models, made in the build folder at run time.

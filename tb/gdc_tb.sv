@@ -23,10 +23,12 @@ module gdc_tb;
   int unsigned seed         = 1;
   int unsigned random_state = 1;
   string       test_name    = "workload";
+  int          pll_lock_ns  = 2000;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("pll_lock_ns=%d", pll_lock_ns));
     if ($value$plusargs("period_ns=%f", ref_period)) begin
       if (ref_period <= 0.0) ref_period = 10.0;
     end
@@ -86,6 +88,7 @@ module gdc_tb;
   logic [31:0]  ahb_hrdata;
   logic         ahb_hresp;
   logic         irq;
+  logic         scan_mode = 1'b0;
   logic [15:0]  scan_out;
 
   // One slave on the bus
@@ -128,7 +131,7 @@ module gdc_tb;
     .ahb_hresp      (ahb_hresp),
     .irq            (irq),
     .scan_en        (1'b0),
-    .scan_mode      (1'b0),
+    .scan_mode      (scan_mode),
     .scan_in        (16'd0),
     .scan_out       (scan_out)
   );
@@ -471,11 +474,12 @@ module gdc_tb;
   logic [31:0] pll_value = PLL_CFG_RESET;
   int          pll_writes = 0;
 
+  // In bypass the core period is the reference period
   task automatic check_core_period(input logic [31:0] config_value, input string what);
     realtime start, measured, expected;
     int      cycles;
-    cycles   = int'(config_value[6:0]);
-    expected = 10.0 * real'(config_value[11:8]);
+    cycles   = config_value[16] ? 8 : int'(config_value[6:0]);
+    expected = config_value[16] ? 8.0 * ref_period : 10.0 * real'(config_value[11:8]);
     @(posedge isp_clk);
     start = $realtime;
     repeat (cycles) @(posedge isp_clk);
@@ -1205,7 +1209,7 @@ module gdc_tb;
     int         index, cut_index, narrow_index;
     power_on_reset();
     write_register(REG_CTRL, 32'h1);
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 4; round++) begin
       int parity;
       parity = (seed + round) % 2;
       pll_write_series(parity ? 3 : 2, $sformatf("round %0d PLL writes", round));
@@ -1451,6 +1455,7 @@ module gdc_tb;
       allowed = '{old_value, first_value, second_value};
       check_pll_pins(history_start, allowed, $sformatf("PLL pair %0d", pair));
     end
+    test_pll_bypass();
 
     // Two commits one cycle apart, same set
     first = build_set(256, 8, 0.7, 1.2, 0.3, 5.3, 77, 1);
@@ -1562,6 +1567,118 @@ module gdc_tb;
     check_irq("stream errors");
   endtask
 
+  // Bypass, a relock in bypass, and rst_n alone while the PLL is unlocked
+  task automatic test_pll_bypass();
+    logic [31:0] restore, bypass_same, bypass_relock;
+    logic [31:0] allowed[$];
+    int          history_start;
+    realtime     release_time, lock_time, ready_time;
+    restore       = pll_value;
+    bypass_same   = restore | 32'h0001_0000;
+    bypass_relock = pll_config((restore[6:0] == 7'd50) ? 51 : 50, 5) | 32'h0001_0000;
+    history_start = pll_observe_pkg::history.size();
+    write_register(REG_PLL_CFG, bypass_same);
+    pll_writes++;
+    pll_value = bypass_same;
+    wait_pll_settled(bypass_same, "PLL bypass");
+    allowed = '{restore, bypass_same};
+    check_pll_pins(history_start, allowed, "PLL bypass");
+
+    history_start = pll_observe_pkg::history.size();
+    write_register(REG_PLL_CFG, bypass_relock);
+    pll_writes++;
+    pll_value = bypass_relock;
+    wait_pll_settled(bypass_relock, "PLL relock in bypass");
+    allowed = '{bypass_same, bypass_relock};
+    check_pll_pins(history_start, allowed, "PLL relock in bypass");
+
+    // The pins return to their defaults and then to PLL_CFG, each a divider change, so the PLL stays unlocked
+    // until pll_lock_ns after the second while the core clock runs from clk_ref again
+    @(posedge isp_clk);
+    #(0.2);
+    rst_n = 1'b0;
+    #(50.0);
+    rst_n        = 1'b1;
+    release_time = $realtime;
+    @(negedge isp_clk);
+    while (s_axis_tready !== 1'b1 && $realtime - release_time < 50_000.0) @(negedge isp_clk);
+    ready_time = $realtime;
+    lock_time  = 0.0;
+    for (int i = history_start + 1; i < pll_observe_pkg::history.size(); i++) begin
+      if (pll_observe_pkg::history[i][10:0] !== pll_observe_pkg::history[i - 1][10:0]) begin
+        lock_time = pll_observe_pkg::history_time[i] - ref_period + real'(pll_lock_ns);
+      end
+    end
+    $display("note %0t ns: rst_n in bypass, PLL locked after %0.1f ns, s_axis_tready rose after %0.1f ns", $realtime,
+             lock_time - release_time, ready_time - release_time);
+    if (lock_time <= release_time) fail("rst_n in bypass: no divider change after the release");
+    if (ready_time < lock_time + 640.0 * ref_period) begin
+      fail($sformatf("rst_n in bypass: s_axis_tready rose %0.1f ns after the PLL locked, before the 640-cycle clear",
+                     ready_time - lock_time));
+    end
+    wait_status(STATUS_CORE_READY, 1'b1, 20_000.0, "rst_n in bypass");
+    wait_pll_settled(pll_value, "rst_n in bypass");
+
+    history_start = pll_observe_pkg::history.size();
+    write_register(REG_PLL_CFG, restore);
+    pll_writes++;
+    pll_value = restore;
+    wait_pll_settled(restore, "PLL bypass off");
+    allowed = '{bypass_relock, restore};
+    check_pll_pins(history_start, allowed, "PLL bypass off");
+  endtask
+
+  // Capture in scan mode, with scan_en low
+  task automatic test_scan_capture();
+    gdc_set_t    set;
+    int          index, edges;
+    realtime     start, measured;
+    set = build_set(256, 8, 0.7, -1.2, 0.6, 3.4, 4095, 1);
+    rst_n             = 1'b0;
+    fabric_rst_n      = 1'b0;
+    fabric_reset_time = $realtime;
+    #(40.0);
+    scan_mode = 1'b1;
+    #(40.0);
+    @(posedge clk_fabric);
+    #(0.1);
+    fabric_rst_n = 1'b1;
+    count_offset = frames_done;
+    pll_value    = PLL_CFG_RESET;
+
+    // Core clock from clk_ref whatever the PLL does
+    @(posedge isp_clk);
+    start = $realtime;
+    repeat (8) @(posedge isp_clk);
+    measured = $realtime - start;
+    if (measured - 8.0 * ref_period > 0.002 || 8.0 * ref_period - measured > 0.002) begin
+      fail($sformatf("scan_mode: 8 core periods take %0.3f ns", measured));
+    end
+    if (pll_observe_pkg::pins_now[11] !== 1'b1) fail("scan_mode: PLL bypass pin low");
+
+    // Released just after a core edge, the core leaves reset at the next edge, clears for 640 cycles and
+    // registers its ready, with no synchronizer stages in between
+    @(posedge isp_clk);
+    #(0.2);
+    rst_n = 1'b1;
+    edges = 0;
+    while (edges < 100_000) begin
+      @(posedge isp_clk);
+      edges++;
+      @(negedge isp_clk);
+      if (s_axis_tready === 1'b1) break;
+    end
+    $display("note %0t ns: scan_mode, s_axis_tready rose at core edge %0d after the release", $realtime, edges);
+    if (edges > 642) fail($sformatf("scan_mode: s_axis_tready rose at core edge %0d after the release, not by 642", edges));
+
+    check_reset_values("scan_mode");
+    apply_set(set, "scan_mode frame");
+    wait_input_ready();
+    send_frame(set, build_image(8, 4094), index);
+    wait_frames_done(frames_done + 1, 100_000.0, "scan_mode frame");
+    check_all_frames();
+  endtask
+
   task automatic test_settings();
     power_on_reset();
     test_registers();
@@ -1570,6 +1687,7 @@ module gdc_tb;
     test_frame_commits();
     test_stream_errors();
     check_all_frames();
+    test_scan_capture();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1596,6 +1714,61 @@ module gdc_tb;
                      u_isp.ready_drops, u_isp.drop_runs, u_isp.first_drop, u_isp.first_drop_frame, u_isp.first_drop_row));
     end
     wait_frames_done(3, 200_000.0, "rotated");
+    check_all_frames();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: tall frames, where an error in the row bases grows past the guard band
+  // --------------------------------------------------------------------------
+
+  // Inside pixels of one band of one tile column, all in the given bank
+  function automatic bit single_bank_band(input gdc_set_t set, input gdc_image_t image, input int bank);
+    for (int t = 0; t < int'(set.out_tcols); t++) begin
+      for (int r = 0; r < int'(set.out_bands); r++) begin
+        int inside_pixels, other_banks;
+        inside_pixels = 0;
+        other_banks   = 0;
+        for (int v = TILE_HEIGHT * r; v < TILE_HEIGHT * (r + 1); v++) begin
+          for (int u = TILE_WIDTH * t; u < TILE_WIDTH * (t + 1); u++) begin
+            if (pixel_inside(set, image, u, v)) begin
+              inside_pixels++;
+              if (u % 4 != bank) other_banks++;
+            end
+          end
+        end
+        if (inside_pixels != 0 && other_banks == 0) begin
+          $display("note: band %0d of tile column %0d holds %0d inside pixels, all in bank %0d", r, t, inside_pixels, bank);
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic test_tall();
+    gdc_set_t   set[5];
+    gdc_image_t image[5];
+    int         index[5];
+
+    // The top corner of the image alone in its band, in bank 1, written in the last beat of input row 1
+    set[0] = build_set(256, 8, 0.7, -2.0, 3.1, 17.2046, 4095, 1);
+    set[1] = build_set(256, 8, 0.4, -2.0, 3.9, 14.5277, 4095, 1);
+    for (int i = 0; i < 2; i++) begin
+      image[i] = build_image(8, 4094);
+      if (!single_bank_band(set[i], image[i], 1)) fail($sformatf("bench: corner frame %0d has no band in bank 1 only", i));
+    end
+
+    set[2] = build_set(256, 1024, 0.7, 0.0, 0.41, 2.3, 4095, 1);
+    set[3] = build_set(256, 1024, 0.625, 0.0, 0.73, 1.6, 4095, 1);
+    set[4] = build_set(256, 1024, 0.7, 2.0, 0.37, 1.9, 4095, 1);
+    for (int i = 2; i < 5; i++) image[i] = build_image(1024, 4094);
+    power_on_reset();
+    apply_set(set[0], "corner set");
+    wait_input_ready();
+    for (int i = 0; i < 5; i++) send_frame(set[i], image[i], index[i]);
+    for (int i = 1; i < 5; i++) commit_for_next(set[i], frame_ordinal[index[i - 1]], $sformatf("tall set %0d", i));
+    wait_frames_done(5, 400_000.0, "tall");
+    check_model_nomination(index[4]);
     check_all_frames();
   endtask
 
@@ -1661,7 +1834,7 @@ module gdc_tb;
     u_memory.random_state = 32'h2468_ACE1 ^ (seed * 32'h297A_2D39);
     $display("test %s, seed %0d, clk_ref period %0.3f ns", test_name, seed, ref_period);
     if (!(test_name inside {"workload", "r1_zero", "r1_plus2", "r1_minus2", "r1_half", "stalls", "reset_core",
-                            "reset_fabric", "settings", "rotated", "idle"})) begin
+                            "reset_fabric", "settings", "rotated", "idle", "tall"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_bench();
     end
@@ -1684,5 +1857,6 @@ module gdc_tb;
   initial begin #(0.001); if (test_name == "settings")     begin test_settings();      end_run(); end end
   initial begin #(0.001); if (test_name == "rotated")      begin test_rotated();       end_run(); end end
   initial begin #(0.001); if (test_name == "idle")         begin test_idle();          end_run(); end end
+  initial begin #(0.001); if (test_name == "tall")         begin test_tall();          end_run(); end end
 
 endmodule
