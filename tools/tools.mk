@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# tools.mk    Command lines of synthesis, layout and equivalence
+# tools.mk    Command lines of synthesis, layout, equivalence, simulation
 # ----------------------------------------------------------------------------
 
 # ----------------------------------------------------------------------------
@@ -82,6 +82,24 @@ endef
 
 space := $(subst ,, )
 comma := ,
+
+# ----------------------------------------------------------------------------
+# Simulation of the project's own checks
+# ----------------------------------------------------------------------------
+
+SIM_THREADS ?= 4
+
+# Four-state, from X. $(1) top, $(2) files and plusargs, $(3) log
+define simulate
+	poppy sim --threads $(SIM_THREADS) --timescale 1ns/1ps --top $(1) $(2) > $(3) 2>&1
+endef
+
+# Netlist with the kit's cell models, without their timing.
+# $(1) top, $(2) files and plusargs, $(3) cell model files, $(4) log
+define simulate_gates
+	poppy sim --threads $(SIM_THREADS) --timescale 1ns/1ps -nospecify --top $(1) \
+	  $(foreach cells,$(3),-v $(cells)) $(2) > $(4) 2>&1
+endef
 
 # ----------------------------------------------------------------------------
 # Installed tools
