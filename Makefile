@@ -28,9 +28,21 @@ SLOW_LIBS    := $(foreach vt,$(FLAVOURS),$(foreach group,$(CELL_GROUPS), \
                 $(LIB_DIR)/fakeregfile_128x64.lib \
                 $(VIEWS_DIR)/pll_core_ss.lib
 
+# Fast corner, for hold from the clock tree on; the SRAM has its typical view
+FAST_LIBS    := $(foreach vt,$(FLAVOURS),$(foreach group,$(CELL_GROUPS), \
+                  $(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_2*.lib*)))) \
+                $(LIB_DIR)/fakeregfile_128x64.lib \
+                $(VIEWS_DIR)/pll_core_ff.lib
+
 TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS    := $(foreach tag,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 MACRO_LEFS   := $(LEF_DIR)/fakeregfile_128x64.lef $(VIEWS_DIR)/pll_core.lef
+
+# Cell layouts for the GDS merge, and the layer map of the platform. The SRAM
+# and the PLL have no layout and stay abstract in the GDS.
+CELL_GDS     := $(foreach tag,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+LAYER_MAP    := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_ABSTRACT := fakeregfile_128x64 pll_core
 
 # Kit's routing bars, and flops without a scan twin
 DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
@@ -65,6 +77,7 @@ export FLOW_MACRO_LEFS   := $(MACRO_LEFS)
 export FLOW_PLATFORM_DIR := $(PLATFORM_DIR)
 export FLOW_DONT_USE     := $(DONT_USE)
 export FLOW_SDC          := $(SDC_FUNC)
+export FLOW_SDC_SHIFT    := $(SDC_SHIFT)
 export FLOW_REPORTS      := $(REPORTS)
 
 FLOW_COMMON  := flow/settings.tcl flow/load.tcl $(SDC_ALL) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
@@ -84,18 +97,24 @@ $(STAMPS)/$(1).sig: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "signature: $(1) changed"; fi
 endef
 
-# $(1) stage script, $(2) input database or empty, $(3) output base name
+# $(1) stage script, $(2) input database or empty, $(3) output base name,
+# $(4) further settings of the stage
 define stage
 	@mkdir -p $(BUILD) $(REPORTS)
-	FLOW_IN_DB=$(2) FLOW_NETLIST=$(BUILD)/synth/$(TOP).v FLOW_OUT=$(BUILD)/$(3) \
+	FLOW_IN_DB=$(2) FLOW_NETLIST=$(BUILD)/synth/$(TOP).v FLOW_OUT=$(BUILD)/$(3) $(4) \
 	$(call layout,$(1),$(BUILD)/$(3).log)
 endef
 
-.PHONY: all synth floorplan pdn scan_swap global_place_first scan_stitch global_place place ci ci-function \
-        ci-flow ci-checks equivalence signoff-early check-floorplan images clean FORCE
+# Stages from the clock tree on time the slow and the fast corner
+CORNERS      := FLOW_FAST_LIBS="$(FAST_LIBS)"
+
+.PHONY: all synth floorplan pdn scan_swap global_place_first scan_stitch global_place place cts global_route \
+        detail_route fill gds ci ci-function \
+        ci-flow ci-checks equivalence signoff-early check-floorplan own-checks check-reset check-latency \
+        check-shares check-scan images clean FORCE
 FORCE:
 
-all: place
+all: gds
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -156,6 +175,53 @@ $(BUILD)/7_place.odb: $(STAMPS)/place.sig
 	@grep -E '^(worst slack|tns|place:)' $(BUILD)/7_place.log
 
 # ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+
+FLOW_ROUTE   := $(FLOW_COMMON) $(FAST_LIBS) flow/report.tcl
+
+$(eval $(call signature,cts,$(BUILD)/7_place.odb flow/cts.tcl $(FLOW_ROUTE),$(DONT_USE)))
+cts: $(BUILD)/8_cts.odb
+$(BUILD)/8_cts.odb: $(STAMPS)/cts.sig
+	$(call stage,flow/cts.tcl,$(BUILD)/7_place.odb,8_cts,$(CORNERS))
+	@grep -E '^cts: ' $(BUILD)/8_cts.log
+
+$(eval $(call signature,global_route,$(BUILD)/8_cts.odb flow/global_route.tcl $(FLOW_ROUTE),$(DONT_USE)))
+global_route: $(BUILD)/9_global_route.odb
+$(BUILD)/9_global_route.odb: $(STAMPS)/global_route.sig
+	$(call stage,flow/global_route.tcl,$(BUILD)/8_cts.odb,9_global_route,$(CORNERS))
+	python3 scripts/congestion_image.py $(REPORTS)/congestion_map.txt $(REPORTS)/9_congestion.png
+	@grep -E '^global_route: ' $(BUILD)/9_global_route.log
+
+$(eval $(call signature,detail_route,$(BUILD)/9_global_route.odb flow/detail_route.tcl $(FLOW_ROUTE),$(DONT_USE)))
+detail_route: $(BUILD)/10_detail_route.odb
+$(BUILD)/10_detail_route.odb: $(STAMPS)/detail_route.sig
+	$(call stage,flow/detail_route.tcl,$(BUILD)/9_global_route.odb,10_detail_route,$(CORNERS))
+	@grep -E '^detail_route: ' $(BUILD)/10_detail_route.log
+
+# Fill and the final database, DEF, netlist and SPEF
+$(eval $(call signature,fill,$(BUILD)/10_detail_route.odb flow/final.tcl $(FLOW_ROUTE)))
+fill: $(BUILD)/11_final.odb
+$(BUILD)/11_final.odb: $(STAMPS)/fill.sig
+	$(call stage,flow/final.tcl,$(BUILD)/10_detail_route.odb,11_final,$(CORNERS))
+	@grep -E '^final: ' $(BUILD)/11_final.log
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+GDS_INPUTS   := $(BUILD)/11_final.odb scripts/merge_gds.py $(CELL_GDS) $(LAYER_MAP) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+$(eval $(call signature,gds,$(GDS_INPUTS),$(GDS_ABSTRACT)))
+gds: $(BUILD)/$(TOP).gds
+$(BUILD)/$(TOP).gds: $(STAMPS)/gds.sig
+	klayout -zz -r scripts/merge_gds.py -rd def_file=$(BUILD)/11_final.def -rd tech_file=$(LAYER_MAP) \
+	  -rd lef_files="$(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))" -rd gds_files="$(CELL_GDS)" \
+	  -rd abstract_cells="$(GDS_ABSTRACT)" -rd out_file=$@ > $(BUILD)/gds.log 2>&1 \
+	  || { tail -5 $(BUILD)/gds.log; exit 1; }
+	@grep -h 'merge_gds:' $(BUILD)/gds.log
+
+# ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
 
@@ -195,11 +261,77 @@ check-floorplan: $(BUILD)/6_global_place.odb
 	@grep -h 'check_floorplan: passed' $(BUILD)/check_floorplan.log
 
 # ----------------------------------------------------------------------------
+# Project checks beside sign-off
+# ----------------------------------------------------------------------------
+
+CHECKS         ?= $(BUILD)/checks
+MODEL_FILES    := tb/pll_observe_pkg.sv models/pll_core.v models/fakeregfile_128x64.v
+KIT_VERILOG    := $(PLATFORM_DIR)/verilog/stdcell
+ICG_MODEL      := $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# Limits of the specification
+LATENCY_LIMIT  := 18
+SLVT_LIMIT_PCT := 28
+
+# PLL lock time of the reset check, long enough for the fabric side to run
+# through its reset and several register accesses with the core clock stopped
+RESET_LOCK_NS  ?= 1500
+
+SHARES_DB      ?= $(BUILD)/7_place.odb
+SCAN_NETLIST   ?= $(BUILD)/6_global_place.v
+SCAN_CHAINS    ?= $(REPORTS)/scan_chains.txt
+
+own-checks: check-reset check-latency check-shares check-scan
+
+# Single-bit outputs from X through reset and the PLL lock time
+check-reset:
+	@mkdir -p $(CHECKS)
+	$(call simulate,reset_check_tb,$(MODEL_FILES) $(RTL_FILES) -v $(ICG_MODEL) tests/reset_check_tb.sv \
+	  +pll_lock_ns=$(RESET_LOCK_NS),$(CHECKS)/reset.log) \
+	  || { grep -h -e '^ERROR' -e '^unknown' -e '^FIGURE' $(CHECKS)/reset.log; exit 1; }
+	@grep -h '^FIGURE' $(CHECKS)/reset.log
+	@grep -q '^CHECK PASS' $(CHECKS)/reset.log
+
+# Core cycles from the input register to each output-bank write
+check-latency:
+	@mkdir -p $(CHECKS)
+	$(call simulate,latency_tb,$(MODEL_FILES) tb/gdc_model_pkg.sv $(RTL_FILES) -v $(ICG_MODEL) \
+	  tb/gdc_tb_isp.sv tb/gdc_tb_axi_memory.sv tb/gdc_tb_ahb_master.sv tests/latency_tb.sv \
+	  +pll_lock_ns=200 +limit=$(LATENCY_LIMIT),$(CHECKS)/latency.log) \
+	  || { grep -h -e '^ERROR' -e '^FIGURE' $(CHECKS)/latency.log; exit 1; }
+	@grep -h '^FIGURE' $(CHECKS)/latency.log
+	@grep -q '^CHECK PASS' $(CHECKS)/latency.log
+
+# SLVT share of the standard cells, and utilization for the record
+check-shares: $(SHARES_DB)
+	@mkdir -p $(CHECKS)
+	FLOW_IN_DB=$(SHARES_DB) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
+	$(call layout,scripts/check_shares.tcl,$(CHECKS)/shares.log) \
+	  || { grep -h -e '^FIGURE' -e 'check_shares: FAIL' $(CHECKS)/shares.log; exit 1; }
+	@grep -h -e '^FIGURE' -e 'check_shares: passed' $(CHECKS)/shares.log
+
+# The kit models the regular threshold flavour only. The other two flavours
+# have the same functions, so their models are renamed copies, made at run
+# time without the primitives that the copies share.
+check-scan: $(BUILD)/6_global_place.odb
+	@mkdir -p $(CHECKS)/cells
+	for flavour in L SL; do \
+	  awk '/^primitive/,/^endprimitive/ {next} {print}' $(KIT_VERILOG)/asap7sc7p5t_*_RVT_TT_*.v \
+	    | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" > $(CHECKS)/cells/asap7sc7p5t_$$flavour.v; \
+	done
+	$(call simulate_gates,scan_shift_tb,$(MODEL_FILES) $(SCAN_NETLIST) tests/scan_shift_tb.sv +chains=$(SCAN_CHAINS), \
+	  $(wildcard $(KIT_VERILOG)/asap7sc7p5t_*_RVT_TT_*.v) $(KIT_VERILOG)/empty.v $(CHECKS)/cells/asap7sc7p5t_L.v \
+	  $(CHECKS)/cells/asap7sc7p5t_SL.v,$(CHECKS)/scan.log) \
+	  || { grep -h -e '^chain' -e '^FIGURE' $(CHECKS)/scan.log; exit 1; }
+	@grep -h '^FIGURE' $(CHECKS)/scan.log
+	@grep -q '^CHECK PASS' $(CHECKS)/scan.log
+
+# ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 
 images: $(BUILD)/6_global_place.odb
-	for stage in 1_floorplan 2_pdn 6_global_place $(notdir $(basename $(wildcard $(BUILD)/7_place.def))); do \
+	for stage in 1_floorplan 2_pdn 6_global_place $(notdir $(basename $(wildcard $(BUILD)/7_place.def $(BUILD)/11_final.def))); do \
 	  IMAGE_DEF=$(BUILD)/$$stage.def IMAGE_PNG=$(REPORTS)/$$stage.png IMAGE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/image.tcl > $(BUILD)/image_$$stage.log 2>&1 || exit 1; \
 	done

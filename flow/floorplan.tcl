@@ -127,12 +127,11 @@ proc snap {value grid} {
 }
 
 # Fixes an instance with the lower-left corner of its outline at x, y,
-# whatever the orientation
+# whatever the orientation. The macros' pins lie on M4 at the track pitch
+# from their own origin, so the router can reach them only once place_macro
+# has moved the outline onto the track grid (by 12 to 30 nm here).
 proc place_fixed {inst x y orient} {
-  $inst setOrient $orient
-  $inst setLocation [um $x] [um $y]
-  set box [$inst getBBox]
-  $inst setLocation [expr {2 * [um $x] - [$box xMin]}] [expr {2 * [um $y] - [$box yMin]}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
 }
 
@@ -143,6 +142,31 @@ set pll_height     [expr {[$pll_master_obj getHeight] / double($dbu)}]
 set pll_x          [snap [expr {$core_llx + $pll_keepout}] $site_width]
 set pll_y          [snap [expr {$core_lly + $pll_keepout}] $row_height]
 place_fixed $pll $pll_x $pll_y R0
+
+# place_macro aligns the PLL's M4 pins with their tracks. The reference
+# clock pin lies on M5 on the south edge, so the PLL also moves east until
+# that pin is centred on an M5 track.
+set shift 0
+foreach iterm [$pll getITerms] {
+  if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+  set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+  if {[$layer getDirection] ne "VERTICAL"} continue
+  set box    [$iterm getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  foreach track [[$block findTrackGrid $layer] getGridX] {
+    if {$track >= $centre} {
+      set shift [expr {max($shift, $track - $centre)}]
+      break
+    }
+  }
+}
+lassign [$pll getLocation] origin_x origin_y
+$pll setPlacementStatus PLACED
+$pll setLocation [expr {$origin_x + $shift}] $origin_y
+$pll setPlacementStatus FIRM
+
+set pll_x          [expr {[[$pll getBBox] xMin] / double($dbu)}]
+set pll_y          [expr {[[$pll getBBox] yMin] / double($dbu)}]
 set keepout [list [expr {$pll_x - $pll_keepout}] [expr {$pll_y - $pll_keepout}] \
                   [expr {$pll_x + $pll_width + $pll_keepout}] [expr {$pll_y + $pll_height + $pll_keepout}]]
 
@@ -233,6 +257,84 @@ foreach channel $channels {
   }
 }
 set array_urx $x
+
+# The SRAM pins are 24 nm wide at the macro's edge, 48 nm from its M4 supply
+# stripes. Unless the nearest M5 track lies 2 to 12 nm outside the pin edge,
+# the router's first via of each pin breaks the spacing to those stripes
+# (over a thousand faults along a column). The SRAMs move east by a fraction
+# of a micron to put that track there. Back-to-back columns stay abutted
+# where one shift serves both, and otherwise open a gap of one M5 pitch,
+# since a few nanometres between their obstructions break the spacing rule.
+set via_tracks   [[$block findTrackGrid [[$block getTech] findLayer $sram_via_layer]] getGridX]
+set track_origin [lindex $via_tracks 0]
+set track_pitch  [expr {[lindex $via_tracks 1] - $track_origin}]
+lassign [lmap value $sram_via_window {um $value}] window_low window_high
+set window_centre [expr {($window_low + $window_high) / 2}]
+
+# Distance from the pin edge to the nearest track outside it, or -1 where
+# that lies outside the window
+proc track_room {edge shift} {
+  lassign $edge position side
+  set room [expr {($side * ($::track_origin - $position - $shift)) % $::track_pitch}]
+  return [expr {$room >= $::window_low && $room <= $::window_high ? $room : -1}]
+}
+
+# Rows of SRAMs that abut, west to east
+set chains   {}
+set previous ""
+foreach inst [lsort -command {apply {{a b} {
+  set box_a [$a getBBox]
+  set box_b [$b getBBox]
+  expr {[$box_a yMin] != [$box_b yMin] ? [$box_a yMin] - [$box_b yMin] : [$box_a xMin] - [$box_b xMin]}
+}}} $srams] {
+  set box [$inst getBBox]
+  if {$previous ne "" && [[$previous getBBox] xMax] == [$box xMin] && [[$previous getBBox] yMin] == [$box yMin]} {
+    lset chains end [concat [lindex $chains end] $inst]
+  } else {
+    lappend chains [list $inst]
+  }
+  set previous $inst
+}
+
+# Shifts of each chain by dynamic programming: a broken abutment costs more
+# than any distance from the window centre
+foreach chain $chains {
+  set states [dict create -1 [list 0 {}]]
+  foreach inst $chain {
+    set box [$inst getBBox]
+    set pin [[lindex [lmap iterm [$inst getITerms] {
+      expr {[[$iterm getMTerm] getSigType] in {POWER GROUND} ? [continue] : $iterm}
+    }] 0] getBBox]
+    set edge [expr {[$pin xMax] == [$box xMax] ? [list [$box xMax] 1] : [list [$box xMin] -1]}]
+    set next [dict create]
+    dict for {last state} $states {
+      lassign $state cost shifts
+      for {set shift 0} {$shift < 3 * $track_pitch} {incr shift} {
+        set room [track_room $edge $shift]
+        if {$room < 0} continue
+        if {$last < 0 || $shift == $last} {
+          set added 0
+        } elseif {$shift >= $last + $track_pitch} {
+          set added 1000
+        } else {
+          continue
+        }
+        set total [expr {$cost + $added + abs($room - $window_centre)}]
+        if {![dict exists $next $shift] || $total < [lindex [dict get $next $shift] 0]} {
+          dict set next $shift [list $total [concat $shifts $shift]]
+        }
+      }
+    }
+    set states $next
+  }
+  set best [lindex [lsort -real -index 0 [dict values $states]] 0]
+  foreach inst $chain shift [lindex $best 1] {
+    lassign [$inst getLocation] origin_x origin_y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$origin_x + $shift}] $origin_y
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Rows and taps

@@ -10,8 +10,19 @@ set_thread_count $thread_count
 # Libraries
 # ----------------------------------------------------------------------------
 
-foreach lib $::env(FLOW_SLOW_LIBS) {
-  read_liberty $lib
+# From the clock tree on, stages time the slow and the fast corner together
+if {[info exists ::env(FLOW_FAST_LIBS)] && $::env(FLOW_FAST_LIBS) ne ""} {
+  define_corners slow fast
+  foreach lib $::env(FLOW_SLOW_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FLOW_FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(FLOW_SLOW_LIBS) {
+    read_liberty $lib
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -41,6 +52,31 @@ source $::env(FLOW_PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Constraints behind the clock tree
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the tree's mean arrival, so the constraints are
+# read again once it stands. With both corners loaded, the shift mode is
+# timed beside the functional one, so that repair also covers the scan
+# inputs and the reset paths that the test-mode select opens.
+proc read_tree_constraints {} {
+  set ::clock_tree_built 1
+  if {[info exists ::env(FLOW_FAST_LIBS)] && $::env(FLOW_FAST_LIBS) ne ""} {
+    set_mode func
+    read_sdc $::env(FLOW_SDC)
+    read_sdc -mode shift $::env(FLOW_SDC_SHIFT)
+    define_scene shift_slow -mode shift -liberty $::env(FLOW_SLOW_LIBS)
+    define_scene shift_fast -mode shift -liberty $::env(FLOW_FAST_LIBS)
+    set_mode shift
+    set_propagated_clock [all_clocks]
+    set_mode func
+  } else {
+    read_sdc $::env(FLOW_SDC)
+  }
+  set_propagated_clock [all_clocks]
+}
 
 # ----------------------------------------------------------------------------
 # Saving

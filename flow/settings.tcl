@@ -46,6 +46,11 @@ set east_min_width     8.0
 # Rows are cut this far around each SRAM, leaving room for pin access
 set sram_halo          1.08
 
+# First vias of the SRAM pins: the layer, and how far outside the pin edge
+# its nearest track may lie
+set sram_via_layer     M5
+set sram_via_window    {0.002 0.012}
+
 # Channel sizing: flop growth from the scan swap, and the density that the
 # channel cells are planned at
 set scan_flop_growth   1.25
@@ -102,6 +107,38 @@ set placement_overflow 0.10
 set signal_layers      M2-M7
 set clock_layers       M4-M7
 set setup_margin       0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Root gates of the core clock, placed by the PLL before the tree is built
+set root_gate_match    {u_clk_rst.*u_icg}
+
+# Clock wires are estimated as M5, the middle of the clock layers, rather
+# than by the platform's mean of all layers.
+set clock_wire_layer   M5
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer  BUFx12_ASAP7_75t_L
+set clock_max_skew     40
+set hold_margin        10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Global routing capacity kept back on every signal layer, for the detailed
+# router's pin access and the vias down through the straps
+set route_adjustment   0.25
+set route_iterations   100
+set route_bottom_layer M2
+set route_top_layer    M7
+
+# Fill: filler cells only, of each threshold flavour, since a gap takes the
+# implant of its neighbours. Decap cells placed after routing can break wire
+# spacing on M1.
+set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ----------------------------------------------------------------------------
 # Scan

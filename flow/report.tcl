@@ -1,0 +1,55 @@
+# ----------------------------------------------------------------------------
+# report.tcl    Timing, clock and area figures of a flow stage
+# ----------------------------------------------------------------------------
+
+# Worst slack and total negative slack in each scene, one line a side
+proc report_flow_timing {stage} {
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} name {setup hold} {
+      set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+      set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+      puts [format "%s: %-10s %-5s worst %8.1f ps  tns %10.1f ps" $stage $corner $name $worst $total]
+    }
+  }
+  report_checks -path_delay max -group_path_count 5 -format end
+  report_checks -path_delay min -group_path_count 5 -format end
+  report_checks -path_delay max -fields {fanout cap slew}
+  report_checks -path_delay min -fields {fanout cap slew}
+}
+
+# Latency at register clock pins and skew of each clock
+proc report_flow_clocks {stage} {
+  report_clock_latency
+  report_clock_skew
+  report_clock_skew -hold
+  set corners [lsearch -all -inline -not -glob [lmap scene [sta::scenes] {$scene name}] shift_*]
+  foreach clock {clk_core clk_fabric clk_ref} {
+    foreach corner $corners {
+      puts [format "%s: %-10s %-5s mean arrival %6.1f ps" $stage $clock $corner [mean_clock_arrival $clock $corner]]
+    }
+  }
+}
+
+# Cell count and area without fill and taps, and the threshold flavours
+proc report_flow_area {stage} {
+  report_design_area
+  set count 0
+  set area 0
+  set flavours [dict create]
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} continue
+    incr count
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour]} {
+      dict incr flavours $flavour
+    }
+  }
+  puts [format "%s: %d cells, %.0f um2 with macros" $stage $count [expr {$area / double($::dbu * $::dbu)}]]
+  set counted [tcl::mathop::+ {*}[dict values $flavours]]
+  dict for {flavour number} $flavours {
+    puts [format "%s: %-2s %6d cells %5.1f %%" $stage $flavour $number [expr {100.0 * $number / $counted}]]
+  }
+}
