@@ -91,7 +91,28 @@ shift mode only, by 37 ps of setup at 5 reset paths and 30 ps of hold at
 6 scan inputs, and placement failed on the density limits. Both causes are
 mended in this run.
 
-5. Not run
+5. Sign-off on this layout
+--------------------------
+
+The same checks ran again on this layout. Placement (4 of 4 items),
+routing (6 of 6, no marker, open or short), clocks (19 of 19) and slack
+(42 of 42, both modes at every corner) passed. Sign-off's worst setup slack
+is +28.8 ps and its worst hold slack +9.2 ps. Electrical failed:
+
+::
+
+    slew/func/SS: 95 pins over; worst scan_enable_tree_1_34/A 0.4889 ns (at most 0.32)
+
+The repair in the clock tree stage, with both modes loaded, sized the
+scan-enable buffer ``scan_enable_tree_2_2`` down from x4 to x2, and the
+repair at global routing rebuffered the ``scan_en`` port net. The run with
+the functional mode alone had left that tree as scan stitching built it. The
+scan enable is held constant in both modes, so the flow's own timer does not
+check slew on it, while sign-off does. A dont_touch on the tree's cells and
+nets before repair did not keep the x4 buffer and was taken out again; the
+cause is open.
+
+6. Not run
 ----------
 
 The kit's DRC deck and LVS were not run on the GDS. The netlist of this run
