@@ -228,11 +228,31 @@ Figure                   Run         Definition
 =========================
 
 ``BANK_CONFLICT`` and ``SLOT_MISS`` cannot be reached with a set that the commit checks accept, so no run raises
-them. The four-state simulation with ``clk_core`` stopped for the lock time (finding R2) and the idle and full-load
-power (findings R6, R7 and R11) are measured by the project's scripts on these runs. The PLL pins are observed
+them. The four-state simulation with ``clk_core`` stopped for the lock time (finding R2) is the project check
+``check-reset`` (section 6). The idle and full-load power (findings R6, R7 and R11) are not measured yet, because they
+need the routed netlist's activity and no script for them exists. The PLL pins are observed
 through ``pll_observe_pkg``, which the PLL model updates at each reference edge, so every file list that holds the
 model must also hold that package. Setup and hold of the PLL pins to the reference are timing checks, not
 testbench checks.
+
+The mutant check of sign-off caught 27 of 30 mutants over all modules and 16 of 20 in control logic (the CI run of
+commit 2f2259a). The survivors are listed below with the reason no run catches them. None was shown to change no
+output, so each stays listed.
+
+==============================================  ==================================================================
+Survivor                                        Reason
+==============================================  ==================================================================
+``tile_drain`` release request kept over reset  a release left over from before a reset frees a slot that the
+                                                post-reset clear has already freed, and the clear ends before the
+                                                next allocation (shown on twelve aimed resets in a scratch bench)
+Line-buffer read enable stuck high at the pin   the macro's read clock is gated by the same enable, so the pin is
+                                                high at every read edge; it differs only with ``scan_en`` high
+``tile_ctrl`` table clock hold stuck high       keeps the table clock running, which changes power, not data
+``tile_drain`` order of a second skip inverted  a second skip in one tile column needs a non-convex image
+``tile_ctrl`` send priority by slope sign       changes the order of tile messages, not their content
+Bank read decode stuck high in one bank         all five macros of the bank read, the delayed select picks one
+``tile_ctrl`` free-slot pointer of one column   changes which slot a band takes, not its content
+==============================================  ==================================================================
 
 6 Project checks
 ================

@@ -7,7 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/gdc/synth/gdc_top.v"
-def   = "build/gdc/6_global_place.def"
+def   = "build/gdc/11_final.def"
+gds   = "build/gdc/gdc_top.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
