@@ -97,34 +97,34 @@ throughout fabric reset.
 
 The registers are listed below by offset. Reserved bits read as zero.
 
-======  ==============  ======  ===========  ==================================================================
-Offset  Name            Access  Reset        Fields
-======  ==============  ======  ===========  ==================================================================
-0x000   ``ID``          RO      0x4744_0104  block code 0x4744, version 1, ``LANES`` in bits 3:0
-0x004   ``CTRL``        RW      0x0000_0000  bit 0 ``IRQ_DONE_EN``, bit 1 ``IRQ_ERROR_EN``
-0x008   ``STATUS``      RO      --           bit 0 ``BUSY``, bit 1 ``COMMIT_PENDING``, bit 2 ``PLL_PENDING``, bit 3 ``PLL_LOCK``, bit 4 ``CORE_READY``
-0x00C   ``EVENT``       W1C     0x0000_0000  bit 0 ``FRAME_DONE``, bit 1 ``AXI_ERROR``, bit 2 ``COEF_ERROR``, bit 3 ``BANK_CONFLICT``, bit 4 ``STREAM_ERROR``, bit 5 ``SLOT_MISS``
-0x010   ``FRAME_COUNT`` RO      0x0000_0000  bits 15:0 frames done since fabric reset, wrapping
-0x020   ``IN_SIZE``     set     0x0600_0800  bits 11:0 ``IN_W``, bits 27:16 ``IN_H``
-0x024   ``OUT_SIZE``    set     0x00F0_0028  bits 5:0 ``OUT_TCOLS``, bits 25:16 ``OUT_BANDS``
-0x030   ``FWD_A``       set     0x0000_A000  bits 17:0, A
-0x034   ``FWD_B``       set     0x0000_0000  bits 17:0, B
-0x038   ``FWD_C``       set     0x0000_0000  bits 27:0, C
-0x03C   ``FWD_D``       set     0x0000_0000  bits 17:0, D
-0x040   ``FWD_E``       set     0x0000_A000  bits 17:0, E
-0x044   ``FWD_F``       set     0x0000_0000  bits 27:0, F
-0x050   ``INV_P``       set     0x0001_999A  bits 19:0, P
-0x054   ``INV_Q``       set     0x0000_0000  bits 19:0, Q
-0x058   ``INV_R``       set     0x0000_0000  bits 31:0, R
-0x05C   ``INV_S``       set     0x0000_0000  bits 19:0, S
-0x060   ``INV_T``       set     0x0001_999A  bits 19:0, T
-0x064   ``INV_W``       set     0x0000_0000  bits 31:0, W
-0x070   ``DST_BASE``    set     0x0000_0000  bits 31:6 destination of tile (0, 0), 64-byte aligned
-0x074   ``DST_STRIDE``  set     0x0000_0A00  bits 15:6 bytes between output rows, multiple of 64
-0x078   ``FILL``        set     0x0000_0000  bits 11:0 value of output pixels that no window writes
-0x07C   ``COMMIT``      WO      --           any write commits the set registers (section 6 of the specification)
-0x080   ``PLL_CFG``     RW      0x0000_0535  bits 6:0 ``FBDIV`` (53), bits 11:8 ``REFDIV`` (5), bit 16 ``BYPASS``
-======  ==============  ======  ===========  ==================================================================
+======  ===============  ======  ===========  ==================================================================
+Offset  Name             Access  Reset        Fields
+======  ===============  ======  ===========  ==================================================================
+0x000   ``ID``           RO      0x4744_0104  block code 0x4744, version 1, ``LANES`` in bits 3:0
+0x004   ``CTRL``         RW      0x0000_0000  bit 0 ``IRQ_DONE_EN``, bit 1 ``IRQ_ERROR_EN``
+0x008   ``STATUS``       RO      --           bit 0 ``BUSY``, bit 1 ``COMMIT_PENDING``, bit 2 ``PLL_PENDING``, bit 3 ``PLL_LOCK``, bit 4 ``CORE_READY``
+0x00C   ``EVENT``        W1C     0x0000_0000  bit 0 ``FRAME_DONE``, bit 1 ``AXI_ERROR``, bit 2 ``COEF_ERROR``, bit 3 ``BANK_CONFLICT``, bit 4 ``STREAM_ERROR``, bit 5 ``SLOT_MISS``
+0x010   ``FRAME_COUNT``  RO      0x0000_0000  bits 15:0 frames done since fabric reset, wrapping
+0x020   ``IN_SIZE``      set     0x0600_0800  bits 11:0 ``IN_W``, bits 27:16 ``IN_H``
+0x024   ``OUT_SIZE``     set     0x00F0_0028  bits 5:0 ``OUT_TCOLS``, bits 25:16 ``OUT_BANDS``
+0x030   ``FWD_A``        set     0x0000_A000  bits 17:0, A
+0x034   ``FWD_B``        set     0x0000_0000  bits 17:0, B
+0x038   ``FWD_C``        set     0x0000_0000  bits 27:0, C
+0x03C   ``FWD_D``        set     0x0000_0000  bits 17:0, D
+0x040   ``FWD_E``        set     0x0000_A000  bits 17:0, E
+0x044   ``FWD_F``        set     0x0000_0000  bits 27:0, F
+0x050   ``INV_P``        set     0x0001_999A  bits 19:0, P
+0x054   ``INV_Q``        set     0x0000_0000  bits 19:0, Q
+0x058   ``INV_R``        set     0x0000_0000  bits 31:0, R
+0x05C   ``INV_S``        set     0x0000_0000  bits 19:0, S
+0x060   ``INV_T``        set     0x0001_999A  bits 19:0, T
+0x064   ``INV_W``        set     0x0000_0000  bits 31:0, W
+0x070   ``DST_BASE``     set     0x0000_0000  bits 31:6 destination of tile (0, 0), 64-byte aligned
+0x074   ``DST_STRIDE``   set     0x0000_0A00  bits 15:6 bytes between output rows, multiple of 64
+0x078   ``FILL``         set     0x0000_0000  bits 11:0 value of output pixels that no window writes
+0x07C   ``COMMIT``       WO      --           any write commits the set registers (section 6 of the specification)
+0x080   ``PLL_CFG``      RW      0x0000_0535  bits 6:0 ``FBDIV`` (53), bits 11:8 ``REFDIV`` (5), bit 16 ``BYPASS``
+======  ===============  ======  ===========  ==================================================================
 
 The set registers (marked "set") read back the last value written. Their reset values form a valid set: a 2,048 x
 1,536 input scaled by 0.625 onto a 1,280 x 960 grid, destination 0, stride 2,560 bytes, fill 0. That set is also the

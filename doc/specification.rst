@@ -307,19 +307,19 @@ The budget from the input register to the output-bank write is given below. The 
 The input register takes the stream pins with no logic in front of it but the valid qualifier. The beat register
 behind it holds the decoded beat with its column, row and markers, and feeds the line buffer and the lanes.
 
-===============================================  ======
-Stage                                            Cycles
-===============================================  ======
-Input register                                   1
-Beat register, row and frame counters            1
-Line-buffer read, registered at the macro; window assembly   2
-Accumulators and candidate select                2
-Inverse map (pipelined multiply)                 3
-Window check and weights                         1
-Bilinear interpolation (two lerps) and rounding  3
-Crossbar lane side, bank side, bank write register   3
-Total                                            16
-===============================================  ======
+==========================================================  ======
+Stage                                                       Cycles
+==========================================================  ======
+Input register                                              1
+Beat register, row and frame counters                       1
+Line-buffer read, registered at the macro; window assembly  2
+Accumulators and candidate select                           2
+Inverse map (pipelined multiply)                            3
+Window check and weights                                    1
+Bilinear interpolation (two lerps) and rounding             3
+Crossbar lane side, bank side, bank write register          3
+Total                                                       16
+==========================================================  ======
 
 Each stage carries a valid bit. The only stall point is the input (``s_axis_tready``), so no stall signal fans out across
 the lanes. The end-of-row marker travels with the last beat of each row and leaves the pipeline after its writes.
@@ -327,8 +327,8 @@ the lanes. The end-of-row marker travels with the last beat of each row and leav
 4 Interfaces
 ============
 
-The ports, the stream and bus protocols and the register map are given in the interface document (doc/interface.rst,
-"Hallstatt-GDC Interface"), which also states the outcome wherever two requests meet on one address or resource.
+The ports, the stream and bus protocols and the register map are given in the document "Hallstatt-GDC Interface",
+which also states the outcome wherever two requests meet on one address or resource.
 
 5 Clocks and resets
 ===================
@@ -513,12 +513,12 @@ The wrapper registers only the data bits that its user needs (48 in the line buf
 drives the macro's other mask bits low, so those bits are never written. The line buffer writes whole words and its
 wrappers have no mask register.
 
-==============  =====  ============  ============  ============================================
-Use             Count  Write clock   Read clock    Organization
-==============  =====  ============  ============  ============================================
-Line buffer     4      ``clk_core``  ``clk_core``  512 words of 4 pixels, beat k in macro k div 128
-Output banks    20     ``clk_core``  ``clk_fabric``  bank b = u mod 4, macro k = u div 256, section 3.7
-==============  =====  ============  ============  ============================================
+============  =====  ============  ==============  ==================================================
+Use           Count  Write clock   Read clock      Organization
+============  =====  ============  ==============  ==================================================
+Line buffer   4      ``clk_core``  ``clk_core``    512 words of 4 pixels, beat k in macro k div 128
+Output banks  20     ``clk_core``  ``clk_fabric``  bank b = u mod 4, macro k = u div 256, section 3.7
+============  =====  ============  ==============  ==================================================
 
 10 Verification
 ===============
