@@ -21,6 +21,7 @@ Record                        Stage reached     WNS       TNS     Hold      Over
 09_global_route               global route      +15.0 ps  0       +9.9 ps   0         n/a     20,313 um2
 10_pin_access                 detailed route    n/a       n/a     n/a       0         1,731   20,313 um2
 11_detail_route               GDS               +21.3 ps  0       +9.9 ps   0         0       20,313 um2
+12_baseline_2f2259a           GDS               +19.3 ps  0       +8.9 ps   0         0       20,244 um2
 ============================  ================  ========  ======  ========  ========  ======  ==========
 
 Synthesis slacks are the synthesis tool's estimate of the layout. Up to
