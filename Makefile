@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile    Build of gdc_top from RTL through placement
+# Makefile    Build of gdc_top from RTL to GDS, views and sign-off
 # ----------------------------------------------------------------------------
 
 include tools/tools.mk
@@ -108,8 +108,8 @@ endef
 # Stages from the clock tree on time the slow and the fast corner
 CORNERS      := FLOW_FAST_LIBS="$(FAST_LIBS)"
 
-.PHONY: all synth floorplan pdn scan_swap global_place_first scan_stitch global_place place cts global_route \
-        detail_route fill gds ci ci-function \
+.PHONY: all synth floorplan pdn power-sources scan_swap global_place_first scan_stitch global_place place cts global_route \
+        detail_route eco fill gds views signoff ci ci-function \
         ci-flow ci-checks equivalence signoff-early check-floorplan own-checks check-reset check-latency \
         check-shares check-scan images clean FORCE
 FORCE:
@@ -142,6 +142,16 @@ $(eval $(call signature,pdn,$(BUILD)/1_floorplan.odb flow/pdn.tcl flow/bumps.tcl
 pdn: $(BUILD)/2_pdn.odb
 $(BUILD)/2_pdn.odb: $(STAMPS)/pdn.sig
 	$(call stage,flow/pdn.tcl,$(BUILD)/1_floorplan.odb,2_pdn)
+	@cmp -s $(REPORTS)/power_sources.toml $(POWER_SOURCES) \
+	  || { echo "pdn: $(POWER_SOURCES) differs from the grid's feed points; run make power-sources" >&2; \
+	       rm -f $@; exit 1; }
+
+# Feed points of the supplies for sign-off's drop analysis, from the bumps
+POWER_SOURCES := signoff/$(DESIGN)_power.toml
+
+power-sources: $(BUILD)/1_floorplan.odb
+	$(call stage,flow/pdn.tcl,$(BUILD)/1_floorplan.odb,2_pdn)
+	cp $(REPORTS)/power_sources.toml $(POWER_SOURCES)
 
 $(eval $(call signature,scan_swap,$(BUILD)/2_pdn.odb flow/scan_swap.tcl $(FLOW_COMMON)))
 scan_swap: $(BUILD)/3_scan_swap.odb
@@ -199,23 +209,30 @@ $(BUILD)/10_detail_route.odb: $(STAMPS)/detail_route.sig
 	$(call stage,flow/detail_route.tcl,$(BUILD)/9_global_route.odb,10_detail_route,$(CORNERS))
 	@grep -E '^detail_route: ' $(BUILD)/10_detail_route.log
 
+# Repair of what the extracted wires still miss, routed again in place
+$(eval $(call signature,eco,$(BUILD)/10_detail_route.odb flow/eco.tcl $(FLOW_ROUTE),$(DONT_USE)))
+eco: $(BUILD)/11_eco.odb
+$(BUILD)/11_eco.odb: $(STAMPS)/eco.sig
+	$(call stage,flow/eco.tcl,$(BUILD)/10_detail_route.odb,11_eco,$(CORNERS))
+	@grep -E '^eco: ' $(BUILD)/11_eco.log
+
 # Fill and the final database, DEF, netlist and SPEF
-$(eval $(call signature,fill,$(BUILD)/10_detail_route.odb flow/final.tcl $(FLOW_ROUTE)))
-fill: $(BUILD)/11_final.odb
-$(BUILD)/11_final.odb: $(STAMPS)/fill.sig
-	$(call stage,flow/final.tcl,$(BUILD)/10_detail_route.odb,11_final,$(CORNERS))
-	@grep -E '^final: ' $(BUILD)/11_final.log
+$(eval $(call signature,fill,$(BUILD)/11_eco.odb flow/final.tcl $(FLOW_ROUTE)))
+fill: $(BUILD)/12_final.odb
+$(BUILD)/12_final.odb: $(STAMPS)/fill.sig
+	$(call stage,flow/final.tcl,$(BUILD)/11_eco.odb,12_final,$(CORNERS))
+	@grep -E '^final: ' $(BUILD)/12_final.log
 
 # ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
 
-GDS_INPUTS   := $(BUILD)/11_final.odb scripts/merge_gds.py $(CELL_GDS) $(LAYER_MAP) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+GDS_INPUTS   := $(BUILD)/12_final.odb scripts/merge_gds.py $(CELL_GDS) $(LAYER_MAP) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 $(eval $(call signature,gds,$(GDS_INPUTS),$(GDS_ABSTRACT)))
 gds: $(BUILD)/$(TOP).gds
 $(BUILD)/$(TOP).gds: $(STAMPS)/gds.sig
-	klayout -zz -r scripts/merge_gds.py -rd def_file=$(BUILD)/11_final.def -rd tech_file=$(LAYER_MAP) \
+	klayout -zz -r scripts/merge_gds.py -rd def_file=$(BUILD)/12_final.def -rd tech_file=$(LAYER_MAP) \
 	  -rd lef_files="$(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))" -rd gds_files="$(CELL_GDS)" \
 	  -rd abstract_cells="$(GDS_ABSTRACT)" -rd out_file=$@ > $(BUILD)/gds.log 2>&1 \
 	  || { tail -5 $(BUILD)/gds.log; exit 1; }
@@ -327,11 +344,28 @@ check-scan: $(BUILD)/6_global_place.odb
 	@grep -q '^CHECK PASS' $(CHECKS)/scan.log
 
 # ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF_OUT  ?= build/signoff/$(DESIGN)
+SIGNOFF_JOBS ?= 8
+
+# The whole sign-off run on the final layout, then the project checks on the
+# same build. The checks run whatever the verdict, and a miss of either fails
+# the target.
+signoff: gds views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k own-checks SHARES_DB=$(BUILD)/12_final.odb SCAN_NETLIST=$(BUILD)/12_final.v \
+	  IR_RESULTS=$(SIGNOFF_OUT)/ir || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 
 images: $(BUILD)/6_global_place.odb
-	for stage in 1_floorplan 2_pdn 6_global_place $(notdir $(basename $(wildcard $(BUILD)/7_place.def $(BUILD)/11_final.def))); do \
+	for stage in 1_floorplan 2_pdn 6_global_place $(notdir $(basename $(wildcard $(BUILD)/7_place.def $(BUILD)/12_final.def))); do \
 	  IMAGE_DEF=$(BUILD)/$$stage.def IMAGE_PNG=$(REPORTS)/$$stage.png IMAGE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/image.tcl > $(BUILD)/image_$$stage.log 2>&1 || exit 1; \
 	done

@@ -26,7 +26,9 @@ report_flow_timing global_route_before_repair
 # Repair on routed wires
 # ----------------------------------------------------------------------------
 
+# Slew and load first, on wires that the placement estimate made too short
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

@@ -12,6 +12,9 @@ proc report_flow_timing {stage} {
       puts [format "%s: %-10s %-5s worst %8.1f ps  tns %10.1f ps" $stage $corner $name $worst $total]
     }
   }
+  report_check_types -max_slew -max_capacitance -violators
+  puts [format "%s: %d slew and %d capacitance violations" $stage [sta::max_slew_violation_count] \
+          [sta::max_capacitance_violation_count]]
   report_checks -path_delay max -group_path_count 5 -format end
   report_checks -path_delay min -group_path_count 5 -format end
   report_checks -path_delay max -fields {fanout cap slew}

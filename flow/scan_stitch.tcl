@@ -145,10 +145,15 @@ close $report
 # ----------------------------------------------------------------------------
 
 # Halves the sinks by location until each part fits one buffer, then drives
-# the parts' buffers the same way, up to the port
-proc fanout_tree {net sinks master limit prefix} {
+# the parts' buffers the same way, up to a single root buffer. The leaves take
+# many flops close together. Above them every net spans a larger share of the
+# die, so the trunk levels take few sinks and a strong buffer to keep the
+# wire's slew within the Liberty limit at the slow corner.
+proc fanout_tree {net sinks leaf_master leaf_limit trunk_master trunk_limit prefix} {
   set level 0
-  while {[llength $sinks] > $limit} {
+  set master $leaf_master
+  set limit  $leaf_limit
+  while {[llength $sinks] > 1} {
     set groups [list $sinks]
     set done {}
     while {[llength $groups]} {
@@ -182,6 +187,8 @@ proc fanout_tree {net sinks master limit prefix} {
       incr number
     }
     set sinks $drivers
+    set master $trunk_master
+    set limit  $trunk_limit
     incr level
   }
   foreach sink $sinks {
@@ -220,10 +227,8 @@ proc tree_sinks {net {inverted 0}} {
 
 set scan_enable [$block findNet scan_en]
 set sinks  [tree_sinks $scan_enable]
-set levels [fanout_tree $scan_enable $sinks [[ord::get_db] findMaster $scan_enable_buffer] $scan_enable_fanout scan_enable_tree]
-foreach net [$block getNets] {
-  if {[string match scan_enable_tree_* [$net getName]]} { $net setDoNotTouch 1 }
-}
+set levels [fanout_tree $scan_enable $sinks [[ord::get_db] findMaster $scan_enable_buffer] $scan_enable_fanout \
+              [[ord::get_db] findMaster $scan_enable_trunk_buffer] $scan_enable_trunk_fanout scan_enable_tree]
 puts "scan_stitch: scan_en drives [llength $sinks] pins through $levels levels of buffers"
 
 # ----------------------------------------------------------------------------

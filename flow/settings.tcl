@@ -151,9 +151,11 @@ set scan_chain_domains {
   core   core   core   core   core   core   core   core
   core   core   core   fabric fabric fabric fabric ref
 }
-set scan_swap_map      {DFFHQN SDFH DFFLQN SDFL}
-set asynchronous_ports {rst_n fabric_rst_n}
-set scan_row_bin       5.4
-set scan_port_buffer   BUFx4_ASAP7_75t_R
-set scan_enable_buffer BUFx4_ASAP7_75t_R
-set scan_enable_fanout 24
+set scan_swap_map            {DFFHQN SDFH DFFLQN SDFL}
+set asynchronous_ports       {rst_n fabric_rst_n}
+set scan_row_bin             5.4
+set scan_port_buffer         BUFx4_ASAP7_75t_R
+set scan_enable_buffer       BUFx4_ASAP7_75t_R
+set scan_enable_fanout       24
+set scan_enable_trunk_buffer BUFx12f_ASAP7_75t_R
+set scan_enable_trunk_fanout 4

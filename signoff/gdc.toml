@@ -2,12 +2,13 @@
 # gdc.toml    Sign-off configuration of the gdc level
 # ----------------------------------------------------------------------------
 
-include = "signoff/gdc.limits.toml"
+# The locked limits, and the feed points that the power grid stage writes
+include = ["signoff/gdc.limits.toml", "signoff/gdc_power.toml"]
 design  = "design.json"
 
 [files]
 synth = "build/gdc/synth/gdc_top.v"
-def   = "build/gdc/11_final.def"
+def   = "build/gdc/12_final.def"
 gds   = "build/gdc/gdc_top.gds"
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,110 @@
+# ----------------------------------------------------------------------------
+# eco.tcl    Repair of the last violations on the routed database
+# ----------------------------------------------------------------------------
+
+source flow/load.tcl
+source flow/report.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $::env(FLOW_DONT_USE)
+
+read_tree_constraints
+
+# ----------------------------------------------------------------------------
+# Violations on extracted wires
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(FLOW_OUT)_before.spef
+read_spef $::env(FLOW_OUT)_before.spef
+
+report_flow_timing eco_before
+
+proc violations {} {
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  foreach scene [sta::scenes] {
+    foreach side {max min} {
+      if {[sta::worst_slack_scene $scene $side] < 0} { incr count }
+    }
+  }
+  return $count
+}
+
+set before [violations]
+puts "eco: $before slew, load or slack misses before repair"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Nothing to mend leaves the routed database as it is
+if {$before == 0} {
+  report_flow_area eco
+  save_stage
+  exit
+}
+
+# Cells as they stand, so that only new and resized cells move and only
+# their nets are routed again
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "eco: [llength $changed] cells added or resized"
+
+region_limits 1
+detailed_placement
+check_placement
+region_limits 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![$inst isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Wires of every net on a changed cell are removed and routed again
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+
+detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+  -output_drc $::env(FLOW_REPORTS)/eco_route_drc.rpt -verbose 1
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+save_stage
+
+extract_parasitics -ext_model_file $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(FLOW_OUT).spef
+read_spef $::env(FLOW_OUT).spef
+report_flow_timing eco
+report_flow_area eco
+puts "eco: [violations] slew, load or slack misses after repair"
