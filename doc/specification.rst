@@ -471,8 +471,18 @@ macros over the core. The floorplan script derives it from the synthesized cell 
 
     core area = (cell area + 24 x 280.9 um2 + 484 um2) / 0.52,    width = sqrt(1.3 x core area)
 
-The first estimate of 8,000 um2 of cells gives about 195 x 150 um. The measured figures are in the run table and are
-frozen at RTL freeze.
+The first estimate of 8,000 um2 of cells gives about 195 x 150 um. The synthesized netlist of the frozen RTL has
+10,804 um2 of standard cells and 7,225 um2 of macros, which gives the outline below. It is fixed in the floorplan
+settings from RTL freeze on, and sign-off holds the die area to it.
+
+==================  ==============  ==============  ================
+Outline             Width (um)      Height (um)     Area (um2)
+==================  ==============  ==============  ================
+Core                212.382         163.350         34,692.6
+Die (2.16 um edge)  216.702         167.670         36,334.4
+==================  ==============  ==============  ================
+
+The figure ``die_area_um2`` of sign-off is at most 36,334.5.
 
 8.2 Placement of blocks
 -----------------------

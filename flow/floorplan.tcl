@@ -98,10 +98,13 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width   [expr {[$site getWidth] / double($dbu)}]
 set row_height   [expr {[$site getHeight] / double($dbu)}]
 
-# Standard cells and macros over the core at the planned utilization
+# Standard cells and macros over the core at the planned utilization, and
+# the frozen core
 set core_area    [expr {($std_area + $macro_area) / $core_utilization}]
 set core_height  [expr {$row_height * round(sqrt($core_area / $aspect_ratio) / $row_height)}]
 set core_width   [expr {$site_width * round($aspect_ratio * $core_height / $site_width)}]
+puts [format "floorplan: derived core %.2f x %.2f um" $core_width $core_height]
+lassign $core_frozen core_width core_height
 set die_width    [expr {$core_width + 2 * $core_margin}]
 set die_height   [expr {$core_height + 2 * $core_margin}]
 set core_llx     $core_margin

@@ -26,7 +26,11 @@ report_flow_timing global_route_before_repair
 # Repair on routed wires
 # ----------------------------------------------------------------------------
 
-# Slew and load first, on wires that the placement estimate made too short
+# Slew and load first, on wires that the placement estimate made too short,
+# the scan enable tree's included
+foreach net [$block getNets] {
+  if {[string match scan_enable_tree_* [$net getName]]} { $net setDoNotTouch 0 }
+}
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -229,6 +229,13 @@ set scan_enable [$block findNet scan_en]
 set sinks  [tree_sinks $scan_enable]
 set levels [fanout_tree $scan_enable $sinks [[ord::get_db] findMaster $scan_enable_buffer] $scan_enable_fanout \
               [[ord::get_db] findMaster $scan_enable_trunk_buffer] $scan_enable_trunk_fanout scan_enable_tree]
+
+# Timing-driven placement would otherwise remove the tree's buffers, since
+# the enable is a constant in both modes. The mark is lifted for the repair
+# after global routing.
+foreach net [$block getNets] {
+  if {[string match scan_enable_tree_* [$net getName]]} { $net setDoNotTouch 1 }
+}
 puts "scan_stitch: scan_en drives [llength $sinks] pins through $levels levels of buffers"
 
 # ----------------------------------------------------------------------------

@@ -18,10 +18,13 @@ set thread_count       8
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline
+# Outline. The core was derived from the synthesized area at 52% and 1.3:1,
+# and is fixed from RTL freeze on; the floorplan prints the derived size
+# beside it.
 set core_utilization   0.52
 set aspect_ratio       1.3
 set core_margin        2.16
+set core_frozen        {212.382 163.350}
 
 # PLL in the south-west corner, keep-out for cells and routing
 set pll_keepout        4.0
