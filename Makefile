@@ -239,6 +239,49 @@ $(BUILD)/$(TOP).gds: $(STAMPS)/gds.sig
 	@grep -h 'merge_gds:' $(BUILD)/gds.log
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS        := $(BUILD)/views
+VIEW_CORNERS := ss tt ff
+
+# Typical corner, for the timing models only
+TYPICAL_LIBS := $(foreach vt,$(FLAVOURS),$(foreach group,$(CELL_GROUPS), \
+                  $(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*)))) \
+                $(LIB_DIR)/fakeregfile_128x64.lib \
+                $(VIEWS_DIR)/pll_core_tt.lib
+
+views: $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+
+# Abstract, netlists and the constraints of both modes after the tree
+$(VIEWS)/$(TOP).lef: $(BUILD)/12_final.odb flow/views.tcl $(FLOW_COMMON) $(FAST_LIBS)
+	@mkdir -p $(VIEWS)
+	$(call stage,flow/views.tcl,$(BUILD)/12_final.odb,views/$(TOP),$(CORNERS)) \
+	  || { grep -h 'views: ' $(VIEWS)/$(TOP).log; exit 1; }
+	@grep -h '^views: ' $(VIEWS)/$(TOP).log
+
+# Functional constraints without the port drivers, which a timing model
+# counts into every arc. A driver that the copy still holds, in a loop or a
+# condition, stops the build.
+VIEW_SDC     := $(VIEWS)/constraints/$(notdir $(SDC_FUNC))
+
+$(VIEW_SDC): $(SDC_ALL)
+	@mkdir -p $(@D)
+	for file in $(SDC_ALL); do \
+	  sed -e '/^\s*set_driving_cell/d' -e 's|^\(\s*source\s\+\)constraints/|\1$(@D)/|' $$file \
+	    > $(@D)/$$(basename $$file) || exit 1; \
+	done
+	grep -n set_driving_cell $(@D)/*.sdc; test $$? -eq 1
+
+# Parasitics and timing model, one session a corner with that corner's
+# libraries alone
+VIEW_SETTINGS = FLOW_VIEW_CORNER=$* FLOW_SDC=$(VIEW_SDC) FLOW_TYPICAL_LIBS="$(TYPICAL_LIBS)" $(CORNERS)
+
+$(VIEWS)/$(TOP)_%.lib: $(BUILD)/12_final.odb flow/timing_view.tcl flow/settings.tcl $(VIEW_SDC) \
+                       $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS)
+	$(call stage,flow/timing_view.tcl,$(BUILD)/12_final.odb,views/$(TOP)_$*,$(VIEW_SETTINGS))
+
+# ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
 

@@ -12,6 +12,15 @@ def   = "build/gdc/12_final.def"
 gds   = "build/gdc/gdc_top.gds"
 
 # ----------------------------------------------------------------------------
+# Outline, frozen at RTL freeze
+# ----------------------------------------------------------------------------
+
+# Core 212.382 x 163.350 um inside a 2.16 um margin: 216.702 x 167.670 um
+[[goal]]
+figure = "die_area_um2"
+max    = 36334.5
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
@@ -25,6 +34,79 @@ name  = "pll_core"
 lef   = "views/pll_core.lef"
 lib   = { slow = "views/pll_core_ss.lib", typical = "views/pll_core_tt.lib", fast = "views/pll_core_ff.lib" }
 model = ["tb/pll_observe_pkg.sv", "models/pll_core.v"]
+
+# ----------------------------------------------------------------------------
+# Scan, added in the layout
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched after the first global placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+# Lock leaves the PLL without a clock of its own
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_pll.lock"]
+reason = "asynchronous lock, synchronized into the core, fabric and reference domains"
+
+# The four hand-offs send one request level and return one acknowledge
+# level. The sender's link reset clears the level as it asserts, so that the
+# other end cannot see a request from before a reset.
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_tile_handoff.request_q", "u_tile_handoff.acknowledge_q",
+            "u_release_handoff.request_q", "u_release_handoff.acknowledge_q",
+            "u_commit_handoff.request_q", "u_commit_handoff.acknowledge_q",
+            "u_pll_handoff.request_q", "u_pll_handoff.acknowledge_q"]
+gated_by = ["u_clk_rst.u_core_reset.stage2_q", "u_clk_rst.core_released_q",
+            "u_clk_rst.u_fabric_link_reset.stage2_q", "u_clk_rst.u_ref_link_reset.stage2_q"]
+reason   = "four-phase request and acknowledge levels, each cleared by the sending end's link reset"
+
+# Core status into the fabric's status register
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_isp_rx.bank_enable_q", "u_isp_rx.core_ready_q", "u_isp_rx.events_q", "u_clk_rst.core_released_q"]
+to     = ["u_ahb_regs.u_core_status_sync.stage1_q"]
+reason = "independent levels: ready, busy and sticky event flags, each held for many fabric cycles"
+
+# Data held by the sender from the request until the acknowledge returns
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tile_ctrl.message_q"]
+to     = ["u_tile_drain.message_q"]
+reason = "tile message, held while the tile hand-off's request is up"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tile_drain.release_q"]
+to     = ["u_tile_ctrl.clear_column_q", "u_tile_ctrl.clear_slot_q", "u_tile_ctrl.g_slot[*].state_q"]
+reason = "slot release, held while the release hand-off's request is up"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.committed_q"]
+to     = ["u_settings_rx.pending_q"]
+reason = "committed transform set, held while the commit hand-off's request is up"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.pll_cfg_q"]
+to     = ["u_pll_ctrl.bypass_q", "u_pll_ctrl.fbdiv_q", "u_pll_ctrl.refdiv_q"]
+reason = "PLL settings, held while the PLL hand-off's request is up"
+
+# Both reset ports assert asynchronously and release through a synchronizer
+# in each domain
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "fabric_rst_n", "u_clk_rst.u_core_reset.stage2_q", "u_clk_rst.u_ref_link_reset.stage2_q"]
+modes  = ["func"]
+reason = "asynchronous assertion, release synchronized in each domain"
 
 # ----------------------------------------------------------------------------
 # Modes
