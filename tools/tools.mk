@@ -101,6 +101,17 @@ define simulate_gates
 	  $(foreach cells,$(3),-v $(cells)) $(2) > $(4) 2>&1
 endef
 
+# Netlist as above, writing the switching activity of one instance as SAIF
+# from a start time to the end of the run. The simulator lists the nets of
+# that instance, not the pins of the cells in it.
+# $(1) top, $(2) files and plusargs, $(3) cell model files, $(4) instance
+# path with dots, $(5) start in ps, $(6) SAIF, $(7) log
+define simulate_activity
+	poppy sim --threads $(SIM_THREADS) --timescale 1ns/1ps -nospecify --top $(1) \
+	  $(foreach cells,$(3),-v $(cells)) --activity $(6) --activity-scope $(4) --activity-from $(5) \
+	  $(2) > $(7) 2>&1
+endef
+
 # ----------------------------------------------------------------------------
 # Installed tools
 # ----------------------------------------------------------------------------
