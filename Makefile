@@ -34,6 +34,12 @@ FAST_LIBS    := $(foreach vt,$(FLAVOURS),$(foreach group,$(CELL_GROUPS), \
                 $(LIB_DIR)/fakeregfile_128x64.lib \
                 $(VIEWS_DIR)/pll_core_ff.lib
 
+# Typical corner, for the timing models and power
+TYPICAL_LIBS := $(foreach vt,$(FLAVOURS),$(foreach group,$(CELL_GROUPS), \
+                  $(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*)))) \
+                $(LIB_DIR)/fakeregfile_128x64.lib \
+                $(VIEWS_DIR)/pll_core_tt.lib
+
 TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS    := $(foreach tag,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 MACRO_LEFS   := $(LEF_DIR)/fakeregfile_128x64.lef $(VIEWS_DIR)/pll_core.lef
@@ -111,7 +117,7 @@ CORNERS      := FLOW_FAST_LIBS="$(FAST_LIBS)"
 .PHONY: all synth floorplan pdn power-sources scan_swap global_place_first scan_stitch global_place place cts global_route \
         detail_route eco fill gds views signoff ci ci-function \
         ci-flow ci-checks equivalence signoff-early check-floorplan own-checks check-reset check-latency \
-        check-shares check-scan images clean FORCE
+        check-shares check-scan check-clocks check-pll-drop check-power images clean FORCE
 FORCE:
 
 all: gds
@@ -245,12 +251,6 @@ $(BUILD)/$(TOP).gds: $(STAMPS)/gds.sig
 VIEWS        := $(BUILD)/views
 VIEW_CORNERS := ss tt ff
 
-# Typical corner, for the timing models only
-TYPICAL_LIBS := $(foreach vt,$(FLAVOURS),$(foreach group,$(CELL_GROUPS), \
-                  $(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*)))) \
-                $(LIB_DIR)/fakeregfile_128x64.lib \
-                $(VIEWS_DIR)/pll_core_tt.lib
-
 views: $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
 
 # Abstract, netlists and the constraints of both modes after the tree
@@ -330,8 +330,11 @@ KIT_VERILOG    := $(PLATFORM_DIR)/verilog/stdcell
 ICG_MODEL      := $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # Limits of the specification
-LATENCY_LIMIT  := 18
-SLVT_LIMIT_PCT := 28
+LATENCY_LIMIT        := 18
+SLVT_LIMIT_PCT       := 28
+CLOCK_SKEW_LIMIT_PCT := 5
+PLL_DROP_LIMIT_PCT   := 2
+IDLE_LIMIT_PCT       := 15
 
 # PLL lock time of the reset check, long enough for the fabric side to run
 # through its reset and several register accesses with the core clock stopped
@@ -341,7 +344,11 @@ SHARES_DB      ?= $(BUILD)/7_place.odb
 SCAN_NETLIST   ?= $(BUILD)/6_global_place.v
 SCAN_CHAINS    ?= $(REPORTS)/scan_chains.txt
 
-own-checks: check-reset check-latency check-shares check-scan
+FINAL          := $(BUILD)/12_final
+CLOCKS_DB      ?= $(FINAL).odb
+CLOCKS_SPEF    ?= $(FINAL).spef
+
+own-checks: check-reset check-latency check-shares check-scan check-clocks check-power check-pll-drop
 
 # Single-bit outputs from X through reset and the PLL lock time
 check-reset:
@@ -385,6 +392,75 @@ check-scan: $(BUILD)/6_global_place.odb
 	  || { grep -h -e '^chain' -e '^FIGURE' $(CHECKS)/scan.log; exit 1; }
 	@grep -h '^FIGURE' $(CHECKS)/scan.log
 	@grep -q '^CHECK PASS' $(CHECKS)/scan.log
+
+# Insertion delay and register skew of each clock, one corner a session
+check-clocks: $(CLOCKS_DB)
+	@mkdir -p $(CHECKS)
+	status=0; \
+	for corner in slow fast; do \
+	  FLOW_IN_DB=$(CLOCKS_DB) FLOW_IN_SPEF=$(CLOCKS_SPEF) FLOW_FAST_LIBS="$(FAST_LIBS)" CLOCK_CORNER=$$corner \
+	  CLOCK_SKEW_LIMIT_PCT=$(CLOCK_SKEW_LIMIT_PCT) \
+	  $(call layout,scripts/check_clocks.tcl,$(CHECKS)/clocks_$$corner.log) \
+	    || { grep -h -e '^FIGURE' -e 'check_clocks: FAIL' -e '^\[ERROR' $(CHECKS)/clocks_$$corner.log; status=1; }; \
+	done; \
+	exit $$status
+	@grep -h -e '^FIGURE' -e 'check_clocks: passed' $(CHECKS)/clocks_slow.log $(CHECKS)/clocks_fast.log
+
+# Static drop on the PLL pair, from the voltage files of the sign-off run.
+# The drop is solved at the typical corner, whose cells state the supply.
+check-pll-drop:
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_pll_drop.py $(SIGNOFF_OUT) --liberty $(firstword $(TYPICAL_LIBS)) \
+	  --limit-pct $(PLL_DROP_LIMIT_PCT) > $(CHECKS)/pll_drop.log 2>&1 || { cat $(CHECKS)/pll_drop.log; exit 1; }
+	@grep -h -e '^FIGURE' -e 'check_pll_drop: passed' $(CHECKS)/pll_drop.log
+
+# Idle against full-load standard-cell power on the routed netlist
+POWER_NETLIST  ?= $(FINAL).v
+POWER_SPEF     ?= $(FINAL).spef
+POWER_DB       ?= $(FINAL).odb
+POWER_DIR      ?= $(CHECKS)/power
+POWER_SCOPE    := power_window_tb.bench.dut
+POWER_FILES    := $(MODEL_FILES) tb/gdc_model_pkg.sv $(POWER_NETLIST) tb/gdc_tb_isp.sv tb/gdc_tb_axi_memory.sv \
+                  tb/gdc_tb_ahb_master.sv tb/gdc_tb.sv tests/power_window_tb.sv +pll_lock_ns=200
+POWER_CELLS    := $(wildcard $(KIT_VERILOG)/asap7sc7p5t_*_RVT_TT_*.v) $(KIT_VERILOG)/empty.v \
+                  $(POWER_DIR)/cells/asap7sc7p5t_L.v $(POWER_DIR)/cells/asap7sc7p5t_SL.v
+
+# Window of each test in ps, from the whole run's log
+IDLE_WINDOW    = awk '$$2 == "idle_start_ns" {start = $$3 * 1000} $$2 == "idle_end_ns" {print start, $$3 * 1000}'
+LOAD_WINDOW    = sed -n 's/^power_window: ended .* stream \([0-9]*\) ps to \([0-9]*\) ps.*/\1 \2/p'
+
+# A test runs whole on the netlist for its window, then again with its
+# activity recorded from the window's start and cut at the window's end.
+# $(1) test, $(2) window command
+define power_run
+	$(call simulate_gates,power_window_tb,$(POWER_FILES) +test=$(1),$(POWER_CELLS),$(POWER_DIR)/$(1)_run.log) \
+	  || { tail -5 $(POWER_DIR)/$(1)_run.log; echo "CHECK FAIL"; exit 1; }
+	set -- $$($(2) $(POWER_DIR)/$(1)_run.log); \
+	test $$# -eq 2 || { echo "check_power: no window in $(POWER_DIR)/$(1)_run.log"; echo "CHECK FAIL"; exit 1; }; \
+	$(call simulate_activity,power_window_tb,$(POWER_FILES) +test=$(1) +window_end_ps=$$2,$(POWER_CELLS),$(POWER_SCOPE),$$1, \
+	  $(POWER_DIR)/$(1).saif,$(POWER_DIR)/$(1)_window.log) \
+	  || { tail -5 $(POWER_DIR)/$(1)_window.log; echo "CHECK FAIL"; exit 1; }
+endef
+
+# The filler cells of the routed netlist need the kit's empty models in the
+# renamed copies too.
+check-power: $(POWER_DB)
+	@for file in $(POWER_NETLIST) $(POWER_SPEF); do \
+	  test -f $$file || { echo "check_power: missing $$file"; echo "CHECK FAIL"; exit 1; }; \
+	done
+	@mkdir -p $(POWER_DIR)/cells
+	@rm -f $(POWER_DIR)/*.log $(POWER_DIR)/*.saif $(POWER_DIR)/*.json $(POWER_DIR)/*.rpt
+	for flavour in L SL; do \
+	  awk '/^primitive/,/^endprimitive/ {next} {print}' $(KIT_VERILOG)/asap7sc7p5t_*_RVT_TT_*.v $(KIT_VERILOG)/empty.v \
+	    | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" > $(POWER_DIR)/cells/asap7sc7p5t_$$flavour.v; \
+	done
+	$(call power_run,idle,$(IDLE_WINDOW))
+	$(call power_run,workload,$(LOAD_WINDOW))
+	POWER_LIBS="$(TYPICAL_LIBS)" FLOW_IN_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_DIR=$(POWER_DIR) \
+	POWER_SCOPE=$(POWER_SCOPE) IDLE_LIMIT_PCT=$(IDLE_LIMIT_PCT) \
+	$(call layout,scripts/check_power.tcl,$(POWER_DIR)/power.log) \
+	  || { grep -h -e '^check_power' -e '^FIGURE' -e '^\[ERROR' $(POWER_DIR)/power.log; echo "CHECK FAIL"; exit 1; }
+	@grep -h -e '^check_power' -e '^FIGURE' -e '^CHECK' $(POWER_DIR)/power.log
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -354,6 +354,11 @@ The core clock tree starts at the PLL output in the south-west corner. The root 
 PLL keep-out. An always-on branch serves the input receiver, the reset synchronizers and ``isp_clk_o``. Gated branches
 serve each lane, the line buffer, the bank write side and the tile controller's table.
 
+The skew of each clock over its registers must stay within 5% of its period at the slow and the fast corner (47 ps
+for ``clk_core``). A core stage holds 12 to 14 gate levels of about 70 ps each, so this keeps the tree's share of a
+stage under one gate level. The insertion delay has no limit. It is recorded for integration, because
+``isp_clk_o`` leaves with the tree's delay to the ISP.
+
 5.2 Resets
 ----------
 
@@ -454,9 +459,12 @@ and ``scan_en`` enables every clock gate.
 Between frames, once the last frame is done and no slot is left to clear, the root clock gates of the lanes, the line
 buffer, the bank write side and the tile controller's table are off. The tile controller's table has its own gate,
 enabled at row ends, hand-offs and releases. Each SRAM wrapper gates its macro's read and write clocks with the port
-enables, because the macro's view charges 1.345 pJ on every clock edge. ``tile_drain`` gates itself when no tile is
-pending, and the AHB registers are gated by their write enables. An accepted ``s_axis_tuser`` beat turns the root
-gates on again, and the always-on input receiver holds the beat until they are.
+enables, because the macro's view charges 1.345 pJ on every clock edge. An accepted ``s_axis_tuser`` beat turns the
+root gates on again, and the always-on input receiver holds the beat until they are.
+
+The fabric side has no clock gate of its own. ``tile_drain`` (about 2,700 flip-flops), the AHB registers (about 800)
+and the core's settings receiver and input receiver (about 900) stay clocked between frames, and they take most of the
+idle power that remains. The idle figure is measured on the routed netlist by the project check ``check-power``.
 
 Idle standard-cell power must stay within 15% of full load with the PLL locked. At most 28% of cells may be SLVT.
 

@@ -36,6 +36,30 @@ lib   = { slow = "views/pll_core_ss.lib", typical = "views/pll_core_tt.lib", fas
 model = ["tb/pll_observe_pkg.sv", "models/pll_core.v"]
 
 # ----------------------------------------------------------------------------
+# Ports that the interface fixes
+# ----------------------------------------------------------------------------
+
+# Every burst is four beats of 16 bytes to a 64-byte aligned tile row
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]",
+          "m_axi_awaddr[5]", "m_axi_awlen", "m_axi_awsize", "m_axi_awburst", "m_axi_wstrb"]
+reason = "bursts are INCR, four beats of 16 bytes, 64-byte aligned, with every byte written"
+
+# Each 12-bit pixel stands in the low bits of a 16-bit field
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_wdata[12]", "m_axi_wdata[13]", "m_axi_wdata[14]", "m_axi_wdata[15]", "m_axi_wdata[28]", "m_axi_wdata[29]", "m_axi_wdata[30]", "m_axi_wdata[31]", "m_axi_wdata[44]", "m_axi_wdata[45]", "m_axi_wdata[46]", "m_axi_wdata[47]", "m_axi_wdata[60]", "m_axi_wdata[61]", "m_axi_wdata[62]", "m_axi_wdata[63]", "m_axi_wdata[76]", "m_axi_wdata[77]", "m_axi_wdata[78]", "m_axi_wdata[79]", "m_axi_wdata[92]", "m_axi_wdata[93]", "m_axi_wdata[94]", "m_axi_wdata[95]", "m_axi_wdata[108]", "m_axi_wdata[109]", "m_axi_wdata[110]", "m_axi_wdata[111]", "m_axi_wdata[124]", "m_axi_wdata[125]", "m_axi_wdata[126]", "m_axi_wdata[127]"]
+reason = "the top four bits of each 16-bit pixel field are zero"
+
+# Registers are 32-bit words, and sequential and non-sequential transfers
+# are taken alike
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "word registers only; a transfer is decoded from htrans[1] alone, as the interface specifies"
+
+# ----------------------------------------------------------------------------
 # Scan, added in the layout
 # ----------------------------------------------------------------------------
 
@@ -169,3 +193,12 @@ load_ff = 10
 name    = "irq"
 modes   = ["shift"]
 load_ff = 10
+
+# ----------------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "tile_ctrl"
+text   = ["default: cursor_state_next = CURSOR_IDLE;"]
+reason = "codes 12 to 15 of the pass cursor state are never loaded, so no input reaches the default arm"
