@@ -46,15 +46,16 @@ shows whether the design's handshake outputs fell at once.
 
 The ISP source sends frames back to back from a queue, with optional random gaps. It never withdraws a beat: once
 ``s_axis_tvalid`` is high it stays high with the same data until the beat is taken, through a reset if one comes.
-It can add beats to one row before its ``s_axis_tlast`` and can send fewer or more rows than ``IN_H``.
+Any row can end early or late, with ``s_axis_tlast`` on a beat that the run chooses, and a frame can have fewer or
+more rows than ``IN_H``.
 
-The AXI memory accepts 4-beat bursts with random or long backpressure on the address and data channels, delays
-responses and can answer SLVERR on every Nth burst. It checks the burst form (``awlen`` 3, ``awsize`` 4, INCR,
-``wlast`` on the fourth beat only, all strobes, 64-byte alignment), that valid signals and their payload hold until
-ready, that at most 8 bursts are outstanding, that ``m_axi_bready`` is high out of reset, and that valid signals and
-``m_axi_bready`` are low throughout fabric reset. It records every tile row address written, with the times at which
-its burst started, was written and was answered, and flags any address written twice. The memory shares the fabric
-reset, so a burst cut by ``fabric_rst_n`` is dropped.
+The AXI memory accepts 4-beat bursts with random or long backpressure on the address and data channels, can hold
+the address channel off alone, delays responses and can answer SLVERR on every Nth burst. It checks the burst form
+(``awlen`` 3, ``awsize`` 4, INCR, ``wlast`` on the fourth beat only, all strobes, 64-byte alignment), that valid
+signals and their payload hold until ready, that at most 8 bursts are outstanding, that ``m_axi_bready`` is high
+out of reset, and that valid signals and ``m_axi_bready`` are low throughout fabric reset. It records every tile
+row address written, with the times at which its burst started, was written and was answered, and flags any address
+written twice. The memory shares the fabric reset, so a burst cut by ``fabric_rst_n`` is dropped.
 
 The AHB master serves queued transfers, single or pipelined with address phases one or more cycles apart, and
 records wait states, read data and ERROR cycles. The bus ``ahb_hready`` is ``ahb_hreadyout``.
@@ -68,6 +69,11 @@ frame done, every tile row of that frame must already be written and answered. A
 every output grid is compared with the model, every tile row must have been written exactly once, every burst must
 belong to a frame, and no burst to a frame that a reset abandoned may start after the reset. The first mismatches
 are reported with the frame, the pixel, the expected and written values, and the time of the burst.
+
+A row that ends early carries windows only for the beats that it sent, so a pixel whose window lies past the end
+reads as fill. The window below such a row takes its upper pixels from the line buffer, which still holds an older
+row past the end. A pixel whose window needs a pixel that the row above did not send is therefore not compared, and
+neither is any pixel whose window lies below a row of one beat (interface document, section 6).
 
 2 Reference model
 =================
@@ -109,7 +115,7 @@ distinct banks and one output row, and first(t, r + 2) > last(t, r) + 2) held fo
 ======
 
 The runs are listed below. Each is started with ``+test=NAME``, ``+seed=N`` where given, and
-``+pll_lock_ns=200``. Together they take about 26 seconds in Verilator, after a build of about 50 seconds.
+``+pll_lock_ns=200``. Together they take about 22 seconds in Verilator, after a build of about 50 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +159,10 @@ The runs are listed below. Each is started with ``+test=NAME``, ``+seed=N`` wher
        the source holds the beat through the reset, ``s_axis_tready`` stays low for at least 128 core cycles after
        the release, an AHB read in the first fabric cycle after the release is served, and the PLL pins return to
        ``PLL_CFG``. The cut frame is not counted and gets no new burst. The next two frames, committed before the
-       reset, each cover fewer pixels than the one before and are bit-exact with no address written twice.
+       reset, each cover fewer pixels than the one before and are bit-exact with no address written twice. A fifth
+       round holds the AXI address channel off during the cut frame and asserts ``rst_n`` once the data channel has
+       taken six beats. The drain has then read half of a third burst, which it must discard unsent while it
+       finishes the two bursts that it has begun.
      - R2, R3, S1, S4
      - ``cycles``
    * - ``reset_fabric``
@@ -164,23 +173,27 @@ The runs are listed below. Each is started with ``+test=NAME``, ``+seed=N`` wher
      - R2, R3, S1, S4
      - ``cycles``
    * - ``settings``
-     - Reset values, read-back with reserved bits and sign extension, unused addresses, two-cycle ERROR responses to
-       other sizes. Refused commits, one check broken at a time just past its limit, set ``COEF_ERROR`` and leave the
-       committed set in use; commits exactly at each limit are accepted. ``PLL_CFG`` written twice one and two fabric
-       cycles apart, six times at drifting reference phases: the second write waits, the pins show only written
-       values and end at the second, and the core clock period at ``isp_clk_o`` matches. ``BYPASS`` set at the same
-       dividers, then with a divider change: the pins follow and the core period is the reference period, 10 ns.
-       ``rst_n`` alone for 50 ns while bypassed returns the pins to their defaults and then to ``PLL_CFG``, so the
-       PLL relocks while the core clock runs from ``clk_ref``. ``s_axis_tready`` must not rise until 640 core cycles
-       after that lock, since the core release waits for it. ``PLL_CFG`` is then restored and the period checked
-       again. Commits one and two cycles apart, and a set register written behind a commit. A commit in mid-frame
-       applies to the next frame with another destination and fill; a commit in a frame's first row stays pending
-       until the row ends. A frame cut short by ``s_axis_tuser`` and a late ``s_axis_tlast`` set ``STREAM_ERROR``,
-       and rows past ``IN_H`` are discarded. Last, both resets are asserted, ``scan_mode`` is raised with ``scan_en``
-       low and the resets are released. The core period at ``isp_clk_o`` is the reference period and the PLL bypass
-       pin is high. ``rst_n``, released just after a core edge, reaches the core without a synchronizer, so
-       ``s_axis_tready`` rises by the 642nd core edge: the 640-cycle clear, the edge that ends the reset and the
-       ready register. The registers read their reset values and a frame of 256 x 8 pixels is bit-exact.
+     - Reset values, read-back with reserved bits and sign extension, unused addresses, two-cycle ERROR responses
+       to other sizes. Refused commits, one check broken at a time just past its limit, set ``COEF_ERROR`` and
+       leave the committed set in use; commits exactly at each limit are accepted. ``PLL_CFG`` written twice one
+       and two fabric cycles apart, six times at drifting reference phases: the second write waits, the pins show
+       only written values and end at the second, and the core clock period at ``isp_clk_o`` matches. ``BYPASS``
+       set at the same dividers, then with a divider change: the pins follow and the core period is the reference
+       period, 10 ns. ``rst_n`` alone for 50 ns while bypassed returns the pins to their defaults and then to
+       ``PLL_CFG``, so the PLL relocks while the core clock runs from ``clk_ref``. ``s_axis_tready`` must not rise
+       until 640 core cycles after that lock, since the core release waits for it. ``PLL_CFG`` is then restored and
+       the period checked again. Commits one and two cycles apart, and a set register written behind a commit. A
+       commit in mid-frame applies to the next frame with another destination and fill; a commit in a frame's first
+       row stays pending until the row ends. A frame cut short by ``s_axis_tuser`` and a late ``s_axis_tlast`` set
+       ``STREAM_ERROR``, and rows past ``IN_H`` are discarded. A frame whose image maps left of its grid is written
+       as fill, with no image tile. ``s_axis_tlast`` on the ``s_axis_tuser`` beat sets ``STREAM_ERROR``. In a frame
+       whose rows 8 to 17 and 24 to 33 end after two beats, a tile column gets two empty bands between bands with
+       pixels, and the drain must fill each ahead of the next image tile. Last, both resets are asserted,
+       ``scan_mode`` is raised with ``scan_en`` low and the resets are released. The core period at ``isp_clk_o``
+       is the reference period and the PLL bypass pin is high. ``rst_n``, released just after a core edge, reaches
+       the core without a synchronizer, so ``s_axis_tready`` rises by the 642nd core edge: the 640-cycle clear, the
+       edge that ends the reset and the ready register. The registers read their reset values and a frame of
+       256 x 8 pixels is bit-exact.
      - R4, S2
      - ``cycles``
    * - ``rotated``
@@ -235,8 +248,19 @@ through ``pll_observe_pkg``, which the PLL model updates at each reference edge,
 model must also hold that package. Setup and hold of the PLL pins to the reference are timing checks, not
 testbench checks.
 
-The mutant check of sign-off caught 27 of 30 mutants over all modules and 16 of 20 in control logic (the CI run of
-commit 2f2259a). The survivors are listed below with the reason no run catches them. None was shown to change no
+The core's level of an event stays high when it is set at a frame start and the frame's ``s_axis_tuser`` beat raises
+the same event, so ``EVENT`` does not show that beat's error, which the interface document allows (section 5). The
+run that sets ``STREAM_ERROR`` on an ``s_axis_tuser`` beat therefore sends a frame without stream errors before it.
+
+The coverage check of sign-off reaches every line of the RTL and all branches but one. The default arm of the pass
+cursor's state case in ``tile_ctrl`` is excluded, because the cursor is loaded only with the codes that the case
+lists. The branch of ``tile_ctrl`` that takes a frame end while no frame is open is not reached. It is taken by a
+frame that the next ``s_axis_tuser`` beat cuts within its first row and before its settings switch. Such a frame was
+seen in a trial to be neither counted nor written, while a frame cut just after its switch is counted and written as
+fill. The specification does not state the outcome, so no run sends such a frame.
+
+The mutant check of sign-off catches 27 of 30 mutants over all modules and 17 of 20 in control logic with the runs
+of section 3. The survivors are listed below with the reason no run catches them. None was shown to change no
 output, so each stays listed.
 
 ==============================================  ==================================================================
@@ -248,10 +272,10 @@ Survivor                                        Reason
 Line-buffer read enable stuck high at the pin   the macro's read clock is gated by the same enable, so the pin is
                                                 high at every read edge; it differs only with ``scan_en`` high
 ``tile_ctrl`` table clock hold stuck high       keeps the table clock running, which changes power, not data
-``tile_drain`` order of a second skip inverted  a second skip in one tile column needs a non-convex image
 ``tile_ctrl`` send priority by slope sign       changes the order of tile messages, not their content
 Bank read decode stuck high in one bank         all five macros of the bank read, the delayed select picks one
-``tile_ctrl`` free-slot pointer of one column   changes which slot a band takes, not its content
+``tile_ctrl`` free-slot pointer of one column   changes which of two free slots a band takes, and the pointer still
+                                                names the older held slot, so tiles and their order are the same
 ==============================================  ==================================================================
 
 6 Project checks

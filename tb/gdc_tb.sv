@@ -549,8 +549,10 @@ module gdc_tb;
   bit          frame_abandoned[$];
   bit          frame_counted[$];
   bit          frame_checked[$];
+  bit          frame_odd_rows[$];
   realtime     frame_abandon_time[$];
   int          frame_ordinal[$];
+  int          received_beats[int];
   int          row_owner[int unsigned];
   int          frames_done  = 0;
   int          count_offset = 0;
@@ -564,6 +566,7 @@ module gdc_tb;
     frame_abandoned.push_back(0);
     frame_counted.push_back(0);
     frame_checked.push_back(0);
+    frame_odd_rows.push_back(0);
     frame_abandon_time.push_back(0.0);
     frame_ordinal.push_back(u_isp.frames_queued);
     for (int r = 0; r < int'(set.out_bands); r++) begin
@@ -580,9 +583,43 @@ module gdc_tb;
   endfunction
 
   task automatic send_frame(input gdc_set_t set, input gdc_image_t image, output int index);
-    u_isp.push(image, int'(set.in_w), -1, 0);
+    u_isp.push(image, int'(set.in_w));
     index = register_frame(set, image);
   endtask
+
+  // Rows first to last of a queued frame end with tlast on the given beat count; beats past IN_W / 4 are dropped
+  function automatic void set_row_length(input int index, input int first, input int last, input int beats);
+    u_isp.set_row_length(frame_ordinal[index], first, last, beats);
+    frame_odd_rows[index] = 1;
+    for (int y = first; y <= last; y++) begin
+      received_beats[(index << 12) | y] = (beats < int'(frame_set[index].in_w) / LANES) ? beats
+                                                                                     : int'(frame_set[index].in_w) / LANES;
+    end
+  endfunction
+
+  function automatic int row_beats(input int index, input int y);
+    int key;
+    key = (index << 12) | y;
+    return received_beats.exists(key) ? received_beats[key] : int'(frame_set[index].in_w) / LANES;
+  endfunction
+
+  // A row that ends early carries windows only for the beats it sent. A window is defined only when the row
+  // above it sent both its pixels, and not at all below a row of one beat, whose line-buffer write meets the
+  // next row's first read.
+  function automatic bit odd_row_pixel(input int index, input int u, input int v, output int expected);
+    gdc_set_t set;
+    int       x, y0, above;
+    set      = frame_set[index];
+    expected = int'(set.fill);
+    if (!pixel_inside(set, frame_image[index], u, v)) return 1;
+    x     = int'(inverse_x(set, u, v) >>> 16);
+    y0    = int'(inverse_y(set, u, v) >>> 16);
+    above = row_beats(index, y0);
+    if ((x + 1) / LANES >= row_beats(index, y0 + 1)) return 1;
+    if (above == 1 || x + 1 >= LANES * above) return 0;
+    expected = expected_pixel(set, frame_image[index], u, v);
+    return 1;
+  endfunction
 
   // Frames started and not yet done are dropped by a reset
   function automatic void abandon_open_frames(input realtime now);
@@ -689,13 +726,14 @@ module gdc_tb;
   function automatic void check_frame(input int index);
     gdc_set_t   set;
     gdc_image_t image;
-    int         missing, mismatches, inside_pixels, outside;
+    int         missing, mismatches, inside_pixels, outside, undefined;
     set        = frame_set[index];
     image      = frame_image[index];
     missing    = 0;
     mismatches = 0;
     inside_pixels = 0;
     outside    = 0;
+    undefined  = 0;
     frame_checked[index] = 1;
     for (int r = 0; r < int'(set.out_bands); r++) begin
       for (int t = 0; t < int'(set.out_tcols); t++) begin
@@ -714,11 +752,18 @@ module gdc_tb;
             beat     = u_memory.beats[(address >> 4) + j];
             expected = expected_beat(set, image, t, r, q, j);
             for (int i = 0; i < 8; i++) begin
-              int u, v;
+              int u, v, value;
               u = TILE_WIDTH * t + 8 * j + i;
               v = TILE_HEIGHT * r + q;
               if (pixel_inside(set, image, u, v)) inside_pixels++;
               else                                outside++;
+              if (frame_odd_rows[index]) begin
+                if (!odd_row_pixel(index, u, v, value)) begin
+                  undefined++;
+                  continue;
+                end
+                expected[16*i +: 16] = 16'(value);
+              end
               if (beat[16*i +: 16] !== expected[16*i +: 16]) begin
                 mismatches++;
                 if (mismatches <= 5) begin
@@ -734,6 +779,7 @@ module gdc_tb;
     $display("frame %0d: %0dx%0d input, %0dx%0d grid at %h, fill %0d, %0d pixels inside, %0d fill, %0d tile rows missing, %0d pixels wrong",
              index, set.in_w, frame_rows(set, image), grid_width(set), grid_height(set), set.dst_base, set.fill,
              inside_pixels, outside, missing, mismatches);
+    if (frame_odd_rows[index]) $display("frame %0d: %0d pixels below rows that ended early not compared", index, undefined);
   endfunction
 
   // Every burst lands in a frame; an abandoned frame gets no burst started after its reset
@@ -887,6 +933,47 @@ module gdc_tb;
       end
     join
     if (!u_isp.tvalid || u_isp.beats_accepted == 0) fail($sformatf("%s: source not holding a beat", what));
+    wait_status(STATUS_CORE_READY, 1'b1, 20_000.0, what);
+    wait_pll_settled(pll_value, what);
+  endtask
+
+  // rst_n alone with the AXI address channel held off, asserted once the data channel has run the given beats ahead
+  task automatic core_reset_data_ahead(input int beats, input string what);
+    realtime     start;
+    logic [31:0] status;
+    bit          error;
+    int          error_cycles;
+    int          first_beat;
+    first_beat = u_memory.data_beats;
+    start      = $realtime;
+    while (1) begin
+      @(posedge clk_fabric);
+      #(0.2);
+      if (u_memory.data_beats - first_beat >= beats) break;
+      if ($realtime - start > 200_000.0) begin
+        fail($sformatf("%s: no AXI data beats to reset on", what));
+        break;
+      end
+    end
+    start = $realtime;
+    $display("note %0t ns: %s, rst_n asserted at row %0d with %0d data beats ahead of the held address channel",
+             start, what, u_isp.row_in_frame, u_memory.data_beats - first_beat);
+    if (m_axi_awvalid !== 1'b1) fail($sformatf("%s: no address waiting", what));
+    rst_n = 1'b0;
+    abandon_open_frames(start);
+    #(random_range(20, 60) * 1.0 + 0.37);
+    rst_n = 1'b1;
+    fork
+      check_ready_after_release(what);
+      begin
+        bus_transfer(1'b0, REG_STATUS, 32'd0, 3'd2, status, error, error_cycles);
+        if (error) fail($sformatf("%s: STATUS read after rst_n answered ERROR", what));
+      end
+      begin
+        repeat (40) @(posedge clk_fabric);
+        u_memory.address_hold = 0;
+      end
+    join
     wait_status(STATUS_CORE_READY, 1'b1, 20_000.0, what);
     wait_pll_settled(pll_value, what);
   endtask
@@ -1241,6 +1328,25 @@ module gdc_tb;
       commit_for_next(narrower, frame_ordinal[narrow_index], "reset round narrower");
       wait_frames_done(frames_done + 2, 100_000.0, "frames after rst_n");
     end
+
+    // The address channel held off while the data channel finishes one burst and half the next. The drain has
+    // then read the first half row of a third burst, which rst_n drops, so that half row is discarded unsent.
+    cut      = build_set(256, 16, 0.7, 1.0, 0.6, 2.2, 4095, 1);
+    narrow   = narrow_set(cut, 0.5, -1.0, 0.6, 4.2, 0);
+    narrower = narrow_set(cut, 0.35, 0.5, 0.2, 1.2, 4095);
+    narrower.in_h = 12'd10;
+    apply_set(cut, "data ahead cut frame");
+    wait_input_ready();
+    u_memory.address_hold = 1;
+    send_frame(cut, build_image(16, 4094), cut_index);
+    send_frame(narrow, build_image(16, 4094), narrow_index);
+    send_frame(narrower, build_image(10, 4094), index);
+    fork
+      core_reset_data_ahead(6, "rst_n with data ahead");
+      commit_for_next(narrow, frame_ordinal[cut_index], "data ahead narrow");
+    join
+    commit_for_next(narrower, frame_ordinal[narrow_index], "data ahead narrower");
+    wait_frames_done(frames_done + 2, 100_000.0, "frames after data ahead");
     check_all_frames();
   endtask
 
@@ -1533,9 +1639,41 @@ module gdc_tb;
     write_register(REG_CTRL, 32'h0);
   endtask
 
+  // Most empty bands between bands with pixels in one tile column of a frame
+  function automatic int most_skips(input int index);
+    gdc_set_t set;
+    int       most;
+    set  = frame_set[index];
+    most = 0;
+    for (int t = 0; t < int'(set.out_tcols); t++) begin
+      int skips, last_written;
+      skips        = 0;
+      last_written = -1;
+      for (int r = 0; r < int'(set.out_bands); r++) begin
+        bit written;
+        written = 0;
+        for (int v = TILE_HEIGHT * r; v < TILE_HEIGHT * (r + 1) && !written; v++) begin
+          for (int u = TILE_WIDTH * t; u < TILE_WIDTH * (t + 1) && !written; u++) begin
+            if (pixel_inside(set, frame_image[index], u, v)) begin
+              int x, y0;
+              x  = int'(inverse_x(set, u, v) >>> 16);
+              y0 = int'(inverse_y(set, u, v) >>> 16);
+              written = (x + 1) / LANES < row_beats(index, y0 + 1);
+            end
+          end
+        end
+        if (written) begin
+          if (last_written >= 0 && r > last_written + 1) skips++;
+          last_written = r;
+        end
+      end
+      if (skips > most) most = skips;
+    end
+    return most;
+  endfunction
+
   task automatic test_stream_errors();
-    gdc_set_t    cut, next, late;
-    gdc_image_t  image;
+    gdc_set_t    cut, next, late, first, holes, outside;
     logic [31:0] event_bits;
     int          cut_index, index;
     cut  = build_set(256, 12, 0.7, 0.5, 0.4, 1.2, 4095, 1);
@@ -1556,12 +1694,45 @@ module gdc_tb;
 
     // Two extra beats on row 3
     apply_set(late, "late tlast");
-    image = build_image(8, 4094);
-    u_isp.push(image, 256, 3, 2);
-    index = register_frame(late, image);
+    send_frame(late, build_image(8, 4094), index);
+    set_row_length(index, 3, 3, 256 / LANES + 2);
     wait_frames_done(frames_done + 1, 100_000.0, "late tlast");
     read_register(REG_EVENT, event_bits);
     if (!event_bits[EVENT_STREAM_ERROR]) fail("STREAM_ERROR not set by a late tlast");
+    if (event_bits[EVENT_BANK_CONFLICT] || event_bits[EVENT_SLOT_MISS]) fail($sformatf("EVENT %h", event_bits));
+    clear_events(32'h3F);
+
+    // Image left of the grid: every tile is fill and the frame's first message is its end
+    outside = build_set(256, 8, 0.7, 0.5, -300.0, 1.2, 1234, 1);
+    apply_set(outside, "image outside the grid");
+    send_frame(outside, build_image(8, 4094), index);
+    wait_frames_done(frames_done + 1, 100_000.0, "image outside the grid");
+    read_register(REG_EVENT, event_bits);
+    if (event_bits[EVENT_STREAM_ERROR]) fail("STREAM_ERROR set by a frame without stream errors");
+    clear_events(32'h3F);
+
+    // tlast on the first beat, so row 0 is one beat long; rows 0 and 1 map above the grid. The frame before had
+    // no stream error, since an error on a tuser beat right after a frame with one leaves the core's level high.
+    first = build_set(256, 12, 0.7, -1.0, 0.4, -3.5, 4095, 1);
+    apply_set(first, "tlast on the tuser beat");
+    send_frame(first, build_image(12, 4094), index);
+    set_row_length(index, 0, 0, 1);
+    wait_frames_done(frames_done + 1, 100_000.0, "tlast on the tuser beat");
+    read_register(REG_EVENT, event_bits);
+    if (!event_bits[EVENT_STREAM_ERROR]) fail("STREAM_ERROR not set by tlast on the tuser beat");
+    clear_events(32'h3F);
+
+    // Rows 8 to 17 and 24 to 33 end after two beats, so their windows past x = 6 are missing. Two bands of some
+    // tile columns get no pixel between bands that do, and the drain must fill each ahead of the next image tile.
+    holes = build_set(256, 40, 0.7, 0.8, 0.4, 1.2, 4095, 1);
+    apply_set(holes, "rows ending early");
+    send_frame(holes, build_image(40, 4094), index);
+    set_row_length(index, 8, 17, 2);
+    set_row_length(index, 24, 33, 2);
+    if (most_skips(index) < 2) fail("bench: no tile column skips two bands");
+    wait_frames_done(frames_done + 1, 100_000.0, "rows ending early");
+    read_register(REG_EVENT, event_bits);
+    if (!event_bits[EVENT_STREAM_ERROR]) fail("STREAM_ERROR not set by rows ending early");
     if (event_bits[EVENT_BANK_CONFLICT] || event_bits[EVENT_SLOT_MISS]) fail($sformatf("EVENT %h", event_bits));
     clear_events(32'h3F);
     check_irq("stream errors");

@@ -32,6 +32,7 @@ module gdc_tb_axi_memory (
   int unsigned stall_period   = 0;
   int unsigned stall_length   = 0;
   int unsigned slverr_every   = 0;
+  bit          address_hold   = 0;
   int unsigned random_state   = 32'h2468_ACE1;
 
   // --------------------------------------------------------------------------
@@ -47,6 +48,7 @@ module gdc_tb_axi_memory (
   int unsigned  burst_log[$];
 
   int      bursts         = 0;
+  int      data_beats     = 0;
   int      responses      = 0;
   int      slverr_sent    = 0;
   int      duplicates     = 0;
@@ -223,6 +225,7 @@ module gdc_tb_axi_memory (
             w_seen = 0;
           end
           data_queue.push_back(wdata_sampled);
+          data_beats++;
           data_beat     = (data_beat + 1) % 4;
           last_activity = $realtime;
         end
@@ -291,6 +294,7 @@ module gdc_tb_axi_memory (
       if (rst_n) begin
         awready = pick_ready();
         wready  = pick_ready();
+        if (address_hold) awready = 1'b0;
         if (!bvalid || bready_sampled === 1'b1) begin
           if (response_queue.size() != 0 && longint'(response_queue[0].due) <= edge_count) begin
             bvalid = 1'b1;

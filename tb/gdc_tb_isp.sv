@@ -19,15 +19,17 @@ module gdc_tb_isp
   // Frames to send
   // --------------------------------------------------------------------------
 
-  // Rows of in_w / 4 beats; late_row gets late_beats extra beats before its tlast
+  // Rows of in_w / 4 beats, except those listed in row_length
   typedef struct packed {
     gdc_image_t  image;
     logic [11:0] in_w;
-    logic [11:0] late_row;
-    logic [3:0]  late_beats;
+    logic [15:0] number;
   } stream_frame_t;
 
   stream_frame_t queue[$];
+
+  // Beats up to and including tlast, by frame number and row
+  int row_length[int];
 
   // Settings from the test
   int unsigned stall_percent = 0;
@@ -69,17 +71,23 @@ module gdc_tb_isp
   endfunction
 
   function automatic int beats_in_row(input stream_frame_t frame, input int y);
-    return int'(frame.in_w) / LANES + ((y == int'(frame.late_row)) ? int'(frame.late_beats) : 0);
+    int key;
+    key = (int'(frame.number) << 12) | y;
+    return row_length.exists(key) ? row_length[key] : int'(frame.in_w) / LANES;
   endfunction
 
-  function automatic void push(input gdc_image_t image, input int in_w, input int late_row, input int late_beats);
+  function automatic void push(input gdc_image_t image, input int in_w);
     stream_frame_t frame;
-    frame.image      = image;
-    frame.in_w       = 12'(in_w);
-    frame.late_row   = 12'(late_row);
-    frame.late_beats = 4'(late_beats);
-    queue.push_back(frame);
     frames_queued++;
+    frame.image  = image;
+    frame.in_w   = 12'(in_w);
+    frame.number = 16'(frames_queued);
+    queue.push_back(frame);
+  endfunction
+
+  // Rows first to last of frame number end after the given beats, early or late
+  function automatic void set_row_length(input int number, input int first, input int last, input int beats);
+    for (int y = first; y <= last; y++) row_length[(number << 12) | y] = beats;
   endfunction
 
   function automatic bit idle();
