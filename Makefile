@@ -379,11 +379,12 @@ check-shares: $(SHARES_DB)
 
 # The kit models the regular threshold flavour only. The other two flavours
 # have the same functions, so their models are renamed copies, made at run
-# time without the primitives that the copies share.
+# time without the primitives that the copies share. The fill and tap cells
+# of a routed netlist take the kit's empty models, renamed alike.
 check-scan: $(BUILD)/6_global_place.odb
 	@mkdir -p $(CHECKS)/cells
 	for flavour in L SL; do \
-	  awk '/^primitive/,/^endprimitive/ {next} {print}' $(KIT_VERILOG)/asap7sc7p5t_*_RVT_TT_*.v \
+	  awk '/^primitive/,/^endprimitive/ {next} {print}' $(KIT_VERILOG)/asap7sc7p5t_*_RVT_TT_*.v $(KIT_VERILOG)/empty.v \
 	    | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" > $(CHECKS)/cells/asap7sc7p5t_$$flavour.v; \
 	done
 	$(call simulate_gates,scan_shift_tb,$(MODEL_FILES) $(SCAN_NETLIST) tests/scan_shift_tb.sv +chains=$(SCAN_CHAINS), \

@@ -242,8 +242,8 @@ Figure                   Run         Definition
 
 ``BANK_CONFLICT`` and ``SLOT_MISS`` cannot be reached with a set that the commit checks accept, so no run raises
 them. The four-state simulation with ``clk_core`` stopped for the lock time (finding R2) is the project check
-``check-reset`` (section 6). The idle and full-load power (findings R6, R7 and R11) are not measured yet, because they
-need the routed netlist's activity and no script for them exists. The PLL pins are observed
+``check-reset`` (section 6). The idle and full-load power (findings R6, R7 and R11) are measured on the routed
+netlist by ``check-power`` (section 6), with this bench's ``idle`` and ``workload`` runs. The PLL pins are observed
 through ``pll_observe_pkg``, which the PLL model updates at each reference edge, so every file list that holds the
 model must also hold that package. Setup and hold of the PLL pins to the reference are timing checks, not
 testbench checks.
@@ -283,17 +283,26 @@ Bank read decode stuck high in one bank         all five macros of the bank read
 
 The checks below cover targets that the sign-off command does not measure. Each is a make target that prints its
 figures as ``FIGURE NAME VALUE`` lines and fails when a figure misses its limit or the run does not complete.
-``make -k own-checks`` runs all four.
+``make -k own-checks`` runs all of them.
 
-=================  =========================  ========  ==================================================================
-Target             Figure                     Limit     Input
-=================  =========================  ========  ==================================================================
-``check-reset``    ``reset_unknown_outputs``  0         RTL, ``tests/reset_check_tb.sv``
-``check-latency``  ``latency_cycles``         18        RTL, ``tests/latency_tb.sv``
-``check-shares``   ``slvt_share_pct``         28        placed database, ``scripts/check_shares.tcl``
-``check-shares``   ``utilization_pct``        none      placed database, ``scripts/check_shares.tcl``
-``check-scan``     ``scan_chains_passed``     16 of 16  netlist of the second global placement, ``tests/scan_shift_tb.sv``
-=================  =========================  ========  ==================================================================
+====================  ==============================  ========  =============================================================
+Target                Figure                          Limit     Input
+====================  ==============================  ========  =============================================================
+``check-reset``       ``reset_unknown_outputs``       0         RTL, ``tests/reset_check_tb.sv``
+``check-latency``     ``latency_cycles``              18        RTL, ``tests/latency_tb.sv``
+``check-shares``      ``slvt_share_pct``              28        placed or final database, ``scripts/check_shares.tcl``
+``check-shares``      ``utilization_pct``             none      placed or final database, ``scripts/check_shares.tcl``
+``check-scan``        ``scan_chains_passed``          16 of 16  stitched or final netlist, ``tests/scan_shift_tb.sv``
+``check-clocks``      ``clock_skew_CLOCK_CORNER_pct``  5         final database and SPEF, ``scripts/check_clocks.tcl``
+``check-clocks``      ``clock_insertion_*``           none      final database and SPEF, ``scripts/check_clocks.tcl``
+``check-power``       ``idle_power_pct``              15        final netlist and SPEF, ``tests/power_window_tb.sv``,
+                                                                ``scripts/check_power.tcl``
+``check-pll-drop``    ``pll_drop_pct``                2         drop results of the sign-off run, ``scripts/check_pll_drop.py``
+====================  ==============================  ========  =============================================================
+
+``make own-checks`` takes the placed database and the stitched netlist for the first four, as CI builds them, and the
+final layout for the last three. ``make signoff`` runs all seven on the final layout after the whole sign-off run.
+Each check was seen to fail once: on a limit set below the measured figure, and on a missing input file.
 
 6.1 Reset
 ---------

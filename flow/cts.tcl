@@ -53,7 +53,7 @@ read_tree_constraints
 estimate_parasitics -placement
 report_flow_timing cts_before_repair
 
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 
 region_limits 1

@@ -21,7 +21,7 @@ read_spef $::env(FLOW_OUT)_before.spef
 report_flow_timing eco_before
 
 proc violations {} {
-  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set count [tcl::mathop::+ {*}[slew_load_violations]]
   foreach scene [sta::scenes] {
     foreach side {max min} {
       if {[sta::worst_slack_scene $scene $side] < 0} { incr count }
@@ -52,8 +52,10 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+scan_enable_free 1
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+scan_enable_free 0
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 
 set changed {}

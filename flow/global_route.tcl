@@ -16,6 +16,7 @@ read_tree_constraints
 # ----------------------------------------------------------------------------
 
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+file delete $::env(FLOW_REPORTS)/congestion.rpt
 global_route -congestion_iterations $route_iterations \
   -congestion_report_file $::env(FLOW_REPORTS)/congestion.rpt -verbose
 
@@ -32,8 +33,10 @@ foreach net [$block getNets] {
   if {[string match scan_enable_tree_* [$net getName]]} { $net setDoNotTouch 0 }
 }
 global_route -start_incremental
+scan_enable_free 1
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+scan_enable_free 0
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 
 region_limits 1
@@ -42,10 +45,14 @@ check_placement
 region_limits 0
 global_route -end_incremental
 
-# Gcell edges left over their adjusted capacity, one entry each in the report
-set report    [open $::env(FLOW_REPORTS)/congestion.rpt]
-set congested [regexp -all {violation type} [read $report]]
-close $report
+# Gcell edges left over their adjusted capacity, one entry each in the
+# report. The router writes the report only when some edge is over.
+set congested 0
+if {[file exists $::env(FLOW_REPORTS)/congestion.rpt]} {
+  set report    [open $::env(FLOW_REPORTS)/congestion.rpt]
+  set congested [regexp -all {violation type} [read $report]]
+  close $report
+}
 puts "global_route: $congested gcell edges over the adjusted capacity"
 
 # ----------------------------------------------------------------------------

@@ -26,12 +26,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 #                       straps under each 16 um pad (equivalent radius 8 um)
 #   spreading drop      j Rs / 2 (R^2 ln(R/a) - (R^2 - a^2) / 2), R = 50/sqrt(pi)
 #                       = 28.2 um, a = 8 um:  1.05e-3 V per ohm/square
-#   strap sheet         M8 and M9 at 0.4 ohm/square, 1.6 um wide, one strap of
-#                       each net every P: Rs = 0.4 P / 1.6 ohm/square
-#   P = 16 um           Rs = 4 ohm/square, 4.2 mV, 0.6 % of 0.7 V
-# That leaves 1.9 % of the 2.5 % per rail to the vias, the M5 and M6 mesh and
-# the rails, and puts a strap of each net under every pad. M6 and M8 run the
-# same way, so narrow M7 straps lie under the M9 straps to join them.
+#   strap sheet         M8 and M9 at 0.4 ohm/square, W wide, one strap of each
+#                       net every P: Rs = 0.4 P / W ohm/square
+#   P = 8 um, W = 2 um  Rs = 1.6 ohm/square, 1.7 mV, 0.24 % of 0.7 V
+# Straps of 1.6 um every 16 um met that estimate on paper but read 3.8% in
+# the first drop analysis, since the bumps by the PLL and along the edges
+# feed larger areas than the estimate's cell. At the kit's widest M8 and M9
+# (2 um) every 8 um, two straps of each net lie under every pad.
+#
+# The SRAMs draw 1.5 mW each through their M4 stripes from the M5 straps
+# that cross them. A macro is 8.36 um wide, so with M5 straps of each net
+# every 10.8 um one 0.12 um strap carried a macro's current, and the macros
+# were the worst points of the drop map. Every 5.4 um at 0.216 um, one or two
+# straps of nearly twice the width cross each macro.
+#
+# M6 and M8 run the same way, so M7 straps lie under the M9 straps to join
+# them.
 define_pdn_grid -name core -voltage_domains CORE
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins

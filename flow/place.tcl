@@ -12,11 +12,13 @@ set_dont_use $::env(FLOW_DONT_USE)
 # ----------------------------------------------------------------------------
 
 # A buffer at every switching port, then slews, loads and fan-out, then setup
-# against the derated slow corner
+# against the derated slow corner. Setup repair here and in later stages
+# removes no buffer, since it had taken the port buffers off three AHB
+# inputs, which sign-off requires at every switching port.
 buffer_ports
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 
 # ----------------------------------------------------------------------------
 # Detailed placement

@@ -12,13 +12,29 @@ proc report_flow_timing {stage} {
       puts [format "%s: %-10s %-5s worst %8.1f ps  tns %10.1f ps" $stage $corner $name $worst $total]
     }
   }
-  report_check_types -max_slew -max_capacitance -violators
-  puts [format "%s: %d slew and %d capacitance violations" $stage [sta::max_slew_violation_count] \
-          [sta::max_capacitance_violation_count]]
+  lassign [slew_load_violations] slews loads
+  puts [format "%s: %d slew and %d capacitance violations" $stage $slews $loads]
   report_checks -path_delay max -group_path_count 5 -format end
   report_checks -path_delay min -group_path_count 5 -format end
   report_checks -path_delay max -fields {fanout cap slew}
   report_checks -path_delay min -fields {fanout cap slew}
+}
+
+# Slew and load misses over both modes, the scan enable's tree included
+proc slew_load_violations {} {
+  scan_enable_free 1
+  set modes [expr {[info exists ::env(FLOW_FAST_LIBS)] && $::env(FLOW_FAST_LIBS) ne "" ? {func shift} : {}}]
+  set slews 0
+  set loads 0
+  foreach mode [expr {[llength $modes] ? $modes : {current}}] {
+    if {$mode ne "current"} { set_mode $mode }
+    report_check_types -max_slew -max_capacitance -violators
+    incr slews [sta::max_slew_violation_count]
+    incr loads [sta::max_capacitance_violation_count]
+  }
+  if {[llength $modes]} { set_mode func }
+  scan_enable_free 0
+  return [list $slews $loads]
 }
 
 # Latency at register clock pins and skew of each clock

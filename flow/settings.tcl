@@ -82,13 +82,13 @@ set pin_corner_avoid   2.0
 # Power grid
 # ----------------------------------------------------------------------------
 
-set strap_width_m5     0.12
-set strap_pitch_m5     10.8
+set strap_width_m5     0.216
+set strap_pitch_m5     5.4
 set strap_width_m6     0.288
 set strap_pitch_m6     10.8
 set strap_width_m7     0.544
-set strap_width_top    1.6
-set strap_pitch_top    16.0
+set strap_width_top    2.0
+set strap_pitch_top    8.0
 set bump_pitch         50.0
 set bump_pad           16.0
 set bump_point_step    2.0

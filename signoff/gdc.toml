@@ -89,15 +89,34 @@ from     = ["u_tile_handoff.request_q", "u_tile_handoff.acknowledge_q",
             "u_commit_handoff.request_q", "u_commit_handoff.acknowledge_q",
             "u_pll_handoff.request_q", "u_pll_handoff.acknowledge_q"]
 gated_by = ["u_clk_rst.u_core_reset.stage2_q", "u_clk_rst.core_released_q",
-            "u_clk_rst.u_fabric_link_reset.stage2_q", "u_clk_rst.u_ref_link_reset.stage2_q"]
+            "u_clk_rst.u_fabric_reset.stage2_q", "u_clk_rst.u_fabric_link_reset.stage2_q",
+            "u_clk_rst.u_ref_reset.stage2_q", "u_clk_rst.u_ref_link_reset.stage2_q"]
 reason   = "four-phase request and acknowledge levels, each cleared by the sending end's link reset"
 
-# Core status into the fabric's status register
+# Core status into the fabric's status register, held at zero while the
+# core is in reset or waits for lock
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_isp_rx.bank_enable_q", "u_isp_rx.core_ready_q", "u_isp_rx.events_q", "u_clk_rst.core_released_q"]
-to     = ["u_ahb_regs.u_core_status_sync.stage1_q"]
-reason = "independent levels: ready, busy and sticky event flags, each held for many fabric cycles"
+scheme   = "synchroniser"
+from     = ["u_isp_rx.bank_enable_q", "u_isp_rx.core_ready_q", "u_isp_rx.events_q"]
+to       = ["u_ahb_regs.u_core_status_sync.stage1_q"]
+gated_by = ["u_clk_rst.core_released_q", "u_clk_rst.u_core_reset.stage2_q"]
+reason   = "independent levels: ready, busy and sticky event flags, each held for many fabric cycles"
+
+# Each end's link reset clears the levels that it sends, so the reset-done
+# of one domain reaches the first stages of the other domain's synchronizers
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_clk_rst.u_core_reset.stage2_q", "u_clk_rst.core_released_q",
+            "u_clk_rst.u_fabric_link_reset.stage2_q", "u_clk_rst.u_ref_link_reset.stage2_q"]
+gated_by = ["u_tile_handoff.request_q", "u_tile_handoff.acknowledge_q",
+            "u_release_handoff.request_q", "u_release_handoff.acknowledge_q",
+            "u_commit_handoff.request_q", "u_commit_handoff.acknowledge_q",
+            "u_pll_handoff.request_q", "u_pll_handoff.acknowledge_q",
+            "u_isp_rx.bank_enable_q", "u_isp_rx.core_ready_q", "u_isp_rx.events_q",
+            "u_clk_rst.u_core_reset.stage2_q", "u_clk_rst.core_released_q",
+            "u_clk_rst.u_fabric_reset.stage2_q", "u_clk_rst.u_fabric_link_reset.stage2_q",
+            "u_clk_rst.u_ref_reset.stage2_q", "u_clk_rst.u_ref_link_reset.stage2_q"]
+reason   = "link reset level of the sending end, into the receiving end's two-stage synchronizer"
 
 # Data held by the sender from the request until the acknowledge returns
 [[crossing]]
@@ -128,9 +147,21 @@ reason = "PLL settings, held while the PLL hand-off's request is up"
 # in each domain
 [[crossing]]
 scheme = "reset"
-from   = ["rst_n", "fabric_rst_n", "u_clk_rst.u_core_reset.stage2_q", "u_clk_rst.u_ref_link_reset.stage2_q"]
+from   = ["rst_n", "fabric_rst_n"]
+to     = ["u_clk_rst.u_core_reset.*", "u_clk_rst.u_fabric_reset.*", "u_clk_rst.u_fabric_link_reset.*",
+          "u_clk_rst.u_ref_reset.*", "u_clk_rst.u_ref_link_reset.*"]
 modes  = ["func"]
 reason = "asynchronous assertion, release synchronized in each domain"
+
+# Synthesis maps the scan bypass of each synchronized reset as a multiplexer
+# with its consensus term (reset port or synchronizer output, both low). That
+# term is redundant while scan_mode is low, but it leaves a structural path
+# from the raw reset to the reset logic of the registers.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "fabric_rst_n"]
+modes  = ["func"]
+reason = "redundant consensus term of the scan reset bypass; with scan_mode low the registers see the synchronized reset alone"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -16,8 +16,8 @@ module gdc_tb;
   real  fabric_period = 1.876;
   logic clk_ref       = 1'b0;
   logic clk_fabric    = 1'b0;
-  logic rst_n         = 1'b0;
-  logic fabric_rst_n  = 1'b0;
+  logic rst_n         = 1'b1;
+  logic fabric_rst_n  = 1'b1;
   wire  isp_clk;
 
   int unsigned seed         = 1;
@@ -872,7 +872,10 @@ module gdc_tb;
   // Resets
   // --------------------------------------------------------------------------
 
+  // The resets start high and fall at 0.5 ns, so that every register with an
+  // asynchronous reset sees the falling edge from whatever state it starts in
   task automatic power_on_reset();
+    if ($realtime < 0.5) #(0.5 - $realtime);
     rst_n        = 1'b0;
     fabric_rst_n = 1'b0;
     #(40.0);
