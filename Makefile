@@ -293,7 +293,8 @@ ci: ci-function ci-flow
 ci-function: tools-installed
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff-function
 
-CI_CHECKS ?= lock,design,bench,mutants
+# Coverage joined at RTL freeze
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # The flow through global placement, its checks, the proof against the RTL,
 # the early sign-off and the floorplan rules

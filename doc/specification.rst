@@ -492,6 +492,9 @@ Die (2.16 um edge)  216.702         167.670         36,334.4
 
 The figure ``die_area_um2`` of sign-off is at most 36,334.5.
 
+The RTL is frozen as of commit 09f07ea, the last commit that changed it. A later change needs a reason from a
+sign-off or project report, a review or a failing test.
+
 8.2 Placement of blocks
 -----------------------
 
