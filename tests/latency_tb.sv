@@ -305,7 +305,7 @@ module latency_tb;
     u_ahb.write(REG_COMMIT, 32'h1);
     wait_status(STATUS_COMMIT_PENDING, 1'b0);
 
-    u_isp.push(image, IN_W, IN_H, 0);
+    u_isp.push(image, IN_W);
     wait (u_isp.frames_sent == 1 && u_isp.idle());
     repeat (200) @(posedge dut.clk_core);
 
