@@ -140,8 +140,24 @@ The findings are listed below in the order in which they were reported.
        substitutes the fill value for every unflagged pixel (specification 3.7, 3.8).
      - ``reset_core``, ``reset_fabric``: the frame after the reset covers fewer pixels than the one before.
 
-3 Open coverage
-===============
+3 Layout runs
+=============
 
-Some covering runs need the routed layout, which does not exist yet: the power and drop figures (R7, R9), hold at the
-fast corner on the macro pins (R10) and the idle power figure (R11). These rows stay open until those runs are made.
+The rows that need the routed layout were covered by ``make signoff`` on commit 130f28b (run record
+``16_signoff_130f28b``). The figures below come from that run. Power and drop rest on the SRAM's typical-only view and
+the specification's 1.5 mW a macro, so they are estimates.
+
+======  ==================================================================================================
+Id      Result
+======  ==================================================================================================
+R7      Sign-off's ``power`` passed on the ``workload`` run: 90.1 mW in all, of which 53.8 mW in the macros
+        with the 1.5 mW a macro added, against the 108 mW of ungated macro clocks alone.
+R9      Sign-off's ``ir`` passed: 1.26% on VDD and 1.18% on VSS against 2.5%, after the grid was
+        strengthened (record ``14_power_grid_drop``). ``check-pll-drop`` gave 0.335% on the PLL pair
+        against 2%.
+R10     Hold passed at every corner in both modes (+8.6 ps at FF, worst over all endpoints, macro pins
+        included). Hold repair inserted 2,315 buffers after the clock tree and 1,642 after global routing,
+        over both modes; which endpoints they serve was not broken down, so this row's buffer count
+        against the macro pins stays open.
+R11     ``check-power`` gave 14.3% idle against full load (limit 15%), with the table's own clock gate.
+======  ==================================================================================================

@@ -548,3 +548,35 @@ The reference model (package ``gdc_model_pkg``) computes sections 3.3 to 3.9 bit
 scoreboard. The testbench is self-checking and writes the figure ``throughput_mpix_s``: input pixels accepted per
 microsecond of the time in which ``s_axis_tvalid`` is high, over a sustained run of at least three back-to-back frames
 without blanking. The design review's findings each have a test or run, listed in the design review record.
+
+11 Integration
+==============
+
+``make gds`` and ``make views`` write the block's hand-off views from the final layout, the GDS in ``build/gdc/``
+and the others in ``build/gdc/views/``. They are listed below.
+
+=================================  ==================================================================================
+View                               Contents
+=================================  ==================================================================================
+``gdc_top.gds``                    layout merged with the kit's cell layouts; SRAM and PLL stay abstract
+``gdc_top.lef``                    abstract: pins, and every routing layer blocked over the whole block
+``gdc_top_ss.lib``, ``_tt``,       timing models at SS, TT and FF, each written with that corner's libraries alone
+``_ff``                            and from the functional constraints without port drivers
+``gdc_top.v``, ``gdc_top_pg.v``    netlist without taps and fill, and netlist of every cell with its supplies
+``gdc_top_ss.spef``, ``_tt``,      parasitics of the extraction that each timing model was built from
+``_ff``
+``gdc_top_func.sdc``, ``_shift``   constraints of both modes as timed after the clock tree
+=================================  ==================================================================================
+
+The layout has no supply pins of its own. The abstract takes each supply's wiring as its pin, and the top connects
+``VDD`` and ``VSS`` on the M9 straps under the bump pattern of section 8.3 and ``VDDPLL`` and ``VSSPLL`` on the straps
+over the PLL. The netlist with supplies holds them as wires, not ports.
+
+``clk_core`` starts at the PLL's output inside the block, so the timing models have no arcs for the ISP stream. The
+top must put the ISP's clock on ``isp_clk_o`` and time the stream with the 380 ps budgets of ``gdc_top_func.sdc``.
+The mean insertion delay of ``clk_core`` at the registers is 251 ps at SS and 150 ps at FF, and ``isp_clk_o`` leaves
+with the tree's delay. Timing models leave out path exceptions, so the crossings and the reset paths appear in them
+as plain arcs.
+
+The drop limits of section 8.3 are the whole budget of this block with ideal supplies at its feed points. The top's
+own drop adds to them.

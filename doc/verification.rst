@@ -285,20 +285,20 @@ The checks below cover targets that the sign-off command does not measure. Each 
 figures as ``FIGURE NAME VALUE`` lines and fails when a figure misses its limit or the run does not complete.
 ``make -k own-checks`` runs all of them.
 
-====================  ==============================  ========  =============================================================
-Target                Figure                          Limit     Input
-====================  ==============================  ========  =============================================================
-``check-reset``       ``reset_unknown_outputs``       0         RTL, ``tests/reset_check_tb.sv``
-``check-latency``     ``latency_cycles``              18        RTL, ``tests/latency_tb.sv``
-``check-shares``      ``slvt_share_pct``              28        placed or final database, ``scripts/check_shares.tcl``
-``check-shares``      ``utilization_pct``             none      placed or final database, ``scripts/check_shares.tcl``
-``check-scan``        ``scan_chains_passed``          16 of 16  stitched or final netlist, ``tests/scan_shift_tb.sv``
-``check-clocks``      ``clock_skew_CLOCK_CORNER_pct``  5         final database and SPEF, ``scripts/check_clocks.tcl``
-``check-clocks``      ``clock_insertion_*``           none      final database and SPEF, ``scripts/check_clocks.tcl``
-``check-power``       ``idle_power_pct``              15        final netlist and SPEF, ``tests/power_window_tb.sv``,
-                                                                ``scripts/check_power.tcl``
-``check-pll-drop``    ``pll_drop_pct``                2         drop results of the sign-off run, ``scripts/check_pll_drop.py``
-====================  ==============================  ========  =============================================================
+==================  ===============================  ========  ===============================================================
+Target              Figure                           Limit     Input
+==================  ===============================  ========  ===============================================================
+``check-reset``     ``reset_unknown_outputs``        0         RTL, ``tests/reset_check_tb.sv``
+``check-latency``   ``latency_cycles``               18        RTL, ``tests/latency_tb.sv``
+``check-shares``    ``slvt_share_pct``               28        placed or final database, ``scripts/check_shares.tcl``
+``check-shares``    ``utilization_pct``              none      placed or final database, ``scripts/check_shares.tcl``
+``check-scan``      ``scan_chains_passed``           16 of 16  stitched or final netlist, ``tests/scan_shift_tb.sv``
+``check-clocks``    ``clock_skew_CLOCK_CORNER_pct``  5         final database and SPEF, ``scripts/check_clocks.tcl``
+``check-clocks``    ``clock_insertion_*``            none      final database and SPEF, ``scripts/check_clocks.tcl``
+``check-power``     ``idle_power_pct``               15        final netlist and SPEF, ``tests/power_window_tb.sv``,
+                                                               ``scripts/check_power.tcl``
+``check-pll-drop``  ``pll_drop_pct``                 2         drop results of the sign-off run, ``scripts/check_pll_drop.py``
+==================  ===============================  ========  ===============================================================
 
 ``make own-checks`` takes the placed database and the stitched netlist for the first four, as CI builds them, and the
 final layout for the last three. ``make signoff`` runs all seven on the final layout after the whole sign-off run.

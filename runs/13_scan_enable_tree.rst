@@ -41,9 +41,12 @@ The same sign-off run found three AHB inputs (``ahb_hwdata[4]``, ``[9]``,
 buffers that ``buffer_ports`` inserted. Setup repair now removes no buffer in
 any stage, at no cost in slack at the slow corner.
 
-3. Not checked here
--------------------
+3. Result
+---------
 
-The result of the last change rests on the whole sign-off run of record
-``15_signoff_whole``. The flow's count after extraction reads 0 slew and 0
-capacitance misses in both modes.
+A sign-off run of electrical on the rebuilt layout of commit 3002bab
+passed (13 of 13 items once the stale open row was removed), and so did the
+whole run of record ``16_signoff_130f28b``. The flow's count after
+extraction reads 0 slew and 0 capacitance misses in both modes. The check
+with the case analysis lifted covers the scan enable alone; ``scan_mode``
+is also constant in both modes and stays under case analysis in the flow.

@@ -59,4 +59,21 @@ rose from +23.8 ps to +28.1 ps.
 4. Result
 ---------
 
-The sign-off figures of the new grid are in record ``16_signoff_3002bab``.
+Sign-off's ``ir`` check on the rebuilt layout of commit 3002bab (``--only
+electrical,crossings,structure,ir``) passed every net::
+
+    drop/VDD     1.2571 % (at most 2.5), 8.8 mV at u_line_buffer.u_ram[0].u_macro (37.489, 29.664)
+    drop/VSS     1.182 % (at most 2.5), 8.27 mV at _085906_ (168.399, 10.26)
+    drop/VDDPLL  0.19757 % (at most 2.5), 1.38 mV at u_pll (15.936, 17.24)
+    drop/VSSPLL  0.13743 % (at most 2.5), 0.962 mV at u_pll (18.496, 17.24)
+
+=========  ==========  ==========
+Net        Before      After
+=========  ==========  ==========
+VDD        4.18 %      1.26 %
+VSS        2.84 %      1.18 %
+=========  ==========  ==========
+
+The worst VDD point is still a line-buffer macro by the PLL, now 1.24 points
+under the limit. The PLL pair is held to 2% by the project's
+``check-pll-drop``, which adds the two rails' drops.

@@ -22,6 +22,11 @@ Record                        Stage reached     WNS       TNS     Hold      Over
 10_pin_access                 detailed route    n/a       n/a     n/a       0         1,731   20,313 um2
 11_detail_route               GDS               +21.3 ps  0       +9.9 ps   0         0       20,313 um2
 12_baseline_2f2259a           GDS               +19.3 ps  0       +8.9 ps   0         0       20,244 um2
+13_scan_enable_tree           GDS               +33.9 ps  0       +8.9 ps   2         0       20,354 um2
+14_power_grid_drop            GDS               +28.1 ps  0       +8.3 ps   n/a       0       20,270 um2
+15_signoff_first_whole        sign-off          +24.8 ps  0       +8.2 ps   n/a       0       20,122 um2
+16_signoff_130f28b            sign-off          +39.8 ps  0       +8.6 ps   2         0       20,354 um2
+17_eco_trial                  ECO               +0.6 ps   0       +12.5 ps  n/a       0       20,477 um2
 ============================  ================  ========  ======  ========  ========  ======  ==========
 
 Synthesis slacks are the synthesis tool's estimate of the layout. Up to
@@ -30,5 +35,13 @@ from global routing on, it is the number of gcell edges over their raw
 capacity. From the clock tree on, WNS is the setup slack at the slow corner
 and hold the hold slack at the fast corner (FF, the fast Liberty of the kit),
 with wires estimated from the placement or the global routes, and extracted
-in the last row. DRC is the router's own count of violations; the kit's deck
-has not been run.
+in the last rows. DRC is the router's own count of violations up to record
+14, and sign-off's router check and the kit's deck in records 15 and 16.
+The slacks of record 16 are sign-off's (the flow's own timer read +33.9 ps
+for that layout); the others are the flow's. The layout picture (``layout_final.png``) and the
+congestion map after global routing (``congestion_global_route.png``, red
+and magenta where the routes fill the gcells) are those of record 16.
+
+``signoff.csv`` holds the main figures of the recording run of record 16,
+written by ``signoff run signoff/gdc.toml --record``. Sign-off's ``record``
+check compares every later run with it.
