@@ -132,3 +132,10 @@ load_ff   = 10
 [[goal]]
 figure = "bench_throughput_mpix_s"
 min    = 4240
+
+# Outline frozen with the RTL: 1.3:1 at 52% starting utilization, a die of
+# 216.702 x 167.670 um
+[[goal]]
+figure = "die_area_um2"
+min    = 36300
+max    = 36334.5

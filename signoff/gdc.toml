@@ -12,15 +12,6 @@ def   = "build/gdc/12_final.def"
 gds   = "build/gdc/gdc_top.gds"
 
 # ----------------------------------------------------------------------------
-# Outline, frozen at RTL freeze
-# ----------------------------------------------------------------------------
-
-# Core 212.382 x 163.350 um inside a 2.16 um margin: 216.702 x 167.670 um
-[[goal]]
-figure = "die_area_um2"
-max    = 36334.5
-
-# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
