@@ -117,7 +117,7 @@ CORNERS      := FLOW_FAST_LIBS="$(FAST_LIBS)"
 .PHONY: all synth floorplan pdn power-sources scan_swap global_place_first scan_stitch global_place place cts global_route \
         detail_route eco fill gds views signoff ci ci-function \
         ci-flow ci-checks equivalence signoff-early check-floorplan own-checks check-reset check-latency \
-        check-shares check-scan check-clocks check-pll-drop check-power images clean FORCE
+        check-shares check-scan check-clocks check-pll-drop check-power bench-sustained images clean FORCE
 FORCE:
 
 all: gds
@@ -326,7 +326,7 @@ check-floorplan: $(BUILD)/6_global_place.odb
 # ----------------------------------------------------------------------------
 
 CHECKS         ?= $(BUILD)/checks
-MODEL_FILES    := tb/pll_observe_pkg.sv models/pll_core.v models/fakeregfile_128x64.v
+MODEL_FILES    := tb/pll_observe_pkg.sv models/pll_core.v tb/sram_observe_pkg.sv models/fakeregfile_128x64.v
 KIT_VERILOG    := $(PLATFORM_DIR)/verilog/stdcell
 ICG_MODEL      := $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
@@ -369,6 +369,29 @@ check-latency:
 	  || { grep -h -e '^ERROR' -e '^FIGURE' $(CHECKS)/latency.log; exit 1; }
 	@grep -h '^FIGURE' $(CHECKS)/latency.log
 	@grep -q '^CHECK PASS' $(CHECKS)/latency.log
+
+# ----------------------------------------------------------------------------
+# Sustained runs at the limits of the transform range
+# ----------------------------------------------------------------------------
+
+# Each run streams three frames of 2,048-pixel rows back to back and prints
+# its throughput and the fewest spare cycles of the row limit. The fabric
+# answers every burst 24 cycles after it completes and takes an address and a
+# data beat on 7 of every 8 cycles.
+SUSTAINED_FABRIC ?= +axi_b_latency=24 +axi_aw_period=8 +axi_aw_high=7 +axi_w_period=8 +axi_w_high=7
+SUSTAINED_RUNS   ?= sustained_plus2 sustained_minus2 sustained_small
+SUSTAINED_FILES  := $(MODEL_FILES) tb/gdc_model_pkg.sv $(RTL_FILES) -v $(ICG_MODEL) tb/gdc_tb_isp.sv \
+                    tb/gdc_tb_axi_memory.sv tb/gdc_tb_ahb_master.sv tb/gdc_tb.sv tests/sustained_tb.sv
+
+bench-sustained:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	for run in $(SUSTAINED_RUNS); do \
+	  $(call simulate,sustained_tb,$(SUSTAINED_FILES) +test=$$run +pll_lock_ns=200 $(SUSTAINED_FABRIC),$(CHECKS)/$$run.log); \
+	  echo "$$run:"; grep -h -e '^FIGURE' -e '^ERROR' $(CHECKS)/$$run.log; \
+	  grep -q '^BENCH PASS' $(CHECKS)/$$run.log || { echo "$$run: BENCH FAIL"; status=1; }; \
+	done; \
+	exit $$status
 
 # SLVT share of the standard cells, and utilization for the record
 check-shares: $(SHARES_DB)

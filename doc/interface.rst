@@ -70,6 +70,13 @@ frame as if its last row had ended and starts a new one, and sets ``STREAM_ERROR
 early or late sets ``STREAM_ERROR``; the row is taken as ending at the beat that carries ``s_axis_tlast``, and beats
 of a row beyond ``IN_W`` / 4 are dropped. Rows after row ``IN_H`` - 1 are discarded until the next ``s_axis_tuser``.
 
+A frame that the next ``s_axis_tuser`` cuts within its first row holds no window, and its outcome depends on its
+settings switch (section 6.1 of the specification). If the cut comes before the switch, the frame is dropped: no
+tile of it is written, ``FRAME_COUNT`` does not count it, and the next frame runs with the set that the dropped frame
+held. If the cut comes after the switch, the frame is written whole as fill and counted. The switch waits for the last
+write of the frame before to leave the 16-cycle pipeline, so a frame cut within its first 16 beats right behind
+another frame is always dropped. ``STREAM_ERROR`` is set in either case.
+
 3 AXI4 write master
 ===================
 
@@ -80,6 +87,28 @@ are outstanding. Responses return in order, since all bursts share one ID. A res
 issued, waits for its responses, and only then drops its pending tiles. ``fabric_rst_n`` resets the master with the
 rest of the fabric side, and its valid outputs fall at once. ``m_axi_bready`` is high whenever the fabric side is out
 of reset.
+
+The drain has the least margin at a frame change, from the last beat of a frame to the first beat of the next
+frame's row 1 (about 530 core cycles with 2,048-pixel rows). There every open band of the ending frame completes at
+once, and the next frame's first pass needs a slot in most tile columns, which the drain frees one tile at a time.
+The conditions below keep the sustained runs (verification document, section 3.2) and the ``rotated`` run as fast as
+with an ideal slave, which is always ready and answers at once. The latency counts fabric cycles from the edge that
+completes a burst (its address and last data beat) to the one at which ``m_axi_bvalid`` rises, and the ready
+signals are ``m_axi_awready`` and ``m_axi_wready``.
+
+==============================================  ========================  ====================
+Fabric condition                                At a frame change         Elsewhere
+==============================================  ========================  ====================
+Bursts accepted and not yet answered            8, or 6 at latency 16,    not measured
+                                                or 4 at latency 8
+Write response latency                          20 or less                32 or less
+Share of edges with both ready signals high     every edge                2 of 3
+==============================================  ========================  ====================
+
+Each condition was varied alone with the others ideal. One step beyond each limit (latency 24 or 40, 4 bursts at
+latency 16, 2 at latency 8, ready on 31 of 32 or 5 of 8 edges) stalled the input further. The ``sustained_small``
+run never stalled, up to latency 100 and ready on 1 of 2 edges. Note that even with an ideal slave the input waits
+at every frame change at magnification 0.70 and +-2 degrees (verification document, section 5).
 
 4 AHB-Lite slave
 ================
@@ -156,6 +185,7 @@ Refused commit                                    ``COEF_ERROR`` set, committed 
 Two lanes on one bank in one cycle                the lower lane is written, the other dropped, ``BANK_CONFLICT`` set
 Slot clear and lane write on one bank             the lane write goes first, the clear waits for a free cycle
 Line-buffer read and write in one cycle           different addresses (the write lags the read by one beat), except after a row of one beat, a ``STREAM_ERROR`` case, when the read of the next row's first beat returns undefined data
+``s_axis_tuser`` in a frame's first row           the cut frame is dropped before its settings switch and written as fill after it (section 2), ``STREAM_ERROR`` set
 Lane write with no slot for its band              dropped, ``SLOT_MISS`` set
 ``EVENT`` write-one-to-clear and a new event      the new event wins and the bit stays set
 AXI response SLVERR or DECERR                     ``AXI_ERROR`` set, the frame continues, no retry

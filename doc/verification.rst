@@ -19,6 +19,7 @@ File                               Contents
 ``tb/gdc_model_pkg.sv``            Reference model, register map and input image generator
 ``rtl/files.f``                    The RTL
 ``models/pll_core.v``              PLL behavioral model
+``tb/sram_observe_pkg.sv``         Clock edges and enable pins of the 24 register files
 ``models/fakeregfile_128x64.v``    SRAM behavioral model
 kit sequential cell models         The clock gate cell, from the platform's Verilog library
 ``tb/gdc_tb_isp.sv``               ISP stream source
@@ -50,12 +51,27 @@ Any row can end early or late, with ``s_axis_tlast`` on a beat that the run choo
 more rows than ``IN_H``.
 
 The AXI memory accepts 4-beat bursts with random or long backpressure on the address and data channels, can hold
-the address channel off alone, delays responses and can answer SLVERR on every Nth burst. It checks the burst form
-(``awlen`` 3, ``awsize`` 4, INCR, ``wlast`` on the fourth beat only, all strobes, 64-byte alignment), that valid
-signals and their payload hold until ready, that at most 8 bursts are outstanding, that ``m_axi_bready`` is high
-out of reset, and that valid signals and ``m_axi_bready`` are low throughout fabric reset. It records every tile
-row address written, with the times at which its burst started, was written and was answered, and flags any address
-written twice. The memory shares the fabric reset, so a burst cut by ``fabric_rst_n`` is dropped.
+the address channel off alone, delays responses and can answer SLVERR on every Nth burst. The fabric conditions of
+the sustained runs are set by the plusargs below. Their defaults leave every run as its test sets it.
+
+=============================================  =======  =====================================================
+Plusargs                                       Default  Effect
+=============================================  =======  =====================================================
+``+axi_b_latency=L``                           0        ``m_axi_bvalid`` rises L fabric cycles after the edge
+                                                        that completes the burst
+``+axi_aw_period=P +axi_aw_high=H``            off      ``m_axi_awready`` high on the first H of every P edges
+``+axi_w_period=P +axi_w_high=H``              off      ``m_axi_wready`` high on the first H of every P edges
+``+axi_w_offset=K``                            0        shifts the ``m_axi_wready`` pattern by K edges
+``+axi_outstanding=N``                         off      ``m_axi_awready`` low while N bursts are accepted and
+                                                        not yet answered
+=============================================  =======  =====================================================
+
+The memory checks the burst form (``awlen`` 3, ``awsize`` 4, INCR, ``wlast`` on the fourth beat only, all strobes,
+64-byte alignment), that valid signals and their payload hold until ready, that at most 8 bursts are outstanding,
+that ``m_axi_bready`` is high out of reset, and that valid signals and ``m_axi_bready`` are low throughout fabric
+reset. It records every tile row address written, with the times at which its burst started, was written and was
+answered, and flags any address written twice. The memory shares the fabric reset, so a burst cut by ``fabric_rst_n``
+is dropped.
 
 The AHB master serves queued transfers, single or pipelined with address phases one or more cycles apart, and
 records wait states, read data and ERROR cycles. The bus ``ahb_hready`` is ``ahb_hreadyout``.
@@ -96,6 +112,7 @@ Function                                     Result                             
 ``register_reset``, ``register_readback``    Reset and read-back value of each register            Interface 5
 ``derive_transform``, ``fit_grid``           Coefficients and grid for a magnification, rotation   3.2
                                              and offsets
+``cut_frame_dropped``                        Whether a frame cut within its first row is dropped   Interface 2
 ===========================================  ====================================================  =========
 
 The expected output of a pixel uses only the exact inverse map: it is the interpolated value when the inverse lies
@@ -115,7 +132,7 @@ distinct banks and one output row, and first(t, r + 2) > last(t, r) + 2) held fo
 ======
 
 The runs are listed below. Each is started with ``+test=NAME``, ``+seed=N`` where given, and
-``+pll_lock_ns=200``. Together they take about 22 seconds in Verilator, after a build of about 50 seconds.
+``+pll_lock_ns=200``. Together they take about 23 seconds in Verilator, after a build of about 50 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +202,11 @@ The runs are listed below. Each is started with ``+test=NAME``, ``+seed=N`` wher
        the period checked again. Commits one and two cycles apart, and a set register written behind a commit. A
        commit in mid-frame applies to the next frame with another destination and fill; a commit in a frame's first
        row stays pending until the row ends. A frame cut short by ``s_axis_tuser`` and a late ``s_axis_tlast`` set
-       ``STREAM_ERROR``, and rows past ``IN_H`` are discarded. A frame whose image maps left of its grid is written
+       ``STREAM_ERROR``, and rows past ``IN_H`` are discarded. A frame cut after two beats of its first row, right
+       behind the frame before, is dropped as the interface document states (section 2): its grid gets no burst,
+       ``FRAME_COUNT`` counts only the frames around it, and the next frame is bit-exact with the set committed
+       for the dropped one. A frame that starts after an idle input and is cut after 200 of its 256 beats is
+       written whole as fill and counted. A frame whose image maps left of its grid is written
        as fill, with no image tile. ``s_axis_tlast`` on the ``s_axis_tuser`` beat sets ``STREAM_ERROR``. In a frame
        whose rows 8 to 17 and 24 to 33 end after two beats, a tile column gets two empty bands between bands with
        pixels, and the drain must fill each ahead of the next image tile. Last, both resets are asserted,
@@ -205,7 +226,8 @@ The runs are listed below. Each is started with ``+test=NAME``, ``+seed=N`` wher
    * - ``idle``
      - One frame of 2,048 x 16 pixels at magnification 0.50 and 1.5 degrees with fill-only bands above and below
        the image, then silence. The frame-done interrupt comes, every tile of the grid is written and answered by
-       then, ``BUSY`` is low, and no AXI traffic occurs in the idle window.
+       then, ``BUSY`` is low, and no AXI traffic occurs in the idle window. In that window no register file
+       sees a clock edge or has an enable pin high.
      - R6, R11
      - ``idle_start_ns``, ``idle_end_ns``, ``cycles``
    * - ``tall``
@@ -219,23 +241,99 @@ The runs are listed below. Each is started with ``+test=NAME``, ``+seed=N`` wher
      - R1
      - ``cycles``
 
+At the end of every run the register file model's read counts (``sram_observe_pkg``) must be equal for each macro
+index across the four banks, since the drain reads every tile row from the same macro of all four banks at once.
+
+3.1 Clock gates
+---------------
+
+The bench ``clock_gate_tb`` (``tests/clock_gate_tb.sv``) instantiates ``gdc_tb`` and binds a counter to every kit
+clock gate cell, so it counts the gated clock edges of the seven root gates in the RTL and in the flat netlist of
+the mutant check alike. It runs the ``idle`` test. Each root gate must clock its unit while the frame streams and
+must be off throughout the idle window. Sign-off runs it as an extra bench for coverage and mutants.
+
+3.2 Sustained runs
+------------------
+
+``make bench-sustained`` runs the three sustained runs below with the simulator, through ``tests/sustained_tb.sv``,
+which instantiates ``gdc_tb`` and reads the tile controller's row limit. They are too long for the sign-off list and
+stay outside it. Each streams three frames of 2,048-pixel rows back to back, with no blanking and each set committed
+in the frame before, and checks every pixel. A run fails if ``s_axis_tready`` drops, unless ``+expect_stall=1`` is
+given, with which it fails if the input never stalls. ``+frames``, ``+rows``, ``+magnification`` and ``+rotation``
+change the frames.
+
+====================  ==========================================================================================
+Run                   Frames
+====================  ==========================================================================================
+``sustained_plus2``   2,048 x 80 at magnification 0.70 and +2 degrees, a 40 x 27 tile grid
+``sustained_minus2``  2,048 x 80 at magnification 0.70 and -2 degrees, a 40 x 27 tile grid
+``sustained_small``   2,048 x 256 at magnification 0.1251 and 0 degrees, a 9 x 9 tile grid
+====================  ==========================================================================================
+
+Magnification 0.70 at +-2 degrees is the corner of the transform range (specification, section 3.2). No lower limit
+is stated for the magnification, but the inverse coefficient P = cos(angle) / magnification must stay below 8 (the
+20-bit field with 16 fraction bits), so 0.1251 is close to the smallest magnification that a set can hold. The rows
+are 2,048 pixels, the widest input. The frames are 80 and 256 rows high rather than 2,048, which keeps each run
+near 10 seconds in Verilator. The full height is run with ``+rows=2048 +watchdog_us=6000``, which takes 70 to 90
+seconds a run with the simulator. At 0.70 and +-2 degrees the stall at the frame changes differs from that of the
+short frames (table below), so the short runs show the stall but do not bound it.
+
+The make target gives the AXI memory the conditions of a loaded interconnect: each response 24 fabric cycles after
+its burst completes, and ``m_axi_awready`` and ``m_axi_wready`` high on 7 of every 8 edges, with no limit of its own
+on bursts in flight. The results of the make target with the simulator, and of the same runs with an ideal slave in
+Verilator, are given below. The three runs took 24 seconds together with the simulator. In Verilator each 0.70 run
+takes about 9 seconds and the ``sustained_small`` run about 18 seconds.
+
+==================  =============  ===========  ===========  ===============  ===========  =========
+Run                 Fabric         Throughput   Ready drops  Spare at frame   Spare in     Result
+                                   (Mpixel/s)                change           rows
+==================  =============  ===========  ===========  ===============  ===========  =========
+sustained_plus2     loaded         4,233        193          -96              183          fail
+sustained_minus2    loaded         4,228        336          -204             145          fail
+sustained_small     loaded         4,240        0            455              436          pass
+sustained_plus2     ideal          4,238        60           -30              253          fail
+sustained_minus2    ideal          4,234        187          -125             189          fail
+sustained_small     ideal          4,240        0            454              435          pass
+rotated             ideal          4,240        0            2                254          pass
+sustained_plus2     ideal, 2,048   4,240        158          -94              254          fail
+sustained_minus2    ideal, 2,048   4,240        31           -30              188          fail
+sustained_small     ideal, 2,048   4,240        0            455              436          pass
+==================  =============  ===========  ===========  ===============  ===========  =========
+
+The rows marked 2,048 ran frames of 2,048 rows with the simulator, and their grids are 40 x 371 and 9 x 65 tiles.
+
+The fabric conditions that the interface document states (section 3) were found by varying one condition at a
+time in these runs and in ``rotated``.
+
 4 Figures
 =========
 
 The runs print the figures below as ``FIGURE NAME VALUE`` lines.
 
-=======================  ==========  ======================================================================
-Figure                   Run         Definition
-=======================  ==========  ======================================================================
-``throughput_mpix_s``    workload    Input pixels accepted per microsecond of the time ``s_axis_tvalid`` is
-                                     high
-``cycles``               all         Core cycles of the run; in the workload, from the first beat offered to
-                                     the last frame done
-``load_start_ns``        workload    First rising edge with a beat offered
-``load_end_ns``          workload    Last rising edge with a beat offered
-``idle_start_ns``        idle        500 ns after the frame-done interrupt
-``idle_end_ns``          idle        2,500 ns after ``idle_start_ns``
-=======================  ==========  ======================================================================
+===============================  ==========  ======================================================================
+Figure                           Run         Definition
+===============================  ==========  ======================================================================
+``throughput_mpix_s``            workload    Input pixels accepted per microsecond of the time ``s_axis_tvalid`` is
+                                             high
+``cycles``                       all         Core cycles of the run; in the workload, from the first beat offered to
+                                             the last frame done
+``load_start_ns``                workload    First rising edge with a beat offered
+``load_end_ns``                  workload    Last rising edge with a beat offered
+``idle_start_ns``                idle        500 ns after the frame-done interrupt
+``idle_end_ns``                  idle        2,500 ns after ``idle_start_ns``
+``throughput_mpix_s``            sustained   As in the workload
+``ready_drops``                  sustained   Edges at which a beat was offered and ``s_axis_tready`` was low
+``frame_change_spare_cycles``    sustained   Fewest spare cycles of rows 1 and 2 of the second and later frames
+``row_spare_cycles``             sustained   Fewest spare cycles of the other rows from row 1 on
+===============================  ==========  ======================================================================
+
+The spare cycles of input row y (y >= 1) count the core edges from the one at which the tile controller's row limit
+is first seen to admit row y to the one at which the first beat of row y is offered. The limit admits row y once the
+pass of row y - 2 has ended, which includes the slots that the drain must free for it (specification, section 3.8).
+In these runs the source never pauses, so the first beat of row y is offered at the edge after the one that takes
+the last beat of row y - 1. A negative count is the number of edges for which the input waited. Rows 1 and 2 of a
+frame depend on the passes of rows -1 and 0, which run only after the settings switch, so they hold the frame
+change.
 
 5 Limits of the testbench
 =========================
@@ -244,36 +342,66 @@ Figure                   Run         Definition
 them. The four-state simulation with ``clk_core`` stopped for the lock time (finding R2) is the project check
 ``check-reset`` (section 6). The idle and full-load power (findings R6, R7 and R11) are measured on the routed
 netlist by ``check-power`` (section 6), with this bench's ``idle`` and ``workload`` runs. The PLL pins are observed
-through ``pll_observe_pkg``, which the PLL model updates at each reference edge, so every file list that holds the
-model must also hold that package. Setup and hold of the PLL pins to the reference are timing checks, not
-testbench checks.
+through ``pll_observe_pkg``, which the PLL model updates at each reference edge, and the register files through
+``sram_observe_pkg``, which their model updates at each clock edge and enable change. Every file list that holds
+either model must also hold its package, ahead of it. Setup and hold of the PLL pins to the reference are timing
+checks, not testbench checks.
 
 The core's level of an event stays high when it is set at a frame start and the frame's ``s_axis_tuser`` beat raises
 the same event, so ``EVENT`` does not show that beat's error, which the interface document allows (section 5). The
 run that sets ``STREAM_ERROR`` on an ``s_axis_tuser`` beat therefore sends a frame without stream errors before it.
 
-The coverage check of sign-off reaches every line of the RTL and all branches but one. The default arm of the pass
-cursor's state case in ``tile_ctrl`` is excluded, because the cursor is loaded only with the codes that the case
-lists. The branch of ``tile_ctrl`` that takes a frame end while no frame is open is not reached. It is taken by a
-frame that the next ``s_axis_tuser`` beat cuts within its first row and before its settings switch. Such a frame was
-seen in a trial to be neither counted nor written, while a frame cut just after its switch is counted and written as
-fill. The specification does not state the outcome, so no run sends such a frame.
+The coverage check of sign-off reaches every line and every branch of the RTL (1,494 lines and 647 branches),
+with one exclusion. The default arm of the pass cursor's state case in ``tile_ctrl`` is excluded, because the cursor
+is loaded only with the codes that the case lists. The last branch reached is the frame end that ``tile_ctrl`` takes
+while no frame is open, which the ``settings`` run reaches with a frame cut within its first row before its switch.
 
-The mutant check of sign-off catches 27 of 30 mutants over all modules and 17 of 20 in control logic with the runs
-of section 3. The survivors are listed below with the reason no run catches them. None was shown to change no
-output, so each stays listed.
+The sustained runs at magnification 0.70 and +-2 degrees fail, and stay in as listed misses. With a slave that is
+always ready and answers at once, ``s_axis_tready`` drops at every frame change. The fewest spare cycles at a frame
+change are -30 at +2 degrees and -125 at -2 degrees with frames of 80 rows, and -94 and -30 with frames of 2,048
+rows. The interface document requires ``s_axis_tready`` to stay high in back-to-back frames (section 2). At the end of a frame every
+open band completes at once, so both slots of most tile columns hold done tiles. The next frame's pass of row -1
+needs a slot in the columns whose top bands start within two rows, and the drain frees one slot per tile at 16 fabric
+cycles (31.8 core cycles) a tile. In the traced frame changes the pass ended after 15 releases at +2 degrees and 18
+at -2 degrees, 522 and 617 core cycles after the settings switch, which itself came 19 cycles after the
+``s_axis_tuser`` beat. Row 1 of a 2,048-pixel frame is offered 512 cycles after that beat. The ``rotated`` run at
+0.625 and +2 degrees, and the same frames at -2 degrees, have 2 cycles to spare. The lines below are from a trace of
+``sustained_plus2`` with an ideal slave, in core cycles.
+
+::
+
+    c41806  last beat of frame 1          c41826  settings switch of frame 2
+    c41807  s_axis_tuser of frame 2       c41832  first tile message of the frame change
+    c41885  first slot released           c42319  first beat of row 1 offered, input waits
+    c42331  15th slot released            c42348  row limit admits row 1
+
+The mutant check of sign-off catches 29 of 30 mutants over all modules and 18 of 20 in control logic with the runs
+of section 3 and the bench of section 3.1. Three survivors of the earlier runs are now caught: the line-buffer read
+enable stuck high at the macro pin by the ``idle`` run's check of the enable pins, the table clock hold stuck high
+by ``clock_gate_tb``, and the bank read decode stuck high in one bank by the read counts at the end of ``r1_zero``.
+The survivors are listed below with the reason no run catches them. None was shown to change no output, so each
+stays listed.
 
 ==============================================  ==================================================================
 Survivor                                        Reason
 ==============================================  ==================================================================
-``tile_drain`` release request kept over reset  a release left over from before a reset frees a slot that the
-                                                post-reset clear has already freed, and the clear ends before the
-                                                next allocation (shown on twelve aimed resets in a scratch bench)
-Line-buffer read enable stuck high at the pin   the macro's read clock is gated by the same enable, so the pin is
-                                                high at every read edge; it differs only with ``scan_en`` high
-``tile_ctrl`` table clock hold stuck high       keeps the table clock running, which changes power, not data
-``tile_ctrl`` send priority by slope sign       changes the order of tile messages, not their content
-Bank read decode stuck high in one bank         all five macros of the bank read, the delayed select picks one
+``tile_drain`` release request kept over reset  the core takes the left-over release only once the post-reset
+                                                clear has ended, and its clear of a slot that is already free
+                                                ends before the first lane write of the next frame, which comes
+                                                no sooner than its row 1 (also seen on twelve aimed resets in a
+                                                scratch bench)
+``tile_ctrl`` send priority by slope sign       the term holds only at positive rotation, where it makes the
+                                                lowest tile column's done tile go first instead of the highest.
+                                                That changes the order of tile messages, not their content. A
+                                                scratch copy of the RTL with the same change cut the fewest spare
+                                                cycles within a frame of ``rotated`` from 254 to 193 but left
+                                                the frame changes as they were. In ``sustained_plus2`` with ready
+                                                on 2 of 3 edges or a response latency of 36 cycles, the figures
+                                                with and without the change were the same. Counting the image
+                                                tiles sent ahead of a tile of another column whose band completed
+                                                in an earlier pass gave 6 and 6 in the second and third frames of
+                                                ``rotated``, and 6 and 7 with the change, so that count does not
+                                                separate them either. At -2 degrees the term is already 0.
 ``tile_ctrl`` free-slot pointer of one column   changes which of two free slots a band takes, and the pointer still
                                                 names the older held slot, so tiles and their order are the same
 ==============================================  ==================================================================

@@ -17,6 +17,27 @@ module fakeregfile_128x64 (
   reg [63:0] mem [0:127];
   integer    word;
 
+  // Clock edges and enable pins, reported to the testbench package
+  // sram_observe_pkg, which is compiled ahead of this model.
+  integer    slot;
+
+  initial slot = sram_observe_pkg::index_of($sformatf("%m"));
+
+  always @(posedge rclk) begin
+    if (slot >= 0 && slot < 24) begin
+      sram_observe_pkg::clock_edges[slot] = sram_observe_pkg::clock_edges[slot] + 1;
+      if (ren_in === 1'b1) sram_observe_pkg::read_edges[slot] = sram_observe_pkg::read_edges[slot] + 1;
+    end
+  end
+
+  always @(posedge wclk) begin
+    if (slot >= 0 && slot < 24) sram_observe_pkg::clock_edges[slot] = sram_observe_pkg::clock_edges[slot] + 1;
+  end
+
+  always @(ren_in or wen_in) begin
+    if (slot >= 0 && slot < 24) sram_observe_pkg::enable_high[slot] = (ren_in !== 1'b0) || (wen_in !== 1'b0);
+  end
+
   // read port
   always @(posedge rclk) begin
     if (ren_in === 1'b1 && ^raddr_in !== 1'bx) begin

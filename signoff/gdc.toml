@@ -17,7 +17,7 @@ gds   = "build/gdc/gdc_top.gds"
 
 [[macro]]
 name  = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.v"]
+model = ["tb/sram_observe_pkg.sv", "models/fakeregfile_128x64.v"]
 
 # The PLL model reports its configuration pins to the bench through a package
 [[macro]]
@@ -215,6 +215,19 @@ load_ff = 10
 name    = "irq"
 modes   = ["shift"]
 load_ff = 10
+
+# ----------------------------------------------------------------------------
+# Benches beside the design's own
+# ----------------------------------------------------------------------------
+
+# Root clock gates, counted through a bind to the kit's gate cell, which the
+# RTL and the flat netlist of the mutant check both hold
+[[extra_bench]]
+top       = "clock_gate_tb"
+files     = ["tb/gdc_model_pkg.sv", "tb/gdc_tb_isp.sv", "tb/gdc_tb_axi_memory.sv", "tb/gdc_tb_ahb_master.sv",
+             "tb/gdc_tb.sv", "tests/clock_gate_tb.sv"]
+plusargs  = ["+test=idle +pll_lock_ns=200"]
+timescale = "1ns/1ps"
 
 # ----------------------------------------------------------------------------
 # Coverage exclusions

@@ -2,6 +2,7 @@ tb/pll_observe_pkg.sv
 tb/gdc_model_pkg.sv
 -f rtl/files.f
 models/pll_core.v
+tb/sram_observe_pkg.sv
 models/fakeregfile_128x64.v
 -v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 tb/gdc_tb_isp.sv

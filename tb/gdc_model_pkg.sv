@@ -303,6 +303,14 @@ package gdc_model_pkg;
     return (image.rows < set.in_h) ? int'(image.rows) : int'(set.in_h);
   endfunction
 
+  // A frame that the next tuser cuts within its first row holds no window. When the cut comes before the
+  // frame's settings switch, the frame is dropped: no tile is written and FRAME_COUNT does not count it. A
+  // frame cut after its switch is written as fill and counted.
+  function automatic bit cut_frame_dropped(input int rows, input bit before_switch);
+    /* verilator no_inline_task */
+    return rows <= 1 && before_switch;
+  endfunction
+
   // Interpolated when the exact inverse lies in [0, IN_W - 1) x [0, rows - 1), else the fill value
   function automatic bit pixel_inside(input gdc_set_t set, input gdc_image_t image, input int u, input int v);
     /* verilator no_inline_task */

@@ -199,8 +199,21 @@ module gdc_tb;
     return low + int'(next_random() % (high - low + 1));
   endfunction
 
+  // The drain reads every tile row from the same macro of all four banks at once
+  function automatic void check_bank_reads();
+    for (int k = 0; k < 5; k++) begin
+      for (int b = 1; b < 4; b++) begin
+        if (sram_observe_pkg::read_edges[4 + 5 * b + k] != sram_observe_pkg::read_edges[4 + k]) begin
+          fail($sformatf("macro %0d of bank %0d read %0d times, of bank 0 %0d times", k, b,
+                         sram_observe_pkg::read_edges[4 + 5 * b + k], sram_observe_pkg::read_edges[4 + k]));
+        end
+      end
+    end
+  endfunction
+
   task automatic finish_bench();
     int total;
+    check_bank_reads();
     total = errors + u_memory.errors + u_ahb.errors;
     $display("summary: test %s seed %0d, %0d bursts, %0d responses, %0d beats accepted, %0d errors",
              test_name, seed, u_memory.bursts, u_memory.responses, u_isp.beats_accepted, total);
@@ -214,6 +227,8 @@ module gdc_tb;
   longint  cycles_figure = -1;
 
   initial begin
+    int watchdog_us;
+    if ($value$plusargs("watchdog_us=%d", watchdog_us)) watchdog_ns = 1000.0 * watchdog_us;
     #1;
     #(watchdog_ns);
     fail($sformatf("watchdog: test %s still running at %0t ns", test_name, $realtime));
@@ -630,6 +645,12 @@ module gdc_tb;
         $display("note %0t ns: frame %0d abandoned by the reset", now, i);
       end
     end
+  endfunction
+
+  // A frame that the model drops is written nowhere, so any burst to its grid fails
+  function automatic void drop_frame(input int index);
+    frame_abandoned[index]    = 1;
+    frame_abandon_time[index] = 0.0;
   endfunction
 
   function automatic int tile_rows(input gdc_set_t set);
@@ -1676,9 +1697,9 @@ module gdc_tb;
   endfunction
 
   task automatic test_stream_errors();
-    gdc_set_t    cut, next, late, first, holes, outside;
+    gdc_set_t    cut, next, late, first, holes, outside, prior, early, dropped, late_cut, after;
     logic [31:0] event_bits;
-    int          cut_index, index;
+    int          cut_index, index, next_index;
     cut  = build_set(256, 12, 0.7, 0.5, 0.4, 1.2, 4095, 1);
     next = build_set(256, 6, 0.7, -0.5, 0.4, 3.2, 4095, 1);
     late = build_set(256, 8, 0.6, 0.8, 1.4, 1.2, 4095, 1);
@@ -1693,6 +1714,45 @@ module gdc_tb;
     wait_frames_done(frames_done + 2, 100_000.0, "cut frame");
     read_register(REG_EVENT, event_bits);
     if (!event_bits[EVENT_STREAM_ERROR]) fail("STREAM_ERROR not set by a tuser inside a frame");
+    clear_events(32'h3F);
+
+    // Cut after two beats of its first row, right behind the frame before, so ahead of its settings switch.
+    // The set committed for it goes to the next frame, and the cut frame's own grid gets no burst.
+    prior = build_set(256, 8, 0.7, 0.5, 0.4, 1.2, 4095, 1);
+    early = build_set(256, 8, 0.7, -0.5, 0.9, 2.2, 1000, 1);
+    dropped = early;
+    place(dropped);
+    apply_set(prior, "frame before the early cut");
+    send_frame(prior, build_image(8, 4094), index);
+    send_frame(dropped, build_image(1, 4094), cut_index);
+    u_isp.cut_first_row(frame_ordinal[cut_index], 2);
+    if (cut_frame_dropped(1, 1)) drop_frame(cut_index);
+    send_frame(early, build_image(8, 4094), next_index);
+    commit_for_next(early, frame_ordinal[index], "early cut");
+    wait_frames_done(frames_done + 2, 100_000.0, "early cut");
+    repeat (400) @(posedge clk_fabric);
+    poll_frame_count();
+    read_register(REG_EVENT, event_bits);
+    if (!event_bits[EVENT_STREAM_ERROR]) fail("STREAM_ERROR not set by a cut in the first row");
+    clear_events(32'h3F);
+
+    // Cut after 200 of 256 beats of the first row of a frame that starts idle, so after its switch: written as
+    // fill and counted. The next frame's set is committed in that row, once the switch has acknowledged it.
+    late_cut = build_set(1024, 8, 0.6, 0.8, 1.4, 1.2, 2000, 1);
+    after    = build_set(256, 6, 0.7, -0.5, 0.4, 3.2, 4095, 1);
+    apply_set(late_cut, "late cut");
+    program_set(after);
+    send_frame(late_cut, build_image(1, 4094), cut_index);
+    u_isp.cut_first_row(frame_ordinal[cut_index], 200);
+    if (cut_frame_dropped(1, 0)) drop_frame(cut_index);
+    send_frame(after, build_image(6, 4094), next_index);
+    wait_source_row(frame_ordinal[cut_index], 0);
+    commit();
+    wait_commit_acknowledged("late cut");
+    if (u_isp.frames_started != frame_ordinal[cut_index]) fail("late cut: commit acknowledged after the next frame began");
+    wait_frames_done(frames_done + 2, 100_000.0, "late cut");
+    read_register(REG_EVENT, event_bits);
+    if (!event_bits[EVENT_STREAM_ERROR]) fail("STREAM_ERROR not set by a cut in the first row after the switch");
     clear_events(32'h3F);
 
     // Two extra beats on row 3
@@ -1892,6 +1952,67 @@ module gdc_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test: sustained frames at a limit of the transform range
+  // --------------------------------------------------------------------------
+
+  // Three or more frames of 2,048-pixel rows back to back under the fabric conditions given on the command
+  // line. With +expect_stall=1 the run passes only if the input stalls, which marks the edge of those conditions.
+  task automatic test_sustained(input real magnification, input real rotation, input int default_rows);
+    gdc_set_t   set[$];
+    gdc_image_t image[$];
+    int         index[$];
+    int         frames, rows;
+    bit         expect_stall;
+    real        throughput, span_v;
+    frames       = 3;
+    rows         = default_rows;
+    expect_stall = 0;
+    void'($value$plusargs("frames=%d", frames));
+    void'($value$plusargs("rows=%d", rows));
+    void'($value$plusargs("expect_stall=%d", expect_stall));
+    void'($value$plusargs("magnification=%f", magnification));
+    void'($value$plusargs("rotation=%f", rotation));
+    if (frames < 3) frames = 3;
+
+    // Offsets keep the whole image below the grid's top edge
+    span_v = magnification * $sin(rotation * 3.14159265358979 / 180.0) * 2047.0;
+    for (int i = 0; i < frames; i++) begin
+      set.push_back(build_set(2048, rows, magnification, rotation, 0.3 * (i % 3),
+                              ((span_v < 0.0) ? -span_v : 0.0) + 1.4 + 0.2 * (i % 3), 4095, 0));
+      image.push_back(build_image(rows, 4094));
+      index.push_back(0);
+    end
+    $display("note: %0d frames of 2048x%0d at magnification %0.4f and %0.1f degrees, %0dx%0d tile grid",
+             frames, rows, magnification, rotation, set[0].out_tcols, set[0].out_bands);
+    $display("note: fabric response latency %0d, awready %0d of %0d, wready %0d of %0d, bursts in flight %0d (0: no limit)",
+             u_memory.b_latency, u_memory.aw_high, u_memory.aw_period, u_memory.w_high, u_memory.w_period,
+             u_memory.in_flight_most);
+
+    power_on_reset();
+    apply_set(set[0], "sustained set 0");
+    wait_input_ready();
+    u_isp.watch_ready = 1;
+    for (int i = 0; i < frames; i++) send_frame(set[i], image[i], index[i]);
+    for (int i = 1; i < frames; i++) begin
+      commit_for_next(set[i], frame_ordinal[index[i - 1]], $sformatf("sustained set %0d", i));
+    end
+    wait_source_idle();
+    throughput = real'(u_isp.beats_accepted) * LANES * 1000.0 / u_isp.valid_time;
+    if (u_isp.ready_drops != 0) begin
+      $display("note: s_axis_tready dropped on %0d cycles in %0d runs, first at %0.3f ns in frame %0d row %0d",
+               u_isp.ready_drops, u_isp.drop_runs, u_isp.first_drop, u_isp.first_drop_frame, u_isp.first_drop_row);
+    end
+    if (expect_stall && u_isp.ready_drops == 0) fail("input never stalled beyond the stated fabric conditions");
+    if (!expect_stall && u_isp.ready_drops != 0) fail("input stalled within the stated fabric conditions");
+
+    wait_frames_done(frames, 400_000.0 * frames, "sustained");
+    $display("note: at most %0d bursts outstanding", u_memory.most_pending);
+    $display("FIGURE throughput_mpix_s %0d", $rtoi(throughput + 0.5));
+    $display("FIGURE ready_drops %0d", u_isp.ready_drops);
+    check_all_frames();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Test: tall frames, where an error in the row bases grows past the guard band
   // --------------------------------------------------------------------------
 
@@ -1950,12 +2071,17 @@ module gdc_tb;
   // Test: one frame, then silence (R6)
   // --------------------------------------------------------------------------
 
+  realtime idle_window_start = 0.0;
+  realtime idle_window_end   = 0.0;
+
   task automatic test_idle();
     gdc_set_t    set;
     gdc_image_t  image;
     int          index, bursts;
     realtime     done_time, idle_start, idle_end;
     logic [31:0] status;
+    int unsigned macro_edges [sram_observe_pkg::MACROS];
+    bit          enables_seen [sram_observe_pkg::MACROS];
     set   = build_set(2048, 16, 0.5, 1.5, 0.2, 1.3, 4095, 3);
     image = build_image(16, 4094);
     power_on_reset();
@@ -1985,12 +2111,26 @@ module gdc_tb;
     read_status(status);
     if (status[STATUS_BUSY]) fail("BUSY high after frame done");
 
-    // Silence
+    // Silence, with every register file's clocks still and its enable pins low
     idle_start = done_time + 500.0;
     idle_end   = idle_start + 2500.0;
     bursts     = u_memory.bursts;
-    #(idle_end - $realtime);
+    idle_window_start = idle_start;
+    idle_window_end   = idle_end;
+    #(idle_start - $realtime);
+    macro_edges = sram_observe_pkg::clock_edges;
+    while ($realtime < idle_end) begin
+      foreach (sram_observe_pkg::enable_high[m]) enables_seen[m] |= sram_observe_pkg::enable_high[m];
+      #(10.0);
+    end
     if (u_memory.bursts != bursts || u_memory.last_activity > idle_start) fail("AXI traffic in the idle window");
+    foreach (macro_edges[m]) begin
+      if (sram_observe_pkg::clock_edges[m] != macro_edges[m]) begin
+        fail($sformatf("register file %0d clocked %0d times in the idle window", m,
+                       sram_observe_pkg::clock_edges[m] - macro_edges[m]));
+      end
+      if (enables_seen[m]) fail($sformatf("register file %0d has an enable pin high in the idle window", m));
+    end
     if (u_isp.beats_accepted != int'(set.in_w) / LANES * 16) fail("beat count");
     $display("FIGURE idle_start_ns %0d", $rtoi(idle_start));
     $display("FIGURE idle_end_ns %0d", $rtoi(idle_end));
@@ -2008,7 +2148,8 @@ module gdc_tb;
     u_memory.random_state = 32'h2468_ACE1 ^ (seed * 32'h297A_2D39);
     $display("test %s, seed %0d, clk_ref period %0.3f ns", test_name, seed, ref_period);
     if (!(test_name inside {"workload", "r1_zero", "r1_plus2", "r1_minus2", "r1_half", "stalls", "reset_core",
-                            "reset_fabric", "settings", "rotated", "idle", "tall"})) begin
+                            "reset_fabric", "settings", "rotated", "idle", "tall", "sustained_plus2",
+                            "sustained_minus2", "sustained_small"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_bench();
     end
@@ -2032,5 +2173,10 @@ module gdc_tb;
   initial begin #(0.001); if (test_name == "rotated")      begin test_rotated();       end_run(); end end
   initial begin #(0.001); if (test_name == "idle")         begin test_idle();          end_run(); end end
   initial begin #(0.001); if (test_name == "tall")         begin test_tall();          end_run(); end end
+
+  // Sustained runs of the make target, outside the sign-off list
+  initial begin #(0.001); if (test_name == "sustained_plus2")  begin test_sustained(0.70, 2.0, 80);    end_run(); end end
+  initial begin #(0.001); if (test_name == "sustained_minus2") begin test_sustained(0.70, -2.0, 80);   end_run(); end end
+  initial begin #(0.001); if (test_name == "sustained_small")  begin test_sustained(0.1251, 0.0, 256); end_run(); end end
 
 endmodule

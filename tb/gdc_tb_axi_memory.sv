@@ -28,7 +28,14 @@ module gdc_tb_axi_memory (
   // --------------------------------------------------------------------------
 
   int unsigned ready_percent  = 100;
+  int unsigned b_latency      = 0;
   int unsigned b_delay_max    = 0;
+  int unsigned aw_period      = 0;
+  int unsigned aw_high        = 0;
+  int unsigned w_period       = 0;
+  int unsigned w_high         = 0;
+  int unsigned w_offset       = 0;
+  int unsigned in_flight_most = 0;
   int unsigned stall_period   = 0;
   int unsigned stall_length   = 0;
   int unsigned slverr_every   = 0;
@@ -110,6 +117,22 @@ module gdc_tb_axi_memory (
     if (in_long_stall()) return 1'b0;
     return (next_random() % 100) < ready_percent;
   endfunction
+
+  // Fixed pattern: high on the first `high` edges of every `period`
+  function automatic bit pattern_high(input int unsigned period, input int unsigned high, input int unsigned offset);
+    return period == 0 || ((edge_count + offset) % period) < high;
+  endfunction
+
+  // Fabric conditions from the command line; the defaults leave the test's own settings
+  initial begin
+    void'($value$plusargs("axi_b_latency=%d", b_latency));
+    void'($value$plusargs("axi_aw_period=%d", aw_period));
+    void'($value$plusargs("axi_aw_high=%d", aw_high));
+    void'($value$plusargs("axi_w_period=%d", w_period));
+    void'($value$plusargs("axi_w_high=%d", w_high));
+    void'($value$plusargs("axi_w_offset=%d", w_offset));
+    void'($value$plusargs("axi_outstanding=%d", in_flight_most));
+  end
 
   // --------------------------------------------------------------------------
   // Reset
@@ -268,7 +291,7 @@ module gdc_tb_axi_memory (
           bursts++;
           response.address  = entry.address;
           response.response = (slverr_every != 0 && bursts % slverr_every == 0) ? 2'b10 : 2'b00;
-          response.due      = edge_count + ((b_delay_max == 0) ? 0 : next_random() % (b_delay_max + 1));
+          response.due      = edge_count + b_latency + ((b_delay_max == 0) ? 0 : next_random() % (b_delay_max + 1));
           if (response.response != 2'b00) slverr_sent++;
           response_queue.push_back(response);
         end
@@ -295,6 +318,11 @@ module gdc_tb_axi_memory (
         awready = pick_ready();
         wready  = pick_ready();
         if (address_hold) awready = 1'b0;
+        if (!pattern_high(aw_period, aw_high, 0)) awready = 1'b0;
+        if (!pattern_high(w_period, w_high, w_offset)) wready = 1'b0;
+
+        // Addresses held off while the interconnect has its own limit of bursts in flight
+        if (in_flight_most != 0 && issued - responses >= int'(in_flight_most)) awready = 1'b0;
         if (!bvalid || bready_sampled === 1'b1) begin
           if (response_queue.size() != 0 && longint'(response_queue[0].due) <= edge_count) begin
             bvalid = 1'b1;

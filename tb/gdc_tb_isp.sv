@@ -31,6 +31,9 @@ module gdc_tb_isp
   // Beats up to and including tlast, by frame number and row
   int row_length[int];
 
+  // Beats of the first row of a frame cut by the next tuser, sent without tlast
+  int first_row_cut[int];
+
   // Settings from the test
   int unsigned stall_percent = 0;
   int unsigned random_state  = 32'h1357_9BDF;
@@ -73,7 +76,12 @@ module gdc_tb_isp
   function automatic int beats_in_row(input stream_frame_t frame, input int y);
     int key;
     key = (int'(frame.number) << 12) | y;
+    if (y == 0 && first_row_cut.exists(int'(frame.number))) return first_row_cut[int'(frame.number)];
     return row_length.exists(key) ? row_length[key] : int'(frame.in_w) / LANES;
+  endfunction
+
+  function automatic bit row_cut(input stream_frame_t frame, input int y);
+    return y == 0 && first_row_cut.exists(int'(frame.number));
   endfunction
 
   function automatic void push(input gdc_image_t image, input int in_w);
@@ -88,6 +96,11 @@ module gdc_tb_isp
   // Rows first to last of frame number end after the given beats, early or late
   function automatic void set_row_length(input int number, input int first, input int last, input int beats);
     for (int y = first; y <= last; y++) row_length[(number << 12) | y] = beats;
+  endfunction
+
+  // Frame number ends after the given beats of its first row; its image must have one row
+  function automatic void cut_first_row(input int number, input int beats);
+    first_row_cut[number] = beats;
   endfunction
 
   function automatic bit idle();
@@ -169,7 +182,7 @@ module gdc_tb_isp
           tvalid = 1'b1;
           tdata  = image_beat(current.image, beat, row);
           tuser  = (row == 0 && beat == 0);
-          tlast  = (beat == beats_in_row(current, row) - 1);
+          tlast  = (beat == beats_in_row(current, row) - 1) && !row_cut(current, row);
         end else begin
           tvalid = 1'b0;
           tuser  = 1'b0;
