@@ -117,7 +117,7 @@ CORNERS      := FLOW_FAST_LIBS="$(FAST_LIBS)"
 .PHONY: all synth floorplan pdn power-sources scan_swap global_place_first scan_stitch global_place place cts global_route \
         detail_route eco fill gds views signoff ci ci-function \
         ci-flow ci-checks equivalence signoff-early check-floorplan own-checks check-reset check-latency \
-        check-shares check-scan check-clocks check-pll-drop check-power images clean FORCE
+        check-shares check-scan check-clocks check-pll-drop check-power images ir-map clean FORCE
 FORCE:
 
 all: gds
@@ -485,11 +485,32 @@ signoff: gds views
 # Pictures
 # ----------------------------------------------------------------------------
 
-images: $(BUILD)/6_global_place.odb
-	for stage in 1_floorplan 2_pdn 6_global_place $(notdir $(basename $(wildcard $(BUILD)/7_place.def $(BUILD)/12_final.def))); do \
+# $(1) picture in runs/, $(2) width in pixels, $(3) 1 with the legend
+define layout_image
+	klayout -zz -r scripts/layout_image.py -rd def_file=$(BUILD)/12_final.def -rd lef_files="$(CELL_LEFS) $(MACRO_LEFS)" \
+	  -rd out_file=runs/$(1).png -rd width=$(2) -rd legend=$(3) > $(BUILD)/image_$(1).log 2>&1 \
+	  || { tail -5 $(BUILD)/image_$(1).log; exit 1; }
+	@grep -h '^layout_image:' $(BUILD)/image_$(1).log
+endef
+
+# The grid of the early stages, then the routed block by unit with a small
+# copy for the README
+images: $(BUILD)/6_global_place.odb $(BUILD)/12_final.odb
+	for stage in 1_floorplan 2_pdn 6_global_place $(notdir $(basename $(wildcard $(BUILD)/7_place.def))); do \
 	  IMAGE_DEF=$(BUILD)/$$stage.def IMAGE_PNG=$(REPORTS)/$$stage.png IMAGE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/image.tcl > $(BUILD)/image_$$stage.log 2>&1 || exit 1; \
 	done
+	$(call layout_image,layout_final,1000,1)
+	$(call layout_image,layout_final_small,480,0)
+
+# Drop map of VDD and VSS from the voltage files of a sign-off ir check
+IR_RESULTS   ?= $(SIGNOFF_OUT)/ir
+
+ir-map: $(BUILD)/12_final.odb
+	klayout -zz -r scripts/ir_map.py -rd ir_dir=$(IR_RESULTS) -rd def_file=$(BUILD)/12_final.def \
+	  -rd lef_files="$(MACRO_LEFS)" -rd out_file=runs/ir_drop_final.png -rd width=1000 > $(BUILD)/ir_map.log 2>&1 \
+	  || { tail -5 $(BUILD)/ir_map.log; exit 1; }
+	@grep -h '^ir_map:' $(BUILD)/ir_map.log
 
 clean:
 	rm -rf $(BUILD) build/signoff-early

@@ -559,24 +559,69 @@ and the others in ``build/gdc/views/``. They are listed below.
 View                               Contents
 =================================  ==================================================================================
 ``gdc_top.gds``                    layout merged with the kit's cell layouts; SRAM and PLL stay abstract
-``gdc_top.lef``                    abstract: pins, and every routing layer blocked over the whole block
+``gdc_top.lef``                    abstract: signal pins, supply pins on the M8 and M9 straps, M1 to M7 blocked
+                                   over the whole block
 ``gdc_top_ss.lib``, ``_tt``,       timing models at SS, TT and FF, each written with that corner's libraries alone
 ``_ff``                            and from the functional constraints without port drivers
 ``gdc_top.v``, ``gdc_top_pg.v``    netlist without taps and fill, and netlist of every cell with its supplies
 ``gdc_top_ss.spef``, ``_tt``,      parasitics of the extraction that each timing model was built from
 ``_ff``
-``gdc_top_func.sdc``, ``_shift``   constraints of both modes as timed after the clock tree
+``gdc_top_func.sdc``, ``_shift``   constraints of each mode as sign-off times them after the clock tree
 =================================  ==================================================================================
 
-The layout has no supply pins of its own. The abstract takes each supply's wiring as its pin, and the top connects
-``VDD`` and ``VSS`` on the M9 straps under the bump pattern of section 8.3 and ``VDDPLL`` and ``VSSPLL`` on the straps
-over the PLL. The netlist with supplies holds them as wires, not ports.
+11.1 Supply pins
+----------------
 
-``clk_core`` starts at the PLL's output inside the block, so the timing models have no arcs for the ISP stream. The
-top must put the ISP's clock on ``isp_clk_o`` and time the stream with the 380 ps budgets of ``gdc_top_func.sdc``.
-The mean insertion delay of ``clk_core`` at the registers is 251 ps at SS and 150 ps at FF, and ``isp_clk_o`` leaves
-with the tree's delay. Timing models leave out path exceptions, so the crossings and the reset paths appear in them
-as plain arcs.
+Each supply has one pin, whose shapes are its own top straps. The pins are listed below.
 
-The drop limits of section 8.3 are the whole budget of this block with ideal supplies at its feed points. The top's
-own drop adds to them.
+==========  =======  ===================================  ==============  ==============
+Pin         Use      Straps                               M9 shapes       M8 shapes
+==========  =======  ===================================  ==============  ==============
+``VDD``     power    core grid, 2 um every 8 um           26              20
+``VSS``     ground   core grid, 2 um every 8 um           27              21
+``VDDPLL``  power    PLL grid, 1.6 um every 6.4 um        4               4
+``VSSPLL``  ground   PLL grid, 1.6 um every 6.4 um        5               5
+==========  =======  ===================================  ==============  ==============
+
+The DEF holds them as special pins on the M9 straps, and the GDS has their shapes and labels on M9's pin and label
+datatypes (90/251 and 90/2). The abstract gives each pin its M8 and M9 straps, and leaves M8 and M9 free between
+the straps. The netlist with supplies has the four pins as ports. The top connects ``VDD`` and ``VSS`` on the M9
+straps under the bump pattern of section 8.3, and ``VDDPLL`` and ``VSSPLL`` on the straps over the PLL. The drop
+limits of section 8.3 are the whole budget of this block with ideal supplies at its feed points, and the top's own
+drop adds to them.
+
+11.2 Timing models and constraints
+----------------------------------
+
+``clk_core`` starts at the PLL's output inside the block, so no arc of the timing models belongs to it. The ISP
+stream is therefore handed to integration as the budgets of ``gdc_top_func.sdc`` against ``isp_clk_o``, not as
+arcs: 380 ps of input delay on ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tuser`` and ``s_axis_tlast``, and
+380 ps of output delay on ``s_axis_tready``, with a minimum of 0. The top must put the ISP's clock on ``isp_clk_o``
+and time the stream against these budgets. The mean insertion delay of ``clk_core`` at the registers is 251 ps at SS
+and 150 ps at FF, and ``isp_clk_o`` leaves with the tree's delay. The only arc of ``isp_clk_o`` in the models runs
+from ``clk_ref`` through the PLL's bypass, which carries the clock in ``shift`` mode alone.
+
+Of the 376 signal ports, 226 have an arc in each of the three models. The others are listed below.
+
+======================================  =====  ===========================================================
+Ports                                   Count  Reason
+======================================  =====  ===========================================================
+``s_axis_*`` inputs                     51     registered on ``clk_core``, which starts inside the block
+``scan_out[10:0]``                      11     chains of ``clk_core``
+``scan_in[15:0]``                       16     false paths in ``func``
+``scan_en``, ``scan_mode``              2      held at 0 by case analysis in ``func``
+``m_axi_*`` constant outputs            67     the fixed burst (``awaddr[5:0]``, ``awlen``, ``awsize``,
+                                               ``awburst``), ``wstrb`` and the zero top bits of each pixel
+                                               field in ``wdata``
+``ahb_haddr[1:0]``, ``ahb_htrans[0]``   3      not read
+======================================  =====  ===========================================================
+
+``s_axis_tready`` has arcs from ``rst_n`` and ``fabric_rst_n`` alone, since its reset gate is combinational. The
+models leave out the exceptions that end at a point or pass through one. The crossings between clocks, the bounds
+from the resets to the handshake outputs and the false paths to the scan outputs therefore appear as plain arcs, and
+``scan_out[15:11]`` have arcs to ``clk_fabric`` and ``clk_ref`` that ``func`` does not time.
+
+``gdc_top_func.sdc`` and ``gdc_top_shift.sdc`` hold each mode's constraints as sign-off reads them, with the sourced
+files in line and their reasons kept, and mark the clock tree as built. Their port budgets then count from the mean
+clock arrival at the registers, which sign-off's helper (sourced from ``/opt/signoff/sdc.tcl``) finds at the corner
+being timed.

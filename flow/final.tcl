@@ -23,6 +23,32 @@ foreach blockage [$block getBlockages] {
 filler_placement $fill_cells
 check_placement
 
+# ----------------------------------------------------------------------------
+# Supply pins
+# ----------------------------------------------------------------------------
+
+# Every M9 strap of a supply is a pin of it, so that the top can join the
+# block at its bumps and trace each supply into it
+foreach {name use} {VDD POWER VSS GROUND VDDPLL POWER VSSPLL GROUND} {
+  set net  [$block findNet $name]
+  set term [odb::dbBTerm_create $net $name]
+  $term setSigType $use
+  $term setIoType INOUT
+  $term setSpecial
+
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
+      set pin [odb::dbBPin_create $term]
+      odb::dbBox_create $pin [$wire getTechLayer] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
+      $pin setPlacementStatus FIRM
+    }
+  }
+  set straps [llength [$term getBPins]]
+  if {$straps == 0} { error "final: $name has no M9 strap for its pin" }
+  puts "final: $name pin on $straps M9 straps"
+}
+
 # The database and the DEF are written before extraction, which drops the
 # router's patches.
 save_stage

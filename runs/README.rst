@@ -39,9 +39,19 @@ with wires estimated from the placement or the global routes, and extracted
 in the last rows. DRC is the router's own count of violations up to record
 14, and sign-off's router check and the kit's deck in records 15, 16 and
 18. The slacks of records 16 and 18 are sign-off's (the flow's own timer
-read +33.9 ps for that layout); the others are the flow's. The layout picture (``layout_final.png``) and the
-congestion map after global routing (``congestion_global_route.png``, red
-and magenta where the routes fill the gcells) are those of record 16.
+read +33.9 ps for that layout); the others are the flow's. The congestion map
+after global routing (``congestion_global_route.png``, red and magenta where
+the routes fill the gcells) is that of record 16.
+
+The layout picture (``layout_final.png``, and ``layout_final_small.png`` for
+the README) and the drop map (``ir_drop_final.png``) are of a rebuild with
+the supply pins, which the fill stage adds without moving a cell or a wire.
+Its flow timing (+33.9 ps at SS) and its drop on VDD (8.80 mV, 1.26 %)
+equal those of records 16 and 18, and VSS drops 8.27 mV (1.18 %) at most.
+``make images`` draws the pictures with ``scripts/layout_image.py``, and
+``make ir-map`` draws the map with ``scripts/ir_map.py`` from the voltage
+files of sign-off's ``ir`` check. Each PNG names its generator in a text
+chunk.
 
 ``signoff.csv`` holds the main figures of the recording run of record 16,
 written by ``signoff run signoff/gdc.toml --record``. Sign-off's ``record``
