@@ -282,6 +282,16 @@ $(VIEWS)/$(TOP)_%.lib: $(BUILD)/12_final.odb flow/timing_view.tcl flow/settings.
 	$(call stage,flow/timing_view.tcl,$(BUILD)/12_final.odb,views/$(TOP)_$*,$(VIEW_SETTINGS))
 
 # ----------------------------------------------------------------------------
+# Pin table of the integration notes
+# ----------------------------------------------------------------------------
+
+PIN_TABLE    := doc/pins.rst
+
+.PHONY: pin-table
+pin-table: $(VIEWS)/$(TOP).lef
+	python3 scripts/pin_table.py $< --out $(PIN_TABLE)
+
+# ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
 
