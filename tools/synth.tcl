@@ -54,6 +54,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# The scan bypass of each reset synchronizer stays the cell that the RTL names
+set_dont_touch [get_cells {*.u_bypass *.u_mode_invert}]
+
 read_sdc -read_dir /opt/signoff $sdc
 
 # Case analysis cuts paths only at the pin here and does not pass through
