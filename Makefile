@@ -328,7 +328,10 @@ check-floorplan: $(BUILD)/6_global_place.odb
 CHECKS         ?= $(BUILD)/checks
 MODEL_FILES    := tb/pll_observe_pkg.sv models/pll_core.v models/fakeregfile_128x64.v
 KIT_VERILOG    := $(PLATFORM_DIR)/verilog/stdcell
-ICG_MODEL      := $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# Kit cells that the RTL instantiates: the clock gate, and the inverter and
+# AND-OR cell of the reset synchronizers' scan bypass
+CELL_MODELS    := $(foreach group,SEQ_RVT_TT_220101 INVBUF_RVT_TT_201020 AO_RVT_TT_201020, \
+                    -v $(KIT_VERILOG)/asap7sc7p5t_$(group).v)
 
 # Limits of the specification
 LATENCY_LIMIT        := 18
@@ -354,7 +357,7 @@ own-checks: check-reset check-latency check-shares check-scan check-clocks check
 # Single-bit outputs from X through reset and the PLL lock time
 check-reset:
 	@mkdir -p $(CHECKS)
-	$(call simulate,reset_check_tb,$(MODEL_FILES) $(RTL_FILES) -v $(ICG_MODEL) tests/reset_check_tb.sv \
+	$(call simulate,reset_check_tb,$(MODEL_FILES) $(RTL_FILES) $(CELL_MODELS) tests/reset_check_tb.sv \
 	  +pll_lock_ns=$(RESET_LOCK_NS),$(CHECKS)/reset.log) \
 	  || { grep -h -e '^ERROR' -e '^unknown' -e '^FIGURE' $(CHECKS)/reset.log; exit 1; }
 	@grep -h '^FIGURE' $(CHECKS)/reset.log
@@ -363,7 +366,7 @@ check-reset:
 # Core cycles from the input register to each output-bank write
 check-latency:
 	@mkdir -p $(CHECKS)
-	$(call simulate,latency_tb,$(MODEL_FILES) tb/gdc_model_pkg.sv $(RTL_FILES) -v $(ICG_MODEL) \
+	$(call simulate,latency_tb,$(MODEL_FILES) tb/gdc_model_pkg.sv $(RTL_FILES) $(CELL_MODELS) \
 	  tb/gdc_tb_isp.sv tb/gdc_tb_axi_memory.sv tb/gdc_tb_ahb_master.sv tests/latency_tb.sv \
 	  +pll_lock_ns=200 +limit=$(LATENCY_LIMIT),$(CHECKS)/latency.log) \
 	  || { grep -h -e '^ERROR' -e '^FIGURE' $(CHECKS)/latency.log; exit 1; }

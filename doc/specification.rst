@@ -352,7 +352,8 @@ behavioral model gives an average period of 943.4 ps, so the throughput figure i
 
 The core clock tree starts at the PLL output in the south-west corner. The root clock gates sit just north-east of the
 PLL keep-out. An always-on branch serves the input receiver, the reset synchronizers and ``isp_clk_o``. Gated branches
-serve each lane, the line buffer, the bank write side and the tile controller's table.
+serve each lane, the line buffer, the bank write side and the tile controller's table. The fabric clock tree starts at
+the ``clk_fabric`` pin on the east edge, where the tile drain's root gate stands (section 7.2).
 
 The skew of each clock over its registers must stay within 5% of its period at the slow and the fast corner (47 ps
 for ``clk_core``). A core stage holds 12 to 14 gate levels of about 70 ps each, so this keeps the tree's share of a
@@ -462,11 +463,55 @@ enabled at row ends, hand-offs and releases. Each SRAM wrapper gates its macro's
 enables, because the macro's view charges 1.345 pJ on every clock edge. An accepted ``s_axis_tuser`` beat turns the
 root gates on again, and the always-on input receiver holds the beat until they are.
 
-The fabric side has no clock gate of its own. ``tile_drain`` (about 2,700 flip-flops), the AHB registers (about 800)
-and the core's settings receiver and input receiver (about 900) stay clocked between frames, and they take most of the
-idle power that remains. The idle figure is measured on the routed netlist by the project check ``check-power``.
+The tile drain, the register banks of the AHB slave, the settings receiver and the decode of the input receiver have
+gates of their own, listed below. Each is a ``clock_gate`` wrapper whose enable is sampled while its clock is low, so
+a gate passes the edge that ends a cycle in which its enable is high. A gate whose registers have a synchronous reset
+is also on while that reset is asserted.
 
-Idle standard-cell power must stay within 15% of full load with the PLL locked. At most 28% of cells may be SLVT.
+==================================  ==============  ===========================================  ==================
+Gate                                Clock           Registers served                             Enable
+==================================  ==============  ===========================================  ==================
+``u_clk_rst.u_drain_gate``          ``clk_fabric``  ``u_tile_drain``, 2,724 flip-flops           ``drain_enable``
+``u_ahb_regs.u_set_gate``           ``clk_fabric``  ``set_q``, 360                               ``set_enable``
+``u_ahb_regs.u_committed_gate``     ``clk_fabric``  ``committed_q``, 356                         ``committed_enable``
+``u_ahb_regs.u_control_gate``       ``clk_fabric``  ``ctrl_q`` and ``pll_cfg_q``, 14             ``control_enable``
+``u_ahb_regs.u_count_gate``         ``clk_fabric``  ``frame_count_q``, 16                        ``count_enable``
+``u_settings_rx.u_pending_gate``    ``clk_core``    ``pending_q``, 356                           ``take``
+``u_settings_rx.u_active_gate``     ``clk_core``    ``active_q``, 336                            ``load_active``
+``u_isp_rx.u_beat_gate``            ``clk_core``    frame state, counters, beat register, 117    ``beat_enable``
+==================================  ==============  ===========================================  ==================
+
+The flip-flop counts are those of the synthesized netlist. The enables are high as follows.
+
+====================  =================================================================================================
+Enable                High while
+====================  =================================================================================================
+``drain_enable``      ``drain_busy`` is high or the fabric reset is asserted, and for four ``clk_fabric`` cycles after
+``set_enable``        a write to one of ``IN_SIZE`` to ``FILL`` completes, or the fabric reset is asserted
+``committed_enable``  a commit is accepted, or the fabric reset is asserted
+``control_enable``    a write to ``CTRL`` or ``PLL_CFG`` completes, or the fabric reset is asserted
+``count_enable``      ``frame_done`` is high, or the fabric reset is asserted
+``take``              the commit hand-off offers a set and the settings receiver acknowledges it
+``load_active``       the pending set becomes active, at a switch or as the first set after reset
+``beat_enable``       a beat is in the input register or was in the two cycles before, or the core reset is asserted
+====================  =================================================================================================
+
+``drain_busy`` is the drain's busy status, which the ``BUSY`` bit also reads. It is high while a tile message
+waits at the hand-off or in the drain, a frame has tiles or fill left, a tile job or burst is queued, data or a response
+is outstanding, a slot release is being sent, or the link reset is asserted. A tile message that arrives therefore opens
+the gate in the cycle in which the drain takes it. The four cycles after the work let the registers without a reset and
+the ``frame_done`` pulse settle to their idle values before the clock stops. The three cycles of ``beat_enable`` do the
+same for the markers of the beat register and a held frame start.
+
+The registers that watch the ports and the hand-offs stay on the free-running clocks. These are both ends of every
+hand-off with their synchronizers, the AHB address-phase and error registers, the event, status and link registers of
+the AHB slave, the error response register (``axi_error``) and the gate's four-cycle delay in the drain, the frame-end markers
+and switch state of the settings receiver, and the input register, ready flop, events and root gate enables of the
+input receiver. A write in the first cycle after a reset is decoded by the free-running address-phase registers, and
+opens its register's gate for the edge that stores it.
+
+Idle standard-cell power must stay within 15% of full load with the PLL locked. At most 28% of cells may be SLVT. The
+idle figure is measured on the routed netlist by the project check ``check-power``.
 
 8 Floorplan and power grid
 ==========================

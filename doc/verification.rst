@@ -20,7 +20,7 @@ File                               Contents
 ``rtl/files.f``                    The RTL
 ``models/pll_core.v``              PLL behavioral model
 ``models/fakeregfile_128x64.v``    SRAM behavioral model
-kit sequential cell models         The clock gate cell, from the platform's Verilog library
+kit cell models                    The clock gate, inverter and AND-OR cells, from the platform's Verilog library
 ``tb/gdc_tb_isp.sv``               ISP stream source
 ``tb/gdc_tb_axi_memory.sv``        AXI4 write slave memory and burst monitor
 ``tb/gdc_tb_ahb_master.sv``        AHB-Lite master

@@ -116,7 +116,13 @@ set setup_margin       0
 # ----------------------------------------------------------------------------
 
 # Root gates of the core clock, placed by the PLL before the tree is built
-set root_gate_match    {u_clk_rst.*u_icg}
+set root_gate_match    {u_clk_rst.g_lane_gate*.u_icg u_clk_rst.u_lbuf_gate.u_icg u_clk_rst.u_bank_gate.u_icg
+                        u_clk_rst.u_table_gate.u_icg}
+
+# Root gate of the fabric clock, placed inside the east core edge level with
+# the clk_fabric pin
+set fabric_gate_match  {u_clk_rst.u_drain_gate.u_icg}
+set fabric_gate_inset  1.0
 
 # Clock wires are estimated as M5, the middle of the clock layers, rather
 # than by the platform's mean of all layers.

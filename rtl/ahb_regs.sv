@@ -8,6 +8,7 @@ module ahb_regs
   input  logic        clk_fabric,
   input  logic        fabric_rst_n_sync,
   input  logic        fabric_link_rst_n,
+  input  logic        scan_en,
 
   // AHB-Lite slave
   input  logic        ahb_hsel,
@@ -145,6 +146,18 @@ module ahb_regs
   logic        commit_accept;
   logic [31:0] read_data;
 
+  // register clock gates
+  logic        set_write;
+  logic        control_write;
+  logic        set_enable;
+  logic        committed_enable;
+  logic        control_enable;
+  logic        count_enable;
+  logic        clk_set;
+  logic        clk_committed;
+  logic        clk_control;
+  logic        clk_count;
+
   // registers
   logic [1:0]  ctrl_q;
   logic [5:0]  event_q;
@@ -253,10 +266,52 @@ module ahb_regs
   assign ahb_hresp     = error_first_q || error_second_q;
 
   // ---------------------------------------------------------------------------
+  // Register clock gates
+  // ---------------------------------------------------------------------------
+
+  // The bus registers above stay on the free clock, so a write in the first
+  // cycle after reset opens its gate in time. Each gate is on through reset.
+  assign set_write     = write_fire && (select_q[REG_FILL:REG_IN_SIZE] != '0);
+  assign control_write = write_fire && (select_q[REG_CTRL] || select_q[REG_PLL_CFG]);
+
+  assign set_enable       = !fabric_rst_n_sync || set_write;
+  assign committed_enable = !fabric_rst_n_sync || commit_accept;
+  assign control_enable   = !fabric_rst_n_sync || control_write;
+  assign count_enable     = !fabric_rst_n_sync || frame_done;
+
+  clock_gate u_set_gate (
+    .clk         (clk_fabric),
+    .enable      (set_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_set)
+  );
+
+  clock_gate u_committed_gate (
+    .clk         (clk_fabric),
+    .enable      (committed_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_committed)
+  );
+
+  clock_gate u_control_gate (
+    .clk         (clk_fabric),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_control)
+  );
+
+  clock_gate u_count_gate (
+    .clk         (clk_fabric),
+    .enable      (count_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_count)
+  );
+
+  // ---------------------------------------------------------------------------
   // Control, PLL and set registers
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk_fabric) begin
+  always_ff @(posedge clk_control) begin
     if (!fabric_rst_n_sync) begin
       ctrl_q <= '0;
     end else if (write_fire && select_q[REG_CTRL]) begin
@@ -264,7 +319,7 @@ module ahb_regs
     end
   end
 
-  always_ff @(posedge clk_fabric) begin
+  always_ff @(posedge clk_control) begin
     if (!fabric_rst_n_sync) begin
       pll_cfg_q <= PLL_RESET;
     end else if (write_fire && select_q[REG_PLL_CFG]) begin
@@ -272,10 +327,10 @@ module ahb_regs
     end
   end
 
-  always_ff @(posedge clk_fabric) begin
+  always_ff @(posedge clk_set) begin
     if (!fabric_rst_n_sync) begin
       set_q <= SETTINGS_RESET;
-    end else if (write_fire) begin
+    end else begin
       if (select_q[REG_IN_SIZE]) begin
         set_q.in_width  <= ahb_hwdata[11:0];
         set_q.in_height <= ahb_hwdata[27:16];
@@ -333,11 +388,12 @@ module ahb_regs
   // Committed copy and PLL settings for the hand-offs
   // ---------------------------------------------------------------------------
 
-  // The committed copy is the held data of the commit hand-off
-  always_ff @(posedge clk_fabric) begin
+  // The committed copy is the held data of the commit hand-off. It and the
+  // frame count are loaded at every edge that their gates pass.
+  always_ff @(posedge clk_committed) begin
     if (!fabric_rst_n_sync) begin
       committed_q <= SETTINGS_RESET;
-    end else if (commit_accept) begin
+    end else begin
       committed_q <= set_q;
     end
   end
@@ -418,10 +474,10 @@ module ahb_regs
     end
   end
 
-  always_ff @(posedge clk_fabric) begin
+  always_ff @(posedge clk_count) begin
     if (!fabric_rst_n_sync) begin
       frame_count_q <= '0;
-    end else if (frame_done) begin
+    end else begin
       frame_count_q <= frame_count_q + 1'b1;
     end
   end

@@ -21,12 +21,14 @@ module clk_rst
   input  logic             pipe_enable,
   input  logic             bank_enable,
   input  logic             table_enable,
+  input  logic             drain_enable,
 
-  // gated core clocks
+  // gated clocks
   output logic [LANES-1:0] clk_lane,
   output logic             clk_lbuf,
   output logic             clk_bank,
   output logic             clk_table,
+  output logic             clk_drain,
   output logic             isp_clk_o,
 
   // resets
@@ -158,6 +160,14 @@ module clk_rst
     .enable      (table_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_table)
+  );
+
+  // Fabric root gate, placed by the clk_fabric pin
+  clock_gate u_drain_gate (
+    .clk         (clk_fabric),
+    .enable      (drain_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_drain)
   );
 
   // Forwarded clock, balanced by the layout

@@ -70,6 +70,7 @@ module gdc_top
   logic             clk_lbuf;
   logic             clk_bank;
   logic             clk_table;
+  logic             clk_drain;
   logic             core_rst_n;
   logic             fabric_rst_n_sync;
   logic             fabric_link_rst_n;
@@ -80,6 +81,7 @@ module gdc_top
   logic             pipe_enable;
   logic             bank_enable;
   logic             table_enable;
+  logic             drain_enable;
 
   logic             pll_bypass;
   logic [6:0]       pll_fbdiv;
@@ -106,10 +108,12 @@ module gdc_top
     .pipe_enable       (pipe_enable),
     .bank_enable       (bank_enable),
     .table_enable      (table_enable),
+    .drain_enable      (drain_enable),
     .clk_lane          (clk_lane),
     .clk_lbuf          (clk_lbuf),
     .clk_bank          (clk_bank),
     .clk_table         (clk_table),
+    .clk_drain         (clk_drain),
     .isp_clk_o         (isp_clk_o),
     .core_rst_n        (core_rst_n),
     .fabric_rst_n_sync (fabric_rst_n_sync),
@@ -145,6 +149,7 @@ module gdc_top
     .clk_fabric        (clk_fabric),
     .fabric_rst_n_sync (fabric_rst_n_sync),
     .fabric_link_rst_n (fabric_link_rst_n),
+    .scan_en           (scan_en),
     .ahb_hsel          (ahb_hsel),
     .ahb_haddr         (ahb_haddr),
     .ahb_htrans        (ahb_htrans),
@@ -248,6 +253,7 @@ module gdc_top
   settings_rx u_settings_rx (
     .clk_core            (clk_core),
     .core_rst_n          (core_rst_n),
+    .scan_en             (scan_en),
     .commit_valid        (core_commit_valid),
     .commit_ready        (core_commit_ready),
     .commit_data         (core_commit_data),
@@ -265,6 +271,7 @@ module gdc_top
   isp_rx u_isp_rx (
     .clk_core            (clk_core),
     .core_rst_n          (core_rst_n),
+    .scan_en             (scan_en),
     .s_axis_tvalid       (s_axis_tvalid),
     .s_axis_tready       (s_axis_tready),
     .s_axis_tdata        (s_axis_tdata),
@@ -497,6 +504,7 @@ module gdc_top
 
   tile_drain u_tile_drain (
     .clk_fabric            (clk_fabric),
+    .clk_drain             (clk_drain),
     .fabric_link_rst_n     (fabric_link_rst_n),
     .fabric_rst_n_sync     (fabric_rst_n_sync),
     .tile_message_valid    (fabric_tile_valid),
@@ -525,7 +533,8 @@ module gdc_top
     .m_axi_bready          (m_axi_bready),
     .frame_done            (frame_done),
     .axi_error             (axi_error),
-    .drain_busy            (drain_busy)
+    .drain_busy            (drain_busy),
+    .drain_enable          (drain_enable)
   );
 
   // --------------------------------------------------------------------------

@@ -7,6 +7,7 @@ module isp_rx
 (
   input  logic                       clk_core,
   input  logic                       core_rst_n,
+  input  logic                       scan_en,
 
   // pixel stream
   input  logic                       s_axis_tvalid,
@@ -105,6 +106,11 @@ module isp_rx
   logic                       limit_stale;
   logic                       activity;
 
+  // beat clock gate
+  logic [1:0]                 settle_q;
+  logic                       beat_enable;
+  logic                       clk_beat;
+
   // ---------------------------------------------------------------------------
   // Input register
   // ---------------------------------------------------------------------------
@@ -124,6 +130,30 @@ module isp_rx
     capture_user_q <= s_axis_tuser;
     capture_last_q <= s_axis_tlast;
   end
+
+  // ---------------------------------------------------------------------------
+  // Beat clock gate
+  // ---------------------------------------------------------------------------
+
+  // Decode, frame state and the beat register change only in the cycle of a
+  // captured beat and the two after it, which clear the held start and the
+  // markers. The gate is on in those cycles and through reset.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      settle_q <= '0;
+    end else begin
+      settle_q <= {settle_q[0], capture_valid_q};
+    end
+  end
+
+  assign beat_enable = !core_rst_n || capture_valid_q || (settle_q != '0);
+
+  clock_gate u_beat_gate (
+    .clk         (clk_core),
+    .enable      (beat_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_beat)
+  );
 
   // ---------------------------------------------------------------------------
   // Beat decode
@@ -157,7 +187,7 @@ module isp_rx
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_beat) begin
     if (!core_rst_n) begin
       in_frame_q <= 1'b0;
       overflow_q <= 1'b0;
@@ -171,7 +201,7 @@ module isp_rx
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_beat) begin
     row_count_q <= row_count_next;
     if (start) begin
       beat_count_q <= capture_last_q ? '0 : BEAT_INDEX_BITS'(1);
@@ -184,7 +214,7 @@ module isp_rx
 
   // The geometry is taken as the frame start is decoded. The settings hold
   // their acknowledge from that cycle on, so the pending set is final.
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_beat) begin
     if (!core_rst_n) begin
       last_beat_q <= '1;
       last_row_q  <= '1;
@@ -200,7 +230,7 @@ module isp_rx
 
   // A frame start that cuts a frame is held one cycle behind the end marker
   // of the frame that it ends.
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_beat) begin
     if (!core_rst_n) begin
       out_valid_q     <= 1'b0;
       out_row_start_q <= 1'b0;
@@ -220,18 +250,18 @@ module isp_rx
 
   assign frame_end_next = cut || (row_done && at_last_row);
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_beat) begin
     if (capture_valid_q) begin
       out_data_q <= capture_data_q;
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_beat) begin
     out_index_q <= (start || hold_q) ? '0 : beat_count_q;
     out_row_q   <= ((start && !cut) || hold_q) ? '0 : row_count_q;
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_beat) begin
     if (cut) begin
       hold_last_q <= capture_last_q;
     end

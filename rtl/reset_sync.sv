@@ -11,6 +11,7 @@ module reset_sync (
 
   logic stage1_q;
   logic stage2_q;
+  logic func_mode;
 
   // asynchronous assert, synchronous release
   always_ff @(posedge clk or negedge arst_n) begin
@@ -24,6 +25,19 @@ module reset_sync (
   end
 
   // The reset pin drives the domain directly in test mode, so scan controls it.
-  assign rst_n = test_mode ? arst_n : stage2_q;
+  // The bypass is one library cell, because a mapped multiplexer can carry a
+  // consensus term that passes the raw reset in functional mode.
+  INVx1_ASAP7_75t_R u_mode_invert (
+    .A (test_mode),
+    .Y (func_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (arst_n),
+    .B1 (func_mode),
+    .B2 (stage2_q),
+    .Y  (rst_n)
+  );
 
 endmodule

@@ -7,6 +7,7 @@ module settings_rx
 (
   input  logic        clk_core,
   input  logic        core_rst_n,
+  input  logic        scan_en,
 
   // commit hand-off, receiving end
   input  logic        commit_valid,
@@ -36,6 +37,9 @@ module settings_rx
   logic [3:0]  markers_q;
   logic        take;
   logic        switch_now;
+  logic        load_active;
+  logic        clk_pending;
+  logic        clk_active;
 
   // ---------------------------------------------------------------------------
   // Pending set
@@ -46,10 +50,17 @@ module settings_rx
   assign commit_ready = !(armed_q || frame_start);
   assign take         = commit_valid && commit_ready;
 
-  always_ff @(posedge clk_core) begin
-    if (take) begin
-      pending_q <= commit_data;
-    end
+  // The hand-off's receiving end stays on the free clock
+  clock_gate u_pending_gate (
+    .clk         (clk_core),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (clk_pending)
+  );
+
+  // Loaded by its gate alone
+  always_ff @(posedge clk_pending) begin
+    pending_q <= commit_data;
   end
 
   // ---------------------------------------------------------------------------
@@ -97,10 +108,17 @@ module settings_rx
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (switch_now || first_copy_q) begin
-      active_q <= pending_q;
-    end
+  assign load_active = switch_now || first_copy_q;
+
+  clock_gate u_active_gate (
+    .clk         (clk_core),
+    .enable      (load_active),
+    .test_enable (scan_en),
+    .gated_clk   (clk_active)
+  );
+
+  always_ff @(posedge clk_active) begin
+    active_q <= pending_q;
   end
 
   // ---------------------------------------------------------------------------

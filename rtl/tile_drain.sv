@@ -7,8 +7,9 @@ module tile_drain
 #(
   localparam int MACRO_BITS = $clog2(BANK_MACROS)
 ) (
-  // clock and resets
+  // clocks and resets
   input  logic                       clk_fabric,
+  input  logic                       clk_drain,
   input  logic                       fabric_link_rst_n,
   input  logic                       fabric_rst_n_sync,
 
@@ -47,7 +48,10 @@ module tile_drain
   // events and status
   output logic                       frame_done,
   output logic                       axi_error,
-  output logic                       drain_busy
+  output logic                       drain_busy,
+
+  // root clock gate enable
+  output logic                       drain_enable
 );
 
   // --------------------------------------------------------------------------
@@ -66,6 +70,7 @@ module tile_drain
   localparam int BEAT_PIXELS   = 8;
   localparam int HALF_DEPTH    = 3;
   localparam int SLOT_COLUMNS  = COLUMN_BITS - MACRO_BITS;
+  localparam int SETTLE_CYCLES = 4;
 
   localparam logic [1:0] FRAME_IDLE  = 2'd0;
   localparam logic [1:0] FRAME_IMAGE = 2'd1;
@@ -93,7 +98,7 @@ module tile_drain
   assign tile_message_ready = !message_valid_q;
   assign message_take       = tile_message_valid && tile_message_ready;
 
-  always_ff @(posedge clk_fabric) begin
+  always_ff @(posedge clk_drain) begin
     if (link_reset) begin
       message_valid_q <= 1'b0;
     end else if (message_take) begin
@@ -103,7 +108,7 @@ module tile_drain
     end
   end
 
-  always_ff @(posedge clk_fabric) begin
+  always_ff @(posedge clk_drain) begin
     if (message_take) begin
       message_q <= tile_message;
     end
@@ -215,7 +220,7 @@ module tile_drain
   assign fill_below_open = fill_after_end && (fill_next < frame_descriptor_q[fill_tag_q].out_bands);
   assign fill_band       = fill_gap_open ? fill_gap - 1'b1 : fill_next[BAND_BITS-1:0];
 
-  always_ff @(posedge clk_fabric) begin
+  always_ff @(posedge clk_drain) begin
     if (link_reset) begin
       action_q       <= 1'b1;
       lookup_valid_q <= 1'b0;
@@ -227,11 +232,11 @@ module tile_drain
     end
   end
 
-  always_ff @(posedge clk_fabric) begin
+  always_ff @(posedge clk_drain) begin
     fill_column_q <= fill_cursor_q[fill_tag_next];
   end
 
-  always_ff @(posedge clk_fabric) begin
+  always_ff @(posedge clk_drain) begin
     lookup_message_q   <= message_workable;
     lookup_tag_q       <= message_workable ? message_tag : fill_tag_q;
     lookup_column_q    <= message_workable ? message_q.tcol : fill_column_q;
@@ -296,7 +301,7 @@ module tile_drain
                    && (burst_count_q[oldest_tag_q] == '0)
                    && !(job_valid_q && (job_tag_q == oldest_tag_q));
 
-  always_ff @(posedge clk_fabric) begin
+  always_ff @(posedge clk_drain) begin
     if (link_reset) begin
       frame_state_q[0] <= FRAME_IDLE;
       frame_state_q[1] <= FRAME_IDLE;
@@ -318,7 +323,7 @@ module tile_drain
     end
   end
 
-  always_ff @(posedge clk_fabric) begin
+  always_ff @(posedge clk_drain) begin
     if (table_init) begin
       frame_descriptor_q[message_tag] <= message_q.descriptor;
     end
@@ -326,7 +331,7 @@ module tile_drain
 
   // The fill cursor follows the lowest gap until the end of frame, then
   // sweeps every column once.
-  always_ff @(posedge clk_fabric) begin
+  always_ff @(posedge clk_drain) begin
     for (int k = 0; k < 2; k++) begin
       if ((table_init || eof_take) && (message_tag == 1'(k))) begin
         fill_cursor_q[k] <= '0;
@@ -338,7 +343,7 @@ module tile_drain
     end
   end
 
-  always_ff @(posedge clk_fabric) begin
+  always_ff @(posedge clk_drain) begin
     if (link_reset) begin
       gap_pending_q <= '0;
     end else begin
@@ -379,7 +384,7 @@ module tile_drain
 
       assign select = job_start && (lookup_tag_q == 1'(k)) && (lookup_column_q == COLUMN_BITS'(c));
 
-      always_ff @(posedge clk_fabric) begin
+      always_ff @(posedge clk_drain) begin
         if (table_init && (message_tag == 1'(k))) begin
           next_q <= '0;
         end else if (select && next_write) begin
@@ -387,7 +392,7 @@ module tile_drain
         end
       end
 
-      always_ff @(posedge clk_fabric) begin
+      always_ff @(posedge clk_drain) begin
         if (table_init && (message_tag == 1'(k))) begin
           gap_q <= '0;
         end else if (select && gap_write) begin
@@ -406,7 +411,7 @@ module tile_drain
   assign product_low  = {job_band_q, 2'b00} * job_stride_q[4:0];
   assign product_high = {job_band_q, 2'b00} * job_stride_q[9:5];
 
-  always_ff @(posedge clk_fabric) begin
+  always_ff @(posedge clk_drain) begin
     if (link_reset) begin
       job_valid_q <= 1'b0;
     end else if (job_start) begin
@@ -416,7 +421,7 @@ module tile_drain
     end
   end
 
-  always_ff @(posedge clk_fabric) begin
+  always_ff @(posedge clk_drain) begin
     if (job_start) begin
       job_tag_q    <= lookup_tag_q;
       job_column_q <= lookup_column_q;
@@ -448,7 +453,7 @@ module tile_drain
   logic response_live;
   logic response_tag;
 
-  always_ff @(posedge clk_fabric) begin
+  always_ff @(posedge clk_drain) begin
     if (link_reset) begin
       burst_count_q[0] <= '0;
       burst_count_q[1] <= '0;
@@ -513,7 +518,7 @@ module tile_drain
   assign kept_tail        = tail_q - ((address_cut < data_cut) ? address_cut : data_cut);
   assign read_beyond      = (read_pointer_q - data_pointer_q) >= (kept_tail - data_pointer_q);
 
-  always_ff @(posedge clk_fabric) begin
+  always_ff @(posedge clk_drain) begin
     if (push) begin
       entry_address_q[tail_q[QUEUE_BITS-1:0]] <= job_base_q + UNIT_BITS'(job_offset_q);
       entry_image_q[tail_q[QUEUE_BITS-1:0]]   <= job_image_q;
@@ -525,7 +530,7 @@ module tile_drain
   end
 
   // Release and frame bookkeeping flags
-  always_ff @(posedge clk_fabric) begin
+  always_ff @(posedge clk_drain) begin
     if (link_reset) begin
       entry_release_q <= '0;
       entry_live_q    <= '0;
@@ -535,7 +540,7 @@ module tile_drain
     end
   end
 
-  always_ff @(posedge clk_fabric) begin
+  always_ff @(posedge clk_drain) begin
     if (channel_reset) begin
       tail_q            <= '0;
       address_pointer_q <= '0;
@@ -633,7 +638,7 @@ module tile_drain
   assign read_info.column       = entry_column_q[read_entry];
   assign read_info.slot         = entry_slot_q[read_entry];
 
-  always_ff @(posedge clk_fabric) begin
+  always_ff @(posedge clk_drain) begin
     if (channel_reset) begin
       bank_rd_enable_q <= 1'b0;
       stage_valid_q    <= '0;
@@ -644,7 +649,7 @@ module tile_drain
   end
 
   // A link reset withdraws the releases still in flight
-  always_ff @(posedge clk_fabric) begin
+  always_ff @(posedge clk_drain) begin
     if (read_start) begin
       bank_rd_macro_q   <= read_info.column[COLUMN_BITS-1 -: MACRO_BITS];
       bank_rd_address_q <= {read_info.column[SLOT_COLUMNS-1:0], read_info.slot,
@@ -699,7 +704,7 @@ module tile_drain
   logic                              head_last;
   logic [BEAT_PIXELS*PIXEL_BITS-1:0] beat_pixels;
 
-  always_ff @(posedge clk_fabric) begin
+  always_ff @(posedge clk_drain) begin
     if (stage_valid_q[2]) begin
       fifo_pixels_q[fifo_write_q] <= half_pixels;
       fifo_burst_q[fifo_write_q]  <= stage_info_q[2].burst;
@@ -721,7 +726,7 @@ module tile_drain
 
   assign data_last_handshake = data_handshake && m_axi_wlast;
 
-  always_ff @(posedge clk_fabric) begin
+  always_ff @(posedge clk_drain) begin
     if (channel_reset) begin
       fifo_write_q <= '0;
       fifo_read_q  <= '0;
@@ -776,13 +781,13 @@ module tile_drain
   assign response_tag   = response_tag_q[response_read_q[RESPONSE_BITS-1:0]];
   assign response_live  = response_live_q[response_read_q[RESPONSE_BITS-1:0]];
 
-  always_ff @(posedge clk_fabric) begin
+  always_ff @(posedge clk_drain) begin
     if (address_handshake) begin
       response_tag_q[response_write_q[RESPONSE_BITS-1:0]] <= entry_tag_q[address_pointer_q[QUEUE_BITS-1:0]];
     end
   end
 
-  always_ff @(posedge clk_fabric) begin
+  always_ff @(posedge clk_drain) begin
     if (link_reset) begin
       response_live_q <= '0;
     end else if (address_handshake) begin
@@ -790,11 +795,10 @@ module tile_drain
     end
   end
 
-  always_ff @(posedge clk_fabric) begin
+  always_ff @(posedge clk_drain) begin
     if (channel_reset) begin
       response_write_q <= '0;
       response_read_q  <= '0;
-      axi_error_q      <= 1'b0;
     end else begin
       if (address_handshake) begin
         response_write_q <= response_write_q + 1'b1;
@@ -802,6 +806,14 @@ module tile_drain
       if (response_pop) begin
         response_read_q <= response_read_q + 1'b1;
       end
+    end
+  end
+
+  // Every response is seen, also one that no burst waits for
+  always_ff @(posedge clk_fabric) begin
+    if (channel_reset) begin
+      axi_error_q <= 1'b0;
+    end else begin
       axi_error_q <= m_axi_bvalid && m_axi_bready && (m_axi_bresp != 2'b00);
     end
   end
@@ -822,7 +834,7 @@ module tile_drain
   assign release_free = !release_valid_q && release_message_ready;
   assign release_load = stage_valid_q[2] && stage_info_q[2].release_slot;
 
-  always_ff @(posedge clk_fabric) begin
+  always_ff @(posedge clk_drain) begin
     if (link_reset) begin
       release_valid_q <= 1'b0;
     end else if (release_load) begin
@@ -832,7 +844,7 @@ module tile_drain
     end
   end
 
-  always_ff @(posedge clk_fabric) begin
+  always_ff @(posedge clk_drain) begin
     if (release_load) begin
       release_q.tcol <= stage_info_q[2].column;
       release_q.slot <= stage_info_q[2].slot;
@@ -859,5 +871,27 @@ module tile_drain
                    || (fifo_count_q != '0)
                    || release_valid_q
                    || !release_message_ready;
+
+  // --------------------------------------------------------------------------
+  // Root clock gate enable
+  // --------------------------------------------------------------------------
+
+  // The gate stays on for four cycles after the work ends, so that the
+  // pipeline registers without a reset and the frame_done pulse reach their
+  // idle values before the clock stops.
+  logic                     drain_work;
+  logic [SETTLE_CYCLES-1:0] settle_q;
+
+  assign drain_work = drain_busy || channel_reset;
+
+  always_ff @(posedge clk_fabric) begin
+    if (link_reset) begin
+      settle_q <= '1;
+    end else begin
+      settle_q <= {settle_q[SETTLE_CYCLES-2:0], drain_work};
+    end
+  end
+
+  assign drain_enable = drain_work || (settle_q != '0);
 
 endmodule

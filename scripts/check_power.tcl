@@ -202,13 +202,125 @@ proc window_power {test} {
   return $power
 }
 
+# ----------------------------------------------------------------------------
+# Units
+# ----------------------------------------------------------------------------
+
+# Units by the name prefixes of the netlist. The tree builder's buffers and
+# the root gates form the clock tree, and other named cells count as other.
+set unit_patterns {
+  u_tile_drain  {u_tile_drain.*}
+  u_ahb_regs    {u_ahb_regs.*}
+  u_isp_rx      {u_isp_rx.*}
+  u_settings_rx {u_settings_rx.*}
+  u_tile_ctrl   {u_tile_ctrl.*}
+  u_bank_xbar   {u_bank_xbar.*}
+  u_line_buffer {u_line_buffer.*}
+  u_lane        {g_lane*}
+  u_out_bank    {g_bank*}
+}
+set clock_patterns [concat {clkbuf_*} $root_gate_match $fabric_gate_match]
+
+proc named_unit {name} {
+  foreach pattern $::clock_patterns {
+    if {[string match $pattern $name]} { return "clock tree" }
+  }
+  dict for {unit patterns} $::unit_patterns {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { return $unit }
+    }
+  }
+  return other
+}
+
+# A cell that synthesis or repair left unnamed (no hierarchy in its name)
+# counts to the unit of the first named cell that it feeds.
+proc fed_unit {cell} {
+  global unit_of
+  set name [get_full_name $cell]
+  if {[dict exists $unit_of $name]} { return [dict get $unit_of $name] }
+  dict set unit_of $name other
+
+  set unit other
+  set pins [$cell pin_iterator]
+  while {$unit eq "other" && [$pins has_next]} {
+    set pin [$pins next]
+    if {![$pin is_driver]} continue
+    set loads [$pin connected_pin_iterator]
+    while {$unit eq "other" && [$loads has_next]} {
+      set load [$loads next]
+      if {[$load is_load] && ![$load is_top_level_port]} {
+        set unit [fed_unit [$load instance]]
+      }
+    }
+    $loads finish
+  }
+  $pins finish
+  dict set unit_of $name $unit
+  return $unit
+}
+
+set macro_names [lmap macro $macros {get_full_name $macro}]
+set unit_of     [dict create]
+set cells       {}
+foreach cell [get_cells *] {
+  set name [get_full_name $cell]
+  if {$name in $macro_names} continue
+  lappend cells $cell
+  if {[string first . $name] >= 0 || [string match clkbuf_* $name]} {
+    dict set unit_of $name [named_unit $name]
+  }
+}
+interp recursionlimit {} 20000
+set units [concat [dict keys $unit_patterns] {{clock tree} other}]
+set cell_units [lmap cell $cells {fed_unit $cell}]
+foreach unit $units {
+  set count [llength [lsearch -all -exact $cell_units $unit]]
+  if {$count == 0} { fail "no cells of $unit" }
+  puts [format "check_power: %-13s %6d cells" $unit $count]
+}
+
+# Watts of each unit's standard cells under the activity now annotated
+proc unit_power {} {
+  set power [dict create]
+  foreach unit $::units {
+    dict set power $unit 0.0
+  }
+  foreach cell $::cells unit $::cell_units {
+    set total [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]
+    dict set power $unit [expr {[dict get $power $unit] + $total}]
+  }
+  return $power
+}
+
+# ----------------------------------------------------------------------------
+# Power of the windows
+# ----------------------------------------------------------------------------
+
 foreach test {idle workload} {
   set span [window $test]
   annotate [file join $folder $test.saif] $span
   set power($test) [window_power $test]
+  set by_unit($test) [unit_power]
   puts [format "check_power: %s mW: sequential %.3f, combinational %.3f, clock %.3f, macro group %.3f, total %.3f" \
           $test {*}[lmap group {Sequential Combinational Clock Macro Total} {expr {1e3 * [dict get $power($test) $group]}}]]
 }
+
+puts [format "check_power: %-13s %9s %9s %7s" unit "idle mW" "load mW" "idle %"]
+set idle_sum 0.0
+set load_sum 0.0
+foreach unit $units {
+  set unit_idle [expr {1e3 * [dict get $by_unit(idle) $unit]}]
+  set unit_load [expr {1e3 * [dict get $by_unit(workload) $unit]}]
+  set idle_sum  [expr {$idle_sum + $unit_idle}]
+  set load_sum  [expr {$load_sum + $unit_load}]
+  set share     [format %7s -]
+  if {$unit_load > 0.0} {
+    set share [format %7.1f [expr {100.0 * $unit_idle / $unit_load}]]
+  }
+  puts [format "check_power: %-13s %9.3f %9.3f %s" $unit $unit_idle $unit_load $share]
+}
+puts [format "check_power: %-13s %9.3f %9.3f %7.1f" total $idle_sum $load_sum [expr {100.0 * $idle_sum / $load_sum}]]
 
 # ----------------------------------------------------------------------------
 # Figures

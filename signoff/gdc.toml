@@ -144,16 +144,6 @@ to     = ["u_clk_rst.u_core_reset.*", "u_clk_rst.u_fabric_reset.*", "u_clk_rst.u
 modes  = ["func"]
 reason = "asynchronous assertion, release synchronized in each domain"
 
-# Synthesis maps the scan bypass of each synchronized reset as a multiplexer
-# with its consensus term (reset port or synchronizer output, both low). That
-# term is redundant while scan_mode is low, but it leaves a structural path
-# from the raw reset to the reset logic of the registers.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "fabric_rst_n"]
-modes  = ["func"]
-reason = "redundant consensus term of the scan reset bypass; with scan_mode low the registers see the synchronized reset alone"
-
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------

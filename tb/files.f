@@ -4,6 +4,8 @@ tb/gdc_model_pkg.sv
 models/pll_core.v
 models/fakeregfile_128x64.v
 -v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+-v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+-v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
 tb/gdc_tb_isp.sv
 tb/gdc_tb_axi_memory.sv
 tb/gdc_tb_ahb_master.sv
