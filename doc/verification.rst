@@ -21,7 +21,7 @@ File                               Contents
 ``models/pll_core.v``              PLL behavioral model
 ``tb/sram_observe_pkg.sv``         Clock edges and enable pins of the 24 register files
 ``models/fakeregfile_128x64.v``    SRAM behavioral model
-kit sequential cell models         The clock gate cell, from the platform's Verilog library
+kit cell models                    The clock gate, inverter and AND-OR cells, from the platform's Verilog library
 ``tb/gdc_tb_isp.sv``               ISP stream source
 ``tb/gdc_tb_axi_memory.sv``        AXI4 write slave memory and burst monitor
 ``tb/gdc_tb_ahb_master.sv``        AHB-Lite master
