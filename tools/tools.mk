@@ -24,6 +24,11 @@ endef
 # Layout
 # ----------------------------------------------------------------------------
 
+# Hold repair on global routes pads no end that already meets the hold
+# margin. By default the router keeps slack in hand at such ends, which took
+# about 700 of the buffers after global routing.
+export FLOW_ROUTED_HOLD_OPTIONS := -hold_missed_only
+
 # $(1) stage script, $(2) log
 define layout
 	laypnr -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
