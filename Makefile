@@ -117,7 +117,7 @@ CORNERS      := FLOW_FAST_LIBS="$(FAST_LIBS)"
 .PHONY: all synth floorplan pdn power-sources scan_swap global_place_first scan_stitch global_place place cts global_route \
         detail_route eco fill gds views signoff ci ci-function \
         ci-flow ci-checks equivalence signoff-early check-floorplan own-checks check-reset check-latency \
-        check-shares check-scan check-clocks check-pll-drop check-power images clean FORCE
+        check-shares check-scan check-clocks check-pll-drop check-power hold-buffers images clean FORCE
 FORCE:
 
 all: gds
@@ -202,7 +202,7 @@ $(BUILD)/8_cts.odb: $(STAMPS)/cts.sig
 	$(call stage,flow/cts.tcl,$(BUILD)/7_place.odb,8_cts,$(CORNERS))
 	@grep -E '^cts: ' $(BUILD)/8_cts.log
 
-$(eval $(call signature,global_route,$(BUILD)/8_cts.odb flow/global_route.tcl $(FLOW_ROUTE),$(DONT_USE)))
+$(eval $(call signature,global_route,$(BUILD)/8_cts.odb flow/global_route.tcl $(FLOW_ROUTE),$(DONT_USE) $(FLOW_ROUTED_HOLD_OPTIONS)))
 global_route: $(BUILD)/9_global_route.odb
 $(BUILD)/9_global_route.odb: $(STAMPS)/global_route.sig
 	$(call stage,flow/global_route.tcl,$(BUILD)/8_cts.odb,9_global_route,$(CORNERS))
@@ -377,6 +377,18 @@ check-shares: $(SHARES_DB)
 	$(call layout,scripts/check_shares.tcl,$(CHECKS)/shares.log) \
 	  || { grep -h -e '^FIGURE' -e 'check_shares: FAIL' $(CHECKS)/shares.log; exit 1; }
 	@grep -h -e '^FIGURE' -e 'check_shares: passed' $(CHECKS)/shares.log
+
+# Hold buffers of a routed database by endpoint class, mode and corner, each
+# counted at the stage whose netlist first holds it
+HOLD_DB        ?= $(FINAL).odb
+HOLD_STAGES    ?= $(BUILD)/8_cts.v $(BUILD)/9_global_route.v $(BUILD)/11_eco.v
+
+hold-buffers: $(HOLD_DB)
+	@mkdir -p $(CHECKS)
+	FLOW_IN_DB=$(HOLD_DB) HOLD_STAGES="$(HOLD_STAGES)" HOLD_POWER=$(CHECKS)/hold_buffers_power.json $(CORNERS) \
+	$(call layout,scripts/hold_buffers.tcl,$(CHECKS)/hold_buffers.log) \
+	  || { grep -h -e '^hold_buffers' -e '^Error' -e '^\[ERROR' $(CHECKS)/hold_buffers.log; exit 1; }
+	@sed -n '/^hold_buffers: table/,/^hold_buffers: end/p' $(CHECKS)/hold_buffers.log
 
 # The kit models the regular threshold flavour only. The other two flavours
 # have the same functions, so their models are renamed copies, made at run

@@ -156,8 +156,9 @@ R9      Sign-off's ``ir`` passed: 1.26% on VDD and 1.18% on VSS against 2.5%, af
         strengthened (record ``14_power_grid_drop``). ``check-pll-drop`` gave 0.335% on the PLL pair
         against 2%.
 R10     Hold passed at every corner in both modes (+8.6 ps at FF, worst over all endpoints, macro pins
-        included). Hold repair inserted 2,315 buffers after the clock tree and 1,642 after global routing,
-        over both modes; which endpoints they serve was not broken down, so this row's buffer count
-        against the macro pins stays open.
+        included). No hold buffer serves an SRAM macro pin, neither among the 3,957 of this run's layout
+        nor among the 715 left after the fixes of run record ``19_hold_buffers``, whose layout sign-off's
+        slack check passed with +7.7 ps of hold at FF. The 14 to 15 buffers at macro pins serve the PLL's
+        settings pins and their 60 ps hold.
 R11     ``check-power`` gave 14.3% idle against full load (limit 15%), with the table's own clock gate.
 ======  ==================================================================================================

@@ -45,6 +45,61 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 
 # ----------------------------------------------------------------------------
+# Forwarded clock
+# ----------------------------------------------------------------------------
+
+# The ISP's stream has no minimum delay against isp_clk_o, so its input
+# registers need the forwarded clock to leave after their own clock pins by
+# the hold time, the uncertainty and the margin. The port takes the leaf net
+# that clocks most of them, through one delay buffer ahead of its port buffer,
+# in place of a hold buffer on every input bit.
+proc input_registers {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] || [string match DFF* $master]} {
+      lappend found $inst
+    } elseif {$depth < 3} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[input_registers [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set leaf_counts [dict create]
+foreach bterm [$block getBTerms] {
+  if {![string match s_axis_t* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
+  foreach register [lsort -unique [input_registers [$bterm getNet] 0]] {
+    dict incr leaf_counts [[[$register findITerm CLK] getNet] getName]
+  }
+}
+set isp_leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_counts] 0]
+
+set forward_pin [lindex [lmap iterm [[[$block findBTerm isp_clk_o] getNet] getITerms] {
+  expr {[$iterm isOutputSignal] ? $iterm : [continue]}
+}] 0]
+set forward_input [lindex [lmap iterm [[$forward_pin getInst] getITerms] {
+  expr {[$iterm isInputSignal] ? $iterm : [continue]}
+}] 0]
+set forward_delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] isp_clock_delay]
+set forward_net   [odb::dbNet_create $block isp_clock_delayed]
+$forward_net setSigType CLOCK
+set port_buffer   [[$forward_input getInst] getBBox]
+$forward_delay setLocation [$port_buffer xMin] [$port_buffer yMax]
+$forward_delay setPlacementStatus PLACED
+$forward_input disconnect
+$forward_input connect $forward_net
+[$forward_delay findITerm A] connect [$block findNet $isp_leaf]
+[$forward_delay findITerm Y] connect $forward_net
+puts "cts: isp_clk_o driven from $isp_leaf through [[$forward_delay getMaster] getName], [dict get $leaf_counts $isp_leaf] ISP input registers on that leaf"
+
+# ----------------------------------------------------------------------------
 # Repair against the built tree
 # ----------------------------------------------------------------------------
 

@@ -37,7 +37,10 @@ scan_enable_free 1
 repair_design
 scan_enable_free 0
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+
+# Options of the router's own for this repair stand with its command lines
+set hold_options [expr {[info exists ::env(FLOW_ROUTED_HOLD_OPTIONS)] ? $::env(FLOW_ROUTED_HOLD_OPTIONS) : ""}]
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 
 region_limits 1
 detailed_placement

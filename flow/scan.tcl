@@ -40,6 +40,29 @@ proc clock_root {iterm} {
   return ""
 }
 
+# Clock gates between a clock pin and its root, nearest the root first
+proc clock_gates {iterm} {
+  set gates {}
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver [net_driver $net]
+    if {$driver eq "" || [$driver getTypeName] eq "dbBTerm"} break
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} break
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL"} {
+      set gates [linsert $gates 0 [$inst getName]]
+      set iterm $clock_pin
+    } else {
+      set inputs [input_pins $inst]
+      if {[llength $inputs] != 1} break
+      set iterm [lindex $inputs 0]
+    }
+  }
+  return $gates
+}
+
 # Domain of every scan flop, by the root of its clock
 proc flop_domains {} {
   set roots [dict create $::pll_instance/clk_out core clk_fabric fabric clk_ref ref]

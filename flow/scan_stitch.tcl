@@ -47,6 +47,22 @@ proc strips {insts count} {
   return $parts
 }
 
+# Flops behind one clock gate are chained together, and the groups follow
+# each other in the order of their gates, so that few shift hops cross from
+# one gated branch of the tree to another. Such a hop sees the skew between
+# two branches and needs hold buffers in most cases.
+proc gate_groups {insts} {
+  set groups [dict create]
+  foreach inst $insts {
+    dict lappend groups [clock_gates [$inst findITerm CLK]] $inst
+  }
+  set order {}
+  foreach gates [lsort [dict keys $groups]] {
+    lappend order {*}[serpentine [dict get $groups $gates]]
+  }
+  return $order
+}
+
 # Falling-edge flops shift ahead of rising-edge flops, so that each stage
 # takes the value its predecessor held before the clock cycle.
 set chains {}
@@ -60,8 +76,8 @@ foreach domain [lsort -unique $scan_chain_domains] {
     error "scan_stitch: $domain has [llength $all] scan flops for $count chains"
   }
   foreach part [strips $all $count] {
-    set fall [serpentine [lmap inst $part {expr {[string match SDFL* [[$inst getMaster] getName]] ? $inst : [continue]}}]]
-    set rise [serpentine [lmap inst $part {expr {[string match SDFL* [[$inst getMaster] getName]] ? [continue] : $inst}}]]
+    set fall [gate_groups [lmap inst $part {expr {[string match SDFL* [[$inst getMaster] getName]] ? $inst : [continue]}}]]
+    set rise [gate_groups [lmap inst $part {expr {[string match SDFL* [[$inst getMaster] getName]] ? [continue] : $inst}}]]
     set order [concat $fall $rise]
     # Move the nearest flop that is no first stage to the end
     if {[first_stage [lindex $order end] $domains]} {

@@ -285,10 +285,12 @@ if {[dict size $columns] != 5} { fail "the bank array has [dict size $columns] c
 # ----------------------------------------------------------------------------
 
 # The scan flop whose SI a net reaches, through the buffers and inverter pairs
-# that repair may have put in
+# that repair may have put in. Where a flop also drives a wide control net,
+# its successor's SI can sit nine levels down that net's buffer tree
+# (g_lane[2].u_lane.start_1), so the search goes 16 levels deep.
 proc next_in_chain {net} {
   set frontier [list $net]
-  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+  for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
     set next {}
     foreach net $frontier {
       foreach iterm [$net getITerms] {
