@@ -28,6 +28,7 @@ Record                        Stage reached     WNS       TNS     Hold      Over
 16_signoff_130f28b            sign-off          +39.8 ps  0       +8.6 ps   2         0       20,354 um2
 17_eco_trial                  ECO               +0.6 ps   0       +12.5 ps  n/a       0       20,477 um2
 18_signoff_88ff29c            sign-off          +39.8 ps  0       +8.6 ps   2         0       20,354 um2
+19_hold_buffers               fill              +39.5 ps  0       +7.7 ps   n/a       0       20,090 um2
 ============================  ================  ========  ======  ========  ========  ======  ==========
 
 Synthesis slacks are the synthesis tool's estimate of the layout. Up to
@@ -37,21 +38,22 @@ capacity. From the clock tree on, WNS is the setup slack at the slow corner
 and hold the hold slack at the fast corner (FF, the fast Liberty of the kit),
 with wires estimated from the placement or the global routes, and extracted
 in the last rows. DRC is the router's own count of violations up to record
-14, and sign-off's router check and the kit's deck in records 15, 16 and
-18. The slacks of records 16 and 18 are sign-off's (the flow's own timer
-read +33.9 ps for that layout); the others are the flow's. The congestion map
+14 and in record 19, and sign-off's router check and the kit's deck in
+records 15, 16 and 18. The slacks of records 16, 18 and 19 are sign-off's
+(the flow's own timer read +33.9 ps for the layout of records 16 and 18, and
++32.3 ps for that of record 19); the others are the flow's. The congestion map
 after global routing (``congestion_global_route.png``, red and magenta where
 the routes fill the gcells) is that of record 16.
 
 The layout picture (``layout_final.png``, and ``layout_final_small.png`` for
-the README) and the drop map (``ir_drop_final.png``) are of a rebuild with
-the supply pins, which the fill stage adds without moving a cell or a wire.
-Its flow timing (+33.9 ps at SS) and its drop on VDD (8.80 mV, 1.26 %)
-equal those of records 16 and 18, and VSS drops 8.27 mV (1.18 %) at most.
-``make images`` draws the pictures with ``scripts/layout_image.py``, and
-``make ir-map`` draws the map with ``scripts/ir_map.py`` from the voltage
-files of sign-off's ``ir`` check. Each PNG names its generator in a text
-chunk.
+the README) and the drop map (``ir_drop_final.png``) are of a rebuild of the
+layout of record 18 with the supply pins, which the fill stage adds without
+moving a cell or a wire. Its flow timing (+33.9 ps at SS) and its drop on VDD
+(8.80 mV, 1.26 %) equal those of records 16 and 18, and VSS drops 8.27 mV
+(1.18 %) at most. ``make images`` draws the pictures with
+``scripts/layout_image.py``, and ``make ir-map`` draws the map with
+``scripts/ir_map.py`` from the voltage files of sign-off's ``ir`` check. Each
+PNG names its generator in a text chunk.
 
 ``signoff.csv`` holds the main figures of the recording run of record 16,
 written by ``signoff run signoff/gdc.toml --record``. Sign-off's ``record``
