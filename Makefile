@@ -383,6 +383,11 @@ SUSTAINED_RUNS   ?= sustained_plus2 sustained_minus2 sustained_small
 SUSTAINED_FILES  := $(MODEL_FILES) tb/gdc_model_pkg.sv $(RTL_FILES) -v $(ICG_MODEL) tb/gdc_tb_isp.sv \
                     tb/gdc_tb_axi_memory.sv tb/gdc_tb_ahb_master.sv tb/gdc_tb.sv tests/sustained_tb.sv
 
+# The 0.70 runs again with wready on 1 of 4 edges, where row 1 overtakes the
+# first pass, so the input's row 1 bound decides when its beats are taken
+BOUND_FABRIC     ?= +axi_b_latency=24 +axi_w_period=4 +axi_w_high=1 +expect_stall=1
+BOUND_RUNS       ?= sustained_plus2 sustained_minus2
+
 bench-sustained:
 	@mkdir -p $(CHECKS)
 	@status=0; \
@@ -390,6 +395,11 @@ bench-sustained:
 	  $(call simulate,sustained_tb,$(SUSTAINED_FILES) +test=$$run +pll_lock_ns=200 $(SUSTAINED_FABRIC),$(CHECKS)/$$run.log); \
 	  echo "$$run:"; grep -h -e '^FIGURE' -e '^ERROR' $(CHECKS)/$$run.log; \
 	  grep -q '^BENCH PASS' $(CHECKS)/$$run.log || { echo "$$run: BENCH FAIL"; status=1; }; \
+	done; \
+	for run in $(BOUND_RUNS); do \
+	  $(call simulate,sustained_tb,$(SUSTAINED_FILES) +test=$$run +pll_lock_ns=200 $(BOUND_FABRIC),$(CHECKS)/$$run.bound.log); \
+	  echo "$$run, slow data channel:"; grep -h -e '^ERROR' $(CHECKS)/$$run.bound.log; \
+	  grep -q '^BENCH PASS' $(CHECKS)/$$run.bound.log || { echo "$$run, slow data channel: BENCH FAIL"; status=1; }; \
 	done; \
 	exit $$status
 

@@ -61,8 +61,9 @@ The stream follows AXI4-Stream. A beat is transferred on a rising edge of ``isp_
 beat of a frame carries ``s_axis_tuser``.
 
 ``s_axis_tready`` is low while either domain is in reset, until every tile slot has been cleared after a reset, and
-while the tile controller has not yet given the row two ahead of its last pass the slots that it needs (section 3.8 of
-the specification). In normal frames, back to back and without blanking, it stays high.
+while the tile controller has not yet given the row two ahead of its last pass the slots that it needs. Within row 1
+it is low while the next beat can reach a tile column that the first pass of the frame has not yet settled (section
+3.8 of the specification). In normal frames, back to back and without blanking, it stays high.
 
 Once ready after a reset, the block accepts and discards beats until one carries ``s_axis_tuser``, so a source that
 cannot withdraw a beat is never stalled by a reset. A beat with ``s_axis_tuser`` in the middle of a frame ends that
@@ -107,8 +108,9 @@ Share of edges with both ready signals high     every edge                2 of 3
 
 Each condition was varied alone with the others ideal. One step beyond each limit (latency 24 or 40, 4 bursts at
 latency 16, 2 at latency 8, ready on 31 of 32 or 5 of 8 edges) stalled the input further. The ``sustained_small``
-run never stalled, up to latency 100 and ready on 1 of 2 edges. Note that even with an ideal slave the input waits
-at every frame change at magnification 0.70 and +-2 degrees (verification document, section 5).
+run never stalled, up to latency 100 and ready on 1 of 2 edges. These conditions were found before row 1 was admitted
+beat by beat, and the sustained runs at magnification 0.70 and +-2 degrees now pass with an ideal slave
+(verification document, section 3.2).
 
 4 AHB-Lite slave
 ================

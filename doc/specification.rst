@@ -241,10 +241,50 @@ A tile column that has no free slot for such a band is marked short, and the pas
 time a slot of a short column has been cleared, the column is taken up again and the slot goes to the band that lacks
 one. The pass ends once it has visited every tile column and no column is short, and the next pass starts only then.
 The input may accept row y + 2 only after the pass of row y has ended, so the input waits while any column is short.
+Row 1 is the exception described below.
 
 Before row 1 of a frame a pass for row -1 runs. Row 0 carries no windows, so this pass completes the bands with
 last(t, r) <= 0, which take no slot, and gives slots to the bands r_t and r_t + 1 with first(t, r) <= 1. At the end of
 the frame's last row every open band completes, and the remaining bands are left to the drain (section 3.9).
+
+Row 1 is admitted beat by beat behind the pass of row -1. That pass visits the tile columns in ascending order, and
+the tile controller publishes its settled prefix T, the number of leading tile columns (0 to T - 1) that the pass has
+visited and that are not short. T is cleared at the frame start and at the settings switch. It only grows while the
+pass runs, because no slot is freed or taken away until the pass of row 0, which starts only after this pass has
+ended. T reaches ``OUT_TCOLS`` only when the pass ends.
+
+A > 0 (section 3.2), so the output columns that the windows of row 1 reach grow with the beat index. The input
+receiver keeps the bound
+
+    u_bound(j) = 4A (j + 4) + C + 0.25      (16 fraction bits, exact)
+
+in which j is the number of beats of row 1 that it has decoded. The bound is loaded in the two cycles after the
+settings switch from the frame's active set and steps by 4A with each decoded beat of row 1. The input accepts the
+next beat of row 1 while floor(u_bound(j) / 32) < T, which holds for every negative bound, or once the pass of row -1
+has ended. Rows 0 and 2 onward keep the rule above. A frame start clears the bound, and a frame whose start is
+decoded in the cycle of a switch waits for its own switch.
+
+The bound covers every window of the beats that it admits. When the ready flop is set, the beat in decode and the
+beat being taken are not yet counted in j, so the beat that it admits is at most beat j + 2. Its greatest window corner is A (4j + 11) + max(0, B) + C
+(section 3.3, window row y0 = 0), and the column that a window nominates exceeds its greatest corner by at most the
+guard band plus the accumulator error (section 3.4). The bound carries 5A more than beat j + 2 needs, which lets its
+start value 16A + C + 0.25 be formed in one three-input add. Its constant 0.25 pixel holds the terms below with
+0.0375 pixel to spare.
+
+======================================================  ======
+Term                                                    Pixels
+======================================================  ======
+B, at most (section 3.2)                                0.0250
+Guard band G                                            0.1250
+Accumulator drift and base rounding, 512 x 2^-13        0.0625
+Total                                                   0.2125
+======================================================  ======
+
+No beat that the bound admits can therefore write a tile column at or beyond T. A bound at or past 32 ``OUT_TCOLS``
+waits for the end of the pass. The drain hands over the done slots of short columns lowest tile column first
+(below), which is the order in which row 1 reaches them. Row 1 of a 2,048-pixel frame starts 512 core cycles after
+the frame's ``s_axis_tuser`` beat, and at magnification 0.70 a tile column spans about 11 of its beats, so the drain
+can settle the short columns ahead of row 1.
 
 Lane writes look up the slot of band V div 4 in tile column U div 32 among the filling slots of that column. A write
 that finds no slot is dropped and sets the sticky ``SLOT_MISS`` event; the allocation rule above excludes it.

@@ -259,7 +259,10 @@ must be off throughout the idle window. Sign-off runs it as an extra bench for c
 which instantiates ``gdc_tb`` and reads the tile controller's row limit. They are too long for the sign-off list and
 stay outside it. Each streams three frames of 2,048-pixel rows back to back, with no blanking and each set committed
 in the frame before, and checks every pixel. A run fails if ``s_axis_tready`` drops, unless ``+expect_stall=1`` is
-given, with which it fails if the input never stalls. ``+frames``, ``+rows``, ``+magnification`` and ``+rotation``
+given, with which it fails if the input never stalls. Every run also fails if a lane write finds no slot (the bank
+crossbar's ``SLOT_MISS`` pulse), or if a beat of row 1 is taken before the first pass of its frame has settled every
+tile column that the beat can nominate, found from the frame's A, B and C with the guard band and drift of the
+specification (sections 3.3 and 3.4). ``+frames``, ``+rows``, ``+magnification`` and ``+rotation``
 change the frames.
 
 ====================  ==========================================================================================
@@ -280,27 +283,50 @@ short frames (table below), so the short runs show the stall but do not bound it
 
 The make target gives the AXI memory the conditions of a loaded interconnect: each response 24 fabric cycles after
 its burst completes, and ``m_axi_awready`` and ``m_axi_wready`` high on 7 of every 8 edges, with no limit of its own
-on bursts in flight. The results of the make target with the simulator, and of the same runs with an ideal slave in
-Verilator, are given below. The three runs took 24 seconds together with the simulator. In Verilator each 0.70 run
-takes about 9 seconds and the ``sustained_small`` run about 18 seconds.
+on bursts in flight. The results of the make target, and of the same runs with an ideal slave (``SUSTAINED_FABRIC``
+left empty), are given below, both with the simulator. The three runs take about a minute together.
 
 ==================  =============  ===========  ===========  ===============  ===========  =========
 Run                 Fabric         Throughput   Ready drops  Spare at frame   Spare in     Result
                                    (Mpixel/s)                change           rows
 ==================  =============  ===========  ===========  ===============  ===========  =========
-sustained_plus2     loaded         4,233        193          -96              183          fail
-sustained_minus2    loaded         4,228        336          -204             145          fail
-sustained_small     loaded         4,240        0            455              436          pass
-sustained_plus2     ideal          4,238        60           -30              253          fail
-sustained_minus2    ideal          4,234        187          -125             189          fail
-sustained_small     ideal          4,240        0            454              435          pass
-rotated             ideal          4,240        0            2                254          pass
-sustained_plus2     ideal, 2,048   4,240        158          -94              254          fail
-sustained_minus2    ideal, 2,048   4,240        31           -30              188          fail
-sustained_small     ideal, 2,048   4,240        0            455              436          pass
+sustained_plus2     loaded         4,240        0            16               191          pass
+sustained_minus2    loaded         4,239        21           -20              139          fail
+sustained_small     loaded         4,240        0            471              436          pass
+sustained_plus2     ideal          4,240        0            94               228          pass
+sustained_minus2    ideal          4,240        0            95               159          pass
+sustained_small     ideal          4,240        0            471              436          pass
 ==================  =============  ===========  ===========  ===============  ===========  =========
 
-The rows marked 2,048 ran frames of 2,048 rows with the simulator, and their grids are 40 x 371 and 9 x 65 tiles.
+Row 1 of each frame is admitted beat by beat behind the first pass (specification, section 3.8). Before that change
+row 1 waited for the whole pass, and ``s_axis_tready`` dropped at every frame change at magnification 0.70, with an
+ideal slave too. The figures of the make target and of the ideal slave, before and after the change, are given below.
+The spare cycles at a frame change are split by row, since row 1 now waits for the settled tile columns and row 2
+still waits for the pass of row 0.
+
+==================  =======  ===============  ===============  ============  ============  ============
+Run                 Fabric   Drops before     Drops after      Spare before  Row 1 after   Row 2 after
+==================  =======  ===============  ===============  ============  ============  ============
+sustained_plus2     loaded   193              0                -96           310           16
+sustained_minus2    loaded   336              21               -204          234           -20
+sustained_small     loaded   0                0                455           480           471
+sustained_plus2     ideal    60               0                -30           360           94
+sustained_minus2    ideal    187              0                -125          315           95
+sustained_small     ideal    0                0                454           480           471
+==================  =======  ===============  ===============  ============  ============  ============
+
+The throughput of the 0.70 runs rose from 4,233 and 4,228 to 4,240 and 4,239 Mpixel/s with the loaded fabric. The
+one miss left is row 2 of the second frame of ``sustained_minus2`` with the loaded fabric, which waits 20 cycles for
+the pass of row 0, and it stays in as a listed miss. With frames of 2,048 rows and an ideal slave (a 40 x 371 tile
+grid) the fewest spare cycles at a frame change were -94 at +2 degrees and -30 at -2 degrees before the change, and
+31 and 186 after it (row 1 322 and 366). ``sustained_small`` at 2,048 rows gave 455 before the change and has not
+been run since.
+
+The make target also runs ``sustained_plus2`` and ``sustained_minus2`` with ``m_axi_wready`` high on 1 of 4 edges
+and ``+expect_stall=1``. There row 1 overtakes the first pass, so the input receiver's bound decides when each beat
+of row 1 is taken. Both runs pass, at 1,850 Mpixel/s. In a scratch copy of the RTL, with the compare off by one tile
+column, and again with the margin and the lead of the bound removed (4Aj + C), both runs failed on ``SLOT_MISS`` and
+on beats of row 1 taken before their tile column had settled.
 
 The fabric conditions that the interface document states (section 3) were found by varying one condition at a
 time in these runs and in ``rotated``.
@@ -335,11 +361,18 @@ the last beat of row y - 1. A negative count is the number of edges for which th
 frame depend on the passes of rows -1 and 0, which run only after the settings switch, so they hold the frame
 change.
 
+Row 1 is counted beat by beat. The spare cycles of beat k of row 1 count the core edges from the one at which the
+settled prefix of the first pass is first seen to exceed the tile column of the input receiver's bound for beat k
+(specification, section 3.8), or the pass is seen to end if that comes first, to the edge after the one that takes
+beat k - 1. The bound for beat k is the one set from the k - 2 beats decoded before it, as in a stream without
+pauses. A run prints the fewest spare cycles of rows 1 and 2 at the frame changes on a note line.
+
 5 Limits of the testbench
 =========================
 
 ``BANK_CONFLICT`` and ``SLOT_MISS`` cannot be reached with a set that the commit checks accept, so no run raises
-them. The four-state simulation with ``clk_core`` stopped for the lock time (finding R2) is the project check
+them. The sustained runs fail on any ``SLOT_MISS`` pulse, which a wrong row 1 bound raised in a scratch copy
+(section 3.2). The four-state simulation with ``clk_core`` stopped for the lock time (finding R2) is the project check
 ``check-reset`` (section 6). The idle and full-load power (findings R6, R7 and R11) are measured on the routed
 netlist by ``check-power`` (section 6), with this bench's ``idle`` and ``workload`` runs. The PLL pins are observed
 through ``pll_observe_pkg``, which the PLL model updates at each reference edge, and the register files through
@@ -351,29 +384,20 @@ The core's level of an event stays high when it is set at a frame start and the 
 the same event, so ``EVENT`` does not show that beat's error, which the interface document allows (section 5). The
 run that sets ``STREAM_ERROR`` on an ``s_axis_tuser`` beat therefore sends a frame without stream errors before it.
 
-The coverage check of sign-off reaches every line and every branch of the RTL (1,494 lines and 647 branches),
+The coverage check of sign-off reaches every line and every branch of the RTL (1,524 lines and 663 branches),
 with one exclusion. The default arm of the pass cursor's state case in ``tile_ctrl`` is excluded, because the cursor
 is loaded only with the codes that the case lists. The last branch reached is the frame end that ``tile_ctrl`` takes
 while no frame is open, which the ``settings`` run reaches with a frame cut within its first row before its switch.
 
-The sustained runs at magnification 0.70 and +-2 degrees fail, and stay in as listed misses. With a slave that is
-always ready and answers at once, ``s_axis_tready`` drops at every frame change. The fewest spare cycles at a frame
-change are -30 at +2 degrees and -125 at -2 degrees with frames of 80 rows, and -94 and -30 with frames of 2,048
-rows. The interface document requires ``s_axis_tready`` to stay high in back-to-back frames (section 2). At the end of a frame every
-open band completes at once, so both slots of most tile columns hold done tiles. The next frame's pass of row -1
-needs a slot in the columns whose top bands start within two rows, and the drain frees one slot per tile at 16 fabric
-cycles (31.8 core cycles) a tile. In the traced frame changes the pass ended after 15 releases at +2 degrees and 18
-at -2 degrees, 522 and 617 core cycles after the settings switch, which itself came 19 cycles after the
-``s_axis_tuser`` beat. Row 1 of a 2,048-pixel frame is offered 512 cycles after that beat. The ``rotated`` run at
-0.625 and +2 degrees, and the same frames at -2 degrees, have 2 cycles to spare. The lines below are from a trace of
-``sustained_plus2`` with an ideal slave, in core cycles.
-
-::
-
-    c41806  last beat of frame 1          c41826  settings switch of frame 2
-    c41807  s_axis_tuser of frame 2       c41832  first tile message of the frame change
-    c41885  first slot released           c42319  first beat of row 1 offered, input waits
-    c42331  15th slot released            c42348  row limit admits row 1
+At the end of a frame every open band completes at once, so both slots of most tile columns hold done tiles. The
+next frame's pass of row -1 needs a slot in the columns whose top bands start within two rows, and the drain frees
+one slot per tile at 16 fabric cycles (31.8 core cycles) a tile. In the traced frame changes with an ideal slave,
+before row 1 was admitted beat by beat, the pass ended after 15 releases at +2 degrees and 18 at -2 degrees, 522 and 617 core cycles after the settings switch, while row 1 is offered 512 cycles after the
+``s_axis_tuser`` beat. Row 1 now waits only for the tile columns that its next beat can reach, and with an ideal
+slave the 0.70 runs keep at least 94 spare cycles at the frame changes, the fewest at row 2 (section 3.2). Row 2
+still waits for the pass of row 0, and with the loaded fabric of the make target it makes ``sustained_minus2`` wait 20
+cycles at the second frame change. That run stays in as a listed miss. The spare cycles of the ``rotated`` run have
+not been measured since the change.
 
 The mutant check of sign-off catches 29 of 30 mutants over all modules and 18 of 20 in control logic with the runs
 of section 3 and the bench of section 3.1. Three survivors of the earlier runs are now caught: the line-buffer read

@@ -240,6 +240,7 @@ module gdc_top
   logic [11:0]                rows_allowed;
   logic                       final_pass_done;
   logic                       initial_pass_done;
+  logic [COLUMN_BITS-1:0]     settled_columns;
   logic                       clear_all_done;
   logic                       tile_busy;
 
@@ -284,8 +285,11 @@ module gdc_top
     .slot_miss           (slot_miss),
     .rows_allowed        (rows_allowed),
     .initial_pass_done   (initial_pass_done),
+    .settled_columns     (settled_columns),
     .clear_all_done      (clear_all_done),
     .tile_busy           (tile_busy),
+    .active_settings     (active_settings),
+    .settings_switch     (settings_switch),
     .settings_loaded     (settings_loaded),
     .pending_width_beats (pending_width_beats),
     .pending_in_height   (pending_in_height),
@@ -440,6 +444,7 @@ module gdc_top
     .rows_allowed          (rows_allowed),
     .final_pass_done       (final_pass_done),
     .initial_pass_done     (initial_pass_done),
+    .settled_columns       (settled_columns),
     .clear_all_done        (clear_all_done),
     .table_enable          (table_enable),
     .tile_busy             (tile_busy),

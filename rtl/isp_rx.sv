@@ -32,10 +32,13 @@ module isp_rx
   // tile controller
   input  logic [11:0]                rows_allowed,
   input  logic                       initial_pass_done,
+  input  logic [COLUMN_BITS-1:0]     settled_columns,
   input  logic                       clear_all_done,
   input  logic                       tile_busy,
 
   // settings
+  input  settings_t                  active_settings,
+  input  logic                       settings_switch,
   input  logic                       settings_loaded,
   input  logic [9:0]                 pending_width_beats,
   input  logic [11:0]                pending_in_height,
@@ -103,6 +106,7 @@ module isp_rx
   logic                       next_at_last_row;
   logic                       row_allowed;
   logic                       limit_stale;
+  logic                       row_one_open;
   logic                       activity;
 
   // ---------------------------------------------------------------------------
@@ -238,6 +242,63 @@ module isp_rx
   end
 
   // ---------------------------------------------------------------------------
+  // Row 1 bound
+  // ---------------------------------------------------------------------------
+
+  // bound_q is 4A (j + 4) + C + BOUND_MARGIN with 16 fraction bits, where j
+  // counts the decoded beats of row 1. Ready is set two beats ahead of
+  // decode, so this bounds u for every window of beats up to j + 2. The
+  // margin of 0.25 pixel holds B, the guard band, and the drift and rounding
+  // of the accumulators. The start value takes 16A rather than 12A, so that
+  // it is a three-input add and the load selects after the step adder.
+  localparam int                    BOUND_BITS   = 29;
+  localparam int                    BOUND_LOW    = COEF_FRACTION + 5;
+  localparam logic [BOUND_BITS-1:0] BOUND_MARGIN = BOUND_BITS'(16384);
+
+  logic [BOUND_BITS-1:0]      bound_start_q;
+  logic [BOUND_BITS-1:0]      bound_q;
+  logic                       bound_load_q;
+  logic                       bound_valid_q;
+  logic [BOUND_BITS-1:0]      forward_a;
+  logic [BOUND_BITS-1:0]      forward_c;
+  logic                       row_one_beat;
+  logic                       bound_below;
+
+  assign forward_a    = {{(BOUND_BITS-18){active_settings.fwd_a[17]}}, active_settings.fwd_a};
+  assign forward_c    = {{(BOUND_BITS-28){active_settings.fwd_c[27]}}, active_settings.fwd_c};
+  assign row_one_beat = keep && (row_count_q == ROW_BITS'(1));
+
+  // Start value and step
+  always_ff @(posedge clk_core) begin
+    bound_start_q <= forward_c + (forward_a << 4) + BOUND_MARGIN;
+    if (bound_load_q) begin
+      bound_q <= bound_start_q;
+    end else if (row_one_beat) begin
+      bound_q <= bound_q + (forward_a << 2);
+    end
+  end
+
+  // A frame start in the switch cycle waits for its own switch
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      bound_load_q  <= 1'b0;
+      bound_valid_q <= 1'b0;
+    end else begin
+      bound_load_q <= settings_switch && !start;
+      if (start) begin
+        bound_valid_q <= 1'b0;
+      end else if (bound_load_q) begin
+        bound_valid_q <= 1'b1;
+      end
+    end
+  end
+
+  // Tile column of the bound against the settled prefix, high bits only
+  assign bound_below  = bound_q[BOUND_BITS-1]
+                     || (bound_q[BOUND_BITS-2:BOUND_LOW] < (BOUND_BITS-1-BOUND_LOW)'(settled_columns));
+  assign row_one_open = !limit_stale && bound_valid_q && bound_below;
+
+  // ---------------------------------------------------------------------------
   // Ready
   // ---------------------------------------------------------------------------
 
@@ -250,10 +311,10 @@ module isp_rx
   assign incoming_row_done = incoming && !s_axis_tuser && in_frame_next && s_axis_tlast;
   assign next_at_last_row  = row_count_next == last_row_q;
 
-  // Row 1 and later wait for the tile controller's pass of two rows before.
-  // Its row limit and pass flag still refer to the previous frame in the
-  // cycle that decodes the frame start and the one after, so neither is
-  // trusted then.
+  // Row 1 and later wait for the tile controller's pass of two rows before,
+  // and row 1 may also go ahead beat by beat behind the row -1 pass. The row
+  // limit and pass flag still refer to the previous frame in the cycle that
+  // decodes the frame start and the one after, so neither is trusted then.
   assign limit_stale = start || frame_start_q;
 
   always_comb begin
@@ -261,11 +322,13 @@ module isp_rx
       row_allowed = !s_axis_tlast;
     end else if (incoming_row_done) begin
       row_allowed = next_at_last_row
-                 || (!limit_stale && initial_pass_done && ({1'b0, row_count_next} < rows_allowed));
+                 || (!limit_stale && initial_pass_done && ({1'b0, row_count_next} < rows_allowed))
+                 || ((row_count_next == '0) && row_one_open);
     end else begin
       row_allowed = !in_frame_next
                  || (row_count_next == '0)
-                 || (!limit_stale && initial_pass_done && ({1'b0, row_count_next} <= rows_allowed));
+                 || (!limit_stale && initial_pass_done && ({1'b0, row_count_next} <= rows_allowed))
+                 || ((row_count_next == ROW_BITS'(1)) && row_one_open);
     end
   end
 

@@ -23,6 +23,7 @@ module tile_ctrl
   output logic [11:0]                             rows_allowed,
   output logic                                    final_pass_done,
   output logic                                    initial_pass_done,
+  output logic [COLUMN_BITS-1:0]                  settled_columns,
   output logic                                    clear_all_done,
   output logic                                    table_enable,
   output logic                                    tile_busy,
@@ -938,6 +939,43 @@ module tile_ctrl
   end
 
   // --------------------------------------------------------------------------
+  // Settled prefix of the row -1 pass
+  // --------------------------------------------------------------------------
+
+  // Tile columns below settled_columns_q have been decided by the row -1 pass
+  // and are not short, so their slots for row 1 are in the table. No slot is
+  // freed or taken before the pass of row 0, so the count only grows. It
+  // trails each decision by one cycle, as the table write does. The clear at
+  // the switch drops any count of the previous frame's pass.
+  logic [COLUMN_BITS-1:0] visited_columns_q;
+  logic [COLUMN_BITS-1:0] settled_columns_q;
+  logic                   settled_short;
+
+  always_comb begin
+    settled_short = 1'b0;
+    for (int c = 0; c < TILE_COLUMNS; c++) begin
+      if (settled_columns_q == COLUMN_BITS'(c)) begin
+        settled_short = column_short[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_table) begin
+    if (!core_rst_n || start_event_q || switch_event_q) begin
+      visited_columns_q <= '0;
+      settled_columns_q <= '0;
+    end else begin
+      if (decision_active && head.set_rank) begin
+        visited_columns_q <= head.column + 1'b1;
+      end
+
+      if ((settled_columns_q < visited_columns_q) && !settled_short) begin
+        settled_columns_q <= settled_columns_q + 1'b1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Message sender: scan
   // --------------------------------------------------------------------------
 
@@ -1454,6 +1492,7 @@ module tile_ctrl
 
   assign rows_allowed      = rows_allowed_q;
   assign initial_pass_done = initial_pass_done_q;
+  assign settled_columns   = settled_columns_q;
   assign clear_all_done    = clear_all_done_q;
   assign tile_busy         = tile_busy_q;
   // Next frame's tag free
