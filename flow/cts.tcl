@@ -58,9 +58,11 @@ region_limits 1
 detailed_placement
 region_limits 0
 
-# The tree builder moves the gates that it starts from. The fabric gate is
-# held where it was legalized, so the fabric tree starts at the pin.
-foreach gate $fabric_gates {
+# The tree builder moves the gates that it starts from. Every root gate is
+# held where it was legalized, so that the core gates stay by the PLL and
+# the trunks behind them stop between frames, and the fabric tree starts at
+# the pin.
+foreach gate [concat $root_gates $fabric_gates] {
   $gate setPlacementStatus FIRM
 }
 
