@@ -162,3 +162,108 @@ R10     Hold passed at every corner in both modes (+8.6 ps at FF, worst over all
         settings pins and their 60 ps hold.
 R11     ``check-power`` gave 14.3% idle against full load (limit 15%), with the table's own clock gate.
 ======  ==================================================================================================
+
+4 Review of the signed-off block
+================================
+
+A reading of the block signed off at commit 88ff29c, against the requirements, found the faults below. No flow was run
+for the reading itself. Each fix was then made and covered as the last column states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Between frames the drain, the AHB registers and the core's settings and input receivers (about 4,400
+       flip-flops) stay clocked, so idle power is 14.3% of full load against the 15% limit, on a figure that rests
+       on the SRAM's typical-only view.
+     - serious
+     - A fabric root gate by the ``clk_fabric`` pin for the drain, gates on the AHB register banks enabled by a
+       write to them, and gates on the settings and input receivers outside their hand-offs (specification 7.2).
+     - ``check-power`` before and after, by unit, on the same windows; the clock-gate bench on each new gate.
+   * - C2
+     - Hold repair inserted 3,957 buffers, not broken down by endpoint.
+     - minor
+     - Scan chains kept within the flip-flops of one clock gate; ``isp_clk_o`` forwarded from the leaf of the ISP
+       input registers through one delay buffer; no padding of ends that meet the hold margin (run record
+       ``19_hold_buffers``).
+     - ``make hold-buffers`` on the final layout; sign-off's ``slack``.
+   * - C3
+     - The scan bypass of each reset synchronizer was mapped with a consensus term, so the raw reset ports reached
+       register logic in ``func``, and the crossing passed on a reason that nothing checked.
+     - minor
+     - The bypass is one inverter and one AND-OR cell behind the wrapper, kept by synthesis; the ``other`` crossing
+       entry is removed (specification 5.2).
+     - Sign-off's ``crossings`` without the entry: it failed on the old layout (2,423 unlisted crossings) and passes
+       on the new one.
+   * - C4
+     - The throughput was shown at one rotated case, with about 5 cycles to spare at each frame change and no stated
+       AXI response latency or backpressure.
+     - serious
+     - Sustained runs at the limits of the transform range with stated fabric conditions; the interface document
+       states what the drain needs from the fabric. The runs showed the input stalling at frame changes, which
+       section 5 below treats.
+     - ``make bench-sustained``.
+   * - C5
+     - The layout and its abstract have no supply pins, so a top cannot connect or check the block.
+     - serious
+     - ``VDD`` and ``VSS`` pins on the M9 straps, ``VDDPLL`` and ``VSSPLL`` on the PLL's straps, in the DEF, GDS,
+       abstract and netlist with supplies (specification 11).
+     - Sign-off's ``lvs`` and ``grid``; the abstract's own pin check in ``flow/views.tcl``.
+
+5 Review of the input limit at a frame change
+=============================================
+
+The sustained runs at magnification 0.70 and rotation +2 and -2 degrees dropped ``s_axis_tready`` at every frame
+change, by 30 to 125 core cycles with an ideal AXI slave. At a frame's end every open band completes, so 15 to 18 tile
+columns hold two done slots, and the next frame's pass of row -1 finds them short. The drain frees one slot a tile, at
+16 fabric cycles (31.8 core cycles) a tile, and row 1 waited for the whole pass. The proposed fix admits row 1 beat by
+beat once the pass has settled every tile column that the beat can reach. Before its RTL was written the proposal was
+reviewed by a reader who had no part in it and got only the requirements, the specification and the proposal. The
+findings and their fixes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A frame cut in row 0 after its settings switch, with a negative offset C, leaves the receiver's bound and the
+       settled prefix of the cut frame in place, so the next frame's row 1 enters before its own settings switch and
+       writes into the cut frame's slots.
+     - serious
+     - The bound applies only between a frame's own settings switch and the end of its own pass of row -1; the
+       settled prefix and the pass flag clear at every accepted ``s_axis_tuser``, at reset and at an abandoned frame.
+     - A run with such a cut (verification document, section 3).
+   * - F2
+     - A bound compared one beat late admits one beat too many: a beat moves u by 4A (2.8 pixels at 0.70), against
+       at most 1.81 pixels of slack in the margin.
+     - serious
+     - The bounds of beat k and beat k + 1 are both held and compared a cycle ahead, and the handshake only selects
+       the result.
+     - ``make bench-sustained`` with the check that no lane write misses a slot.
+   * - F3
+     - The lead before row 1 is ``IN_W``/4 cycles, not 512, and a column can lack two slots, so narrow rows can still
+       stall by about 13 cycles.
+     - minor
+     - The interface document states the stall bound for narrow rows.
+     - A narrow-row sustained run.
+   * - F4
+     - The margin counted the window's second column twice.
+     - minor
+     - The margin is the guard, the drift and the base rounding, 0.1875 pixel.
+     - The specification's derivation (section 3.8).
+   * - F5
+     - The proposal's reason why the settled prefix only grows was wrong, since slots are freed during the pass.
+     - minor
+     - The reason is that a slot of the new frame can become done or be freed only in a pass of row 0 or later.
+     - The specification's text (section 3.8).

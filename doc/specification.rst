@@ -391,7 +391,10 @@ In ``shift`` mode ``scan_mode`` forces the PLL bypass, and ``clk_core`` is ``clk
 behavioral model gives an average period of 943.4 ps, so the throughput figure is that of 1.06 GHz.
 
 The core clock tree starts at the PLL output in the south-west corner. The root clock gates sit just north-east of the
-PLL keep-out. An always-on branch serves the input receiver, the reset synchronizers and ``isp_clk_o``. Gated branches
+PLL keep-out, and the layout holds them there while it builds the tree, so the trunks behind them stop between frames.
+An always-on branch serves the input receiver, the reset synchronizers and ``isp_clk_o``. Because the ISP's inputs
+have no minimum delay against ``isp_clk_o``, the port takes the leaf of the tree that clocks most of the ISP input
+registers, through one delay buffer ahead of its port buffer, rather than a hold buffer on every input bit. Gated branches
 serve each lane, the line buffer, the bank write side and the tile controller's table. The fabric clock tree starts at
 the ``clk_fabric`` pin on the east edge, where the tile drain's root gate stands (section 7.2).
 
@@ -577,8 +580,12 @@ Die (2.16 um edge)  216.702         167.670         36,334.4
 
 The figure ``die_area_um2`` of sign-off is at most 36,334.5.
 
-The RTL is frozen as of commit 09f07ea, the last commit that changed it. A later change needs a reason from a
-sign-off or project report, a review or a failing test.
+The RTL was first frozen as of commit 09f07ea. It changed after that for two reports: the power report of the
+signed-off block, whose idle figure stood 0.7 points under its limit (clock gates of section 7.2), and the sustained
+runs at the limits of the transform range, whose input stalled at frame changes (row 1 admitted beat by beat,
+section 3.8). Both changes were reviewed first (design review, sections 4 and 5). The RTL is frozen again as of commit
+8263005, the first that holds both. A later change needs a reason from a sign-off or project report, a review or a
+failing test.
 
 8.2 Placement of blocks
 -----------------------
@@ -672,8 +679,9 @@ The DEF holds them as special pins on the M9 straps, and the GDS has their shape
 datatypes (90/251 and 90/2). The abstract gives each pin its M8 and M9 straps, and leaves M8 and M9 free between
 the straps. The netlist with supplies has the four pins as ports. The top connects ``VDD`` and ``VSS`` on the M9
 straps under the bump pattern of section 8.3, and ``VDDPLL`` and ``VSSPLL`` on the straps over the PLL. The drop
-limits of section 8.3 are the whole budget of this block with ideal supplies at its feed points, and the top's own
-drop adds to them.
+limits of section 8.3 hold for the chip and are shared between the block and the top, because their drops add. The
+block's share is the drop measured with ideal supplies at its feed points, and the integration notes (section 3.2)
+give it with the rest that the top may use.
 
 11.2 Timing models and constraints
 ----------------------------------
@@ -682,8 +690,8 @@ drop adds to them.
 stream is therefore handed to integration as the budgets of ``gdc_top_func.sdc`` against ``isp_clk_o``, not as
 arcs: 380 ps of input delay on ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tuser`` and ``s_axis_tlast``, and
 380 ps of output delay on ``s_axis_tready``, with a minimum of 0. The top must put the ISP's clock on ``isp_clk_o``
-and time the stream against these budgets. The mean insertion delay of ``clk_core`` at the registers is 251 ps at SS
-and 150 ps at FF, and ``isp_clk_o`` leaves with the tree's delay. The only arc of ``isp_clk_o`` in the models runs
+and time the stream against these budgets. The integration notes (section 4.1) give the insertion delay of each clock and
+of ``isp_clk_o`` at each corner, and ``isp_clk_o`` leaves with the tree's delay. The only arc of ``isp_clk_o`` in the models runs
 from ``clk_ref`` through the PLL's bypass, which carries the clock in ``shift`` mode alone.
 
 Of the 376 signal ports, 226 have an arc in each of the three models. The others are listed below.
