@@ -117,7 +117,7 @@ CORNERS      := FLOW_FAST_LIBS="$(FAST_LIBS)"
 .PHONY: all synth floorplan pdn power-sources scan_swap global_place_first scan_stitch global_place place cts global_route \
         detail_route eco fill gds views signoff ci ci-function \
         ci-flow ci-checks equivalence signoff-early check-floorplan own-checks check-reset check-latency \
-        check-shares check-scan check-clocks check-pll-drop check-power hold-buffers bench-sustained images ir-map \
+        check-shares check-scan check-clocks check-pll-drop check-power hold-buffers bench-sustained bench-cut images ir-map \
         clean FORCE
 FORCE:
 
@@ -394,7 +394,7 @@ check-latency:
 # data beat on 7 of every 8 cycles.
 SUSTAINED_FABRIC ?= +axi_b_latency=24 +axi_aw_period=8 +axi_aw_high=7 +axi_w_period=8 +axi_w_high=7
 SUSTAINED_RUNS   ?= sustained_plus2 sustained_minus2 sustained_small
-SUSTAINED_FILES  := $(MODEL_FILES) tb/gdc_model_pkg.sv $(RTL_FILES) -v $(ICG_MODEL) tb/gdc_tb_isp.sv \
+SUSTAINED_FILES  := $(MODEL_FILES) tb/gdc_model_pkg.sv $(RTL_FILES) $(CELL_MODELS) tb/gdc_tb_isp.sv \
                     tb/gdc_tb_axi_memory.sv tb/gdc_tb_ahb_master.sv tb/gdc_tb.sv tests/sustained_tb.sv
 
 # The 0.70 runs again with wready on 1 of 4 edges, where row 1 overtakes the
@@ -416,6 +416,18 @@ bench-sustained:
 	  grep -q '^BENCH PASS' $(CHECKS)/$$run.bound.log || { echo "$$run, slow data channel: BENCH FAIL"; status=1; }; \
 	done; \
 	exit $$status
+
+# A frame cut in its first row after its settings switch, behind a frame that
+# leaves tile columns with two done slots. The bench watches the settings
+# switch, so no beat of row 1 of the next frame may be taken before it.
+CUT_FILES := $(MODEL_FILES) tb/gdc_model_pkg.sv $(RTL_FILES) $(CELL_MODELS) tb/gdc_tb_isp.sv \
+             tb/gdc_tb_axi_memory.sv tb/gdc_tb_ahb_master.sv tb/gdc_tb.sv tests/cut_switch_tb.sv
+
+bench-cut:
+	@mkdir -p $(CHECKS)
+	@$(call simulate,cut_switch_tb,$(CUT_FILES) +test=cut_switch +pll_lock_ns=200,$(CHECKS)/cut_switch.log); \
+	grep -h -e '^note' -e '^ERROR' $(CHECKS)/cut_switch.log; \
+	grep -q '^BENCH PASS' $(CHECKS)/cut_switch.log || { echo "cut_switch: BENCH FAIL"; exit 1; }
 
 # SLVT share of the standard cells, and utilization for the record
 check-shares: $(SHARES_DB)

@@ -243,7 +243,7 @@ findings and their fixes are listed below.
      - serious
      - The bound applies only between a frame's own settings switch and the end of its own pass of row -1; the
        settled prefix and the pass flag clear at every accepted ``s_axis_tuser``, at reset and at an abandoned frame.
-     - A run with such a cut (verification document, section 3).
+     - The ``settings`` run and ``make bench-cut`` (verification document, section 3.3).
    * - F2
      - A bound compared one beat late admits one beat too many: a beat moves u by 4A (2.8 pixels at 0.70), against
        at most 1.81 pixels of slack in the margin.

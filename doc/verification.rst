@@ -209,13 +209,15 @@ The runs are listed below. Each is started with ``+test=NAME``, ``+seed=N`` wher
        written whole as fill and counted. A frame whose image maps left of its grid is written
        as fill, with no image tile. ``s_axis_tlast`` on the ``s_axis_tuser`` beat sets ``STREAM_ERROR``. In a frame
        whose rows 8 to 17 and 24 to 33 end after two beats, a tile column gets two empty bands between bands with
-       pixels, and the drain must fill each ahead of the next image tile. Last, both resets are asserted,
+       pixels, and the drain must fill each ahead of the next image tile. A frame cut in its first row after its
+       switch, behind a frame that leaves tile columns with two done slots, is written whole as fill, ``SLOT_MISS``
+       stays clear and the next frame is bit-exact (section 3.3). Last, both resets are asserted,
        ``scan_mode`` is raised with ``scan_en`` low and the resets are released. The core period at ``isp_clk_o``
        is the reference period and the PLL bypass pin is high. ``rst_n``, released just after a core edge, reaches
        the core without a synchronizer, so ``s_axis_tready`` rises by the 642nd core edge: the 640-cycle clear, the
        edge that ends the reset and the ready register. The registers read their reset values and a frame of
        256 x 8 pixels is bit-exact.
-     - R4, S2
+     - R4, S2, F1
      - ``cycles``
    * - ``rotated``
      - Three back-to-back frames of 2,048 x 80 pixels at magnification 0.625 and 2 degrees, each committed in
@@ -331,6 +333,53 @@ on beats of row 1 taken before their tile column had settled.
 The fabric conditions that the interface document states (section 3) were found by varying one condition at a
 time in these runs and in ``rotated``.
 
+3.3 Frame cut after its switch
+------------------------------
+
+A frame that the next ``s_axis_tuser`` cuts in its first row after its settings switch holds a row 1 bound and a
+settled prefix from its own pass of row -1, and neither may admit a beat of the next frame (design review, finding
+F1). The ``settings`` run streams three frames for this case. The first, 1,024 x 8 pixels at magnification 0.70 and
++2 degrees, leaves tile columns with two done slots, so the cut frame's pass of row -1 waits on the drain. The cut
+frame maps from u = -40, so its bound starts negative, and it is cut after 160 of its 256 beats. The third frame,
+256 x 8 pixels at magnification 0.70 and -2 degrees with v offset 5.0, is committed once the cut frame has started.
+In tile column 1 its row 1 writes bands 0 and 1, so its pass of row -1 needs both slots of that column. The run reads
+``EVENT`` at the end and compares the cut frame with fill and the third frame with the model. The three frames add
+12,336 core cycles to the ``settings`` run (42,905 to 55,241), and the simulation time that sign-off reports for the
+twelve runs rose from 16.0 to 17.6 seconds.
+
+``make bench-cut`` runs the same frames alone (``+test=cut_switch``) through ``tests/cut_switch_tb.sv``, which
+instantiates ``gdc_tb`` and watches ``load_active`` in the settings receiver, the signal that the specification names
+for the switch (section 7.2). It fails if a beat of row 1 of the third frame is taken at or before that frame's own
+switch. It also fails if the cut frame has not switched before the cut, or if row 1 of the third frame is not offered
+before its switch, since the case is then not reached. Sign-off cannot run this bench, because a bench in its list
+may not reach inside the design. The events of a run with the simulator are given below, in core edges after the edge
+that takes the cut frame's ``s_axis_tuser`` beat.
+
+==========================================  ===========
+Event                                       Core edges
+==========================================  ===========
+Switch of the cut frame                     18
+Cut by the third frame's tuser beat         160
+Row 1 of the third frame first offered      225
+Switch of the third frame                   901
+Row 1 of the third frame first taken        918
+==========================================  ===========
+
+The bench gives the same edges when it is run with ``+test=settings``, so the case is reached in the ``settings`` run
+of sign-off too.
+
+Two scratch copies of the RTL outside the repository were run. In the first, the input receiver's bound is not
+cleared at a frame start. ``make bench-cut`` then failed on beats 0 to 12 of row 1, taken 676 to 664 edges before the
+third frame's switch, and the ``settings`` run failed on the third frame, all of whose 868 inside pixels were wrong.
+In the second, the settled prefix is cleared neither at a frame start nor at a switch. Row 1 was then taken 4 edges
+after the switch, and both runs failed on ``SLOT_MISS`` and on 20 pixels of the third frame. A copy that drops only
+the clear of the prefix at a frame start passed both runs. The prefix is also cleared at the switch, at the edge at
+which the bound becomes valid, so a prefix left from the cut frame is never compared.
+
+The two checks that the case is reached were seen to fail on scratch copies of the testbench. With the cut after 12
+beats, the cut frame had not switched before the cut. With a first frame of 256 x 8 pixels at 0 degrees, the third
+frame switched 19 edges after its ``s_axis_tuser`` beat, before its row 1 was offered.
+
 4 Figures
 =========
 
@@ -371,14 +420,15 @@ pauses. A run prints the fewest spare cycles of rows 1 and 2 at the frame change
 =========================
 
 ``BANK_CONFLICT`` and ``SLOT_MISS`` cannot be reached with a set that the commit checks accept, so no run raises
-them. The sustained runs fail on any ``SLOT_MISS`` pulse, which a wrong row 1 bound raised in a scratch copy
-(section 3.2). The four-state simulation with ``clk_core`` stopped for the lock time (finding R2) is the project check
-``check-reset`` (section 6). The idle and full-load power (findings R6, R7 and R11) are measured on the routed
-netlist by ``check-power`` (section 6), with this bench's ``idle`` and ``workload`` runs. The PLL pins are observed
-through ``pll_observe_pkg``, which the PLL model updates at each reference edge, and the register files through
-``sram_observe_pkg``, which their model updates at each clock edge and enable change. Every file list that holds
-either model must also hold its package, ahead of it. Setup and hold of the PLL pins to the reference are timing
-checks, not testbench checks.
+them. The sustained runs fail on any ``SLOT_MISS`` pulse, which a wrong row 1 bound raised in a scratch copy (section
+3.2). The ``settings`` run fails if ``EVENT`` shows ``SLOT_MISS`` after the cut of section 3.3, which a stale settled
+prefix raised in a scratch copy. The four-state simulation with ``clk_core`` stopped for the lock time (finding R2)
+is the project check ``check-reset`` (section 6). The idle and full-load power (findings R6, R7 and R11) are measured
+on the routed netlist by ``check-power`` (section 6), with this bench's ``idle`` and ``workload`` runs. The PLL pins
+are observed through ``pll_observe_pkg``, which the PLL model updates at each reference edge, and the register files
+through ``sram_observe_pkg``, which their model updates at each clock edge and enable change. Every file list that
+holds either model must also hold its package, ahead of it. Setup and hold of the PLL pins to the reference are
+timing checks, not testbench checks.
 
 The core's level of an event stays high when it is set at a frame start and the frame's ``s_axis_tuser`` beat raises
 the same event, so ``EVENT`` does not show that beat's error, which the interface document allows (section 5). The

@@ -1801,6 +1801,50 @@ module gdc_tb;
     check_irq("stream errors");
   endtask
 
+  // --------------------------------------------------------------------------
+  // Test: frame cut in its first row after its switch (F1)
+  // --------------------------------------------------------------------------
+
+  // Ordinal of the frame behind the cut, for the bench that watches its switch
+  int cut_watch_frame = 0;
+
+  // The first frame leaves tile columns with two done slots, so the cut frame's pass of row -1 waits on the drain
+  // while the next frame streams its first row. The cut frame maps from u = -40, so its row 1 bound starts negative.
+  // The next frame's set is committed once the cut frame has started and is taken at the cut frame's switch. At
+  // -2 degrees and v = 5.0 the next frame's row 1 writes bands 0 and 1 of tile column 1, so its pass of row -1
+  // needs both slots there, and a row 1 beat let in on the cut frame's settled columns finds no slot.
+  task automatic test_cut_after_switch();
+    gdc_set_t    full, cut, next;
+    logic [31:0] event_bits;
+    int          full_index, cut_index, next_index;
+    full = build_set(1024, 8, 0.70, 2.0, 0.4, 1.4, 4095, 0);
+    cut  = build_set(1024, 2, 0.70, 2.0, -40.0, 1.4, 1500, 0);
+    next = build_set(256, 8, 0.70, -2.0, 3.3, 5.0, 4095, 1);
+    apply_set(full, "frame before the cut");
+    clear_events(32'h3F);
+    wait_input_ready();
+
+    send_frame(full, build_image(8, 4094), full_index);
+    send_frame(cut, build_image(1, 4094), cut_index);
+    u_isp.cut_first_row(frame_ordinal[cut_index], 160);
+    if (cut_frame_dropped(1, 0)) drop_frame(cut_index);
+    send_frame(next, build_image(8, 4094), next_index);
+    cut_watch_frame = frame_ordinal[next_index];
+    commit_for_next(cut, frame_ordinal[full_index], "cut frame set");
+    program_set(next);
+    wait_source_row(frame_ordinal[cut_index], 0);
+    commit();
+    wait_commit_acknowledged("set behind the cut");
+    if (u_isp.frames_started != frame_ordinal[cut_index]) fail("cut after switch: commit acknowledged after the next frame began");
+
+    wait_frames_done(frames_done + 3, 100_000.0, "cut after switch");
+    read_register(REG_EVENT, event_bits);
+    if (!event_bits[EVENT_STREAM_ERROR]) fail("cut after switch: STREAM_ERROR not set");
+    if (event_bits[EVENT_SLOT_MISS]) fail("cut after switch: a lane write found no slot (SLOT_MISS)");
+    if (event_bits[EVENT_BANK_CONFLICT]) fail("cut after switch: BANK_CONFLICT set");
+    clear_events(32'h3F);
+  endtask
+
   // Bypass, a relock in bypass, and rst_n alone while the PLL is unlocked
   task automatic test_pll_bypass();
     logic [31:0] restore, bypass_same, bypass_relock;
@@ -1920,6 +1964,7 @@ module gdc_tb;
     test_crossings();
     test_frame_commits();
     test_stream_errors();
+    test_cut_after_switch();
     check_all_frames();
     test_scan_capture();
   endtask
@@ -2149,7 +2194,7 @@ module gdc_tb;
     $display("test %s, seed %0d, clk_ref period %0.3f ns", test_name, seed, ref_period);
     if (!(test_name inside {"workload", "r1_zero", "r1_plus2", "r1_minus2", "r1_half", "stalls", "reset_core",
                             "reset_fabric", "settings", "rotated", "idle", "tall", "sustained_plus2",
-                            "sustained_minus2", "sustained_small"})) begin
+                            "sustained_minus2", "sustained_small", "cut_switch"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_bench();
     end
@@ -2178,5 +2223,8 @@ module gdc_tb;
   initial begin #(0.001); if (test_name == "sustained_plus2")  begin test_sustained(0.70, 2.0, 80);    end_run(); end end
   initial begin #(0.001); if (test_name == "sustained_minus2") begin test_sustained(0.70, -2.0, 80);   end_run(); end end
   initial begin #(0.001); if (test_name == "sustained_small")  begin test_sustained(0.1251, 0.0, 256); end_run(); end end
+
+  // Frame cut after its switch alone, for the bench that watches the switch
+  initial begin #(0.001); if (test_name == "cut_switch") begin power_on_reset(); test_cut_after_switch(); check_all_frames(); end_run(); end end
 
 endmodule
