@@ -63,7 +63,8 @@ beat of a frame carries ``s_axis_tuser``.
 ``s_axis_tready`` is low while either domain is in reset, until every tile slot has been cleared after a reset, and
 while the tile controller has not yet given the row two ahead of its last pass the slots that it needs. Within row 1
 it is low while the next beat can reach a tile column that the first pass of the frame has not yet settled (section
-3.8 of the specification). In normal frames, back to back and without blanking, it stays high.
+3.8 of the specification). In normal frames of 2,048-pixel rows, back to back and without blanking, it stays high
+within the fabric conditions of section 3. Narrower rows stall the input at the corners of the transform range.
 
 Once ready after a reset, the block accepts and discards beats until one carries ``s_axis_tuser``, so a source that
 cannot withdraw a beat is never stalled by a reset. A beat with ``s_axis_tuser`` in the middle of a frame ends that
@@ -90,27 +91,77 @@ rest of the fabric side, and its valid outputs fall at once. ``m_axi_bready`` is
 of reset.
 
 The drain has the least margin at a frame change, from the last beat of a frame to the first beat of the next
-frame's row 1 (about 530 core cycles with 2,048-pixel rows). There every open band of the ending frame completes at
-once, and the next frame's first pass needs a slot in most tile columns, which the drain frees one tile at a time.
-The conditions below keep the sustained runs (verification document, section 3.2) and the ``rotated`` run as fast as
-with an ideal slave, which is always ready and answers at once. The latency counts fabric cycles from the edge that
-completes a burst (its address and last data beat) to the one at which ``m_axi_bvalid`` rises, and the ready
-signals are ``m_axi_awready`` and ``m_axi_wready``.
+frame's row 2. There every open band of the ending frame completes at once, and the next frame's passes of rows -1
+and 0 need a slot in most tile columns, which the drain frees one tile at a time. Row 1 is admitted beat by beat
+behind the settled tile columns (section 3.8 of the specification) and keeps more margin than row 2, which waits for
+the whole pass of row 0.
 
-==============================================  ========================  ====================
-Fabric condition                                At a frame change         Elsewhere
-==============================================  ========================  ====================
-Bursts accepted and not yet answered            8, or 6 at latency 16,    not measured
-                                                or 4 at latency 8
-Write response latency                          20 or less                32 or less
-Share of edges with both ready signals high     every edge                2 of 3
-==============================================  ========================  ====================
+The conditions below keep the sustained runs at magnification 0.70 and +-2 degrees (verification document, section
+3.2) and the ``rotated`` run as fast as with an ideal slave, which is always ready and answers at once. Each condition
+was varied alone with the others ideal. The latency counts fabric cycles from the edge that completes a burst (its
+address and last data beat) to the one at which ``m_axi_bvalid`` rises. The ready share is that of edges with both
+``m_axi_awready`` and ``m_axi_wready`` high, taken from the steps 1 of 2, 2 of 3, 3 of 4, 5 of 6, 7 of 8, 11 of 12,
+15 of 16 and 31 of 32. A limit on bursts accepted and not yet answered matters only together with the latency, so it
+is given for three latencies.
 
-Each condition was varied alone with the others ideal. One step beyond each limit (latency 24 or 40, 4 bursts at
-latency 16, 2 at latency 8, ready on 31 of 32 or 5 of 8 edges) stalled the input further. The ``sustained_small``
-run never stalled, up to latency 100 and ready on 1 of 2 edges. These conditions were found before row 1 was admitted
-beat by beat, and the sustained runs at magnification 0.70 and +-2 degrees now pass with an ideal slave
-(verification document, section 3.2).
+==============================================  ====================  ====================
+Fabric condition                                At a frame change     Elsewhere
+==============================================  ====================  ====================
+Write response latency (fabric cycles)          24 or less            36 or less
+Share of edges with both ready signals high     11 of 12              2 of 3
+Bursts not yet answered, at latency 8           3                     2
+Bursts not yet answered, at latency 16          4                     3
+Bursts not yet answered, at latency 24          6                     5
+==============================================  ====================  ====================
+
+One step beyond each limit stalled the input. The table below gives the fewest spare core cycles at each limit and
+the stall one step beyond it, over the three runs, with the run that decides it.
+
+==============================  ===============  ==================  ==========================  ==================
+Condition                       Limit            Spare at the limit  One step beyond             Stall
+==============================  ===============  ==================  ==========================  ==================
+Latency, frame change           24               41 (-2 degrees)     26                          2 (-2 degrees)
+Latency, elsewhere              36               46 (-2 degrees)     40                          1,163 (+2 degrees)
+Ready share, frame change       11 of 12         23 (-2 degrees)     7 of 8                      20 (+-2 degrees)
+Ready share, elsewhere          2 of 3           29 (-2 degrees)     1 of 2                      21,822 (-2 degrees)
+Bursts at latency 8, change     3                94 (+2 degrees)     2                           89 (-2 degrees)
+Bursts at latency 16, change    4                16 (-2 degrees)     3                           318 (+2 degrees)
+Bursts at latency 24, change    6                28 (-2 degrees)     5                           151 (+2 degrees)
+==============================  ===============  ==================  ==========================  ==================
+
+The ``rotated`` run keeps more margin than the 0.70 runs and sets none of these limits. The ``sustained_small`` run
+never stalled, up to latency 100, ready on 1 of 2 edges, or 1 burst in flight at latency 24. Conditions within
+every limit can add up, so a combination must be run as a whole. Latency 24 with ready on 11 of 12 edges, the make
+target's set, left 53 spare cycles at +2 degrees, 25 at -2 degrees and 122 in ``rotated``.
+
+Rows narrower than 2,048 pixels can stall the input at magnification 0.70 and +-2 degrees even with an ideal slave.
+A row takes ``IN_W`` / 4 core cycles, so narrow rows leave the drain fewer cycles to free the slots that the passes
+of rows -1 and 0 need. This cause was not traced. The fewest spare cycles with an ideal slave, in frames of 40 rows,
+are given below (negative is a stall).
+
+=========  ======================  ======================  ======================  =====================
+``IN_W``   Row 1, +2 / -2 degrees  Row 2, +2 / -2 degrees  Other rows, +2 / -2     Ready drops, +2 / -2
+=========  ======================  ======================  ======================  =====================
+256        -52 / -62               -106 / -8               18 / -28                320 / 173
+512        -18 / -17               -161 / -126             24 / -61                318 / 317
+1,024      103 / 111               -125 / -61              59 / -6                 220 / 107
+1,536      213 / 204               -79 / -18               93 / 60                 111 / 19
+1,792      265 / 247               -31 / -30               157 / 96                61 / 58
+1,824      270 / 283               -21 / -12               152 / 87                43 / 13
+1,856      293 / 256               -5 / 1                  166 / 116               6 / 0
+1,888      296 / 285               13 / 44                 160 / 106               0 / 0
+1,920      306 / 304               30 / 32                 191 / 130               0 / 0
+1,984      329 / 304               56 / 94                 207 / 140               0 / 0
+2,016      339 / 331               76 / 90                 214 / 181               0 / 0
+2,048      349 / 305               85 / 94                 213 / 159               0 / 0
+=========  ======================  ======================  ======================  =====================
+
+With an ideal slave, rows of 1,856 pixels and narrower stalled, by up to 161 core cycles at a frame change (row 2)
+and 61 within a frame, and rows of 1,888 pixels and wider did not. Frames of 80 rows at 256 and 512 pixels gave the
+same stalls as frames of 40 rows. The throughput of the 256-pixel runs was 4,070 and 4,147 Mpixel/s. At magnification
+0.1251 and 256-pixel rows the input never stalled (30 spare cycles). The fabric limits above were measured with
+2,048-pixel rows only. Between 1,888 and 2,016 pixels an ideal slave leaves 13 to 94 spare cycles at a frame change,
+so the limits there are tighter and were not measured.
 
 4 AHB-Lite slave
 ================

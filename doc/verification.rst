@@ -262,7 +262,7 @@ in the frame before, and checks every pixel. A run fails if ``s_axis_tready`` dr
 given, with which it fails if the input never stalls. Every run also fails if a lane write finds no slot (the bank
 crossbar's ``SLOT_MISS`` pulse), or if a beat of row 1 is taken before the first pass of its frame has settled every
 tile column that the beat can nominate, found from the frame's A, B and C with the guard band and drift of the
-specification (sections 3.3 and 3.4). ``+frames``, ``+rows``, ``+magnification`` and ``+rotation``
+specification (sections 3.3 and 3.4). ``+frames``, ``+rows``, ``+in_w``, ``+magnification`` and ``+rotation``
 change the frames.
 
 ====================  ==========================================================================================
@@ -273,54 +273,58 @@ Run                   Frames
 ``sustained_small``   2,048 x 256 at magnification 0.1251 and 0 degrees, a 9 x 9 tile grid
 ====================  ==========================================================================================
 
-Magnification 0.70 at +-2 degrees is the corner of the transform range (specification, section 3.2). No lower limit
-is stated for the magnification, but the inverse coefficient P = cos(angle) / magnification must stay below 8 (the
-20-bit field with 16 fraction bits), so 0.1251 is close to the smallest magnification that a set can hold. The rows
-are 2,048 pixels, the widest input. The frames are 80 and 256 rows high rather than 2,048, which keeps each run
-near 10 seconds in Verilator. The full height is run with ``+rows=2048 +watchdog_us=6000``, which takes 70 to 90
-seconds a run with the simulator. At 0.70 and +-2 degrees the stall at the frame changes differs from that of the
+Magnification 0.70 at +-2 degrees is the corner of the transform range (specification, section 3.2). No lower limit is
+stated for the magnification, but the inverse coefficient P = cos(angle) / magnification must stay below 8 (the 20-bit
+field with 16 fraction bits), so 0.1251 is close to the smallest magnification that a set can hold. The rows are 2,048
+pixels, the widest input, unless ``+in_w`` is given. The frames are 80 and 256 rows high rather than 2,048, which keeps
+each run near 10 seconds in Verilator. The full height is run with ``+rows=2048 +watchdog_us=6000``, which takes 70 to
+90 seconds a run with the simulator. At 0.70 and +-2 degrees the stall at the frame changes differs from that of the
 short frames (table below), so the short runs show the stall but do not bound it.
 
 The make target gives the AXI memory the conditions of a loaded interconnect: each response 24 fabric cycles after
-its burst completes, and ``m_axi_awready`` and ``m_axi_wready`` high on 7 of every 8 edges, with no limit of its own
-on bursts in flight. The results of the make target, and of the same runs with an ideal slave (``SUSTAINED_FABRIC``
-left empty), are given below, both with the simulator. The three runs take about a minute together.
+its burst completes, and ``m_axi_awready`` and ``m_axi_wready`` high on 11 of every 12 edges, with no limit of its own
+on bursts in flight. This set lies within the limits of the interface document (section 3), which were found by
+varying one condition at a time in these runs and in ``rotated``. The results of the make target, and of the same
+runs with an ideal slave (``SUSTAINED_FABRIC`` left empty), are given below, both with the simulator.
 
 ==================  =============  ===========  ===========  ===============  ===========  =========
 Run                 Fabric         Throughput   Ready drops  Spare at frame   Spare in     Result
                                    (Mpixel/s)                change           rows
 ==================  =============  ===========  ===========  ===============  ===========  =========
-sustained_plus2     loaded         4,240        0            16               191          pass
-sustained_minus2    loaded         4,239        21           -20              139          fail
+sustained_plus2     loaded         4,240        0            53               205          pass
+sustained_minus2    loaded         4,240        0            25               108          pass
 sustained_small     loaded         4,240        0            471              436          pass
 sustained_plus2     ideal          4,240        0            94               228          pass
 sustained_minus2    ideal          4,240        0            95               159          pass
 sustained_small     ideal          4,240        0            471              436          pass
 ==================  =============  ===========  ===========  ===============  ===========  =========
 
+The ``rotated`` run, started through ``tests/sustained_tb.sv``, kept 158 spare cycles at the frame changes and 255
+within frames with an ideal slave, and 122 and 202 with the make target's set.
+
 Row 1 of each frame is admitted beat by beat behind the first pass (specification, section 3.8). Before that change
 row 1 waited for the whole pass, and ``s_axis_tready`` dropped at every frame change at magnification 0.70, with an
-ideal slave too. The figures of the make target and of the ideal slave, before and after the change, are given below.
-The spare cycles at a frame change are split by row, since row 1 now waits for the settled tile columns and row 2
-still waits for the pass of row 0.
+ideal slave too. The figures before and after the change are given below for an ideal slave and for the fabric that
+the make target used then (latency 24, ready on 7 of 8 edges). The spare cycles at a frame change are split by row,
+since row 1 waits for the settled tile columns and row 2 still waits for the pass of row 0.
 
-==================  =======  ===============  ===============  ============  ============  ============
-Run                 Fabric   Drops before     Drops after      Spare before  Row 1 after   Row 2 after
-==================  =======  ===============  ===============  ============  ============  ============
-sustained_plus2     loaded   193              0                -96           310           16
-sustained_minus2    loaded   336              21               -204          234           -20
-sustained_small     loaded   0                0                455           480           471
-sustained_plus2     ideal    60               0                -30           360           94
-sustained_minus2    ideal    187              0                -125          315           95
-sustained_small     ideal    0                0                454           480           471
-==================  =======  ===============  ===============  ============  ============  ============
+==================  ===========  ===============  ===============  ============  ============  ============
+Run                 Fabric       Drops before     Drops after      Spare before  Row 1 after   Row 2 after
+==================  ===========  ===============  ===============  ============  ============  ============
+sustained_plus2     24, 7 of 8   193              0                -96           310           16
+sustained_minus2    24, 7 of 8   336              21               -204          234           -20
+sustained_small     24, 7 of 8   0                0                455           480           471
+sustained_plus2     ideal        60               0                -30           360           94
+sustained_minus2    ideal        187              0                -125          315           95
+sustained_small     ideal        0                0                454           480           471
+==================  ===========  ===============  ===============  ============  ============  ============
 
-The throughput of the 0.70 runs rose from 4,233 and 4,228 to 4,240 and 4,239 Mpixel/s with the loaded fabric. The
-one miss left is row 2 of the second frame of ``sustained_minus2`` with the loaded fabric, which waits 20 cycles for
-the pass of row 0, and it stays in as a listed miss. With frames of 2,048 rows and an ideal slave (a 40 x 371 tile
-grid) the fewest spare cycles at a frame change were -94 at +2 degrees and -30 at -2 degrees before the change, and
-31 and 186 after it (row 1 322 and 366). ``sustained_small`` at 2,048 rows gave 455 before the change and has not
-been run since.
+Ready on 7 of 8 edges is one step past the limit at a frame change. Alone it stalls row 2 of the second frame by 20
+cycles at either angle. Together with latency 24 it stalls 20 cycles at -2 degrees and leaves 16 spare at +2 degrees, so
+the make target runs only ``sustained_minus2`` with that fabric. It gives ``+expect_stall=1``, and the run fails if the
+input stops stalling. With frames of 2,048 rows and an ideal slave (a 40 x 371 tile grid) the fewest spare cycles at a
+frame change were -94 at +2 degrees and -30 at -2 degrees before the change, and 31 and 186 after it (row 1 322 and
+366). ``sustained_small`` at 2,048 rows gave 455 before the change and has not been run since.
 
 The make target also runs ``sustained_plus2`` and ``sustained_minus2`` with ``m_axi_wready`` high on 1 of 4 edges
 and ``+expect_stall=1``. There row 1 overtakes the first pass, so the input receiver's bound decides when each beat
@@ -328,8 +332,18 @@ of row 1 is taken. Both runs pass, at 1,850 Mpixel/s. In a scratch copy of the R
 column, and again with the margin and the lead of the bound removed (4Aj + C), both runs failed on ``SLOT_MISS`` and
 on beats of row 1 taken before their tile column had settled.
 
-The fabric conditions that the interface document states (section 3) were found by varying one condition at a
-time in these runs and in ``rotated``.
+Last, the make target runs ``sustained_plus2`` and ``sustained_minus2`` with 256-pixel rows (``+in_w=256
++rows=40``) and an ideal slave. Both stall, at the frame changes and within frames, and fail. They stay in as a
+listed miss. The stall for each width from 256 to 2,048 pixels is given in the interface document (section 3). The
+eight runs of the make target take about a minute together.
+
+==================  ===========  ===========  ===========  ===========  ===========
+Run, 256 pixels     Throughput   Ready drops  Spare in     Spare in     Spare in
+                    (Mpixel/s)                row 1        row 2        rows
+==================  ===========  ===========  ===========  ===========  ===========
+sustained_plus2     4,070        320          -52          -106         18
+sustained_minus2    4,147        173          -62          -8           -28
+==================  ===========  ===========  ===========  ===========  ===========
 
 4 Figures
 =========
@@ -392,12 +406,18 @@ while no frame is open, which the ``settings`` run reaches with a frame cut with
 At the end of a frame every open band completes at once, so both slots of most tile columns hold done tiles. The
 next frame's pass of row -1 needs a slot in the columns whose top bands start within two rows, and the drain frees
 one slot per tile at 16 fabric cycles (31.8 core cycles) a tile. In the traced frame changes with an ideal slave,
-before row 1 was admitted beat by beat, the pass ended after 15 releases at +2 degrees and 18 at -2 degrees, 522 and 617 core cycles after the settings switch, while row 1 is offered 512 cycles after the
-``s_axis_tuser`` beat. Row 1 now waits only for the tile columns that its next beat can reach, and with an ideal
-slave the 0.70 runs keep at least 94 spare cycles at the frame changes, the fewest at row 2 (section 3.2). Row 2
-still waits for the pass of row 0, and with the loaded fabric of the make target it makes ``sustained_minus2`` wait 20
-cycles at the second frame change. That run stays in as a listed miss. The spare cycles of the ``rotated`` run have
-not been measured since the change.
+before row 1 was admitted beat by beat, the pass ended after 15 releases at +2 degrees and 18 at -2 degrees, 522 and
+617 core cycles after the settings switch, while row 1 is offered 512 cycles after the ``s_axis_tuser`` beat. Row 1
+now waits only for the tile columns that its next beat can reach, and with 2,048-pixel rows and an ideal slave the
+0.70 runs keep at least 94 spare cycles at the frame changes, the fewest at row 2, and ``rotated`` keeps 158
+(section 3.2). Row 2 still waits for the pass of row 0. Within the fabric limits of the interface document (section
+3) no run of 2,048-pixel rows stalls.
+
+Narrower rows give the drain fewer cycles before rows 1 and 2. At magnification 0.70 and +-2 degrees, rows of 1,856
+pixels and narrower stalled the input with an ideal slave, by up to 161 core cycles at a frame change and 61 within a
+frame (interface document, section 3). The 256-pixel runs of the make target fail on this and stay in as a listed
+miss. Widths were run in steps between 256 and 2,048 pixels, mostly in frames of 40 rows, and the fabric limits were
+measured with 2,048-pixel rows only.
 
 The mutant check of sign-off catches 29 of 30 mutants over all modules and 18 of 20 in control logic with the runs
 of section 3 and the bench of section 3.1. Three survivors of the earlier runs are now caught: the line-buffer read

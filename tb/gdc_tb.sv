@@ -1955,35 +1955,38 @@ module gdc_tb;
   // Test: sustained frames at a limit of the transform range
   // --------------------------------------------------------------------------
 
-  // Three or more frames of 2,048-pixel rows back to back under the fabric conditions given on the command
-  // line. With +expect_stall=1 the run passes only if the input stalls, which marks the edge of those conditions.
+  // Three or more frames, of 2,048-pixel rows unless +in_w is given, back to back under the fabric conditions
+  // given on the command line. With +expect_stall=1 the run passes only if the input stalls, which marks the edge
+  // of those conditions.
   task automatic test_sustained(input real magnification, input real rotation, input int default_rows);
     gdc_set_t   set[$];
     gdc_image_t image[$];
     int         index[$];
-    int         frames, rows;
+    int         frames, rows, width;
     bit         expect_stall;
     real        throughput, span_v;
     frames       = 3;
     rows         = default_rows;
+    width        = 2048;
     expect_stall = 0;
     void'($value$plusargs("frames=%d", frames));
     void'($value$plusargs("rows=%d", rows));
+    void'($value$plusargs("in_w=%d", width));
     void'($value$plusargs("expect_stall=%d", expect_stall));
     void'($value$plusargs("magnification=%f", magnification));
     void'($value$plusargs("rotation=%f", rotation));
     if (frames < 3) frames = 3;
 
     // Offsets keep the whole image below the grid's top edge
-    span_v = magnification * $sin(rotation * 3.14159265358979 / 180.0) * 2047.0;
+    span_v = magnification * $sin(rotation * 3.14159265358979 / 180.0) * real'(width - 1);
     for (int i = 0; i < frames; i++) begin
-      set.push_back(build_set(2048, rows, magnification, rotation, 0.3 * (i % 3),
+      set.push_back(build_set(width, rows, magnification, rotation, 0.3 * (i % 3),
                               ((span_v < 0.0) ? -span_v : 0.0) + 1.4 + 0.2 * (i % 3), 4095, 0));
       image.push_back(build_image(rows, 4094));
       index.push_back(0);
     end
-    $display("note: %0d frames of 2048x%0d at magnification %0.4f and %0.1f degrees, %0dx%0d tile grid",
-             frames, rows, magnification, rotation, set[0].out_tcols, set[0].out_bands);
+    $display("note: %0d frames of %0dx%0d at magnification %0.4f and %0.1f degrees, %0dx%0d tile grid",
+             frames, width, rows, magnification, rotation, set[0].out_tcols, set[0].out_bands);
     $display("note: fabric response latency %0d, awready %0d of %0d, wready %0d of %0d, bursts in flight %0d (0: no limit)",
              u_memory.b_latency, u_memory.aw_high, u_memory.aw_period, u_memory.w_high, u_memory.w_period,
              u_memory.in_flight_most);
