@@ -563,12 +563,15 @@ check-power: $(POWER_DB)
 SIGNOFF_OUT  ?= build/signoff/$(DESIGN)
 SIGNOFF_JOBS ?= 8
 
+# Extra options of the sign-off command, such as --record or --release
+SIGNOFF_FLAGS ?=
+
 # The whole sign-off run on the final layout, then the project checks on the
 # same build. The checks run whatever the verdict, and a miss of either fails
 # the target.
 signoff: gds views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k own-checks SHARES_DB=$(BUILD)/12_final.odb SCAN_NETLIST=$(BUILD)/12_final.v \
 	  IR_RESULTS=$(SIGNOFF_OUT)/ir || status=1; \
 	exit $$status
