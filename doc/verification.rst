@@ -247,10 +247,70 @@ index across the four banks, since the drain reads every tile row from the same 
 3.1 Clock gates
 ---------------
 
-The bench ``clock_gate_tb`` (``tests/clock_gate_tb.sv``) instantiates ``gdc_tb`` and binds a counter to every kit
-clock gate cell, so it counts the gated clock edges of the seven root gates in the RTL and in the flat netlist of
-the mutant check alike. It runs the ``idle`` test. Each root gate must clock its unit while the frame streams and
-must be off throughout the idle window. Sign-off runs it as an extra bench for coverage and mutants.
+The bench ``clock_gate_tb`` (``tests/clock_gate_tb.sv``) instantiates ``gdc_tb`` and binds an observer to every kit
+clock gate cell, so it sees the enable pin and the gated clock of all fifteen gates in the RTL and in the flat netlist
+of the mutant check alike. These are the seven root gates and the eight gates of the drain, the register banks, the
+settings receiver and the input receiver (specification, section 7.2). The observer counts, in each window below,
+the gated clock edges and the falling clock edges at which the enable is high. Every gate must be found exactly
+once. Sign-off runs the bench with ``+test=gates`` as an extra bench for coverage and mutants. That run of
+``gdc_tb`` is outside the sign-off list of section 3 and takes under a second in Verilator.
+
+The ``gates`` run starts as the ``idle`` run and then goes on with the steps below. Each step is checked at the
+ports by the testbench and through the gate cells by ``clock_gate_tb``.
+
+1. Two writes (``IN_SIZE`` and ``CTRL``) in the middle of a quiet window of 2,000 ns. After the window every register
+   reads its value: the two written values, ``FRAME_COUNT`` 1, ``PLL_CFG`` and the other set registers as before.
+2. The rest of a 256 x 8 set and ``COMMIT``, then 1,000 ns of silence.
+3. A 256 x 8 frame with that set, after which ``FRAME_COUNT`` reads 2 and every pixel is bit-exact.
+4. ``fabric_rst_n`` alone for about 42 ns while idle. A write to ``FILL`` has its address phase in the first cycle
+   after the release, and one to ``CTRL`` follows in the next cycle. Both read back as written, and every other
+   register reads its reset value. A new 256 x 8 set is then committed and its frame is bit-exact.
+
+The gated edges expected in each window are listed below. A window is checked as soon as it closes, so a run that
+hangs later still reports it.
+
+==================  ===========================================  =================================================
+Window              Span                                         Gated edges
+==================  ===========================================  =================================================
+Streaming           first to last beat of the ``idle`` frame     at least one at each root gate, the drain and the
+                                                                 beat decode
+Idle                the ``idle`` run's window                    none at any gate, and no enable high
+Quiet               step 1                                       exactly one at the set and control gates, none at
+                                                                 the others
+Commit              from ``COMMIT`` to 1,000 ns after its        exactly one at the committed gate, at least one at
+                    acknowledge                                  the pending gate, none at the others but the
+                                                                 table gate
+Frame               step 3, to 16 fabric cycles after            exactly one at the active and count gates, at
+                    ``FRAME_COUNT`` shows the frame              least one at the root gates, the drain and the beat
+                                                                 decode, none at the set, committed, control and
+                                                                 pending gates
+Reset               ``fabric_rst_n`` low in step 4               at least one at the drain, set, committed,
+                                                                 control, count and beat gates
+After reset         from the release to ``CORE_READY``           at least one at the pending and active gates
+==================  ===========================================  =================================================
+
+The table gate is left out of the commit window because the specification enables it at hand-offs. Each check was
+seen to fail on a scratch copy of the RTL in which the enable of one gate was forced low or high by a plusarg, from
+the start of the run, from the end of the idle window, or for the reset window alone. The 38 forced runs below all
+fail, by the checks named.
+
+===============  =====================================  ===================================================
+Gate             Enable forced high                     Enable forced low
+===============  =====================================  ===================================================
+drain            idle, quiet and commit edge counts     watchdog (the drain takes no tile), reset window
+                                                        edge count
+set              quiet and commit edge counts, refused  commit refused after power-on, ``IN_SIZE`` read-back
+                 commit, tile rows written twice        and quiet edge count, reset values and reset edge
+                                                        count
+committed        quiet, commit and frame edge counts    commit edge count, watchdog, reset edge count
+control          quiet, commit and frame edge counts    ``CTRL`` read-back and quiet edge count, reset
+                                                        edge count
+count            ``FRAME_COUNT`` read-back, counts of   ``FRAME_COUNT`` read-back, watchdog, reset values
+                 frames not sent                        and reset edge count
+pending          quiet and frame edge counts            commit edge count, watchdog
+active           quiet, commit and frame edge counts    frame edge count, tiles never written
+beat             idle, quiet and commit edge counts     watchdog (no frame starts), reset edge count
+===============  =====================================  ===================================================
 
 3.2 Sustained runs
 ------------------
@@ -351,7 +411,7 @@ The core's level of an event stays high when it is set at a frame start and the 
 the same event, so ``EVENT`` does not show that beat's error, which the interface document allows (section 5). The
 run that sets ``STREAM_ERROR`` on an ``s_axis_tuser`` beat therefore sends a frame without stream errors before it.
 
-The coverage check of sign-off reaches every line and every branch of the RTL (1,494 lines and 647 branches),
+The coverage check of sign-off reaches every line and every branch of the RTL (1,504 lines and 644 branches),
 with one exclusion. The default arm of the pass cursor's state case in ``tile_ctrl`` is excluded, because the cursor
 is loaded only with the codes that the case lists. The last branch reached is the frame end that ``tile_ctrl`` takes
 while no frame is open, which the ``settings`` run reaches with a frame cut within its first row before its switch.
@@ -375,12 +435,14 @@ at -2 degrees, 522 and 617 core cycles after the settings switch, which itself c
     c41885  first slot released           c42319  first beat of row 1 offered, input waits
     c42331  15th slot released            c42348  row limit admits row 1
 
-The mutant check of sign-off catches 29 of 30 mutants over all modules and 18 of 20 in control logic with the runs
-of section 3 and the bench of section 3.1. Three survivors of the earlier runs are now caught: the line-buffer read
-enable stuck high at the macro pin by the ``idle`` run's check of the enable pins, the table clock hold stuck high
-by ``clock_gate_tb``, and the bank read decode stuck high in one bank by the read counts at the end of ``r1_zero``.
-The survivors are listed below with the reason no run catches them. None was shown to change no output, so each
-stays listed.
+The mutant check of sign-off catches 28 of 30 mutants over all modules and 18 of 20 in control logic with the runs
+of section 3 and the bench of section 3.1. The runs of section 3 alone catch 27 and 17. ``clock_gate_tb`` catches
+the table clock hold stuck high by its root gate counts, and the ``PLL_CFG`` select stuck high in the control
+bank's write decode, which opens the control gate for the ``IN_SIZE`` write of the quiet window. Two survivors of
+earlier runs are caught by the ``idle`` and ``r1_zero`` runs: the line-buffer read enable stuck high at the macro
+pin by the check of the enable pins, and the bank read decode stuck high in one bank by the read counts. The
+survivors are listed below with the reason no run catches them. The mutant check showed none of them to change no
+output, so each stays listed.
 
 ==============================================  ==================================================================
 Survivor                                        Reason
@@ -404,6 +466,11 @@ Survivor                                        Reason
                                                 separate them either. At -2 degrees the term is already 0.
 ``tile_ctrl`` free-slot pointer of one column   changes which of two free slots a band takes, and the pointer still
                                                 names the older held slot, so tiles and their order are the same
+``reset_sync`` mode inverter input stuck low    holds the synchronizer's stage term on in test mode as well. The
+                                                bypass cell gives the same output, because the second stage is
+                                                cleared by the asynchronous reset whenever the reset pin is low.
+                                                The proof of the mutant check cuts out library cells, so it does
+                                                not show this.
 ==============================================  ==================================================================
 
 6 Project checks

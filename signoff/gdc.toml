@@ -210,13 +210,13 @@ load_ff = 10
 # Benches beside the design's own
 # ----------------------------------------------------------------------------
 
-# Root clock gates, counted through a bind to the kit's gate cell, which the
+# Every clock gate, counted through a bind to the kit's gate cell, which the
 # RTL and the flat netlist of the mutant check both hold
 [[extra_bench]]
 top       = "clock_gate_tb"
 files     = ["tb/gdc_model_pkg.sv", "tb/gdc_tb_isp.sv", "tb/gdc_tb_axi_memory.sv", "tb/gdc_tb_ahb_master.sv",
              "tb/gdc_tb.sv", "tests/clock_gate_tb.sv"]
-plusargs  = ["+test=idle +pll_lock_ns=200"]
+plusargs  = ["+test=gates +pll_lock_ns=200"]
 timescale = "1ns/1ps"
 
 # ----------------------------------------------------------------------------

@@ -2138,6 +2138,129 @@ module gdc_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test: register, drain and receiver gates around idle windows
+  // --------------------------------------------------------------------------
+
+  // Windows that clock_gate_tb counts gated edges in
+  realtime write_window_start  = 0.0;
+  realtime write_window_end    = 0.0;
+  realtime commit_window_start = 0.0;
+  realtime commit_window_end   = 0.0;
+  realtime wake_window_start   = 0.0;
+  realtime wake_window_end     = 0.0;
+  realtime reset_window_start  = 0.0;
+  realtime reset_window_end    = 0.0;
+  realtime rearm_window_start  = 0.0;
+  realtime rearm_window_end    = 0.0;
+
+  task automatic expect_set_registers(input gdc_set_t set, input logic [11:0] written, input string what);
+    for (int i = 0; i < SET_REGISTERS; i++) begin
+      logic [11:0] address;
+      address = set_register_address(i);
+      if (address != written) expect_register(address, register_readback(address, set_register_value(set, address)), what);
+    end
+  endtask
+
+  task automatic test_gates();
+    gdc_set_t    first_set, quiet_set, reset_set_next;
+    int          index, fill_ticket, control_ticket;
+    logic [31:0] size_value, fill_value, event_bits;
+    test_idle();
+    first_set = frame_set[0];
+
+    // Two writes in the middle of a quiet window
+    quiet_set  = build_set(256, 8, 0.6, 1.0, 0.5, 3.3, 4095, 1);
+    size_value = set_register_value(quiet_set, REG_IN_SIZE);
+    write_window_start = $realtime + 1.0;
+    write_window_end   = write_window_start + 2000.0;
+    #(write_window_start + 1000.0 - $realtime);
+    write_register(REG_IN_SIZE, size_value);
+    write_register(REG_CTRL, 32'h3);
+    #(write_window_end - $realtime);
+
+    // Every gated register kept its value
+    expect_register(REG_IN_SIZE, register_readback(REG_IN_SIZE, size_value), "IN_SIZE written in the quiet window");
+    expect_register(REG_CTRL, 32'h3, "CTRL written in the quiet window");
+    expect_register(REG_FRAME_COUNT, 32'd1, "FRAME_COUNT after the quiet window");
+    expect_register(REG_PLL_CFG, PLL_CFG_RESET, "PLL_CFG after the quiet window");
+    expect_set_registers(first_set, REG_IN_SIZE, "set registers after the quiet window");
+
+    // Commit after idle, then more silence before the frame
+    for (int i = 0; i < SET_REGISTERS; i++) begin
+      if (set_register_address(i) != REG_IN_SIZE) begin
+        write_register(set_register_address(i), set_register_value(quiet_set, set_register_address(i)));
+      end
+    end
+    commit_window_start = $realtime;
+    commit();
+    wait_commit_acknowledged("commit after the quiet window");
+    read_register(REG_EVENT, event_bits);
+    if (event_bits[EVENT_COEF_ERROR]) fail("commit after the quiet window refused");
+    #(1000.0);
+    commit_window_end = $realtime;
+
+    // Frame start after idle
+    wake_window_start = $realtime;
+    wait_input_ready();
+    send_frame(quiet_set, build_image(8, 4094), index);
+    wait_frames_done(2, 100_000.0, "frame after the quiet window");
+    repeat (16) @(posedge clk_fabric);
+    wake_window_end = $realtime;
+    expect_register(REG_FRAME_COUNT, 32'd2, "FRAME_COUNT after the frame that followed the quiet window");
+    check_all_frames();
+
+    // fabric_rst_n alone while idle
+    #(500.0);
+    @(posedge clk_fabric);
+    #(0.2);
+    reset_window_start = $realtime;
+    fabric_reset_time  = $realtime;
+    fabric_rst_n       = 1'b0;
+    #(40.0);
+    @(posedge clk_fabric);
+    #(0.2);
+
+    // FILL in the first cycle after the release, CTRL right behind it
+    fill_value     = 32'h0000_0ABC;
+    fill_ticket    = u_ahb.submit(1'b1, REG_FILL, fill_value, 3'd2, 1);
+    control_ticket = u_ahb.submit(1'b1, REG_CTRL, 32'h2, 3'd2, 0);
+    @(posedge clk_fabric);
+    #(0.1);
+    fabric_rst_n       = 1'b1;
+    reset_window_end   = $realtime;
+    rearm_window_start = $realtime;
+    u_ahb.wait_done(control_ticket);
+    if (u_ahb.responded_error[fill_ticket] || u_ahb.responded_error[control_ticket]) begin
+      fail("write in the first cycle after the fabric reset answered ERROR");
+    end
+    count_offset = frames_done;
+    pll_value    = PLL_CFG_RESET;
+    wait_pll_settled(pll_value, "idle fabric reset");
+    wait_status(STATUS_CORE_READY, 1'b1, 20_000.0, "idle fabric reset");
+    rearm_window_end = $realtime;
+
+    // Written values kept, every other gated register at its reset value
+    expect_register(REG_FILL, register_readback(REG_FILL, fill_value), "FILL written in the first cycle after the fabric reset");
+    expect_register(REG_CTRL, 32'h2, "CTRL written in the second cycle after the fabric reset");
+    expect_register(REG_FRAME_COUNT, 32'd0, "FRAME_COUNT after the fabric reset");
+    expect_register(REG_EVENT, 32'd0, "EVENT after the fabric reset");
+    expect_register(REG_PLL_CFG, PLL_CFG_RESET, "PLL_CFG after the fabric reset");
+    for (int i = 0; i < SET_REGISTERS; i++) begin
+      if (set_register_address(i) != REG_FILL) begin
+        expect_register(set_register_address(i), register_reset(set_register_address(i)), "set register after the fabric reset");
+      end
+    end
+
+    // A frame after the reset
+    reset_set_next = build_set(256, 8, 0.7, -1.0, 0.8, 2.6, 4095, 1);
+    apply_set(reset_set_next, "set after the fabric reset");
+    wait_input_ready();
+    send_frame(reset_set_next, build_image(8, 4094), index);
+    wait_frames_done(frames_done + 1, 100_000.0, "frame after the fabric reset");
+    check_all_frames();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
 
@@ -2149,7 +2272,7 @@ module gdc_tb;
     $display("test %s, seed %0d, clk_ref period %0.3f ns", test_name, seed, ref_period);
     if (!(test_name inside {"workload", "r1_zero", "r1_plus2", "r1_minus2", "r1_half", "stalls", "reset_core",
                             "reset_fabric", "settings", "rotated", "idle", "tall", "sustained_plus2",
-                            "sustained_minus2", "sustained_small"})) begin
+                            "sustained_minus2", "sustained_small", "gates"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_bench();
     end
@@ -2173,6 +2296,9 @@ module gdc_tb;
   initial begin #(0.001); if (test_name == "rotated")      begin test_rotated();       end_run(); end end
   initial begin #(0.001); if (test_name == "idle")         begin test_idle();          end_run(); end end
   initial begin #(0.001); if (test_name == "tall")         begin test_tall();          end_run(); end end
+
+  // Gate windows of clock_gate_tb, outside the sign-off list
+  initial begin #(0.001); if (test_name == "gates")        begin test_gates();         end_run(); end end
 
   // Sustained runs of the make target, outside the sign-off list
   initial begin #(0.001); if (test_name == "sustained_plus2")  begin test_sustained(0.70, 2.0, 80);    end_run(); end end
