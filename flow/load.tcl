@@ -122,17 +122,19 @@ proc um {value} {
   return [expr {round($value * $::dbu)}]
 }
 
-# The scan enable is a constant in both modes, so the timer gives its tree
-# no slew. Slew and load repair and their counts take it free of the case
-# analysis, and it is set again afterwards.
+# The scan enable and the scan mode are constants in both modes, so the
+# timer gives their nets no slew. Slew and load repair and their counts take
+# them free of the case analysis, and they are set again afterwards.
 proc scan_enable_free {free} {
   set modes [expr {[info exists ::env(FLOW_FAST_LIBS)] && $::env(FLOW_FAST_LIBS) ne "" ? {func shift} : {func}}]
   foreach mode $modes value {0 1} {
     if {[llength $modes] > 1} { set_mode $mode }
-    if {$free} {
-      unset_case_analysis [get_ports scan_en]
-    } else {
-      set_case_analysis $value [get_ports scan_en]
+    foreach port {scan_en scan_mode} {
+      if {$free} {
+        unset_case_analysis [get_ports $port]
+      } else {
+        set_case_analysis $value [get_ports $port]
+      }
     }
   }
   if {[llength $modes] > 1} { set_mode func }
