@@ -184,7 +184,7 @@ global_place: $(BUILD)/6_global_place.odb
 $(BUILD)/6_global_place.odb: $(STAMPS)/global_place.sig
 	$(call stage,flow/global_place.tcl,$(BUILD)/5_scan_stitch.odb,6_global_place)
 
-$(eval $(call signature,place,$(BUILD)/6_global_place.odb flow/place.tcl $(FLOW_COMMON),$(DONT_USE)))
+$(eval $(call signature,place,$(BUILD)/6_global_place.odb flow/place.tcl flow/report.tcl $(FLOW_COMMON),$(DONT_USE)))
 place: $(BUILD)/7_place.odb
 $(BUILD)/7_place.odb: $(STAMPS)/place.sig
 	$(call stage,flow/place.tcl,$(BUILD)/6_global_place.odb,7_place)

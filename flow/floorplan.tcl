@@ -217,21 +217,23 @@ for {set index 0} {$index < [llength $columns]} {incr index 2} {
   lappend channels [list $pair [snap [expr {$width + $site_width / 2}] $site_width] $area]
 }
 
-# East strip: the drain, the register slave and the fabric clock root, sized
-# by their registers at the design's ratio of cells to registers
-set east_registers 0.0
-foreach inst [$block getInsts] {
-  if {![is_sequential $inst]} continue
-  foreach pattern $east_units {
-    if {[string match $pattern [$inst getName]]} {
-      set east_registers [expr {$east_registers + [cell_area $inst]}]
-      break
-    }
-  }
+# East strip: a fence for the drain, the register slave and the fabric reset
+# synchronizers with the logic that serves them alone, and a band west of it
+# for the logic that also serves the rest of the core and for the fabric
+# clock tree, which the fence keeps out
+lassign [east_strip_cells] fenced border
+set fence_cells 0.0
+foreach inst $fenced {
+  set growth [expr {[is_sequential $inst] ? $scan_flop_growth : 1.0}]
+  set fence_cells [expr {$fence_cells + $growth * [cell_area $inst]}]
 }
-set east_cells [expr {$east_registers * $scan_flop_growth * $std_area / $register_area}]
-set east_width [snap [expr {max($east_min_width, $east_cells / ($core_height * $east_max_density / 100.0))}] $site_width]
-puts [format "floorplan: east strip %.1f um2 of cells, %.2f um wide" $east_cells $east_width]
+set border_cells [tcl::mathop::+ 0.0 {*}[lmap inst $border {cell_area $inst}]]
+set east_cells   [expr {$fence_cells + $border_cells}]
+set fence_width  [snap [expr {$fence_cells / ($core_height * $east_density)}] $site_width]
+set band_width   [snap [expr {max($channel_min_width, $border_cells / ($core_height * $east_density))}] $site_width]
+set east_width   [expr {max($east_min_width, $fence_width + $band_width) + $sram_halo}]
+puts [format "floorplan: east strip %.1f um2 fenced, %.1f um2 border, fence %.2f um and band %.2f um wide" \
+        $fence_cells $border_cells $fence_width $band_width]
 
 set array_width [expr {[llength $columns] * $sram_width + [tcl::mathop::+ {*}[lmap channel $channels {lindex $channel 1}]]}]
 set array_x     [snap [expr {$core_urx - $east_width - $array_width}] $site_width]
@@ -459,6 +461,13 @@ foreach box $channel_boxes {
   create_blockage -region $box -max_density $channel_max_density
 }
 
+# Fence of the east units along the east edge
+set fence_box [list [expr {$core_urx - $fence_width}] $core_lly $core_urx $core_ury]
+set fence [odb::dbRegion_create $block east_strip]
+$fence setRegionType EXCLUSIVE
+odb::dbBox_create $fence {*}[lmap value $fence_box {um $value}]
+odb::dbGroup_create $fence east_strip
+
 # Expected density of the lanes and the west strip: the cells after the scan
 # swap that neither the channels nor the east strip hold
 set held_total 0.0
@@ -478,6 +487,9 @@ if {100 * $rest / $rest_area > $lane_max_density} {
 
 source flow/pins.tcl
 
+# Fenced cells, once the ports that tie logic to the east edge are placed
+east_strip_join
+
 # Figures that the floorplan rule check holds the layout to
 set figures [open $::env(FLOW_REPORTS)/floorplan.txt w]
 foreach name {std_area macro_area core_width core_height bank_row_gap line_buffer_gap} {
@@ -486,6 +498,7 @@ foreach name {std_area macro_area core_width core_height bank_row_gap line_buffe
 puts $figures "lane_box         $lane_box"
 puts $figures "west_box         $west_box"
 puts $figures "east_box         $east_box"
+puts $figures "fence_box        $fence_box"
 puts $figures "channel_boxes    $channel_boxes"
 close $figures
 

@@ -7,6 +7,9 @@ source flow/load.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $::env(FLOW_DONT_USE)
 
+# Scan flops and scan enable buffers of the east units join the fence
+east_strip_join
+
 region_limits 0
 global_placement -timing_driven -density $place_density
 

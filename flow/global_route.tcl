@@ -38,6 +38,7 @@ repair_design
 scan_enable_free 0
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
+east_strip_join
 
 region_limits 1
 detailed_placement
@@ -96,5 +97,6 @@ estimate_parasitics -global_routing
 report_flow_timing global_route
 report_flow_clocks global_route
 report_flow_area global_route
+report_east_strip global_route
 
 save_stage

@@ -107,10 +107,158 @@ proc region_limits {soft} {
   }
 }
 
-# Sequential cells, by the library's own word
+# Sequential cells, by the library's own word. With both corners loaded a
+# master has a cell in each, and they agree.
 proc is_sequential {inst} {
-  set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
-  return [expr {$cell ne "" && [get_property $cell is_sequential]}]
+  foreach cell [get_lib_cells -quiet */[[$inst getMaster] getName]] {
+    return [get_property $cell is_sequential]
+  }
+  return 0
+}
+
+# Registers of the east units, by name
+proc east_register {inst} {
+  foreach pattern $::east_units {
+    if {[string match $pattern [$inst getName]]} { return 1 }
+  }
+  return 0
+}
+
+# Cells of the east strip's fence: the registers of the east units, and the
+# logic whose fan-in and fan-out reach no other register, macro or port. The
+# placer closes a fence to every cell outside its group, so logic that also
+# serves the core side stays outside; it is returned as the border, the
+# logic on a net of the fenced cells. Clock nets are not followed. Ports that
+# are constant in both modes, or not yet placed, tie no logic to a side.
+proc east_strip_cells {} {
+  array set side {}
+  array set sequential {}
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+      set side($inst) core
+      continue
+    }
+    if {![info exists sequential($name)]} { set sequential($name) [is_sequential $inst] }
+    if {$sequential($name)} {
+      set side($inst) [expr {[east_register $inst] ? "east" : "core"}]
+    }
+  }
+
+  # Nets that start the searches: those of core registers, macros and ports
+  # away from the east edge
+  set east_edge [[$::block getDieArea] xMax]
+  set forward {}
+  set backward {}
+  set east_nets {}
+  foreach {inst unit} [array get side] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+      if {$unit eq "east"} {
+        lappend east_nets $net
+      } elseif {[$iterm isOutputSignal]} {
+        lappend forward $net
+      } elseif {[$iterm isInputSignal]} {
+        lappend backward $net
+      }
+    }
+  }
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $::constant_ports || [llength [$bterm getBPins]] == 0} continue
+    if {[[$bterm getBBox] xMax] == $east_edge} continue
+    if {[$bterm getIoType] eq "INPUT"} { lappend forward $net } else { lappend backward $net }
+  }
+
+  # Logic in the fan-out of the core side
+  array set tainted {}
+  array set seen {}
+  while {[llength $forward]} {
+    set next {}
+    foreach net $forward {
+      if {[info exists seen($net)] || [$net getSigType] ne "SIGNAL"} continue
+      set seen($net) 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[info exists side($inst)] || [info exists tainted($inst)]} continue
+        set tainted($inst) 1
+        foreach pin [$inst getITerms] {
+          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend next [$pin getNet] }
+        }
+      }
+    }
+    set forward $next
+  }
+
+  # Logic in the fan-in of the core side
+  array set fan_in {}
+  array unset seen
+  array set seen {}
+  while {[llength $backward]} {
+    set next {}
+    foreach net $backward {
+      if {[info exists seen($net)] || [$net getSigType] ne "SIGNAL"} continue
+      set seen($net) 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[info exists side($inst)] || [info exists fan_in($inst)]} continue
+        set fan_in($inst) 1
+        set tainted($inst) 1
+        foreach pin [$inst getITerms] {
+          if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend next [$pin getNet] }
+        }
+      }
+    }
+    set backward $next
+  }
+
+  # Logic joined to the east registers, fenced where untainted
+  set cells [lmap {inst unit} [array get side] {expr {$unit eq "east" ? $inst : [continue]}}]
+  set border {}
+  array unset seen
+  array set seen {}
+  array set taken {}
+  while {[llength $east_nets]} {
+    set next {}
+    foreach net $east_nets {
+      if {[info exists seen($net)] || [$net getSigType] ne "SIGNAL"} continue
+      set seen($net) 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[info exists side($inst)] || [info exists taken($inst)]} continue
+        set taken($inst) 1
+        if {[info exists tainted($inst)]} {
+          lappend border $inst
+          continue
+        }
+        lappend cells $inst
+        foreach pin [$inst getITerms] {
+          if {[$pin getNet] ne "NULL"} { lappend next [$pin getNet] }
+        }
+      }
+    }
+    set east_nets $next
+  }
+  return [list $cells $border]
+}
+
+# Cells of the east strip join its group, so that the placer keeps them in
+# the fence. Cells that earlier stages added (scan flops, buffers) join too.
+proc east_strip_join {} {
+  set region [$::block findRegion east_strip]
+  if {$region eq "NULL"} return
+  set group [lindex [$region getGroups] 0]
+  set joined 0
+  foreach inst [lindex [east_strip_cells] 0] {
+    if {[$inst isFixed] || [$inst getGroup] ne "NULL"} continue
+    $group addInst $inst
+    incr joined
+  }
+  puts "east strip: $joined cells joined, [llength [$group getInsts]] in the group"
 }
 
 # Array indexes in an instance name, outermost first

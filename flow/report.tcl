@@ -72,3 +72,42 @@ proc report_flow_area {stage} {
     puts [format "%s: %-2s %6d cells %5.1f %%" $stage $flavour $number [expr {100.0 * $number / $counted}]]
   }
 }
+
+# Registers of each unit in the east strip's fence, in the rest of the strip
+# west of it, and outside the strip
+proc report_east_strip {stage} {
+  set handle [open $::env(FLOW_REPORTS)/floorplan.txt]
+  set figures [read $handle]
+  close $handle
+  regexp -line {^east_box\s+(.*)$} $figures -> strip
+  set fence {0 0 0 0}
+  regexp -line {^fence_box\s+(.*)$} $figures -> fence
+  lassign [lmap value $strip {um $value}] strip_x1 strip_y1 strip_x2 strip_y2
+  lassign [lmap value $fence {um $value}] fence_x1 fence_y1 fence_x2 fence_y2
+  set sequential [dict create]
+  set counts [dict create]
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set name [$master getName]
+    if {![dict exists $sequential $name]} { dict set sequential $name [is_sequential $inst] }
+    if {![dict get $sequential $name]} continue
+    regexp {^[A-Za-z0-9_]+} [$inst getName] unit
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x >= $fence_x1 && $x <= $fence_x2 && $y >= $fence_y1 && $y <= $fence_y2} {
+      set place 0
+    } elseif {$x >= $strip_x1 && $x <= $strip_x2 && $y >= $strip_y1 && $y <= $strip_y2} {
+      set place 1
+    } else {
+      set place 2
+    }
+    if {![dict exists $counts $unit]} { dict set counts $unit {0 0 0} }
+    dict set counts $unit [lreplace [dict get $counts $unit] $place $place [expr {[lindex [dict get $counts $unit] $place] + 1}]]
+  }
+  puts [format "%s: %-18s %8s %8s %8s" $stage "east strip, unit" fence band outside]
+  foreach unit [lsort [dict keys $counts]] {
+    puts [format "%s: %-18s %8d %8d %8d" $stage $unit {*}[dict get $counts $unit]]
+  }
+}

@@ -41,10 +41,17 @@ set line_buffer_gap    2.7
 set bank_match         {*u_out_bank*}
 set bank_row_gap       2.7
 
-# East strip east of the array, for these units; the west strip holds the
-# rest of the core's unit beside the PLL
-set east_units         {*u_tile_drain* *u_ahb_regs*}
+# East strip east of the array, for these units (the last are the fabric
+# reset synchronizers); the west strip holds the rest of the core's unit
+# beside the PLL
+set east_units         {*u_tile_drain* *u_ahb_regs* *u_clk_rst.u_fabric_*}
 set east_min_width     8.0
+
+# Density that the east strip's cells are planned at
+set east_density       0.60
+
+# Ports held constant in both modes, which tie no logic to either side
+set constant_ports     {scan_en scan_mode}
 
 # Rows are cut this far around each SRAM, leaving room for pin access
 set sram_halo          1.08

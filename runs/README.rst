@@ -28,6 +28,7 @@ Record                        Stage reached     WNS       TNS     Hold      Over
 16_signoff_130f28b            sign-off          +39.8 ps  0       +8.6 ps   2         0       20,354 um2
 17_eco_trial                  ECO               +0.6 ps   0       +12.5 ps  n/a       0       20,477 um2
 18_signoff_88ff29c            sign-off          +39.8 ps  0       +8.6 ps   2         0       20,354 um2
+20_east_strip                 GDS               +30.7 ps  0       +8.3 ps   4         0       20,329 um2
 ============================  ================  ========  ======  ========  ========  ======  ==========
 
 Synthesis slacks are the synthesis tool's estimate of the layout. Up to
@@ -37,8 +38,8 @@ capacity. From the clock tree on, WNS is the setup slack at the slow corner
 and hold the hold slack at the fast corner (FF, the fast Liberty of the kit),
 with wires estimated from the placement or the global routes, and extracted
 in the last rows. DRC is the router's own count of violations up to record
-14, and sign-off's router check and the kit's deck in records 15, 16 and
-18. The slacks of records 16 and 18 are sign-off's (the flow's own timer
+14 and in record 20, and sign-off's router check and the kit's deck in
+records 15, 16 and 18. The slacks of records 16 and 18 are sign-off's (the flow's own timer
 read +33.9 ps for that layout); the others are the flow's. The layout picture (``layout_final.png``) and the
 congestion map after global routing (``congestion_global_route.png``, red
 and magenta where the routes fill the gcells) are those of record 16.
