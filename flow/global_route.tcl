@@ -41,6 +41,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 # Options of the router's own for this repair stand with its command lines
 set hold_options [expr {[info exists ::env(FLOW_ROUTED_HOLD_OPTIONS)] ? $::env(FLOW_ROUTED_HOLD_OPTIONS) : ""}]
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+east_strip_join
 
 region_limits 1
 detailed_placement
@@ -99,5 +100,6 @@ estimate_parasitics -global_routing
 report_flow_timing global_route
 report_flow_clocks global_route
 report_flow_area global_route
+report_east_strip global_route
 
 save_stage
