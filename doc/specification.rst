@@ -600,6 +600,13 @@ launch flip-flops. The drain, the AHB registers and the fabric clock root sit al
 pins. The floorplan script sets a density limit for each region, at most 65% in the lane region, because scan, the
 clock tree and repair add 20% to 35% of cell area on this kit.
 
+The east strip is a fence. Its group holds the registers of the drain, the AHB registers, the fabric reset
+synchronizers and the drain's root clock gate, with the logic that serves only them, which the floorplan script finds
+by searching the flat netlist from the other registers, the macros and the ports. The fence is sized for that group at
+60% density, and a band 4.32 um wide between it and the bank array takes the logic that serves both sides, the fabric
+clock tree and its repair buffers. Without the fence the placer spread the AHB registers over the middle of the core
+and put lane registers in the strip.
+
 8.3 Power grid
 --------------
 
