@@ -5,16 +5,16 @@ gdc,bench_idle_start_ns,15957
 gdc,bench_load_end_ns,24188
 gdc,bench_load_start_ns,1003
 gdc,bench_throughput_mpix_s,4240
-gdc,cell_area_um2,13128.9
+gdc,cell_area_um2,12834.9
 gdc,core_area_um2,34692.6
 gdc,die_area_um2,36334.4
-gdc,excepted_endpoints,13864
+gdc,excepted_endpoints,9099
 gdc,exceptions,23
-gdc,hold_slack_ns,0.008585
+gdc,hold_slack_ns,0.007322
 gdc,max_delays_ns,6.085
 gdc,period_ns,10
-gdc,power_mw,90.1254
-gdc,setup_slack_ns,0.039831
-gdc,synth_cells,73242
-gdc,timed_endpoints,75873
-gdc,wire_length_um,592838
+gdc,power_mw,87.3354
+gdc,setup_slack_ns,0.029332
+gdc,synth_cells,73275
+gdc,timed_endpoints,76184
+gdc,wire_length_um,614447

@@ -199,13 +199,20 @@ module gdc_tb;
     return low + int'(next_random() % (high - low + 1));
   endfunction
 
-  // The drain reads every tile row from the same macro of all four banks at once
+  // Reads counted before the power-on reset ends
+  int unsigned read_base [sram_observe_pkg::MACROS];
+
+  // The drain reads every tile row from the same macro of all four banks at once. Reads are counted from the end of
+  // the power-on reset, because a netlist started from random or unknown values can show an edge on an enabled
+  // read clock before the reset takes hold.
   function automatic void check_bank_reads();
+    int unsigned reads [sram_observe_pkg::MACROS];
+    foreach (reads[m]) reads[m] = sram_observe_pkg::read_edges[m] - read_base[m];
     for (int k = 0; k < 5; k++) begin
       for (int b = 1; b < 4; b++) begin
-        if (sram_observe_pkg::read_edges[4 + 5 * b + k] != sram_observe_pkg::read_edges[4 + k]) begin
+        if (reads[4 + 5 * b + k] != reads[4 + k]) begin
           fail($sformatf("macro %0d of bank %0d read %0d times, of bank 0 %0d times", k, b,
-                         sram_observe_pkg::read_edges[4 + 5 * b + k], sram_observe_pkg::read_edges[4 + k]));
+                         reads[4 + 5 * b + k], reads[4 + k]));
         end
       end
     end
@@ -907,6 +914,7 @@ module gdc_tb;
     rst_n = 1'b1;
     wait_status(STATUS_PLL_LOCK, 1'b1, 20_000.0, "power-on lock");
     wait_status(STATUS_CORE_READY, 1'b1, 20_000.0, "power-on core ready");
+    read_base  = sram_observe_pkg::read_edges;
     reset_done = 1;
   endtask
 
