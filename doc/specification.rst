@@ -250,8 +250,8 @@ the frame's last row every open band completes, and the remaining bands are left
 Row 1 is admitted beat by beat behind the pass of row -1. That pass visits the tile columns in ascending order, and
 the tile controller publishes its settled prefix T, the number of leading tile columns (0 to T - 1) that the pass has
 visited and that are not short. T is cleared at the frame start and at the settings switch. It only grows while the
-pass runs, because no slot is freed or taken away until the pass of row 0, which starts only after this pass has
-ended. T reaches ``OUT_TCOLS`` only when the pass ends.
+pass runs. The drain releases only done slots, which belong to earlier frames, and a slot that this pass gives can
+become done or be freed only in the pass of row 0 or later, which starts only after this pass has ended. T reaches ``OUT_TCOLS`` only when the pass ends.
 
 A > 0 (section 3.2), so the output columns that the windows of row 1 reach grow with the beat index. The input
 receiver keeps the bound
