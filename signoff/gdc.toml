@@ -190,10 +190,11 @@ driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
-name    = "m_axi_*"
-modes   = ["shift"]
-driver  = "BUFx2_ASAP7_75t_R"
-load_ff = 10
+name      = "m_axi_*"
+modes     = ["shift"]
+output_ns = [0.0, 1.000]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
 
 [[timing.port]]
 name    = "ahb_*"
