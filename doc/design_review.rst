@@ -143,24 +143,25 @@ The findings are listed below in the order in which they were reported.
 3 Layout runs
 =============
 
-The rows that need the routed layout were covered by ``make signoff`` on commit 130f28b (run record
-``16_signoff_130f28b``). The figures below come from that run. Power and drop rest on the SRAM's typical-only view and
-the specification's 1.5 mW a macro, so they are estimates.
+The rows that need the routed layout were covered by ``make signoff`` on a clean checkout of commit a212a9e (run record
+``26_signoff_a212a9e``), whose build the release run of record ``27_release_13fbd03`` signed off. The figures below
+come from that run. Power and drop rest on the SRAM's typical-only view and the specification's 1.5 mW a macro, so
+they are estimates.
 
 ======  ==================================================================================================
 Id      Result
 ======  ==================================================================================================
-R7      Sign-off's ``power`` passed on the ``workload`` run: 90.1 mW in all, of which 53.8 mW in the macros
+R7      Sign-off's ``power`` passed on the ``workload`` run: 87.6 mW in all, of which 53.8 mW in the macros
         with the 1.5 mW a macro added, against the 108 mW of ungated macro clocks alone.
-R9      Sign-off's ``ir`` passed: 1.26% on VDD and 1.18% on VSS against 2.5%, after the grid was
-        strengthened (record ``14_power_grid_drop``). ``check-pll-drop`` gave 0.335% on the PLL pair
-        against 2%.
-R10     Hold passed at every corner in both modes (+8.6 ps at FF, worst over all endpoints, macro pins
-        included). No hold buffer serves an SRAM macro pin, neither among the 3,957 of this run's layout
-        nor among the 715 left after the fixes of run record ``19_hold_buffers``, whose layout sign-off's
-        slack check passed with +7.7 ps of hold at FF. The 14 to 15 buffers at macro pins serve the PLL's
-        settings pins and their 60 ps hold.
-R11     ``check-power`` gave 14.3% idle against full load (limit 15%), with the table's own clock gate.
+R9      Sign-off's ``ir`` passed: 1.35% on VDD and 1.33% on VSS against 2.5%. ``check-pll-drop`` gave
+        0.334% on the PLL pair against 2%.
+R10     Hold passed at every corner in both modes (+5.6 ps at FF, worst over all endpoints, at a PLL settings
+        pin). Hold repair inserted 780 buffers, none of them at an SRAM macro pin, against 3,957 in the layout
+        of record ``18_signoff_88ff29c``, which had none at an SRAM pin either (``make hold-buffers``, run
+        record ``19_hold_buffers``). The falling-edge launch of the macro inputs gives their 50 ps of hold at
+        every corner without buffers.
+R11     ``check-power`` gave 3.3% idle against full load (limit 15%), with the table's own clock gate and the
+        gates of the fabric side (record ``21_clock_gating``).
 ======  ==================================================================================================
 
 4 Review of the signed-off block
@@ -241,26 +242,31 @@ findings and their fixes are listed below.
        settled prefix of the cut frame in place, so the next frame's row 1 enters before its own settings switch and
        writes into the cut frame's slots.
      - serious
-     - The bound applies only between a frame's own settings switch and the end of its own pass of row -1; the
-       settled prefix and the pass flag clear at every accepted ``s_axis_tuser``, at reset and at an abandoned frame.
-     - The ``settings`` run and ``make bench-cut`` (verification document, section 3.3).
+     - The bound is loaded only at the frame's own settings switch and cleared at every frame start; the settled
+       prefix is cleared at reset, at every frame start and at the switch (specification 3.8).
+     - The ``settings`` run and ``make bench-cut`` (verification document, section 3.3), both seen to fail on an RTL
+       whose bound is not cleared at a frame start. The clears at reset and at an abandoned frame, and the pass
+       flag's own clear, have no aimed run.
    * - F2
      - A bound compared one beat late admits one beat too many: a beat moves u by 4A (2.8 pixels at 0.70), against
        at most 1.81 pixels of slack in the margin.
      - serious
-     - The bounds of beat k and beat k + 1 are both held and compared a cycle ahead, and the handshake only selects
-       the result.
-     - ``make bench-sustained`` with the check that no lane write misses a slot.
+     - The bound carries 5A of lead, so the beat that the ready flop admits, at most two beats past the last one
+       counted, stays inside it (specification 3.8).
+     - ``make bench-sustained`` with the checks that no lane write misses a slot and no row-1 beat precedes its
+       tile column, both seen to fail with the compare off by one column.
    * - F3
      - The lead before row 1 is ``IN_W``/4 cycles, not 512, and a column can lack two slots, so narrow rows can still
        stall by about 13 cycles.
      - minor
-     - The interface document states the stall bound for narrow rows.
-     - A narrow-row sustained run.
+     - None in this change. The runs found larger stalls than the review: rows of 1,856 pixels and narrower stall,
+       by up to 161 core cycles in rows of 512 pixels, and the interface document gives the figures.
+     - The narrow-row runs of ``make bench-sustained``, which fail and stand as a listed miss.
    * - F4
      - The margin counted the window's second column twice.
      - minor
-     - The margin is the guard, the drift and the base rounding, 0.1875 pixel.
+     - The bound's constant of 0.25 pixel holds B, the guard, the drift and the base rounding (0.2125 pixel), and
+       the derivation no longer counts the second column.
      - The specification's derivation (section 3.8).
    * - F5
      - The proposal's reason why the settled prefix only grows was wrong, since slots are freed during the pass.

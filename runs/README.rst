@@ -30,6 +30,12 @@ Record                        Stage reached     WNS       TNS     Hold      Over
 18_signoff_88ff29c            sign-off          +39.8 ps  0       +8.6 ps   2         0       20,354 um2
 19_hold_buffers               fill              +39.5 ps  0       +7.7 ps   n/a       0       20,090 um2
 20_east_strip                 GDS               +30.7 ps  0       +8.3 ps   4         0       20,329 um2
+21_clock_gating               GDS               +27.2 ps  0       +11.8 ps  n/a       0       n/a
+22_reset_bypass               sign-off checks   n/a       n/a     n/a       n/a       n/a     n/a
+23_frame_change               testbench         n/a       n/a     n/a       n/a       n/a     n/a
+24_bench_gaps                 testbench         n/a       n/a     n/a       n/a       n/a     n/a
+25_views_and_pictures         sign-off checks   +33.9 ps  0       n/a       n/a       0       20,354 um2
+26_signoff_a212a9e            sign-off          +16.8 ps  0       +5.6 ps   5         0       20,141 um2
 ============================  ================  ========  ======  ========  ========  ======  ==========
 
 Synthesis slacks are the synthesis tool's estimate of the layout. Up to
@@ -39,23 +45,22 @@ capacity. From the clock tree on, WNS is the setup slack at the slow corner
 and hold the hold slack at the fast corner (FF, the fast Liberty of the kit),
 with wires estimated from the placement or the global routes, and extracted
 in the last rows. DRC is the router's own count of violations up to record
-14 and in records 19 and 20, and sign-off's router check and the kit's deck in
-records 15, 16 and 18. The slacks of records 16, 18 and 19 are sign-off's
-(the flow's own timer read +33.9 ps for the layout of records 16 and 18, and
-+32.3 ps for that of record 19); the others are the flow's. The congestion map
-after global routing (``congestion_global_route.png``, red and magenta where
-the routes fill the gcells) is that of record 16.
+14 and in records 19 to 21, and sign-off's router check and the kit's deck in
+records 15, 16, 18, 25 and 26. The slacks of records 16, 18, 19 and 26 are
+sign-off's (the flow's own timer read +33.9 ps for the layout of records 16
+and 18, +32.3 ps for that of record 19 and +12.8 ps for that of record 26);
+the others are the flow's. Records 22 to 24 ran checks or benches alone and
+have no layout figures of their own.
 
 The layout picture (``layout_final.png``, and ``layout_final_small.png`` for
-the README) and the drop map (``ir_drop_final.png``) are of a rebuild of the
-layout of record 18 with the supply pins, which the fill stage adds without
-moving a cell or a wire. Its flow timing (+33.9 ps at SS) and its drop on VDD
-(8.80 mV, 1.26 %) equal those of records 16 and 18, and VSS drops 8.27 mV
-(1.18 %) at most. ``make images`` draws the pictures with
+the README), the drop map (``ir_drop_final.png``) and the congestion map after
+global routing (``congestion_global_route.png``, red and magenta where the
+routes fill the gcells) are those of record 26, whose build the release run
+of record 27 signed off unchanged. ``make images`` draws the pictures with
 ``scripts/layout_image.py``, and ``make ir-map`` draws the map with
 ``scripts/ir_map.py`` from the voltage files of sign-off's ``ir`` check. Each
 PNG names its generator in a text chunk.
 
-``signoff.csv`` holds the main figures of the recording run of record 16,
+``signoff.csv`` holds the main figures of the recording run of record 26,
 written by ``signoff run signoff/gdc.toml --record``. Sign-off's ``record``
 check compares every later run with it.
