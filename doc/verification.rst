@@ -508,7 +508,7 @@ The core's level of an event stays high when it is set at a frame start and the 
 the same event, so ``EVENT`` does not show that beat's error, which the interface document allows (section 5). The
 run that sets ``STREAM_ERROR`` on an ``s_axis_tuser`` beat therefore sends a frame without stream errors before it.
 
-The coverage check of sign-off reaches every line and every branch of the RTL (1,524 lines and 663 branches),
+The coverage check of sign-off reaches every line and every branch of the RTL (1,534 lines and 660 branches),
 with one exclusion. The default arm of the pass cursor's state case in ``tile_ctrl`` is excluded, because the cursor
 is loaded only with the codes that the case lists. The last branch reached is the frame end that ``tile_ctrl`` takes
 while no frame is open, which the ``settings`` run reaches with a frame cut within its first row before its switch.
