@@ -530,9 +530,10 @@ miss. Widths were run in steps between 256 and 2,048 pixels, mostly in frames of
 measured with 2,048-pixel rows only.
 
 The mutant check of sign-off catches 28 of 30 mutants over all modules and 18 of 20 in control logic with the runs
-of section 3 and the bench of section 3.1. The runs of section 3 alone catch 27 and 17. ``clock_gate_tb`` catches
-the table clock hold stuck high by its root gate counts, and the ``PLL_CFG`` select stuck high in the control
-bank's write decode, which opens the control gate for the ``IN_SIZE`` write of the quiet window. Two survivors of
+of section 3 and the bench of section 3.1. The runs of section 3 alone, which a release run counts, catch 27 and 18.
+Only ``clock_gate_tb`` catches the table clock hold stuck high, by its root gate counts. It also catches the
+``PLL_CFG`` select stuck high in the control bank's write decode, which opens the control gate for the ``IN_SIZE``
+write of the quiet window. Two survivors of
 earlier runs are caught by the ``idle`` and ``r1_zero`` runs: the line-buffer read enable stuck high at the macro
 pin by the check of the enable pins, and the bank read decode stuck high in one bank by the read counts. The
 survivors are listed below with the reason no run catches them. The mutant check showed none of them to change no
