@@ -36,6 +36,7 @@ Record                        Stage reached     WNS       TNS     Hold      Over
 24_bench_gaps                 testbench         n/a       n/a     n/a       n/a       n/a     n/a
 25_views_and_pictures         sign-off checks   +33.9 ps  0       n/a       n/a       0       20,354 um2
 26_signoff_a212a9e            sign-off          +16.8 ps  0       +5.6 ps   5         0       20,141 um2
+27_release_13fbd03            release           +16.8 ps  0       +5.6 ps   5         0       20,141 um2
 ============================  ================  ========  ======  ========  ========  ======  ==========
 
 Synthesis slacks are the synthesis tool's estimate of the layout. Up to
@@ -46,7 +47,7 @@ and hold the hold slack at the fast corner (FF, the fast Liberty of the kit),
 with wires estimated from the placement or the global routes, and extracted
 in the last rows. DRC is the router's own count of violations up to record
 14 and in records 19 to 21, and sign-off's router check and the kit's deck in
-records 15, 16, 18, 25 and 26. The slacks of records 16, 18, 19 and 26 are
+records 15, 16, 18 and 25 to 27. The slacks of records 16, 18, 19, 26 and 27 are
 sign-off's (the flow's own timer read +33.9 ps for the layout of records 16
 and 18, +32.3 ps for that of record 19 and +12.8 ps for that of record 26);
 the others are the flow's. Records 22 to 24 ran checks or benches alone and
