@@ -701,7 +701,8 @@ and time the stream against these budgets. The integration notes (section 4.1) g
 of ``isp_clk_o`` at each corner, and ``isp_clk_o`` leaves with the tree's delay. The only arc of ``isp_clk_o`` in the models runs
 from ``clk_ref`` through the PLL's bypass, which carries the clock in ``shift`` mode alone.
 
-Of the 376 signal ports, 226 have an arc in each of the three models. The others are listed below.
+Of the 376 signal ports, 226 had an arc in each of the three models of the layout of run record ``25_views_and_pictures``.
+The others are listed below.
 
 ======================================  =====  ===========================================================
 Ports                                   Count  Reason
