@@ -37,9 +37,9 @@ Record 18 layout (old RTL)       failed, 2,423 unlisted crossings  not run
 Layout of commit a0736c4         passed, 11 of 11                 passed, 6 of 6
 ===============================  ===============================  ==================
 
-The whole sign-off runs after this change passed ``crossings`` as well (record
-of the sign-off run). The proof with the equivalence tool that the issue of
-the old mapping would have needed was not made, since the term no longer
-exists. Mutation testing drew one new survivor here, ``test_mode`` stuck at 0
+The whole sign-off runs after this change passed ``crossings`` as well
+(records 26 and 27). A proof with the equivalence tool that the term was
+redundant with ``scan_mode`` low, which the old mapping would have needed,
+was not made, since the term no longer exists. Mutation testing drew one new survivor here, ``test_mode`` stuck at 0
 at the inverter, which changes nothing while the synchronizer's stages are
 cleared asynchronously by the same port (verification document, section 5).
