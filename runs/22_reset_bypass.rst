@@ -28,14 +28,13 @@ stages. The ``other`` entry was removed from ``signoff/gdc.toml``.
 Sign-off's ``crossings`` and ``equiv`` checks were run alone on the
 configuration without the ``other`` entry.
 
-===============================  ===============================  ==================
-Layout                           ``crossings``                    ``equiv``
-===============================  ===============================  ==================
-Record 18 layout (old RTL)       failed, 2,423 unlisted crossings  not run
-  from ``rst_n`` and
-  ``fabric_rst_n``
-Layout of commit a0736c4         passed, 11 of 11                 passed, 6 of 6
-===============================  ===============================  ==================
+===========================  ===========================================  ==============
+Layout                       ``crossings``                                ``equiv``
+===========================  ===========================================  ==============
+Record 18 layout (old RTL)   failed, 2,423 unlisted crossings from the    not run
+                             reset ports
+Layout of commit a0736c4     passed, 11 of 11                             passed, 6 of 6
+===========================  ===========================================  ==============
 
 The whole sign-off runs after this change passed ``crossings`` as well
 (records 26 and 27). A proof with the equivalence tool that the term was
