@@ -13,14 +13,14 @@ at magnification 0.70 and +2 and -2 degrees and at the smallest magnification
 (0.1251). At 0.70 and +-2 degrees ``s_axis_tready`` dropped at every frame
 change, even with an ideal slave.
 
-========================  ======================  ======  ===========  ==========
-Run (3 frames)            Fabric                  Drops   Spare cycles Mpixel/s
-========================  ======================  ======  ===========  ==========
-+2 degrees, 80 rows       ideal                   60      -30          4,238
--2 degrees, 80 rows       ideal                   187     -125         4,234
-+2 degrees, 2,048 rows    ideal                   158     -94          4,240
--2 degrees, 2,048 rows    ideal                   31      -30          4,240
-========================  ======================  ======  ===========  ==========
+========================  ======================  ======  ============  ==========
+Run (3 frames)            Fabric                  Drops   Spare cycles  Mpixel/s
+========================  ======================  ======  ============  ==========
++2 degrees, 80 rows       ideal                   60      -30           4,238
+-2 degrees, 80 rows       ideal                   187     -125          4,234
++2 degrees, 2,048 rows    ideal                   158     -94           4,240
+-2 degrees, 2,048 rows    ideal                   31      -30           4,240
+========================  ======================  ======  ============  ==========
 
 A trace showed the cause. At a frame's end every open band completes, so 15
 to 18 tile columns hold two done slots, and the next frame's pass of row -1
