@@ -273,3 +273,74 @@ findings and their fixes are listed below.
      - minor
      - The reason is that a slot of the new frame can become done or be freed only in a pass of row 0 or later.
      - The specification's text (section 3.8).
+
+6 Review of store columns and the row 2 rule
+============================================
+
+With an ideal AXI slave, frames of rows narrower than 1,888 pixels still stalled the input at every frame change at
+magnification 0.70 and +-2 degrees, by up to 161 core cycles (finding F3 above). A trace of hand-offs, drain jobs,
+short columns and ``s_axis_tready`` showed the drain busy without a gap from a frame's end until each stall ended.
+The next frame's first bands needed the two slots of each tile column that the ending frame's last bands still held,
+and a narrow row gives the drain fewer cycles before rows 1 and 2 reach them. Above about 20 tile columns every stall
+was in row 2, which waited for the whole pass of row 0. The proposal moved a frame of odd tag to store columns
+t + 40 - ``OUT_TCOLS``, so that consecutive frames share fewer slots, and admitted row 2 beat by beat behind the pass
+of row 0, which became a second ascending search. Two other layouts of the store columns were tried on scratch copies
+of the RTL and dropped: 2t + tag for frames of at most 20 tile columns, which helped no frame above 20, and 39 - t for
+frames of odd tag, which reversed the hand-off order of the ending frame's done slots and stalled a 512-pixel frame
+within the frame. The proposal was reviewed by a reader who had no part in it and got only the requirements, the
+specification, the interface document, section 5 above and the proposal. No finding could corrupt data. The findings
+and what was done with them are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - After a frame of even tag, the done slots of store columns that the next frame of odd tag does not use are
+       handed over first, lowest store column first, ahead of the shared columns that its row 1 reaches first
+       (1,024-pixel rows: about 7 tiles, 220 core cycles, before store column 17).
+     - minor
+     - None. With both changes no sustained run stalls at any row width from 256 to 2,048 pixels with an ideal
+       slave, and the fabric limits of the interface document were measured again with this order.
+     - ``make bench-sustained`` (verification document, section 3.2).
+   * - G2
+     - The pass of row 1 now sweeps downwards, so every later pass runs in the opposite direction to before,
+       including the last pass of a frame, whose order is that in which single done slots are handed over.
+     - minor
+     - None in the RTL. The frame-change, within-frame and fabric-limit runs were made again with the change.
+     - ``make bench-sustained`` and the interface document, section 3.
+   * - G3
+     - The proposal did not say when the row 2 bound is loaded, stepped and cleared, nor which rule sets ready for
+       the first two beats of row 2. If the row 1 rule set it, two beats reaching 7A + 2B + C + 0.19 pixel would
+       enter unchecked and could miss a slot.
+     - minor
+     - The bound is loaded at the switch, steps on decoded beats of row 2 only and is cleared at a frame start, and
+       the rule of a row decides every beat of it from the first (specification, section 3.8).
+     - The row 2 check of ``make bench-sustained``, seen to fail on a scratch copy whose row 2 compare is off by one
+       tile column.
+   * - G4
+     - Clearing T when the pass of row 0 starts could hold back the rest of row 1 if the end of the pass of row -1
+       were read from T, and could admit a row 2 beat if the flag were set a cycle before T is cleared.
+     - minor
+     - The end of each pass is held in the row limit, and T is cleared in the cycle in which the flag is set
+       (specification, section 3.8).
+     - The sustained runs with their row 1 and row 2 checks.
+   * - G5
+     - The shared store columns were given as 2N - 40, which holds only for equal widths, and their place was not
+       stated.
+     - minor
+     - N1 + N2 - 40, the lowest tile columns of a frame of odd tag and the highest of one of even tag (specification,
+       section 3.7).
+     - The ``store_columns`` run (verification document, section 3.1).
+   * - G6
+     - "Loaded when the frame tag changes" could be read as a tag that changes at the accepted ``s_axis_tuser``
+       beat, while up to 16 beats of the ending frame are still in the pipeline.
+     - minor
+     - The offset follows the tag that the frame's messages carry and is loaded only at the settings switch, which
+       waits for the ending frame's last write (specification, section 3.7).
+     - The ``store_columns`` run and the sustained runs.
