@@ -199,13 +199,24 @@ The crossbar routes each lane's owned point to bank u mod 4 in two register stag
 bank write register. If two lanes address one bank in a cycle, which the transform limits exclude, the lower lane is
 written, the other point is dropped and the sticky ``BANK_CONFLICT`` event is set.
 
-Each of the four banks holds five macros. The tile slot s (0 or 1) of tile column t lies in macro k = t div 8 of every
-bank. A pixel (u, v) held in slot s is stored at
+Each of the four banks holds five macros, which together hold two slots for each of 40 store columns. A frame keeps
+the slots of tile column t in store column c = t + offset, where the offset is 40 - ``OUT_TCOLS`` for a frame of odd
+tag and 0 for a frame of even tag, with the tag that the frame's tile messages carry (section 3.9). The tile
+controller loads the offset at the frame's settings switch, after the previous frame's last write has left the bank
+pipeline.
+
+Slot s (0 or 1) of store column c lies in macro k = c div 8 of every bank. A pixel (u, v) held in slot s of store
+column c is stored at
 
     bank    = u mod 4
-    macro   = u div 256
-    address = 16 (t mod 8) + 8 s + 2 (v mod 4) + ((u div 16) mod 2)
+    macro   = c div 8
+    address = 16 (c mod 8) + 8 s + 2 (v mod 4) + ((u div 16) mod 2)
     lane    = (u div 4) mod 4
+
+Two consecutive frames of N1 and N2 tile columns share N1 + N2 - 40 store columns, if that is positive, so two frames
+of at most 20 tile columns each use separate slots. The shared store columns hold the lowest tile columns of a frame
+of odd tag and the highest of a frame of even tag. At a frame change the ending frame's last bands still hold their
+slots, so the next frame's first bands find free slots in every store column that the two frames do not share.
 
 Lane p of a word holds the pixel value in bits 12p + 11 to 12p and a written flag in bit 48 + p. A bank write sets
 one pixel and its flag through the bit mask. Bits 52 to 63 are unused. The flag replaces a clear to the fill value: a
@@ -215,7 +226,7 @@ pixel whose flag is 0, so the fill value of one frame never leaks into the next.
 3.8 Tile slots
 --------------
 
-Each tile column owns two slots. A slot is in one of five states: free, filling (holding band r), done (complete,
+Each tile column owns the two slots of its store column (section 3.7). A slot is in one of five states: free, filling (holding band r), done (complete,
 waiting to be drained), draining, and clearing. A slot records its band number, whether any pixel was written into it
 and the frame it belongs to.
 
@@ -244,55 +255,64 @@ The input may accept row y + 2 only after the pass of row y has ended, so the in
 Row 1 is the exception described below.
 
 Before row 1 of a frame a pass for row -1 runs. Row 0 carries no windows, so this pass completes the bands with
-last(t, r) <= 0, which take no slot, and gives slots to the bands r_t and r_t + 1 with first(t, r) <= 1. At the end of
-the frame's last row every open band completes, and the remaining bands are left to the drain (section 3.9).
+last(t, r) <= 0, which take no slot, and gives slots to the bands r_t and r_t + 1 with first(t, r) <= 1. The pass of
+row 0 is a second search from tile column 0 upwards. It also takes y = 0 in the completion test, so it completes no
+band, and it gives slots to the bands with first(t, r) <= 2. The passes of row 1 onward sweep in alternating
+directions, the pass of row 1 from the last tile column down. At the end of the frame's last row every open band
+completes, and the remaining bands are left to the drain (section 3.9).
 
-Row 1 is admitted beat by beat behind the pass of row -1. That pass visits the tile columns in ascending order, and
-the tile controller publishes its settled prefix T, the number of leading tile columns (0 to T - 1) that the pass has
-visited and that are not short. T is cleared at the frame start and at the settings switch. It only grows while the
-pass runs. The drain releases only done slots, which belong to earlier frames, and a slot that this pass gives can
-become done or be freed only in the pass of row 0 or later, which starts only after this pass has ended. T reaches ``OUT_TCOLS`` only when the pass ends.
+Rows 1 and 2 are admitted beat by beat, row 1 behind the pass of row -1 and row 2 behind the pass of row 0. These two
+passes visit the tile columns in ascending order, and the tile controller publishes the settled prefix T of the one
+that runs, the number of leading tile columns (0 to T - 1) that the pass has visited and that are not short, with a
+flag that is set while T counts for the pass of row 0. T is cleared at the frame start, at the settings switch and
+when the pass of row 0 starts, in the same cycle in which the flag is set. The flag is cleared at the frame start and
+at the settings switch. T only grows while either pass runs. The drain releases only done slots, which belong to earlier frames, and a slot that these passes
+give can become done or be freed only in the pass of row 1 or later, which starts only after the pass of row 0 has
+ended. T reaches ``OUT_TCOLS`` only when a pass ends. The end of each pass is held in the row limit below, which is
+cleared only at the frame start, so the clear of T at the start of the pass of row 0 never holds back row 1.
 
-A > 0 (section 3.2), so the output columns that the windows of row 1 reach grow with the beat index. The input
-receiver keeps the bound
+A > 0 (section 3.2), so the output columns that the windows of one row reach grow with the beat index. For each of
+rows 1 and 2 the input receiver keeps the bound
 
     u_bound(j) = 4A (j + 4) + C + 0.25      (16 fraction bits, exact)
 
-in which j is the number of beats of row 1 that it has decoded. The bound is loaded in the two cycles after the
-settings switch from the frame's active set and steps by 4A with each decoded beat of row 1. The input accepts the
-next beat of row 1 while floor(u_bound(j) / 32) < T, which holds for every negative bound, or once the pass of row -1
-has ended. Rows 0 and 2 onward keep the rule above. A frame start clears the bound, and a frame whose start is
-decoded in the cycle of a switch waits for its own switch.
+in which j is the number of beats of that row that it has decoded. Both bounds are loaded in the two cycles after the
+settings switch from the frame's active set, and each steps by 4A with each decoded beat of its row only. The input
+accepts the next beat of row 1 while floor(u_bound(j) / 32) < T, which holds for every negative bound, or once the
+pass of row -1 has ended. It accepts the next beat of row 2 while the flag is set and floor(u_bound(j) / 32) < T, or
+once the pass of row 0 has ended. The rule of a row decides every beat of it, from the first beat, whose ready is set
+while the last beat of the row before is decoded. Rows 0 and 3 onward keep the rule above. A frame start clears both
+bounds, and a frame whose start is decoded in the cycle of a switch waits for its own switch.
 
 The bound covers every window of the beats that it admits. When the ready flop is set, the beat in decode and the
-beat being taken are not yet counted in j, so the beat that it admits is at most beat j + 2. Its greatest window corner is A (4j + 11) + max(0, B) + C
-(section 3.3, window row y0 = 0), and the column that a window nominates exceeds its greatest corner by at most the
-guard band plus the accumulator error (section 3.4). The bound carries 5A more than beat j + 2 needs, which lets its
-start value 16A + C + 0.25 be formed in one three-input add. Its constant 0.25 pixel holds the terms below with
-0.0375 pixel to spare.
+beat being taken are not yet counted in j, so the beat that it admits is at most beat j + 2. Its greatest window
+corner is A (4j + 11) + max(0, B) + C in row 1 (section 3.3, window row y0 = 0) and A (4j + 11) + 2 max(0, B) + C in
+row 2 (y0 = 1), and the column that a window nominates exceeds its greatest corner by at most the guard band plus the
+accumulator error (section 3.4). The bound carries 5A more than beat j + 2 needs, which lets its start value
+16A + C + 0.25 be formed in one three-input add. Its constant 0.25 pixel holds the terms below, with 0.0125 pixel to
+spare in row 2.
 
-======================================================  ======
-Term                                                    Pixels
-======================================================  ======
-B, at most (section 3.2)                                0.0250
-Guard band G                                            0.1250
-Accumulator drift and base rounding, 512 x 2^-13        0.0625
-Total                                                   0.2125
-======================================================  ======
+======================================================  ==========  ==========
+Term                                                    Row 1       Row 2
+======================================================  ==========  ==========
+B, at most (section 3.2), once or twice                 0.0250      0.0500
+Guard band G                                            0.1250      0.1250
+Accumulator drift and base rounding, 512 x 2^-13        0.0625      0.0625
+Total                                                   0.2125      0.2375
+======================================================  ==========  ==========
 
-No beat that the bound admits can therefore write a tile column at or beyond T. A bound at or past 32 ``OUT_TCOLS``
-waits for the end of the pass. The drain hands over the done slots of short columns lowest tile column first
-(below), which is the order in which row 1 reaches them. Row 1 of a 2,048-pixel frame starts 512 core cycles after
-the frame's ``s_axis_tuser`` beat, and at magnification 0.70 a tile column spans about 11 of its beats, so the drain
-can settle the short columns ahead of row 1.
+No beat that a bound admits can therefore write a tile column at or beyond T. A bound at or past 32 ``OUT_TCOLS``
+waits for the end of its pass. The drain hands over the done slots of short columns lowest tile column first
+(below), which is the order in which rows 1 and 2 reach them. At magnification 0.70 a tile column spans about 11
+beats of a row, so the drain can settle the short columns ahead of rows 1 and 2.
 
-Lane writes look up the slot of band V div 4 in tile column U div 32 among the filling slots of that column. A write
-that finds no slot is dropped and sets the sticky ``SLOT_MISS`` event; the allocation rule above excludes it.
+Lane writes look up the slot of band V div 4 among the filling slots of the store column of tile column U div 32. A
+write that finds no slot is dropped and sets the sticky ``SLOT_MISS`` event; the allocation rule above excludes it.
 
 A done slot is handed to the fabric side (section 3.9), which reads it and then releases it. The done slots of short
-columns are handed over first, lowest tile column first and no more of a column than it lacks, together with one done
-slot of each column whose two slots are both done. The other done slots follow in the order in which their bands
-complete. A released slot is cleared: its 8 words in each of the 4 banks get their flags zeroed, in bank write cycles
+columns are handed over first, lowest store column first and no more of a column than it lacks, together with one
+done slot of each column whose two slots are both done. Within one frame the order of the store columns is that of the
+tile columns. The other done slots follow in the order in which their bands complete. A released slot is cleared: its 8 words in each of the 4 banks get their flags zeroed, in bank write cycles
 that no lane uses, and the slot is then free. After any reset every word of the 20 bank macros is cleared, one macro
 of each bank at a time (640 cycles), before the input accepts data.
 
@@ -303,7 +323,8 @@ The tile controller sends the fabric side one message per done slot and one end-
 are sent ahead of end-of-frame messages, and an end-of-frame message only once no done slot of its frame is left. Each
 message carries the frame's descriptor (``DST_BASE``, ``DST_STRIDE``, ``FILL``, ``OUT_TCOLS``, ``OUT_BANDS``) and a
 frame tag, so settings committed for the next frame never reach the tiles of the current one. The tag of the first
-frame after a reset is 1, and the tag alternates from frame to frame.
+frame after a reset is 1, and the tag alternates from frame to frame. A tile message names its slot by store column
+and slot, and the drain forms the tile column from the message's tag and ``OUT_TCOLS`` (section 3.7).
 
 The drain writes every band of every frame's output grid exactly once. Bands that no window writes take no slot and
 are written by the drain itself as fill tiles, in which every pixel has the frame's fill value. Image tiles are
@@ -637,7 +658,7 @@ wrappers have no mask register.
 Use           Count  Write clock   Read clock      Organization
 ============  =====  ============  ==============  ==================================================
 Line buffer   4      ``clk_core``  ``clk_core``    512 words of 4 pixels, beat k in macro k div 128
-Output banks  20     ``clk_core``  ``clk_fabric``  bank b = u mod 4, macro k = u div 256, section 3.7
+Output banks  20     ``clk_core``  ``clk_fabric``  bank b = u mod 4, macro k = c div 8, section 3.7
 ============  =====  ============  ==============  ==================================================
 
 10 Verification

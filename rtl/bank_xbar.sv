@@ -23,7 +23,8 @@ module bank_xbar
   input  logic                                  lane_frame_end,
   input  logic                                  lane_busy,
 
-  // slot map
+  // store columns and slot map
+  input  logic [COLUMN_BITS-1:0]                store_offset,
   input  logic [ENTRIES-1:0]                    slot_map_valid,
   input  logic [ENTRIES-1:0]                    slot_map_slot,
   input  logic [ENTRIES*BAND_BITS-1:0]          slot_map_band,
@@ -84,11 +85,13 @@ module bank_xbar
   logic [LANES-1:0]                  lookup_hit;
   logic [LANES-1:0]                  lookup_slot;
   logic [LANES-1:0][ENTRY_BITS-1:0]  lookup_entry;
+  logic [LANES-1:0][U_BITS-1:0]      store_u;
   logic [LANES-1:0][BAND_BITS-1:0]   lookup_band;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lookup_entry[l] = {lane_u[l][U_BITS-1:TILE_SHIFT], lane_v[l][ROW_SELECT]};
+      store_u[l]      = {lane_u[l][U_BITS-1:TILE_SHIFT] + store_offset, lane_u[l][TILE_SHIFT-1:0]};
+      lookup_entry[l] = {store_u[l][U_BITS-1:TILE_SHIFT], lane_v[l][ROW_SELECT]};
       lookup_band[l]  = table_band[lookup_entry[l]];
       lookup_slot[l]  = table_slot[lookup_entry[l]];
       lookup_hit[l]   = table_valid[lookup_entry[l]] && (lookup_band[l] == lane_v[l][V_BITS-1:ROW_SELECT]);
@@ -119,7 +122,7 @@ module bank_xbar
 
   always_ff @(posedge clk_bank) begin
     for (int l = 0; l < LANES; l++) begin
-      side_u[l]     <= lane_u[l];
+      side_u[l]     <= store_u[l];
       side_row[l]   <= lane_v[l][ROW_SELECT-1:0];
       side_slot[l]  <= lookup_slot[l];
       side_pixel[l] <= lane_pixel[l];

@@ -246,6 +246,7 @@ module gdc_top
   logic                       final_pass_done;
   logic                       initial_pass_done;
   logic [COLUMN_BITS-1:0]     settled_columns;
+  logic                       settled_row_two;
   logic                       clear_all_done;
   logic                       tile_busy;
 
@@ -293,6 +294,7 @@ module gdc_top
     .rows_allowed        (rows_allowed),
     .initial_pass_done   (initial_pass_done),
     .settled_columns     (settled_columns),
+    .settled_row_two     (settled_row_two),
     .clear_all_done      (clear_all_done),
     .tile_busy           (tile_busy),
     .active_settings     (active_settings),
@@ -358,6 +360,7 @@ module gdc_top
   // Crossbar, output banks and tile controller
   // --------------------------------------------------------------------------
 
+  logic [COLUMN_BITS-1:0]               store_offset;
   logic [ENTRIES-1:0]                   slot_map_valid;
   logic [ENTRIES-1:0]                   slot_map_slot;
   logic [ENTRIES*BAND_BITS-1:0]         slot_map_band;
@@ -387,6 +390,7 @@ module gdc_top
     .lane_row_end       (lane_row_end[0]),
     .lane_frame_end     (lane_frame_end[0]),
     .lane_busy          (lane_busy[0]),
+    .store_offset       (store_offset),
     .slot_map_valid     (slot_map_valid),
     .slot_map_slot      (slot_map_slot),
     .slot_map_band      (slot_map_band),
@@ -452,9 +456,11 @@ module gdc_top
     .final_pass_done       (final_pass_done),
     .initial_pass_done     (initial_pass_done),
     .settled_columns       (settled_columns),
+    .settled_row_two       (settled_row_two),
     .clear_all_done        (clear_all_done),
     .table_enable          (table_enable),
     .tile_busy             (tile_busy),
+    .store_offset          (store_offset),
     .slot_map_valid        (slot_map_valid),
     .slot_map_slot         (slot_map_slot),
     .slot_map_band         (slot_map_band),

@@ -34,6 +34,7 @@ module isp_rx
   input  logic [11:0]                rows_allowed,
   input  logic                       initial_pass_done,
   input  logic [COLUMN_BITS-1:0]     settled_columns,
+  input  logic                       settled_row_two,
   input  logic                       clear_all_done,
   input  logic                       tile_busy,
 
@@ -108,6 +109,7 @@ module isp_rx
   logic                       row_allowed;
   logic                       limit_stale;
   logic                       row_one_open;
+  logic                       row_two_open;
   logic                       activity;
 
   // beat clock gate
@@ -293,10 +295,14 @@ module isp_rx
   logic [BOUND_BITS-1:0]      forward_c;
   logic                       row_one_beat;
   logic                       bound_below;
+  logic [BOUND_BITS-1:0]      bound_two_q;
+  logic                       row_two_beat;
+  logic                       bound_two_below;
 
   assign forward_a    = {{(BOUND_BITS-18){active_settings.fwd_a[17]}}, active_settings.fwd_a};
   assign forward_c    = {{(BOUND_BITS-28){active_settings.fwd_c[27]}}, active_settings.fwd_c};
   assign row_one_beat = keep && (row_count_q == ROW_BITS'(1));
+  assign row_two_beat = keep && (row_count_q == ROW_BITS'(2));
 
   // Start value and step
   always_ff @(posedge clk_core) begin
@@ -305,6 +311,16 @@ module isp_rx
       bound_q <= bound_start_q;
     end else if (row_one_beat) begin
       bound_q <= bound_q + (forward_a << 2);
+    end
+  end
+
+  // Row 2 has the same bound over its own beats. Its windows reach rows 1 and
+  // 2, so B counts twice, which the margin also holds.
+  always_ff @(posedge clk_core) begin
+    if (bound_load_q) begin
+      bound_two_q <= bound_start_q;
+    end else if (row_two_beat) begin
+      bound_two_q <= bound_two_q + (forward_a << 2);
     end
   end
 
@@ -327,6 +343,10 @@ module isp_rx
   assign bound_below  = bound_q[BOUND_BITS-1]
                      || (bound_q[BOUND_BITS-2:BOUND_LOW] < (BOUND_BITS-1-BOUND_LOW)'(settled_columns));
   assign row_one_open = !limit_stale && bound_valid_q && bound_below;
+
+  assign bound_two_below = bound_two_q[BOUND_BITS-1]
+                        || (bound_two_q[BOUND_BITS-2:BOUND_LOW] < (BOUND_BITS-1-BOUND_LOW)'(settled_columns));
+  assign row_two_open    = !limit_stale && bound_valid_q && settled_row_two && bound_two_below;
 
   // ---------------------------------------------------------------------------
   // Ready
@@ -353,12 +373,14 @@ module isp_rx
     end else if (incoming_row_done) begin
       row_allowed = next_at_last_row
                  || (!limit_stale && initial_pass_done && ({1'b0, row_count_next} < rows_allowed))
-                 || ((row_count_next == '0) && row_one_open);
+                 || ((row_count_next == '0) && row_one_open)
+                 || ((row_count_next == ROW_BITS'(1)) && row_two_open);
     end else begin
       row_allowed = !in_frame_next
                  || (row_count_next == '0)
                  || (!limit_stale && initial_pass_done && ({1'b0, row_count_next} <= rows_allowed))
-                 || ((row_count_next == ROW_BITS'(1)) && row_one_open);
+                 || ((row_count_next == ROW_BITS'(1)) && row_one_open)
+                 || ((row_count_next == ROW_BITS'(2)) && row_two_open);
     end
   end
 

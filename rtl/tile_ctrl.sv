@@ -24,11 +24,13 @@ module tile_ctrl
   output logic                                    final_pass_done,
   output logic                                    initial_pass_done,
   output logic [COLUMN_BITS-1:0]                  settled_columns,
+  output logic                                    settled_row_two,
   output logic                                    clear_all_done,
   output logic                                    table_enable,
   output logic                                    tile_busy,
 
-  // slot map
+  // store columns and slot map
+  output logic [COLUMN_BITS-1:0]                  store_offset,
   output logic [TILE_COLUMNS*SLOTS-1:0]           slot_map_valid,
   output logic [TILE_COLUMNS*SLOTS-1:0]           slot_map_slot,
   output logic [TILE_COLUMNS*SLOTS*BAND_BITS-1:0] slot_map_band,
@@ -219,6 +221,8 @@ module tile_ctrl
   logic        frame_end_apply;
   logic        switch_apply;
   logic        row_pass_start;
+  logic        row_zero_start;
+  logic        row_zero_q;
   logic        send_eof;
   logic        eof_tag;
 
@@ -227,6 +231,7 @@ module tile_ctrl
   assign switch_apply    = cursor_idle && !frame_end_pending_q && switch_pending_q;
   assign row_pass_start  = cursor_idle && !frame_end_pending_q && !switch_pending_q
                         && row_end_pending_q && frame_open_q;
+  assign row_zero_start  = row_pass_start && cursor_search_q && !row_zero_q;
 
   // Clears come before the event sets, so an event in the same cycle stays
   always_ff @(posedge clk_table) begin
@@ -292,6 +297,29 @@ module tile_ctrl
     end
   end
 
+  // Frames of odd tag keep tile column t in store column t + 40 - OUT_TCOLS,
+  // so two frames of at most 20 tile columns never share a slot. The switch
+  // comes after the previous frame's last write.
+  logic [COLUMN_BITS-1:0] store_offset_q;
+
+  always_ff @(posedge clk_table) begin
+    if (!core_rst_n) begin
+      store_offset_q <= '0;
+    end else if (switch_apply) begin
+      store_offset_q <= frame_tag_q ? '0 : COLUMN_BITS'(TILE_COLUMNS) - active_settings.out_tcols;
+    end
+  end
+
+  // The pass of row 0 searches from tile column 0 again, like the pass of
+  // row -1, so that row 2 can follow its settled prefix.
+  always_ff @(posedge clk_table) begin
+    if (!core_rst_n || switch_apply) begin
+      row_zero_q <= 1'b0;
+    end else if (row_zero_start) begin
+      row_zero_q <= 1'b1;
+    end
+  end
+
   // Row limit and row -1 flag
   always_ff @(posedge clk_table) begin
     if (!core_rst_n) begin
@@ -301,7 +329,7 @@ module tile_ctrl
       rows_allowed_q      <= '0;
       initial_pass_done_q <= 1'b0;
     end else if (pass_finish_q && !awaiting_switch_q) begin
-      if (cursor_search_q) begin
+      if (cursor_search_q && !row_zero_q) begin
         rows_allowed_q      <= 12'd1;
         initial_pass_done_q <= 1'b1;
       end else begin
@@ -323,14 +351,16 @@ module tile_ctrl
   // They step by 4T a band, 32S a column and one row a pass, and stay below
   // 2^32 in magnitude for any 20-bit S and T. A step takes two cycles: the
   // action and addend are registered first, so the add runs from registers.
-  // Row 0 carries no windows, so the row -1 pass takes y = 0 in last and
-  // prior, and the pass of row 0 steps only the two first margins.
+  // Row 0 carries no windows, so the passes of rows -1 and 0 both take
+  // y = 0 in last and prior. Both search from a fresh load, the pass of row 0
+  // with two rows taken from the first margins.
 
-  localparam int OPERAND_FOUR_T = 0;
-  localparam int OPERAND_SLOPE  = 1;
-  localparam int OPERAND_T      = 2;
-  localparam int OPERAND_S      = 3;
-  localparam int OPERAND_ROW    = 4;
+  localparam int OPERAND_FOUR_T   = 0;
+  localparam int OPERAND_SLOPE    = 1;
+  localparam int OPERAND_T        = 2;
+  localparam int OPERAND_S        = 3;
+  localparam int OPERAND_ROW      = 4;
+  localparam int OPERAND_TWO_ROWS = 5;
 
   logic [MARGIN_BITS-1:0] last_margin_q;
   logic [MARGIN_BITS-1:0] prior_margin_q;
@@ -378,9 +408,10 @@ module tile_ctrl
   logic [3:0]             cursor_state_next;
   logic                   next_load;
   logic [3:0]             next_enable;
-  logic [4:0]             next_operand;
+  logic [5:0]             next_operand;
   logic                   next_negate;
   logic [MARGIN_BITS-1:0] operand;
+  logic [COLUMN_BITS:0]   target_column;
   logic [COLUMN_BITS:0]   target_index;
   logic [RANK_BITS-1:0]   target_read;
   logic [COLUMN_BITS-1:0] end_column;
@@ -455,11 +486,14 @@ module tile_ctrl
         if (switch_apply) begin
           cursor_state_next = CURSOR_LOAD;
           next_load         = 1'b1;
+        end else if (row_zero_start) begin
+          cursor_state_next = CURSOR_LOAD;
+          next_load         = 1'b1;
         end else if (row_pass_start) begin
           cursor_state_next         = CURSOR_ROW_STEP;
           next_operand[OPERAND_ROW] = 1'b1;
           next_negate               = 1'b1;
-          next_enable               = cursor_search_q ? 4'b1100 : 4'b1111;
+          next_enable               = 4'b1111;
         end
       end
 
@@ -477,10 +511,11 @@ module tile_ctrl
       end
 
       CURSOR_ADD_FOUR_T: begin
-        cursor_state_next         = CURSOR_SUB_ROW;
-        next_operand[OPERAND_ROW] = 1'b1;
-        next_negate               = 1'b1;
-        next_enable               = 4'b1100;
+        cursor_state_next              = CURSOR_SUB_ROW;
+        next_operand[OPERAND_ROW]      = !row_zero_q;
+        next_operand[OPERAND_TWO_ROWS] = row_zero_q;
+        next_negate                    = 1'b1;
+        next_enable                    = 4'b1100;
       end
 
       CURSOR_SUB_ROW: begin
@@ -548,11 +583,12 @@ module tile_ctrl
   // Addend
   always_comb begin
     operand = '0;
-    if (next_operand[OPERAND_FOUR_T]) operand = operand | (slope_t << 2);
-    if (next_operand[OPERAND_SLOPE])  operand = operand | (slope_s << 5);
-    if (next_operand[OPERAND_T])      operand = operand | slope_t;
-    if (next_operand[OPERAND_S])      operand = operand | slope_s;
-    if (next_operand[OPERAND_ROW])    operand = operand | (MARGIN_BITS'(1) << COEF_FRACTION);
+    if (next_operand[OPERAND_FOUR_T])   operand = operand | (slope_t << 2);
+    if (next_operand[OPERAND_SLOPE])    operand = operand | (slope_s << 5);
+    if (next_operand[OPERAND_T])        operand = operand | slope_t;
+    if (next_operand[OPERAND_S])        operand = operand | slope_s;
+    if (next_operand[OPERAND_ROW])      operand = operand | (MARGIN_BITS'(1) << COEF_FRACTION);
+    if (next_operand[OPERAND_TWO_ROWS]) operand = operand | (MARGIN_BITS'(2) << COEF_FRACTION);
   end
 
   // A load adds W to zero and an idle margin adds zero, so no mux follows
@@ -584,23 +620,30 @@ module tile_ctrl
   always_comb begin
     case (cursor_state_q)
       CURSOR_ROW_STEP: begin
-        target_index = {1'b0, cursor_column_q};
+        target_column = {1'b0, cursor_column_q};
       end
 
       CURSOR_ROW_TARGET: begin
-        target_index = cursor_ascending_q ? {1'b0, cursor_column_q} + 1'b1
-                                          : {1'b0, cursor_column_q} - 1'b1;
-      end
-
-      CURSOR_DRAIN: begin
-        target_index = {1'b0, retry_column_q};
+        target_column = cursor_ascending_q ? {1'b0, cursor_column_q} + 1'b1
+                                           : {1'b0, cursor_column_q} - 1'b1;
       end
 
       default: begin
-        target_index = cursor_ascending_q ? {1'b0, cursor_column_q} + 7'd2
-                                          : {1'b0, cursor_column_q} - 7'd2;
+        target_column = cursor_ascending_q ? {1'b0, cursor_column_q} + 7'd2
+                                           : {1'b0, cursor_column_q} - 7'd2;
       end
     endcase
+  end
+
+  // Retries name store columns already, and a column below 0 stays unmatched
+  always_comb begin
+    if (cursor_state_q == CURSOR_DRAIN) begin
+      target_index = {1'b0, retry_column_q};
+    end else if (target_column[COLUMN_BITS]) begin
+      target_index = target_column;
+    end else begin
+      target_index = target_column + {1'b0, store_offset_q};
+    end
   end
 
   always_comb begin
@@ -705,7 +748,7 @@ module tile_ctrl
 
   // A retry entry carries the column's stored band and the bands it lacks
   assign emit_push           = emit || retry_take;
-  assign emit_new.column     = retry_enable ? retry_column_q : cursor_column_q;
+  assign emit_new.column     = retry_enable ? retry_column_q : cursor_column_q + store_offset_q;
   assign emit_new.band       = retry_enable ? target_read : cursor_band_q;
   assign emit_new.complete   = emit_complete;
   assign emit_new.need_first = retry_enable ? retry_short_band : first_margin_q[MARGIN_MSB] && cursor_below_end_q;
@@ -942,36 +985,52 @@ module tile_ctrl
   // Settled prefix of the row -1 pass
   // --------------------------------------------------------------------------
 
-  // Tile columns below settled_columns_q have been decided by the row -1 pass
-  // and are not short, so their slots for row 1 are in the table. No slot is
-  // freed or taken before the pass of row 0, so the count only grows. It
-  // trails each decision by one cycle, as the table write does. The clear at
-  // the switch drops any count of the previous frame's pass.
+  // Tile columns below settled_columns_q have been decided by the pass of
+  // row -1, or of row 0 once that starts, and are not short, so their slots
+  // for row 1, or row 2, are in the table. No slot of the frame is freed or
+  // taken back before the pass of row 1, so the count only grows. It trails
+  // each decision by one cycle, as the table write does. The clear at the
+  // switch drops any count of the previous frame's pass.
   logic [COLUMN_BITS-1:0] visited_columns_q;
   logic [COLUMN_BITS-1:0] settled_columns_q;
+  logic                   settled_row_two_q;
   logic                   settled_short;
+  logic [COLUMN_BITS-1:0] settled_store;
+  logic [COLUMN_BITS-1:0] head_column;
+
+  assign settled_store = settled_columns_q + store_offset_q;
+  assign head_column   = head.column - store_offset_q;
 
   always_comb begin
     settled_short = 1'b0;
     for (int c = 0; c < TILE_COLUMNS; c++) begin
-      if (settled_columns_q == COLUMN_BITS'(c)) begin
+      if (settled_store == COLUMN_BITS'(c)) begin
         settled_short = column_short[c];
       end
     end
   end
 
   always_ff @(posedge clk_table) begin
-    if (!core_rst_n || start_event_q || switch_event_q) begin
+    if (!core_rst_n || start_event_q || switch_event_q || row_zero_start) begin
       visited_columns_q <= '0;
       settled_columns_q <= '0;
     end else begin
       if (decision_active && head.set_rank) begin
-        visited_columns_q <= head.column + 1'b1;
+        visited_columns_q <= head_column + 1'b1;
       end
 
       if ((settled_columns_q < visited_columns_q) && !settled_short) begin
         settled_columns_q <= settled_columns_q + 1'b1;
       end
+    end
+  end
+
+  // The prefix counts for row 2 from the start of the pass of row 0
+  always_ff @(posedge clk_table) begin
+    if (!core_rst_n || start_event_q || switch_event_q) begin
+      settled_row_two_q <= 1'b0;
+    end else if (row_zero_start) begin
+      settled_row_two_q <= 1'b1;
     end
   end
 
@@ -1443,7 +1502,7 @@ module tile_ctrl
   logic [SLOT_COUNT-1:0] map_hold0;
   logic [SLOT_COUNT-1:0] map_hold1;
 
-  // Entry 2t + p: filling slot of column t with band parity p
+  // Entry 2s + p: filling slot of store column s with band parity p
   always_comb begin
     for (int e = 0; e < SLOT_COUNT; e++) begin
       map_hold0[e] = slot_filling[e - e % 2]     && (slot_band[e - e % 2][0] == 1'(e % 2));
@@ -1453,6 +1512,8 @@ module tile_ctrl
       slot_map_band[e*BAND_BITS +: BAND_BITS] = map_hold1[e] ? slot_band[e - e % 2 + 1] : slot_band[e - e % 2];
     end
   end
+
+  assign store_offset = store_offset_q;
 
   // --------------------------------------------------------------------------
   // Status
@@ -1493,6 +1554,7 @@ module tile_ctrl
   assign rows_allowed      = rows_allowed_q;
   assign initial_pass_done = initial_pass_done_q;
   assign settled_columns   = settled_columns_q;
+  assign settled_row_two   = settled_row_two_q;
   assign clear_all_done    = clear_all_done_q;
   assign tile_busy         = tile_busy_q;
   // Next frame's tag free

@@ -90,10 +90,12 @@ module tile_drain
   // Message register
   // --------------------------------------------------------------------------
 
-  logic          message_valid_q;
-  tile_message_t message_q;
-  logic          message_take;
-  logic          message_consume;
+  logic                   message_valid_q;
+  tile_message_t          message_q;
+  tile_message_t          message_in;
+  logic [COLUMN_BITS-1:0] message_store_q;
+  logic                   message_take;
+  logic                   message_consume;
 
   assign tile_message_ready = !message_valid_q;
   assign message_take       = tile_message_valid && tile_message_ready;
@@ -108,9 +110,20 @@ module tile_drain
     end
   end
 
+  // A message of odd tag names store column t + 40 - OUT_TCOLS. The tile
+  // column goes on to the tables and the address, the store column to the
+  // bank reads and the release.
+  always_comb begin
+    message_in = tile_message;
+    if (tile_message.frame_tag) begin
+      message_in.tcol = tile_message.tcol + tile_message.descriptor.out_tcols - COLUMN_BITS'(TILE_COLUMNS);
+    end
+  end
+
   always_ff @(posedge clk_drain) begin
     if (message_take) begin
-      message_q <= tile_message;
+      message_q       <= message_in;
+      message_store_q <= tile_message.tcol;
     end
   end
 
@@ -361,6 +374,7 @@ module tile_drain
   logic [BAND_BITS-1:0]   job_band_q;
   logic                   job_image_q;
   logic                   job_slot_q;
+  logic [COLUMN_BITS-1:0] job_store_q;
   logic [9:0]             job_stride_q;
   logic [1:0]             job_row_q;
   logic                   job_half_q;
@@ -428,6 +442,7 @@ module tile_drain
       job_band_q   <= lookup_band_q;
       job_image_q  <= image_job;
       job_slot_q   <= message_q.slot;
+      job_store_q  <= message_store_q;
       job_stride_q <= frame_descriptor_q[lookup_tag_q].dst_stride;
       job_base_q   <= frame_descriptor_q[lookup_tag_q].dst_base;
       job_row_q    <= '0;
@@ -523,7 +538,7 @@ module tile_drain
       entry_address_q[tail_q[QUEUE_BITS-1:0]] <= job_base_q + UNIT_BITS'(job_offset_q);
       entry_image_q[tail_q[QUEUE_BITS-1:0]]   <= job_image_q;
       entry_slot_q[tail_q[QUEUE_BITS-1:0]]    <= job_slot_q;
-      entry_column_q[tail_q[QUEUE_BITS-1:0]]  <= job_column_q;
+      entry_column_q[tail_q[QUEUE_BITS-1:0]]  <= job_store_q;
       entry_row_q[tail_q[QUEUE_BITS-1:0]]     <= job_row_q;
       entry_tag_q[tail_q[QUEUE_BITS-1:0]]     <= job_tag_q;
     end
