@@ -2002,6 +2002,85 @@ module gdc_tb;
     end
     wait_frames_done(3, 200_000.0, "rotated");
     check_all_frames();
+
+    // The frames of changing width follow, the first of them with tag 0
+    test_store_columns(0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: store columns of back-to-back frames of changing width
+  // --------------------------------------------------------------------------
+
+  // A frame of odd tag, as the first after the reset is, keeps tile column t in store column t + 40 - OUT_TCOLS, and
+  // a frame of even tag in store column t. These widths give consecutive frames no store column in common, some, or
+  // every column of the narrower frame, while the frame before still holds the slots of its last bands.
+  task automatic test_store_columns(input int first_tag);
+    int          columns[9]  = '{15, 15, 40, 12, 26, 30, 40, 20, 21};
+    real         rotation[3] = '{0.0, 2.0, -2.0};
+    gdc_set_t    set[9];
+    gdc_image_t  image[9];
+    int          index[9];
+    int          shares[3]   = '{0, 0, 0};
+    logic [31:0] event_bits;
+    bit          missed;
+    int          done_before;
+    for (int i = 0; i < 9; i++) begin
+      int  width;
+      real span_v;
+      width    = 4 * $rtoi((32.0 * columns[i] - 16.0) / (0.70 * 4.0)) + 4;
+      span_v   = 0.70 * $sin(rotation[i % 3] * 3.14159265358979 / 180.0) * real'(width - 1);
+      set[i]   = build_set(width, 6, 0.70, rotation[i % 3], 0.3, ((span_v < 0.0) ? -span_v : 0.0) + 1.4,
+                           4095 - 300 * i, 0);
+      image[i] = build_image(6, 4094);
+      if (int'(set[i].out_tcols) != columns[i]) begin
+        fail($sformatf("bench: store column frame %0d has %0d tile columns, not %0d", i, set[i].out_tcols, columns[i]));
+      end
+    end
+
+    // Store columns of each frame and those it shares with the frame before
+    for (int i = 0; i < 9; i++) begin
+      int low, high, before_low, before_high, shared;
+      low  = ((first_tag + i) % 2 == 1) ? MAX_TCOLS - columns[i] : 0;
+      high = low + columns[i] - 1;
+      $display("note: frame %0d, %0d tile columns of %0d pixels in store columns %0d to %0d", i, columns[i], set[i].in_w,
+               low, high);
+      if (i == 0) continue;
+
+      before_low  = ((first_tag + i - 1) % 2 == 1) ? MAX_TCOLS - columns[i - 1] : 0;
+      before_high = before_low + columns[i - 1] - 1;
+      shared      = 0;
+      for (int c = low; c <= high; c++) if (c >= before_low && c <= before_high) shared++;
+      if (shared == 0)                                         shares[0]++;
+      else if (shared < columns[i] && shared < columns[i - 1]) shares[1]++;
+      else                                                     shares[2]++;
+      $display("note: frame %0d shares %0d store columns with frame %0d", i, shared, i - 1);
+    end
+    if (shares[0] == 0 || shares[1] == 0 || shares[2] == 0) fail("bench: store column frames lack a kind of share");
+
+    if (first_tag == 1) power_on_reset();
+    apply_set(set[0], "store columns set 0");
+    wait_input_ready();
+    done_before = frames_done;
+
+    // Nine frames back to back, no blanking
+    for (int i = 0; i < 9; i++) send_frame(set[i], image[i], index[i]);
+    missed = 0;
+    for (int i = 1; i < 9; i++) begin
+      commit_for_next(set[i], frame_ordinal[index[i - 1]], $sformatf("store columns set %0d", i));
+      read_register(REG_EVENT, event_bits);
+      if (event_bits[EVENT_SLOT_MISS] && !missed) begin
+        fail($sformatf("store columns: SLOT_MISS already set at the commit in frame %0d", i - 1));
+        missed = 1;
+      end
+    end
+    wait_frames_done(done_before + 9, 200_000.0, "store columns");
+
+    // Sticky events over the whole run
+    read_register(REG_EVENT, event_bits);
+    if (event_bits[EVENT_SLOT_MISS]) fail("store columns: a lane write found no slot (SLOT_MISS)");
+    if (event_bits[EVENT_BANK_CONFLICT]) fail("store columns: BANK_CONFLICT set");
+    if (event_bits[EVENT_STREAM_ERROR]) fail("store columns: STREAM_ERROR set");
+    check_all_frames();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2328,7 +2407,7 @@ module gdc_tb;
     $display("test %s, seed %0d, clk_ref period %0.3f ns", test_name, seed, ref_period);
     if (!(test_name inside {"workload", "r1_zero", "r1_plus2", "r1_minus2", "r1_half", "stalls", "reset_core",
                             "reset_fabric", "settings", "rotated", "idle", "tall", "sustained_plus2",
-                            "sustained_minus2", "sustained_small", "cut_switch", "gates"})) begin
+                            "sustained_minus2", "sustained_small", "cut_switch", "gates", "store_columns"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_bench();
     end
@@ -2352,6 +2431,7 @@ module gdc_tb;
   initial begin #(0.001); if (test_name == "rotated")      begin test_rotated();       end_run(); end end
   initial begin #(0.001); if (test_name == "idle")         begin test_idle();          end_run(); end end
   initial begin #(0.001); if (test_name == "tall")         begin test_tall();          end_run(); end end
+  initial begin #(0.001); if (test_name == "store_columns") begin test_store_columns(1); end_run(); end end
 
   // Gate windows of clock_gate_tb, outside the sign-off list
   initial begin #(0.001); if (test_name == "gates")        begin test_gates();         end_run(); end end

@@ -192,6 +192,9 @@ module latency_tb;
   int     latency_max = 0;
   int     histogram[int];
 
+  // Tag of the frame in flight, 1 for the first frame after the reset
+  bit     frame_tag   = 0;
+
   always @(posedge dut.clk_core) cycle++;
 
   // Registers are read mid-cycle, so each value belongs to the cycle counted
@@ -203,9 +206,10 @@ module latency_tb;
       bit taken;
       taken = 0;
       if (dut.u_isp_rx.start === 1'b1 && dut.u_isp_rx.cut !== 1'b1) begin
-        row   = 0;
-        beat  = 0;
-        taken = 1;
+        row       = 0;
+        beat      = 0;
+        taken     = 1;
+        frame_tag = !frame_tag;
       end else if (dut.u_isp_rx.keep === 1'b1) begin
         row   = int'(dut.u_isp_rx.row_count_q);
         beat  = int'(dut.u_isp_rx.beat_count_q);
@@ -223,14 +227,18 @@ module latency_tb;
       end
     end
 
-    // The word address holds the tile column mod 8, the slot, the row in the
-    // band and the half of the tile; the mask selects the pixel of the word.
+    // The macro and address bits 6:4 give the store column, which is the
+    // tile column in frames of even tag and lies 40 - OUT_TCOLS above it in
+    // frames of odd tag. The rest of the address holds the slot, the row in
+    // the band and the half of the tile, and the mask selects the pixel.
     for (int bank = 0; bank < 4; bank++) begin
       if (dut.u_bank_xbar.write_from_lane[bank] === 1'b1) begin
         logic [6:0]  address;
         logic [63:0] mask;
         int          macro;
         int          pixel;
+        int          store_column;
+        int          column;
         int          u;
         int          row;
         int          value;
@@ -245,10 +253,12 @@ module latency_tb;
         for (int p = 0; p < 4; p++) begin
           if (mask[12 * p] === 1'b1) pixel = p;
         end
-        value = (pixel < 0) ? -1 : int'(64'(dut.u_bank_xbar.bank_wr_data[bank]) >> (12 * pixel)) & 12'hFFF;
-        u     = 256 * macro + 32 * int'(address[6:4]) + 16 * int'(address[0]) + 4 * pixel + bank;
-        row   = int'(address[2:1]);
-        found = -1;
+        value        = (pixel < 0) ? -1 : int'(64'(dut.u_bank_xbar.bank_wr_data[bank]) >> (12 * pixel)) & 12'hFFF;
+        store_column = 8 * macro + int'(address[6:4]);
+        column       = frame_tag ? store_column - (MAX_TCOLS - int'(set.out_tcols)) : store_column;
+        u            = TILE_WIDTH * column + 16 * int'(address[0]) + 4 * pixel + bank;
+        row          = int'(address[2:1]);
+        found        = -1;
         foreach (pending[i]) begin
           if (found < 0 && pending[i].u == u && pending[i].v % 4 == row && pending[i].value == value) found = i;
         end

@@ -21,8 +21,7 @@ module sustained_tb;
   int     limit_seen  = 0;
   longint allowed_at[int];
 
-  always @(posedge bench.dut.clk_core) begin
-    cycle++;
+  function automatic void track_limit();
     if (bench.dut.u_tile_ctrl.start_event_q === 1'b1) begin
       limit_fresh = 1;
       limit_seen  = 0;
@@ -33,49 +32,71 @@ module sustained_tb;
         allowed_at[limit_seen] = cycle;
       end
     end
-  end
+  endfunction
 
   // --------------------------------------------------------------------------
-  // Settled prefix of the row -1 pass
+  // Settled prefixes of the passes of rows -1 and 0
   // --------------------------------------------------------------------------
 
-  // Core edge at which the settled prefix first reached each count, read from
-  // the edge after the settings switch, since it is cleared there.
+  // Core edge at which the settled prefix first reached each count, once for
+  // the pass of row -1 (row 1 follows it) and once for the pass of row 0
+  // (row 2 follows it, flag set). Both are read from the edge after the
+  // settings switch, since the switch clears them. Count 0 of row 2 is the
+  // edge at which the flag is first seen.
   bit     prefix_fresh = 0;
-  int     prefix_seen  = 0;
+  int     one_seen     = 0;
+  int     two_seen     = -1;
   longint switch_at    = 0;
-  longint settled_at[int];
+  longint settled_one_at[int];
+  longint settled_two_at[int];
 
-  always @(posedge bench.dut.clk_core) begin
+  function automatic void track_prefixes();
     if (bench.dut.u_tile_ctrl.start_event_q === 1'b1) begin
       prefix_fresh = 0;
     end else if (bench.dut.u_tile_ctrl.switch_event_q === 1'b1) begin
       prefix_fresh = 1;
-      prefix_seen  = 0;
+      one_seen     = -1;
+      two_seen     = -1;
       switch_at    = cycle;
-      settled_at.delete();
-    end else if (prefix_fresh) begin
-      while (prefix_seen < int'(bench.dut.u_tile_ctrl.settled_columns_q)) begin
-        prefix_seen++;
-        settled_at[prefix_seen] = cycle;
+      settled_one_at.delete();
+      settled_two_at.delete();
+    end else if (prefix_fresh && bench.dut.u_tile_ctrl.settled_row_two_q === 1'b1) begin
+      while (two_seen < int'(bench.dut.u_tile_ctrl.settled_columns_q)) begin
+        two_seen++;
+        settled_two_at[two_seen] = cycle;
+      end
+    end else if (prefix_fresh && two_seen < 0) begin
+      while (one_seen < int'(bench.dut.u_tile_ctrl.settled_columns_q)) begin
+        one_seen++;
+        settled_one_at[one_seen] = cycle;
       end
     end
-  end
+  endfunction
 
-  // Greatest tile column that the windows of beat k of row 1 can nominate:
-  // the corner A (4k + 3) + max(0, B) + C plus the guard band and the
-  // accumulator drift (specification, sections 3.3 and 3.4)
-  function automatic int reach_column(input int k);
+  // Edge at which the prefix that row 1 or 2 follows first reached the
+  // count, or -1 if not yet
+  function automatic longint settled_edge(input int row, input int count);
+    if (row == 1) return settled_one_at.exists(count) ? settled_one_at[count] : -1;
+    return settled_two_at.exists(count) ? settled_two_at[count] : -1;
+  endfunction
+
+  // Greatest tile column that the windows of beat k of row 1 or 2 can
+  // nominate. Their corners lie on input rows 0 and 1 for row 1 and on rows
+  // 1 and 2 for row 2, so B counts once or twice: A (4k + 3) + row max(0, B)
+  // + C plus the guard band and the accumulator drift (specification,
+  // sections 3.3 and 3.4).
+  function automatic int reach_column(input int row, input int k);
     real a, b, c, u;
     a = real'(bench.dut.active_settings.fwd_a) / 65536.0;
     b = real'(bench.dut.active_settings.fwd_b) / 65536.0;
     c = real'(bench.dut.active_settings.fwd_c) / 65536.0;
-    u = a * (4 * k + 3) + ((b > 0.0) ? b : 0.0) + c + 0.125 + 0.0625;
+    u = a * (4 * k + 3) + row * ((b > 0.0) ? b : 0.0) + c + 0.125 + 0.0625;
     return $floor(u / 32.0);
   endfunction
 
-  // Tile column of the receiver's bound for beat k of row 1, which is set
-  // from the beats decoded two edges before (specification, section 3.8)
+  // Tile column of the receiver's bound for beat k of its row, which is set
+  // from the beats of that row decoded two edges before (specification,
+  // section 3.8)
   function automatic int bound_column(input int k);
     real a, c, u;
     a = real'(bench.dut.active_settings.fwd_a) / 65536.0;
@@ -84,17 +105,19 @@ module sustained_tb;
     return $floor(u / 32.0);
   endfunction
 
-  // Edge from which beat k of row 1 may be taken, or -1 if not yet
-  function automatic longint row_one_allowed(input int k);
-    int column;
-    column = bound_column(k);
-    if (column < 0) return switch_at + 2;
-    if (settled_at.exists(column + 1)) begin
-      if (allowed_at.exists(1) && allowed_at[1] < settled_at[column + 1]) return allowed_at[1];
-      return settled_at[column + 1];
-    end
-    if (allowed_at.exists(1)) return allowed_at[1];
-    return -1;
+  // Edge from which beat k of row 1 or 2 may be taken, or -1 if not yet. A
+  // negative bound opens row 1 once the bound is loaded, two edges after the
+  // switch, and row 2 once the flag is set.
+  function automatic longint bound_allowed(input int row, input int k);
+    int     column;
+    longint prefix, pass_end;
+    column   = bound_column(k);
+    pass_end = allowed_at.exists(row) ? allowed_at[row] : -1;
+    if (column < 0) prefix = (row == 1) ? switch_at + 2 : settled_edge(2, 0);
+    else            prefix = settled_edge(row, column + 1);
+    if (prefix < 0) return pass_end;
+    if (pass_end >= 0 && pass_end < prefix) return pass_end;
+    return prefix;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -103,12 +126,12 @@ module sustained_tb;
 
   int slot_misses = 0;
 
-  always @(posedge bench.dut.clk_core) begin
+  function automatic void track_slot_miss();
     if (bench.dut.slot_miss === 1'b1) begin
       slot_misses++;
       if (slot_misses == 1) bench.fail("sustained: a lane write found no slot (SLOT_MISS)");
     end
-  end
+  endfunction
 
   // --------------------------------------------------------------------------
   // Rows taken by the input
@@ -117,8 +140,8 @@ module sustained_tb;
   // Spare cycles of row y: core edges from the one at which the limit is seen
   // to let row y in to the one at which the row's first beat is offered,
   // which in these runs is the edge after the last beat of row y - 1. A
-  // negative count is the stall of the input. Row 1 is counted beat by beat
-  // in the same way against its bound.
+  // negative count is the stall of the input. Rows 1 and 2 are counted beat
+  // by beat in the same way against their bounds.
   int     frame_number    = 0;
   int     row             = 0;
   bit     row_start       = 0;
@@ -129,82 +152,92 @@ module sustained_tb;
   int     row_spare_at    = 0;
   int     row_spare_frame = 0;
   int     beat            = 0;
-  int     row_one_spare   = 1 << 30;
+  int     beat_spare      = 1 << 30;
   int     change_spare[3] = '{1 << 30, 1 << 30, 1 << 30};
 
-  always @(posedge bench.dut.clk_core) begin
-    if (bench.s_axis_tvalid === 1'b1 && bench.s_axis_tready === 1'b1) begin
-      if (bench.s_axis_tuser === 1'b1) begin
-        frame_number++;
-        row       = 0;
-        beat      = 0;
+  function automatic void count_spare(input int spare);
+    if (frame_number >= 2 && row <= 2) begin
+      if (spare < change_spare[row]) change_spare[row] = spare;
+      if (spare < frame_spare) begin
+        frame_spare    = spare;
+        frame_spare_at = frame_number;
+      end
+    end else if (spare < row_spare) begin
+      row_spare       = spare;
+      row_spare_at    = row;
+      row_spare_frame = frame_number;
+    end
+  endfunction
+
+  // Rows 1 and 2 go beat by beat behind the settled prefix of their pass
+  function automatic void check_bound_beat();
+    longint allowed, pass_end, settled;
+    int     reach;
+    allowed  = bound_allowed(row, beat);
+    reach    = reach_column(row, beat);
+    pass_end = allowed_at.exists(row) ? allowed_at[row] : -1;
+    settled  = settled_edge(row, (reach < 0) ? 0 : reach + 1);
+    if ((row == 2 || reach >= 0) && !(pass_end >= 0 && pass_end < cycle) && !(settled >= 0 && settled < cycle)) begin
+      bench.fail($sformatf("sustained: beat %0d of row %0d of frame %0d taken before tile column %0d settled%s",
+                           beat, row, frame_number, reach, (row == 2) ? " for the pass of row 0" : ""));
+    end else if (allowed < 0 || allowed >= cycle) begin
+      bench.fail($sformatf("sustained: beat %0d of row %0d of frame %0d taken before the bound allowed it",
+                           beat, row, frame_number));
+    end else begin
+      int spare;
+      spare = int'(offered_at - allowed);
+      if (spare < beat_spare) beat_spare = spare;
+    end
+  endfunction
+
+  function automatic void track_beat();
+    if (bench.s_axis_tvalid !== 1'b1 || bench.s_axis_tready !== 1'b1) return;
+    if (bench.s_axis_tuser === 1'b1) begin
+      frame_number++;
+      row        = 0;
+      beat       = 0;
+      row_start  = 0;
+      beat_spare = 1 << 30;
+    end else begin
+      if (row_start) begin
         row_start = 0;
+        row++;
+        beat = 0;
       end else begin
-        if (row_start) begin
-          row_start = 0;
-          row++;
-          beat = 0;
+        beat++;
+      end
+
+      if (row == 1 || row == 2) begin
+        check_bound_beat();
+      end else if (row >= 3 && beat == 0) begin
+        if (!allowed_at.exists(row)) begin
+          bench.fail($sformatf("sustained: row %0d of frame %0d taken before the limit allowed it", row, frame_number));
         end else begin
-          beat++;
-        end
-
-        // Row 1 goes beat by beat behind the settled prefix
-        if (row == 1) begin
-          longint allowed;
-          int     reach;
-          allowed = row_one_allowed(beat);
-          reach   = reach_column(beat);
-          if (reach >= 0 && !(allowed_at.exists(1) && allowed_at[1] < cycle)
-              && !(settled_at.exists(reach + 1) && settled_at[reach + 1] < cycle)) begin
-            bench.fail($sformatf("sustained: beat %0d of row 1 of frame %0d taken before tile column %0d settled",
-                                 beat, frame_number, reach));
-          end else if (allowed < 0) begin
-            bench.fail($sformatf("sustained: beat %0d of row 1 of frame %0d taken before the bound allowed it",
-                                 beat, frame_number));
-          end else begin
-            int spare;
-            spare = int'(offered_at - allowed);
-            if (spare < row_one_spare) row_one_spare = spare;
-          end
-        end else if (row >= 2 && beat == 0) begin
-          if (!allowed_at.exists(row)) begin
-            bench.fail($sformatf("sustained: row %0d of frame %0d taken before the limit allowed it", row, frame_number));
-          end else begin
-            int spare;
-            spare = int'(offered_at - allowed_at[row]);
-            if (frame_number >= 2 && row == 2) begin
-              if (spare < change_spare[2]) change_spare[2] = spare;
-              if (spare < frame_spare) begin
-                frame_spare    = spare;
-                frame_spare_at = frame_number;
-              end
-            end else if (spare < row_spare) begin
-              row_spare       = spare;
-              row_spare_at    = row;
-              row_spare_frame = frame_number;
-            end
-          end
-        end
-
-        // Row 1 counts at its last beat
-        if (row == 1 && bench.s_axis_tlast === 1'b1) begin
-          if (frame_number >= 2) begin
-            if (row_one_spare < change_spare[1]) change_spare[1] = row_one_spare;
-            if (row_one_spare < frame_spare) begin
-              frame_spare    = row_one_spare;
-              frame_spare_at = frame_number;
-            end
-          end else if (row_one_spare < row_spare) begin
-            row_spare       = row_one_spare;
-            row_spare_at    = 1;
-            row_spare_frame = frame_number;
-          end
-          row_one_spare = 1 << 30;
+          count_spare(int'(offered_at - allowed_at[row]));
         end
       end
-      offered_at = cycle + 1;
-      if (bench.s_axis_tlast === 1'b1) row_start = 1;
+
+      // Rows 1 and 2 count at their last beat
+      if ((row == 1 || row == 2) && bench.s_axis_tlast === 1'b1) begin
+        count_spare(beat_spare);
+        beat_spare = 1 << 30;
+      end
     end
+    offered_at = cycle + 1;
+    if (bench.s_axis_tlast === 1'b1) row_start = 1;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Core edges
+  // --------------------------------------------------------------------------
+
+  // One process, so that every step reads the same edge count
+  always @(posedge bench.dut.clk_core) begin
+    cycle++;
+    track_limit();
+    track_prefixes();
+    track_slot_miss();
+    track_beat();
   end
 
   final begin
