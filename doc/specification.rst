@@ -200,10 +200,11 @@ bank write register. If two lanes address one bank in a cycle, which the transfo
 written, the other point is dropped and the sticky ``BANK_CONFLICT`` event is set.
 
 Each of the four banks holds five macros, which together hold two slots for each of 40 store columns. A frame keeps
-the slots of tile column t in store column c = t + offset, where the offset is 40 - ``OUT_TCOLS`` for a frame of odd
-tag and 0 for a frame of even tag, with the tag that the frame's tile messages carry (section 3.9). The tile
-controller loads the offset at the frame's settings switch, after the previous frame's last write has left the bank
-pipeline.
+the slots of tile column t in store column c = (t + offset) mod 40. The first frame after a reset has offset 0, and
+each later frame's offset is the previous frame's offset plus its ``OUT_TCOLS``, mod 40, so that a frame's store
+columns start where those of the frame before ended. The tile controller loads the offset at the frame's settings
+switch, after the previous frame's last write has left the bank pipeline, and sends it with the frame's descriptor
+(section 3.9).
 
 Slot s (0 or 1) of store column c lies in macro k = c div 8 of every bank. A pixel (u, v) held in slot s of store
 column c is stored at
@@ -214,9 +215,10 @@ column c is stored at
     lane    = (u div 4) mod 4
 
 Two consecutive frames of N1 and N2 tile columns share N1 + N2 - 40 store columns, if that is positive, so two frames
-of at most 20 tile columns each use separate slots. The shared store columns hold the lowest tile columns of a frame
-of odd tag and the highest of a frame of even tag. At a frame change the ending frame's last bands still hold their
-slots, so the next frame's first bands find free slots in every store column that the two frames do not share.
+of at most 20 tile columns each use separate slots. The shared store columns hold the highest tile columns of the new
+frame and the lowest of the frame before. At a frame change the ending frame's last bands still hold their slots, so
+the next frame's first bands find free slots in every store column that the two frames do not share, and rows 1 and
+2 reach the shared ones last.
 
 Lane p of a word holds the pixel value in bits 12p + 11 to 12p and a written flag in bit 48 + p. A bank write sets
 one pixel and its flag through the bit mask. Bits 52 to 63 are unused. The flag replaces a clear to the fill value: a
@@ -311,9 +313,11 @@ write that finds no slot is dropped and sets the sticky ``SLOT_MISS`` event; the
 
 A done slot is handed to the fabric side (section 3.9), which reads it and then releases it. The done slots of short
 columns are handed over first, lowest store column first and no more of a column than it lacks, together with one
-done slot of each column whose two slots are both done. Within one frame the order of the store columns is that of the
-tile columns. The other done slots follow in the order in which their bands complete. A released slot is cleared: its 8 words in each of the 4 banks get their flags zeroed, in bank write cycles
-that no lane uses, and the slot is then free. After any reset every word of the 20 bank macros is cleared, one macro
+done slot of each column whose two slots are both done. Short columns at a frame change lie among the shared store
+columns, whose order is that of the new frame's tile columns. The other done slots follow in store column order,
+upwards or downwards by the sign of S, which is the order in which their bands complete within a frame whose store
+columns do not pass from 39 to 0. A released slot is cleared: its 8 words in each of the 4 banks get their flags
+zeroed, in bank write cycles that no lane uses, and the slot is then free. After any reset every word of the 20 bank macros is cleared, one macro
 of each bank at a time (640 cycles), before the input accepts data.
 
 3.9 Tile drain
@@ -321,10 +325,11 @@ of each bank at a time (640 cycles), before the input accepts data.
 
 The tile controller sends the fabric side one message per done slot and one end-of-frame message per frame. Done slots
 are sent ahead of end-of-frame messages, and an end-of-frame message only once no done slot of its frame is left. Each
-message carries the frame's descriptor (``DST_BASE``, ``DST_STRIDE``, ``FILL``, ``OUT_TCOLS``, ``OUT_BANDS``) and a
-frame tag, so settings committed for the next frame never reach the tiles of the current one. The tag of the first
-frame after a reset is 1, and the tag alternates from frame to frame. A tile message names its slot by store column
-and slot, and the drain forms the tile column from the message's tag and ``OUT_TCOLS`` (section 3.7).
+message carries the frame's descriptor (``DST_BASE``, ``DST_STRIDE``, ``FILL``, ``OUT_TCOLS``, ``OUT_BANDS`` and the
+store column offset) and a frame tag, so settings committed for the next frame never reach the tiles of the current
+one. The tag of the first frame after a reset is 1, and the tag alternates from frame to frame. A tile message names
+its slot by store column and slot, and the drain forms the tile column from the store column and the offset in the
+descriptor (section 3.7).
 
 The drain writes every band of every frame's output grid exactly once. Bands that no window writes take no slot and
 are written by the drain itself as fill tiles, in which every pixel has the frame's fill value. Image tiles are
@@ -601,12 +606,13 @@ Die (2.16 um edge)  216.702         167.670         36,334.4
 
 The figure ``die_area_um2`` of sign-off is at most 36,334.5.
 
-The RTL was first frozen as of commit 09f07ea. It changed after that for two reports: the power report of the
-signed-off block, whose idle figure stood 0.7 points under its limit (clock gates of section 7.2), and the sustained
+The RTL was first frozen as of commit 09f07ea. It changed after that for three reports: the power report of the
+signed-off block, whose idle figure stood 0.7 points under its limit (clock gates of section 7.2), the sustained
 runs at the limits of the transform range, whose input stalled at frame changes (row 1 admitted beat by beat,
-section 3.8). Both changes were reviewed first (design review, sections 4 and 5). The RTL is frozen again as of commit
-8263005, the first that holds both. A later change needs a reason from a sign-off or project report, a review or a
-failing test.
+section 3.8), and the same runs with rows narrower than 1,888 pixels, which still stalled (store columns of section
+3.7, row 2 admitted beat by beat). Each change was reviewed first (design review, sections 4 to 6). The RTL is frozen
+again as of commit da12e52, the first that holds all three. The outline did not change. A later change needs a
+reason from a sign-off or project report, a review or a failing test.
 
 8.2 Placement of blocks
 -----------------------

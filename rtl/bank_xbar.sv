@@ -25,6 +25,7 @@ module bank_xbar
 
   // store columns and slot map
   input  logic [COLUMN_BITS-1:0]                store_offset,
+  input  logic [COLUMN_BITS:0]                  store_wrap,
   input  logic [ENTRIES-1:0]                    slot_map_valid,
   input  logic [ENTRIES-1:0]                    slot_map_slot,
   input  logic [ENTRIES*BAND_BITS-1:0]          slot_map_band,
@@ -85,12 +86,18 @@ module bank_xbar
   logic [LANES-1:0]                  lookup_hit;
   logic [LANES-1:0]                  lookup_slot;
   logic [LANES-1:0][ENTRY_BITS-1:0]  lookup_entry;
+  logic [LANES-1:0][COLUMN_BITS:0]   column_sum;
+  logic [LANES-1:0][COLUMN_BITS:0]   column_wrap;
   logic [LANES-1:0][U_BITS-1:0]      store_u;
   logic [LANES-1:0][BAND_BITS-1:0]   lookup_band;
 
+  // Store column modulo 40, taken from the sum or from the sum less 40
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      store_u[l]      = {lane_u[l][U_BITS-1:TILE_SHIFT] + store_offset, lane_u[l][TILE_SHIFT-1:0]};
+      column_sum[l]   = {1'b0, lane_u[l][U_BITS-1:TILE_SHIFT]} + {1'b0, store_offset};
+      column_wrap[l]  = {1'b0, lane_u[l][U_BITS-1:TILE_SHIFT]} + store_wrap;
+      store_u[l]      = {column_wrap[l][COLUMN_BITS] ? column_sum[l][COLUMN_BITS-1:0] : column_wrap[l][COLUMN_BITS-1:0],
+                         lane_u[l][TILE_SHIFT-1:0]};
       lookup_entry[l] = {store_u[l][U_BITS-1:TILE_SHIFT], lane_v[l][ROW_SELECT]};
       lookup_band[l]  = table_band[lookup_entry[l]];
       lookup_slot[l]  = table_slot[lookup_entry[l]];

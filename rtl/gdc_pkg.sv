@@ -78,6 +78,7 @@ package gdc_pkg;
     logic [11:0] fill;
     logic [5:0]  out_tcols;
     logic [9:0]  out_bands;
+    logic [5:0]  store_offset;
   } descriptor_t;
 
   typedef enum logic {
@@ -98,5 +99,22 @@ package gdc_pkg;
     logic [COLUMN_BITS-1:0] tcol;
     logic                   slot;
   } release_message_t;
+
+  // --------------------------------------------------------------------------
+  // Store columns, modulo the 40 of the output banks
+  // --------------------------------------------------------------------------
+
+  function automatic logic [COLUMN_BITS-1:0] store_sum(input logic [COLUMN_BITS-1:0] column,
+                                                      input logic [COLUMN_BITS-1:0] offset);
+    logic [COLUMN_BITS:0] sum;
+    sum = {1'b0, column} + {1'b0, offset};
+    return (sum >= (COLUMN_BITS+1)'(TILE_COLUMNS)) ? COLUMN_BITS'(sum - (COLUMN_BITS+1)'(TILE_COLUMNS))
+                                                     : COLUMN_BITS'(sum);
+  endfunction
+
+  function automatic logic [COLUMN_BITS-1:0] store_difference(input logic [COLUMN_BITS-1:0] store,
+                                                             input logic [COLUMN_BITS-1:0] offset);
+    return (store >= offset) ? store - offset : store + COLUMN_BITS'(TILE_COLUMNS) - offset;
+  endfunction
 
 endpackage

@@ -361,6 +361,7 @@ module gdc_top
   // --------------------------------------------------------------------------
 
   logic [COLUMN_BITS-1:0]               store_offset;
+  logic [COLUMN_BITS:0]                 store_wrap;
   logic [ENTRIES-1:0]                   slot_map_valid;
   logic [ENTRIES-1:0]                   slot_map_slot;
   logic [ENTRIES*BAND_BITS-1:0]         slot_map_band;
@@ -391,6 +392,7 @@ module gdc_top
     .lane_frame_end     (lane_frame_end[0]),
     .lane_busy          (lane_busy[0]),
     .store_offset       (store_offset),
+    .store_wrap         (store_wrap),
     .slot_map_valid     (slot_map_valid),
     .slot_map_slot      (slot_map_slot),
     .slot_map_band      (slot_map_band),
@@ -461,6 +463,7 @@ module gdc_top
     .table_enable          (table_enable),
     .tile_busy             (tile_busy),
     .store_offset          (store_offset),
+    .store_wrap            (store_wrap),
     .slot_map_valid        (slot_map_valid),
     .slot_map_slot         (slot_map_slot),
     .slot_map_band         (slot_map_band),

@@ -31,6 +31,7 @@ module tile_ctrl
 
   // store columns and slot map
   output logic [COLUMN_BITS-1:0]                  store_offset,
+  output logic [COLUMN_BITS:0]                    store_wrap,
   output logic [TILE_COLUMNS*SLOTS-1:0]           slot_map_valid,
   output logic [TILE_COLUMNS*SLOTS-1:0]           slot_map_slot,
   output logic [TILE_COLUMNS*SLOTS*BAND_BITS-1:0] slot_map_band,
@@ -289,6 +290,7 @@ module tile_ctrl
   assign frame_descriptor.fill       = active_settings.fill;
   assign frame_descriptor.out_tcols  = active_settings.out_tcols;
   assign frame_descriptor.out_bands  = active_settings.out_bands;
+  assign frame_descriptor.store_offset = next_offset_q;
 
   // Descriptor under the new tag
   always_ff @(posedge clk_table) begin
@@ -297,16 +299,21 @@ module tile_ctrl
     end
   end
 
-  // Frames of odd tag keep tile column t in store column t + 40 - OUT_TCOLS,
-  // so two frames of at most 20 tile columns never share a slot. The switch
-  // comes after the previous frame's last write.
+  // Each frame's store columns start where the previous frame's ended, modulo
+  // 40, so a frame shares store columns with the one before only when the two
+  // have more than 40 tile columns together, and then only its highest tile
+  // columns, which rows 1 and 2 reach last. The switch comes after the
+  // previous frame's last write.
   logic [COLUMN_BITS-1:0] store_offset_q;
+  logic [COLUMN_BITS-1:0] next_offset_q;
 
   always_ff @(posedge clk_table) begin
     if (!core_rst_n) begin
       store_offset_q <= '0;
+      next_offset_q  <= '0;
     end else if (switch_apply) begin
-      store_offset_q <= frame_tag_q ? '0 : COLUMN_BITS'(TILE_COLUMNS) - active_settings.out_tcols;
+      store_offset_q <= next_offset_q;
+      next_offset_q  <= store_sum(next_offset_q, active_settings.out_tcols);
     end
   end
 
@@ -635,14 +642,15 @@ module tile_ctrl
     endcase
   end
 
-  // Retries name store columns already, and a column below 0 stays unmatched
+  // Retries name store columns already. A tile column outside the frame
+  // stays unmatched, since its store column can be one of another frame.
   always_comb begin
     if (cursor_state_q == CURSOR_DRAIN) begin
       target_index = {1'b0, retry_column_q};
-    end else if (target_column[COLUMN_BITS]) begin
-      target_index = target_column;
+    end else if (target_column >= {1'b0, column_count}) begin
+      target_index = '1;
     end else begin
-      target_index = target_column + {1'b0, store_offset_q};
+      target_index = {1'b0, store_sum(target_column[COLUMN_BITS-1:0], store_offset_q)};
     end
   end
 
@@ -748,7 +756,7 @@ module tile_ctrl
 
   // A retry entry carries the column's stored band and the bands it lacks
   assign emit_push           = emit || retry_take;
-  assign emit_new.column     = retry_enable ? retry_column_q : cursor_column_q + store_offset_q;
+  assign emit_new.column     = retry_enable ? retry_column_q : store_sum(cursor_column_q, store_offset_q);
   assign emit_new.band       = retry_enable ? target_read : cursor_band_q;
   assign emit_new.complete   = emit_complete;
   assign emit_new.need_first = retry_enable ? retry_short_band : first_margin_q[MARGIN_MSB] && cursor_below_end_q;
@@ -998,8 +1006,8 @@ module tile_ctrl
   logic [COLUMN_BITS-1:0] settled_store;
   logic [COLUMN_BITS-1:0] head_column;
 
-  assign settled_store = settled_columns_q + store_offset_q;
-  assign head_column   = head.column - store_offset_q;
+  assign settled_store = store_sum(settled_columns_q, store_offset_q);
+  assign head_column   = store_difference(head.column, store_offset_q);
 
   always_comb begin
     settled_short = 1'b0;
@@ -1514,6 +1522,7 @@ module tile_ctrl
   end
 
   assign store_offset = store_offset_q;
+  assign store_wrap   = {1'b0, store_offset_q} - (COLUMN_BITS+1)'(TILE_COLUMNS);
 
   // --------------------------------------------------------------------------
   // Status

@@ -110,14 +110,12 @@ module tile_drain
     end
   end
 
-  // A message of odd tag names store column t + 40 - OUT_TCOLS. The tile
-  // column goes on to the tables and the address, the store column to the
-  // bank reads and the release.
+  // A tile message names a store column. The tile column goes on to the
+  // tables and the address, the store column to the bank reads and the
+  // release.
   always_comb begin
-    message_in = tile_message;
-    if (tile_message.frame_tag) begin
-      message_in.tcol = tile_message.tcol + tile_message.descriptor.out_tcols - COLUMN_BITS'(TILE_COLUMNS);
-    end
+    message_in      = tile_message;
+    message_in.tcol = store_difference(tile_message.tcol, tile_message.descriptor.store_offset);
   end
 
   always_ff @(posedge clk_drain) begin

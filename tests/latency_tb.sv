@@ -192,8 +192,10 @@ module latency_tb;
   int     latency_max = 0;
   int     histogram[int];
 
-  // Tag of the frame in flight, 1 for the first frame after the reset
-  bit     frame_tag   = 0;
+  // Store column of tile column 0 in the frame in flight and in the next,
+  // starting at 0 after the reset
+  int     frame_offset = 0;
+  int     next_offset  = 0;
 
   always @(posedge dut.clk_core) cycle++;
 
@@ -208,8 +210,9 @@ module latency_tb;
       if (dut.u_isp_rx.start === 1'b1 && dut.u_isp_rx.cut !== 1'b1) begin
         row       = 0;
         beat      = 0;
-        taken     = 1;
-        frame_tag = !frame_tag;
+        taken        = 1;
+        frame_offset = next_offset;
+        next_offset  = (next_offset + int'(set.out_tcols)) % MAX_TCOLS;
       end else if (dut.u_isp_rx.keep === 1'b1) begin
         row   = int'(dut.u_isp_rx.row_count_q);
         beat  = int'(dut.u_isp_rx.beat_count_q);
@@ -227,10 +230,10 @@ module latency_tb;
       end
     end
 
-    // The macro and address bits 6:4 give the store column, which is the
-    // tile column in frames of even tag and lies 40 - OUT_TCOLS above it in
-    // frames of odd tag. The rest of the address holds the slot, the row in
-    // the band and the half of the tile, and the mask selects the pixel.
+    // The macro and address bits 6:4 give the store column, which lies the
+    // frame's offset above the tile column, modulo 40. The rest of the
+    // address holds the slot, the row in the band and the half of the tile,
+    // and the mask selects the pixel.
     for (int bank = 0; bank < 4; bank++) begin
       if (dut.u_bank_xbar.write_from_lane[bank] === 1'b1) begin
         logic [6:0]  address;
@@ -255,7 +258,7 @@ module latency_tb;
         end
         value        = (pixel < 0) ? -1 : int'(64'(dut.u_bank_xbar.bank_wr_data[bank]) >> (12 * pixel)) & 12'hFFF;
         store_column = 8 * macro + int'(address[6:4]);
-        column       = frame_tag ? store_column - (MAX_TCOLS - int'(set.out_tcols)) : store_column;
+        column       = (store_column - frame_offset + MAX_TCOLS) % MAX_TCOLS;
         u            = TILE_WIDTH * column + 16 * int'(address[0]) + 4 * pixel + bank;
         row          = int'(address[2:1]);
         found        = -1;
