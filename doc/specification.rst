@@ -214,8 +214,8 @@ column c is stored at
     address = 16 (c mod 8) + 8 s + 2 (v mod 4) + ((u div 16) mod 2)
     lane    = (u div 4) mod 4
 
-Two consecutive frames of N1 and N2 tile columns share N1 + N2 - 40 store columns, if that is positive, so two frames
-of at most 20 tile columns each use separate slots. The shared store columns hold the highest tile columns of the new
+Two consecutive frames of N1 and N2 tile columns share N1 + N2 - 40 store columns, if that is positive, so two
+consecutive frames of at most 20 tile columns each use separate slots. The shared store columns hold the highest tile columns of the new
 frame and the lowest of the frame before. At a frame change the ending frame's last bands still hold their slots, so
 the next frame's first bands find free slots in every store column that the two frames do not share, and rows 1 and
 2 reach the shared ones last.
@@ -312,11 +312,12 @@ Lane writes look up the slot of band V div 4 among the filling slots of the stor
 write that finds no slot is dropped and sets the sticky ``SLOT_MISS`` event; the allocation rule above excludes it.
 
 A done slot is handed to the fabric side (section 3.9), which reads it and then releases it. The done slots of short
-columns are handed over first, lowest store column first and no more of a column than it lacks, together with one
-done slot of each column whose two slots are both done. Short columns at a frame change lie among the shared store
-columns, whose order is that of the new frame's tile columns. The other done slots follow in store column order,
-upwards or downwards by the sign of S, which is the order in which their bands complete within a frame whose store
-columns do not pass from 39 to 0. A released slot is cleared: its 8 words in each of the 4 banks get their flags
+columns are handed over first, no more of a column than it lacks, together with one done slot of each column whose
+two slots are both done. The other done slots follow. The sender looks at the store columns in an order that starts
+at the store column of the current frame's tile column 0 and wraps from 39 to 0, so that it meets the current frame's
+tile columns in ascending order and then the previous frame's, also in ascending order. Short columns go lowest first
+in that order, and the other done slots lowest or highest first by the sign of S, which is the order in which their
+bands complete. A released slot is cleared: its 8 words in each of the 4 banks get their flags
 zeroed, in bank write cycles that no lane uses, and the slot is then free. After any reset every word of the 20 bank macros is cleared, one macro
 of each bank at a time (640 cycles), before the input accepts data.
 

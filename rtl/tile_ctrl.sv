@@ -67,6 +67,7 @@ module tile_ctrl
   localparam int MARGIN_BITS    = 33;
   localparam int MARGIN_MSB     = MARGIN_BITS - 1;
   localparam int GROUP_COLUMNS  = 8;
+  localparam int GROUPS         = TILE_COLUMNS / GROUP_COLUMNS;
   localparam int GROUP_BITS     = $clog2(GROUP_COLUMNS);
   localparam int SCAN_BITS      = 3;
   localparam int CLEAR_BITS     = MACRO_BITS + ADDRESS_BITS;
@@ -100,7 +101,7 @@ module tile_ctrl
 
   localparam logic [SCAN_BITS-1:0] SCAN_DECIDE = 3'd0;
   localparam logic [SCAN_BITS-1:0] SCAN_FIRST  = 3'd1;
-  localparam logic [SCAN_BITS-1:0] SCAN_LAST   = 3'd6;
+  localparam logic [SCAN_BITS-1:0] SCAN_LAST   = 3'd7;
 
   // --------------------------------------------------------------------------
   // Always-on event capture and table clock enable
@@ -1122,17 +1123,46 @@ module tile_ctrl
     end
   end
 
-  // Group g is read in count g + 1 and judged in g + 2. Count 0 reads no
-  // group, so a slot marked then is seen as draining by the next round.
-  assign group_load = scan_count_q - 1'b1;
+  // A round starts at the store column of the current frame's tile column 0
+  // and wraps, so that the frame's tile columns, and the previous frame's
+  // after them, are met in ascending order. Step k reads group start + k,
+  // mod 5, in count k + 1 and judges it in k + 2, and step 5 reads the start
+  // group again for its columns below the start. Count 0 reads no group, so
+  // a slot marked then is seen as draining by the next round.
+  logic [COLUMN_BITS-1:0]   scan_offset_q;
+  logic [SCAN_BITS-1:0]     scan_step;
+  logic [SCAN_BITS:0]       group_sum;
+  logic [GROUP_COLUMNS-1:0] group_mask;
+
+  always_ff @(posedge clk_table) begin
+    if (scan_count_q == SCAN_DECIDE) begin
+      scan_offset_q <= store_offset_q;
+    end
+  end
+
+  assign scan_step  = scan_count_q - 1'b1;
+  assign group_sum  = {1'b0, scan_offset_q[COLUMN_BITS-1:GROUP_BITS]} + ((scan_step == 3'd5) ? 4'd0 : {1'b0, scan_step});
+  assign group_load = (group_sum >= 4'(GROUPS)) ? SCAN_BITS'(group_sum - 4'(GROUPS)) : SCAN_BITS'(group_sum);
   assign group_base = {group_load, GROUP_BITS'(0)};
+
+  always_comb begin
+    for (int j = 0; j < GROUP_COLUMNS; j++) begin
+      if (scan_step == 3'd0) begin
+        group_mask[j] = GROUP_BITS'(j) >= scan_offset_q[GROUP_BITS-1:0];
+      end else if (scan_step == 3'd5) begin
+        group_mask[j] = GROUP_BITS'(j) < scan_offset_q[GROUP_BITS-1:0];
+      end else begin
+        group_mask[j] = 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk_table) begin
     if (scan_load) begin
       group_index_q   <= group_load;
-      group_done0_q   <= column_done0[group_base +: GROUP_COLUMNS];
-      group_done1_q   <= column_done1[group_base +: GROUP_COLUMNS];
-      group_urgent_q  <= column_urgent[group_base +: GROUP_COLUMNS];
+      group_done0_q   <= column_done0[group_base +: GROUP_COLUMNS] & group_mask;
+      group_done1_q   <= column_done1[group_base +: GROUP_COLUMNS] & group_mask;
+      group_urgent_q  <= column_urgent[group_base +: GROUP_COLUMNS] & group_mask;
       group_tag0_q    <= column_tag0[group_base +: GROUP_COLUMNS];
       group_tag1_q    <= column_tag1[group_base +: GROUP_COLUMNS];
       group_pointer_q <= column_pointer[group_base +: GROUP_COLUMNS];
