@@ -286,20 +286,6 @@ module tile_ctrl
     end
   end
 
-  assign frame_descriptor.dst_base   = active_settings.dst_base;
-  assign frame_descriptor.dst_stride = active_settings.dst_stride;
-  assign frame_descriptor.fill       = active_settings.fill;
-  assign frame_descriptor.out_tcols  = active_settings.out_tcols;
-  assign frame_descriptor.out_bands  = active_settings.out_bands;
-  assign frame_descriptor.store_offset = next_offset_q;
-
-  // Descriptor under the new tag
-  always_ff @(posedge clk_table) begin
-    if (switch_apply) begin
-      descriptor_q[!frame_tag_q] <= frame_descriptor;
-    end
-  end
-
   // Each frame's store columns start where the previous frame's ended, modulo
   // 40, so a frame shares store columns with the one before only when the two
   // have more than 40 tile columns together, and then only its highest tile
@@ -315,6 +301,20 @@ module tile_ctrl
     end else if (switch_apply) begin
       store_offset_q <= next_offset_q;
       next_offset_q  <= store_sum(next_offset_q, active_settings.out_tcols);
+    end
+  end
+
+  assign frame_descriptor.dst_base     = active_settings.dst_base;
+  assign frame_descriptor.dst_stride   = active_settings.dst_stride;
+  assign frame_descriptor.fill         = active_settings.fill;
+  assign frame_descriptor.out_tcols    = active_settings.out_tcols;
+  assign frame_descriptor.out_bands    = active_settings.out_bands;
+  assign frame_descriptor.store_offset = next_offset_q;
+
+  // Descriptor under the new tag
+  always_ff @(posedge clk_table) begin
+    if (switch_apply) begin
+      descriptor_q[!frame_tag_q] <= frame_descriptor;
     end
   end
 
