@@ -17,8 +17,8 @@ module fakeregfile_128x64 (
   reg [63:0] mem [0:127];
   integer    word;
 
-  // Clock edges and enable pins, reported to the testbench package
-  // sram_observe_pkg, which is compiled ahead of this model.
+  // Clock edges, enable pins, reads and written flags, reported to the
+  // testbench package sram_observe_pkg, which is compiled ahead of this model.
   integer    slot;
 
   initial slot = sram_observe_pkg::index_of($sformatf("%m"));
@@ -27,11 +27,16 @@ module fakeregfile_128x64 (
     if (slot >= 0 && slot < 24) begin
       sram_observe_pkg::clock_edges[slot] = sram_observe_pkg::clock_edges[slot] + 1;
       if (ren_in === 1'b1) sram_observe_pkg::read_edges[slot] = sram_observe_pkg::read_edges[slot] + 1;
+      if (ren_in === 1'b1 && ^raddr_in !== 1'bx) sram_observe_pkg::note_read(slot, raddr_in);
     end
   end
 
   always @(posedge wclk) begin
-    if (slot >= 0 && slot < 24) sram_observe_pkg::clock_edges[slot] = sram_observe_pkg::clock_edges[slot] + 1;
+    if (slot >= 0 && slot < 24) begin
+      sram_observe_pkg::clock_edges[slot] = sram_observe_pkg::clock_edges[slot] + 1;
+      if (wen_in === 1'b1 && ^waddr_in !== 1'bx) sram_observe_pkg::note_write(slot, waddr_in, wdata_in, wmask_in);
+      else if (wen_in !== 1'b0) sram_observe_pkg::note_corrupt(slot);
+    end
   end
 
   always @(ren_in or wen_in) begin

@@ -218,12 +218,30 @@ module gdc_tb;
     end
   endfunction
 
+  // Only done slots are drained, and a filling slot with no written pixel is freed at once, so every slot read holds
+  // a written flag. A spurious slot would be drained as a tile of fill, which the output alone cannot tell from a
+  // fill tile.
+  function automatic void check_slot_reads();
+    int macro;
+
+    // A netlist whose macro names the model cannot place reports no read
+    if (u_memory.bursts > 0 && sram_observe_pkg::slot_reads == 0) fail("bench: bursts written but no slot read seen");
+
+    if (sram_observe_pkg::empty_slot_reads == 0) return;
+    macro = (sram_observe_pkg::empty_macro - 4) % 5;
+    fail($sformatf("%0d of %0d slot reads found no written pixel, the first at %0.1f ns in store column %0d slot %0d",
+                   sram_observe_pkg::empty_slot_reads, sram_observe_pkg::slot_reads, sram_observe_pkg::empty_time,
+                   8 * macro + sram_observe_pkg::empty_address / 16, (sram_observe_pkg::empty_address / 8) % 2));
+  endfunction
+
   task automatic finish_bench();
     int total;
     check_bank_reads();
+    check_slot_reads();
     total = errors + u_memory.errors + u_ahb.errors;
-    $display("summary: test %s seed %0d, %0d bursts, %0d responses, %0d beats accepted, %0d errors",
-             test_name, seed, u_memory.bursts, u_memory.responses, u_isp.beats_accepted, total);
+    $display("summary: test %s seed %0d, %0d bursts, %0d responses, %0d slot reads, %0d beats accepted, %0d errors",
+             test_name, seed, u_memory.bursts, u_memory.responses, sram_observe_pkg::slot_reads, u_isp.beats_accepted,
+             total);
     if (total == 0) $display("BENCH PASS");
     else            $display("BENCH FAIL");
     $finish;
@@ -915,6 +933,12 @@ module gdc_tb;
     wait_status(STATUS_PLL_LOCK, 1'b1, 20_000.0, "power-on lock");
     wait_status(STATUS_CORE_READY, 1'b1, 20_000.0, "power-on core ready");
     read_base  = sram_observe_pkg::read_edges;
+
+    // Slot reads counted from the first release
+    if (!reset_done) begin
+      sram_observe_pkg::slot_reads       = 0;
+      sram_observe_pkg::empty_slot_reads = 0;
+    end
     reset_done = 1;
   endtask
 
@@ -2003,18 +2027,20 @@ module gdc_tb;
     wait_frames_done(3, 200_000.0, "rotated");
     check_all_frames();
 
-    // The frames of changing width follow, the first of them with tag 0
-    test_store_columns(0);
+    // The frames of changing width follow. Three frames of 40 tile columns
+    // leave the store column offset at 0, as a reset does.
+    test_store_columns(0, 0);
   endtask
 
   // --------------------------------------------------------------------------
   // Test: store columns of back-to-back frames of changing width
   // --------------------------------------------------------------------------
 
-  // A frame of odd tag, as the first after the reset is, keeps tile column t in store column t + 40 - OUT_TCOLS, and
-  // a frame of even tag in store column t. These widths give consecutive frames no store column in common, some, or
-  // every column of the narrower frame, while the frame before still holds the slots of its last bands.
-  task automatic test_store_columns(input int first_tag);
+  // Each frame keeps tile column t in store column (t + offset) mod 40, and the next frame's offset is this one's
+  // plus its OUT_TCOLS. These widths give consecutive frames no store column in common, some, or every column of the
+  // narrower frame, while the frame before still holds the slots of its last bands, and several frames pass from
+  // store column 39 to 0.
+  task automatic test_store_columns(input bit fresh, input int first_offset);
     int          columns[9]  = '{15, 15, 40, 12, 26, 30, 40, 20, 21};
     real         rotation[3] = '{0.0, 2.0, -2.0};
     gdc_set_t    set[9];
@@ -2024,6 +2050,8 @@ module gdc_tb;
     logic [31:0] event_bits;
     bit          missed;
     int          done_before;
+    int          offset;
+    bit          used_before[MAX_TCOLS];
     for (int i = 0; i < 9; i++) begin
       int  width;
       real span_v;
@@ -2037,27 +2065,29 @@ module gdc_tb;
       end
     end
 
-    // Store columns of each frame and those it shares with the frame before
+    // Store columns of each frame, from its offset mod 40, and those it shares
+    // with the frame before
+    offset = first_offset;
     for (int i = 0; i < 9; i++) begin
-      int low, high, before_low, before_high, shared;
-      low  = ((first_tag + i) % 2 == 1) ? MAX_TCOLS - columns[i] : 0;
-      high = low + columns[i] - 1;
-      $display("note: frame %0d, %0d tile columns of %0d pixels in store columns %0d to %0d", i, columns[i], set[i].in_w,
-               low, high);
-      if (i == 0) continue;
-
-      before_low  = ((first_tag + i - 1) % 2 == 1) ? MAX_TCOLS - columns[i - 1] : 0;
-      before_high = before_low + columns[i - 1] - 1;
-      shared      = 0;
-      for (int c = low; c <= high; c++) if (c >= before_low && c <= before_high) shared++;
-      if (shared == 0)                                         shares[0]++;
-      else if (shared < columns[i] && shared < columns[i - 1]) shares[1]++;
-      else                                                     shares[2]++;
-      $display("note: frame %0d shares %0d store columns with frame %0d", i, shared, i - 1);
+      int shared;
+      bit used[MAX_TCOLS];
+      for (int k = 0; k < columns[i]; k++) used[(offset + k) % MAX_TCOLS] = 1;
+      $display("note: frame %0d, %0d tile columns of %0d pixels from store column %0d", i, columns[i], set[i].in_w,
+               offset);
+      if (i > 0) begin
+        shared = 0;
+        for (int c = 0; c < MAX_TCOLS; c++) if (used[c] && used_before[c]) shared++;
+        if (shared == 0)                                         shares[0]++;
+        else if (shared < columns[i] && shared < columns[i - 1]) shares[1]++;
+        else                                                     shares[2]++;
+        $display("note: frame %0d shares %0d store columns with frame %0d", i, shared, i - 1);
+      end
+      used_before = used;
+      offset      = (offset + columns[i]) % MAX_TCOLS;
     end
     if (shares[0] == 0 || shares[1] == 0 || shares[2] == 0) fail("bench: store column frames lack a kind of share");
 
-    if (first_tag == 1) power_on_reset();
+    if (fresh) power_on_reset();
     apply_set(set[0], "store columns set 0");
     wait_input_ready();
     done_before = frames_done;
@@ -2431,7 +2461,7 @@ module gdc_tb;
   initial begin #(0.001); if (test_name == "rotated")      begin test_rotated();       end_run(); end end
   initial begin #(0.001); if (test_name == "idle")         begin test_idle();          end_run(); end end
   initial begin #(0.001); if (test_name == "tall")         begin test_tall();          end_run(); end end
-  initial begin #(0.001); if (test_name == "store_columns") begin test_store_columns(1); end_run(); end end
+  initial begin #(0.001); if (test_name == "store_columns") begin test_store_columns(1, 0); end_run(); end end
 
   // Gate windows of clock_gate_tb, outside the sign-off list
   initial begin #(0.001); if (test_name == "gates")        begin test_gates();         end_run(); end end
