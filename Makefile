@@ -398,9 +398,9 @@ SUSTAINED_RUNS   ?= sustained_plus2 sustained_minus2 sustained_small
 SUSTAINED_FILES  := $(MODEL_FILES) tb/gdc_model_pkg.sv $(RTL_FILES) $(CELL_MODELS) tb/gdc_tb_isp.sv \
                     tb/gdc_tb_axi_memory.sv tb/gdc_tb_ahb_master.sv tb/gdc_tb.sv tests/sustained_tb.sv
 
-# One step past the ready limit at a frame change (7 of 8 edges), where
-# row 2 of the second frame at -2 degrees waits for the pass of row 0
-LIMIT_FABRIC     ?= +axi_b_latency=24 +axi_aw_period=8 +axi_aw_high=7 +axi_w_period=8 +axi_w_high=7 +expect_stall=1
+# One step past the limit of bursts in flight at latency 24 (4 against 5),
+# where row 2 of the second frame at -2 degrees stalls
+LIMIT_FABRIC     ?= +axi_b_latency=24 +axi_outstanding=4 +expect_stall=1
 LIMIT_RUNS       ?= sustained_minus2
 
 # The 0.70 runs again with wready on 1 of 4 edges, where row 1 overtakes the
@@ -408,9 +408,12 @@ LIMIT_RUNS       ?= sustained_minus2
 BOUND_FABRIC     ?= +axi_b_latency=24 +axi_w_period=4 +axi_w_high=1 +expect_stall=1
 BOUND_RUNS       ?= sustained_plus2 sustained_minus2
 
-# Rows of 256 pixels with an ideal slave. These stall at the frame changes
-# and within frames, and stay in as a listed miss.
-NARROW_FRAMES    ?= +in_w=256 +rows=40
+# Narrower rows, 6 to 40 tile columns, with an ideal slave, and three widths
+# with the loaded fabric above. The 512-pixel run at +2 degrees stalls with
+# either fabric, and the loaded runs at 384 and 512 pixels at +2 degrees and
+# 1,792 at -2 degrees stall; they stay in as a listed miss.
+NARROW_WIDTHS    ?= 256 512 1024 1536 1792
+NARROW_LOADED    ?= 384 512 1792
 NARROW_RUNS      ?= sustained_plus2 sustained_minus2
 
 bench-sustained:
@@ -431,10 +434,19 @@ bench-sustained:
 	  echo "$$run, slow data channel:"; grep -h -e '^ERROR' $(CHECKS)/$$run.bound.log; \
 	  grep -q '^BENCH PASS' $(CHECKS)/$$run.bound.log || { echo "$$run, slow data channel: BENCH FAIL"; status=1; }; \
 	done; \
-	for run in $(NARROW_RUNS); do \
-	  $(call simulate,sustained_tb,$(SUSTAINED_FILES) +test=$$run +pll_lock_ns=200 $(NARROW_FRAMES),$(CHECKS)/$$run.narrow.log); \
-	  echo "$$run, 256-pixel rows:"; grep -h -e '^FIGURE' -e '^ERROR' -e 'fewest spare cycles at a frame change in row' $(CHECKS)/$$run.narrow.log; \
-	  grep -q '^BENCH PASS' $(CHECKS)/$$run.narrow.log || { echo "$$run, 256-pixel rows: BENCH FAIL"; status=1; }; \
+	for width in $(NARROW_WIDTHS); do \
+	  for run in $(NARROW_RUNS); do \
+	    $(call simulate,sustained_tb,$(SUSTAINED_FILES) +test=$$run +pll_lock_ns=200 +in_w=$$width,$(CHECKS)/$$run.$$width.log); \
+	    echo "$$run, $$width-pixel rows:"; grep -h -e '^FIGURE' -e '^ERROR' -e 'fewest spare cycles at a frame change in row' $(CHECKS)/$$run.$$width.log; \
+	    grep -q '^BENCH PASS' $(CHECKS)/$$run.$$width.log || { echo "$$run, $$width-pixel rows: BENCH FAIL"; status=1; }; \
+	  done; \
+	done; \
+	for width in $(NARROW_LOADED); do \
+	  for run in $(NARROW_RUNS); do \
+	    $(call simulate,sustained_tb,$(SUSTAINED_FILES) +test=$$run +pll_lock_ns=200 +in_w=$$width $(SUSTAINED_FABRIC),$(CHECKS)/$$run.$$width.loaded.log); \
+	    echo "$$run, $$width-pixel rows, loaded:"; grep -h -e '^FIGURE' -e '^ERROR' -e 'fewest spare cycles at a frame change in row' $(CHECKS)/$$run.$$width.loaded.log; \
+	    grep -q '^BENCH PASS' $(CHECKS)/$$run.$$width.loaded.log || { echo "$$run, $$width-pixel rows, loaded: BENCH FAIL"; status=1; }; \
+	  done; \
 	done; \
 	exit $$status
 

@@ -305,8 +305,9 @@ and what was done with them are listed below.
        handed over first, lowest store column first, ahead of the shared columns that its row 1 reaches first
        (1,024-pixel rows: about 7 tiles, 220 core cycles, before store column 17).
      - minor
-     - None. With both changes no sustained run stalls at any row width from 256 to 2,048 pixels with an ideal
-       slave, and the fabric limits of the interface document were measured again with this order.
+     - Runs then found stalls with an ideal slave at 960 and 1,152 pixels in frames of odd tag. The store columns
+       were changed to start where the previous frame's ended (amendment below), so that the shared columns hold
+       the new frame's highest tile columns.
      - ``make bench-sustained`` (verification document, section 3.2).
    * - G2
      - The pass of row 1 now sweeps downwards, so every later pass runs in the opposite direction to before,
@@ -344,3 +345,47 @@ and what was done with them are listed below.
      - The offset follows the tag that the frame's messages carry and is loaded only at the settings switch, which
        waits for the ending frame's last write (specification, section 3.7).
      - The ``store_columns`` run and the sustained runs.
+
+The amendment placed each frame's store columns where the previous frame's ended, mod 40, and carried the offset in
+the descriptor. It was reviewed in the same way by another reader, with the earlier proposal, this section and the
+amendment. Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - When the shared store columns pass from 39 to 0, the sender, which looked at store columns from 0 up, met
+       the new frame's highest tile columns ahead of those that rows 1 and 2 reach first (1,536-pixel rows, offsets
+       34 and 28: 22 columns ahead of tile column 6).
+     - serious
+     - Each round of the sender starts at the store column of the current frame's tile column 0 and wraps, so it
+       meets the current frame's tile columns and then the previous frame's in ascending order (specification,
+       section 3.8).
+     - ``make bench-sustained``, and widths from 256 to 2,048 pixels in steps of 64 (run record
+       ``28_store_columns``), where the stalls at 1,600 and 1,664 pixels went away.
+   * - H2
+     - The crossbar's add of the offset ahead of the slot lookup, with its wrap at 40, was estimated at five to six
+       gate levels against about 170 ps of setup slack on that path.
+     - serious
+     - None in the RTL. The sum and the sum less 40 are formed in parallel, and the routed block met timing with
+       them.
+     - Sign-off's ``slack`` (run record ``28_store_columns``).
+   * - H3
+     - A frame of 40 tile columns after a narrower frame has an offset other than 0 and passes from store column 39
+       to 0, so "frames of 40 tile columns are placed as before" was wrong.
+     - minor
+     - The claim was dropped. The sender's order of H1 makes the pass from 39 to 0 harmless for the order.
+     - The ``rotated`` run's frames of changing width. The fabric limits were measured after a reset only.
+   * - H4
+     - Two frames of at most 20 tile columns with a 2-row frame, or a frame cut after its switch, between them share
+       store columns, as before the change.
+     - minor
+     - The specification says "consecutive frames" (section 3.7). The case is no worse than before the change.
+     - Not run as a timed case.
+

@@ -61,10 +61,10 @@ The stream follows AXI4-Stream. A beat is transferred on a rising edge of ``isp_
 beat of a frame carries ``s_axis_tuser``.
 
 ``s_axis_tready`` is low while either domain is in reset, until every tile slot has been cleared after a reset, and
-while the tile controller has not yet given the row two ahead of its last pass the slots that it needs. Within row 1
-it is low while the next beat can reach a tile column that the first pass of the frame has not yet settled (section
-3.8 of the specification). In normal frames of 2,048-pixel rows, back to back and without blanking, it stays high
-within the fabric conditions of section 3. Narrower rows stall the input at the corners of the transform range.
+while the tile controller has not yet given the row two ahead of its last pass the slots that it needs. Within rows
+1 and 2 it is low while the next beat can reach a tile column that the pass of row -1 or row 0 of the frame has not
+yet settled (section 3.8 of the specification). In normal frames, back to back and without blanking, it stays high
+within the fabric conditions of section 3, at every row width that the runs of that section cover.
 
 Once ready after a reset, the block accepts and discards beats until one carries ``s_axis_tuser``, so a source that
 cannot withdraw a beat is never stalled by a reset. A beat with ``s_axis_tuser`` in the middle of a frame ends that
@@ -90,78 +90,82 @@ issued, waits for its responses, and only then drops its pending tiles. ``fabric
 rest of the fabric side, and its valid outputs fall at once. ``m_axi_bready`` is high whenever the fabric side is out
 of reset.
 
-The drain has the least margin at a frame change, from the last beat of a frame to the first beat of the next
-frame's row 2. There every open band of the ending frame completes at once, and the next frame's passes of rows -1
-and 0 need a slot in most tile columns, which the drain frees one tile at a time. Row 1 is admitted beat by beat
-behind the settled tile columns (section 3.8 of the specification) and keeps more margin than row 2, which waits for
-the whole pass of row 0.
+The drain has the least margin at a frame change, from the last beat of a frame to the first beats of the next
+frame's rows 1 and 2. There every open band of the ending frame completes at once, and the next frame's passes of
+rows -1 and 0 need a slot in every tile column whose store column the two frames share (section 3.7 of the
+specification), which the drain frees one tile at a time. Rows 1 and 2 are admitted beat by beat behind the settled
+tile columns of those passes (section 3.8 of the specification).
 
-The conditions below keep the sustained runs at magnification 0.70 and +-2 degrees (verification document, section
-3.2) and the ``rotated`` run as fast as with an ideal slave, which is always ready and answers at once. Each condition
-was varied alone with the others ideal. The latency counts fabric cycles from the edge that completes a burst (its
-address and last data beat) to the one at which ``m_axi_bvalid`` rises. The ready share is that of edges with both
-``m_axi_awready`` and ``m_axi_wready`` high, taken from the steps 1 of 2, 2 of 3, 3 of 4, 5 of 6, 7 of 8, 11 of 12,
-15 of 16 and 31 of 32. A limit on bursts accepted and not yet answered matters only together with the latency, so it
-is given for three latencies.
+The conditions below keep the sustained runs at magnification 0.70 and +-2 degrees with 2,048-pixel rows
+(verification document, section 3.2) and the ``rotated`` frames as fast as with an ideal slave, which is always ready
+and answers at once. Each condition was varied alone with the others ideal. The latency counts fabric cycles from the
+edge that completes a burst (its address and last data beat) to the one at which ``m_axi_bvalid`` rises. The ready
+share is that of edges with both ``m_axi_awready`` and ``m_axi_wready`` high, taken from the steps 1 of 2, 2 of 3,
+3 of 4, 5 of 6, 7 of 8, 11 of 12, 15 of 16 and 31 of 32, with both channels ready on the same edges. A limit on bursts
+accepted and not yet answered matters only together with the latency, so it is given for three latencies.
 
 ==============================================  ====================  ====================
 Fabric condition                                At a frame change     Elsewhere
 ==============================================  ====================  ====================
-Write response latency (fabric cycles)          24 or less            36 or less
-Share of edges with both ready signals high     11 of 12              2 of 3
-Bursts not yet answered, at latency 8           3                     2
-Bursts not yet answered, at latency 16          4                     3
-Bursts not yet answered, at latency 24          6                     5
+Write response latency (fabric cycles)          36 or less            30 or less
+Share of edges with both ready signals high     3 of 4                5 of 6
+Bursts not yet answered, at latency 8           2                     2
+Bursts not yet answered, at latency 16          4                     4
+Bursts not yet answered, at latency 24          5                     6
 ==============================================  ====================  ====================
 
 One step beyond each limit stalled the input. The table below gives the fewest spare core cycles at each limit and
-the stall one step beyond it, over the three runs, with the run that decides it.
+the stall one step beyond it, with the run that decides it. Every limit of the column "elsewhere" is set by row 3 or
+4 of the next frame, which waits for the pass of row 1 just after the frame change.
 
-==============================  ===============  ==================  ==========================  ==================
-Condition                       Limit            Spare at the limit  One step beyond             Stall
-==============================  ===============  ==================  ==========================  ==================
-Latency, frame change           24               41 (-2 degrees)     26                          2 (-2 degrees)
-Latency, elsewhere              36               46 (-2 degrees)     40                          1,163 (+2 degrees)
-Ready share, frame change       11 of 12         23 (-2 degrees)     7 of 8                      20 (+-2 degrees)
-Ready share, elsewhere          2 of 3           29 (-2 degrees)     1 of 2                      21,822 (-2 degrees)
-Bursts at latency 8, change     3                94 (+2 degrees)     2                           89 (-2 degrees)
-Bursts at latency 16, change    4                16 (-2 degrees)     3                           318 (+2 degrees)
-Bursts at latency 24, change    6                28 (-2 degrees)     5                           151 (+2 degrees)
-==============================  ===============  ==================  ==========================  ==================
+==============================  ===============  ==================  ==========================  ===================
+Condition                       Limit            Spare at the limit  One step beyond             Stall, ready drops
+==============================  ===============  ==================  ==========================  ===================
+Latency, frame change           36               5 (-2 degrees)      37                          16, 364 (-2)
+Latency, elsewhere              30               7 (-2 degrees)      31                          30, 30 (-2)
+Ready share, frame change       3 of 4           26 (-2 degrees)     2 of 3                      50, 517 (-2)
+Ready share, elsewhere          5 of 6           42 (+2 degrees)     3 of 4                      95, 159 (-2)
+Bursts at latency 8             2                22 (-2 degrees)     1                           36,789, 53,689 (-2)
+Bursts at latency 16            4                159 (-2 degrees)    3                           231, 342 (+2)
+Bursts at latency 24, change    5                80 (-2 degrees)     4                           95, 3,424 (-2)
+Bursts at latency 24, elsewhere 6                181 (-2 degrees)    5                           34, 34 (-2)
+==============================  ===============  ==================  ==========================  ===================
 
-The ``rotated`` run keeps more margin than the 0.70 runs and sets none of these limits. The ``sustained_small`` run
-never stalled, up to latency 100, ready on 1 of 2 edges, or 1 burst in flight at latency 24. Conditions within
-every limit can add up, so a combination must be run as a whole. Latency 24 with ready on 11 of 12 edges, the make
-target's set, left 53 spare cycles at +2 degrees, 25 at -2 degrees and 122 in ``rotated``.
+The ``sustained_small`` run never stalled, up to latency 40, ready on 1 of 2 edges, or 1 burst in flight at latency
+24. These limits were measured on the RTL of commit 137d47a, the ``rotated`` frames on that of commit da12e52, where
+they kept more margin than the 0.70 runs and set none of the limits. Conditions within every limit can add up, so a
+combination must be run as a whole. Latency 24 with both ready signals on 11 of 12 edges, the make target's set,
+left 174 spare cycles at +2 degrees and 180 at -2 degrees, the fewest over the frame changes and the rows.
 
-Rows narrower than 2,048 pixels can stall the input at magnification 0.70 and +-2 degrees even with an ideal slave.
-A row takes ``IN_W`` / 4 core cycles, so narrow rows leave the drain fewer cycles to free the slots that the passes
-of rows -1 and 0 need. This cause was not traced. The fewest spare cycles with an ideal slave, in frames of 40 rows,
-are given below (negative is a stall).
+Narrower rows give the drain fewer cycles between a frame's end and the first rows of the next, and consecutive
+frames of more than 40 tile columns together share store columns (section 3.7 of the specification). The fewest
+spare cycles, in three frames of 80 rows each at magnification 0.70 and +2 / -2 degrees, are given below for an ideal
+slave and for the make target's set (latency 24, both ready signals on 11 of 12 edges). A negative figure is a
+stall, and a stall of N edges reads 1 - N.
 
-=========  ======================  ======================  ======================  =====================
-``IN_W``   Row 1, +2 / -2 degrees  Row 2, +2 / -2 degrees  Other rows, +2 / -2     Ready drops, +2 / -2
-=========  ======================  ======================  ======================  =====================
-256        -52 / -62               -106 / -8               18 / -28                320 / 173
-512        -18 / -17               -161 / -126             24 / -61                318 / 317
-1,024      103 / 111               -125 / -61              59 / -6                 220 / 107
-1,536      213 / 204               -79 / -18               93 / 60                 111 / 19
-1,792      265 / 247               -31 / -30               157 / 96                61 / 58
-1,824      270 / 283               -21 / -12               152 / 87                43 / 13
-1,856      293 / 256               -5 / 1                  166 / 116               6 / 0
-1,888      296 / 285               13 / 44                 160 / 106               0 / 0
-1,920      306 / 304               30 / 32                 191 / 130               0 / 0
-1,984      329 / 304               56 / 94                 207 / 140               0 / 0
-2,016      339 / 331               76 / 90                 214 / 181               0 / 0
-2,048      349 / 305               85 / 94                 213 / 159               0 / 0
-=========  ======================  ======================  ======================  =====================
+=========  ============  =====================  =====================  =====================  =====================
+``IN_W``   Tile grid     Row 1, ideal           Row 2, ideal           Other rows, ideal      Loaded set: fewest
+                                                                                              spare, +2 / -2
+=========  ============  =====================  =====================  =====================  =====================
+256        6 x 16        32 / 30                36 / 34                18 / 17                11 / 14
+384        9 x 17        64 / 60                68 / 64                26 / 38                -47 / 38
+512        12 x 18       96 / 90                100 / 94               -4 / 62                -31 / 62
+576        13 x 18       112 / 106              116 / 110              73 / 72                -9 / 72
+768        17 x 19       160 / 150              164 / 154              109 / 109              33 / 109
+1,024      23 x 21       224 / 212              228 / 216              28 / 154               15 / 154
+1,280      28 x 22       268 / 233              292 / 275              93 / 188               59 / 126
+1,536      34 x 24       313 / 271              233 / 280              91 / 128               67 / 103
+1,792      40 x 26       295 / 255              187 / 148              127 / 95               35 / -13
+2,048      40 x 27       358 / 314              314 / 248              191 / 221              174 / 180
+=========  ============  =====================  =====================  =====================  =====================
 
-With an ideal slave, rows of 1,856 pixels and narrower stalled, by up to 161 core cycles at a frame change (row 2)
-and 61 within a frame, and rows of 1,888 pixels and wider did not. Frames of 80 rows at 256 and 512 pixels gave the
-same stalls as frames of 40 rows. The throughput of the 256-pixel runs was 4,070 and 4,147 Mpixel/s. At magnification
-0.1251 and 256-pixel rows the input never stalled (30 spare cycles). The fabric limits above were measured with
-2,048-pixel rows only. Between 1,888 and 2,016 pixels an ideal slave leaves 13 to 94 spare cycles at a frame change,
-so the limits there are tighter and were not measured.
+Widths from 256 to 2,048 pixels in steps of 64 were run. With an ideal slave only one of them stalled: 5 core
+cycles in row 6 after a frame change at 512 pixels and +2 degrees. With the loaded set, rows of 384, 448, 512 and 576
+pixels at +2 degrees stall once after a frame change, by up to 48 cycles in row 6, and rows of 1,792 pixels at -2
+degrees by 21 cycles in rows 3 and 4 (4,231 to 4,240 Mpixel/s). There the drain, which writes a tile every 17.5
+fabric cycles at 11 of 12 ready edges, is still writing the ending frame's last bands when the new frame's top bands,
+which hold few pixels and complete within its first rows, are done, and a tile column whose two slots hold a done
+and a filling band waits for the next. The fabric limits of the first table were measured with 2,048-pixel rows only.
 
 4 AHB-Lite slave
 ================

@@ -19,7 +19,7 @@ File                               Contents
 ``tb/gdc_model_pkg.sv``            Reference model, register map and input image generator
 ``rtl/files.f``                    The RTL
 ``models/pll_core.v``              PLL behavioral model
-``tb/sram_observe_pkg.sv``         Clock edges and enable pins of the 24 register files
+``tb/sram_observe_pkg.sv``         Clock edges, enable pins, reads and written flags of the 24 register files
 ``models/fakeregfile_128x64.v``    SRAM behavioral model
 kit cell models                    The clock gate, inverter and AND-OR cells, from the platform's Verilog library
 ``tb/gdc_tb_isp.sv``               ISP stream source
@@ -222,8 +222,11 @@ The runs are listed below. Each is started with ``+test=NAME``, ``+seed=N`` wher
    * - ``rotated``
      - Three back-to-back frames of 2,048 x 80 pixels at magnification 0.625 and 2 degrees, each committed in
        the frame before. The 40 x 24 tile grid drains in about 75% of a frame's input time. ``s_axis_tready``
-       never drops. Every pixel bit-exact.
-     - S3
+       never drops. Then nine back-to-back frames of 6 rows at magnification 0.70 and 0, +2 and -2 degrees in turn,
+       with 15, 15, 40, 12, 26, 30, 40, 20 and 21 tile columns, so that consecutive frames share no store column,
+       some, or every one of the narrower frame (specification, section 3.7). ``SLOT_MISS``, ``BANK_CONFLICT`` and
+       ``STREAM_ERROR`` stay clear. Every pixel bit-exact.
+     - S3, G5, G6
      - ``cycles``
    * - ``idle``
      - One frame of 2,048 x 16 pixels at magnification 0.50 and 1.5 degrees with fill-only bands above and below
@@ -245,6 +248,9 @@ The runs are listed below. Each is started with ``+test=NAME``, ``+seed=N`` wher
 
 At the end of every run the register file model's read counts (``sram_observe_pkg``) must be equal for each macro
 index across the four banks, since the drain reads every tile row from the same macro of all four banks at once.
+Every read of a slot's first word must also find at least one written flag in the slot's 8 words of the 4 banks, since
+only done slots, which hold written pixels, are drained (specification, section 3.8), and a run that writes bursts
+must see at least one such read.
 
 3.1 Clock gates
 ---------------
@@ -318,14 +324,14 @@ beat             idle, quiet and commit edge counts     watchdog (no frame start
 ------------------
 
 ``make bench-sustained`` runs the three sustained runs below with the simulator, through ``tests/sustained_tb.sv``,
-which instantiates ``gdc_tb`` and reads the tile controller's row limit. They are too long for the sign-off list and
-stay outside it. Each streams three frames of 2,048-pixel rows back to back, with no blanking and each set committed
-in the frame before, and checks every pixel. A run fails if ``s_axis_tready`` drops, unless ``+expect_stall=1`` is
-given, with which it fails if the input never stalls. Every run also fails if a lane write finds no slot (the bank
-crossbar's ``SLOT_MISS`` pulse), or if a beat of row 1 is taken before the first pass of its frame has settled every
-tile column that the beat can nominate, found from the frame's A, B and C with the guard band and drift of the
-specification (sections 3.3 and 3.4). ``+frames``, ``+rows``, ``+in_w``, ``+magnification`` and ``+rotation``
-change the frames.
+which instantiates ``gdc_tb`` and reads the tile controller's row limit and settled prefix. They are too long for the
+sign-off list and stay outside it. Each streams three frames of 2,048-pixel rows back to back, with no blanking and
+each set committed in the frame before, and checks every pixel. A run fails if ``s_axis_tready`` drops, unless
+``+expect_stall=1`` is given, with which it fails if the input never stalls. Every run also fails if a lane write
+finds no slot (the bank crossbar's ``SLOT_MISS`` pulse), or if a beat of row 1 or row 2 is taken before the pass of row
+-1 or row 0 of its frame has ended or has settled every tile column that the beat can nominate, found from the
+frame's A, B and C with the guard band and drift of the specification (sections 3.3, 3.4 and 3.8). ``+frames``,
+``+rows``, ``+in_w``, ``+magnification`` and ``+rotation`` change the frames.
 
 ====================  ==========================================================================================
 Run                   Frames
@@ -339,73 +345,51 @@ Magnification 0.70 at +-2 degrees is the corner of the transform range (specific
 stated for the magnification, but the inverse coefficient P = cos(angle) / magnification must stay below 8 (the 20-bit
 field with 16 fraction bits), so 0.1251 is close to the smallest magnification that a set can hold. The rows are 2,048
 pixels, the widest input, unless ``+in_w`` is given. The frames are 80 and 256 rows high rather than 2,048, which keeps
-each run near 10 seconds in Verilator. The full height is run with ``+rows=2048 +watchdog_us=6000``, which takes 70 to
-90 seconds a run with the simulator. At 0.70 and +-2 degrees the stall at the frame changes differs from that of the
-short frames (table below), so the short runs show the stall but do not bound it.
+each run near 10 seconds in Verilator. The full height is run with ``+rows=2048 +watchdog_us=6000``.
+
+The spare cycles of a row count core edges from the one at which the row limit, or for rows 1 and 2 the bound of
+each beat, lets the row in to the one at which the beat is offered. A negative count is a stall, and a stall of N
+edges reads 1 - N, so a count of 0 is a stall of one edge.
 
 The make target gives the AXI memory the conditions of a loaded interconnect: each response 24 fabric cycles after
 its burst completes, and ``m_axi_awready`` and ``m_axi_wready`` high on 11 of every 12 edges, with no limit of its own
 on bursts in flight. This set lies within the limits of the interface document (section 3), which were found by
 varying one condition at a time in these runs and in ``rotated``. The results of the make target, and of the same
-runs with an ideal slave (``SUSTAINED_FABRIC`` left empty), are given below, both with the simulator.
+runs with an ideal slave (``SUSTAINED_FABRIC`` left empty), are given below, both with the simulator, on the RTL of
+commit 137d47a.
 
 ==================  =============  ===========  ===========  ===============  ===========  =========
 Run                 Fabric         Throughput   Ready drops  Spare at frame   Spare in     Result
                                    (Mpixel/s)                change           rows
 ==================  =============  ===========  ===========  ===============  ===========  =========
-sustained_plus2     loaded         4,240        0            53               205          pass
-sustained_minus2    loaded         4,240        0            25               108          pass
-sustained_small     loaded         4,240        0            471              436          pass
-sustained_plus2     ideal          4,240        0            94               228          pass
-sustained_minus2    ideal          4,240        0            95               159          pass
-sustained_small     ideal          4,240        0            471              436          pass
+sustained_plus2     loaded         4,240        0            260              174          pass
+sustained_minus2    loaded         4,240        0            209              180          pass
+sustained_small     loaded         4,240        0            480              436          pass
+sustained_plus2     ideal          4,240        0            314              191          pass
+sustained_minus2    ideal          4,240        0            248              221          pass
+sustained_small     ideal          4,240        0            480              436          pass
 ==================  =============  ===========  ===========  ===============  ===========  =========
 
-The ``rotated`` run, started through ``tests/sustained_tb.sv``, kept 158 spare cycles at the frame changes and 255
-within frames with an ideal slave, and 122 and 202 with the make target's set.
+Before the store columns and the row 2 rule (specification, sections 3.7 and 3.8), rows of 1,856 pixels and narrower
+stalled at every frame change even with an ideal slave, by up to 181 core cycles at 384 pixels, and the loaded runs
+kept 53 and 25 spare cycles at a frame change. The figures for each row width before and after are in run record
+``28_store_columns``.
 
-Row 1 of each frame is admitted beat by beat behind the first pass (specification, section 3.8). Before that change
-row 1 waited for the whole pass, and ``s_axis_tready`` dropped at every frame change at magnification 0.70, with an
-ideal slave too. The figures before and after the change are given below for an ideal slave and for the fabric that
-the make target used then (latency 24, ready on 7 of 8 edges). The spare cycles at a frame change are split by row,
-since row 1 waits for the settled tile columns and row 2 still waits for the pass of row 0.
+The make target also runs ``sustained_minus2`` with the memory taking at most 4 bursts not yet answered at latency 24,
+one step past the limit of the interface document, and ``+expect_stall=1``. It stalls by 95 cycles in row 2 of the
+second frame, and the run fails if the input stops stalling. It runs ``sustained_plus2`` and ``sustained_minus2`` with
+``m_axi_wready`` high on 1 of 4 edges and ``+expect_stall=1``, where rows 1 and 2 overtake the passes of rows -1 and 0,
+so the input receiver's bounds decide when their beats are taken. Both runs pass, at 1,850 Mpixel/s. In a scratch copy
+of the RTL with the row 1 compare off by one tile column, and again with the margin and the lead of the bound removed
+(4Aj + C), both runs failed on ``SLOT_MISS`` and on beats of row 1 taken before their tile column had settled. With
+the row 2 compare off by one tile column (``<=`` for ``<``), both failed on beats of row 2 taken before their tile
+column had settled for the pass of row 0 (92 and 78 errors), and the -2 degree run also on ``SLOT_MISS``.
 
-==================  ===========  ===============  ===============  ============  ============  ============
-Run                 Fabric       Drops before     Drops after      Spare before  Row 1 after   Row 2 after
-==================  ===========  ===============  ===============  ============  ============  ============
-sustained_plus2     24, 7 of 8   193              0                -96           310           16
-sustained_minus2    24, 7 of 8   336              21               -204          234           -20
-sustained_small     24, 7 of 8   0                0                455           480           471
-sustained_plus2     ideal        60               0                -30           360           94
-sustained_minus2    ideal        187              0                -125          315           95
-sustained_small     ideal        0                0                454           480           471
-==================  ===========  ===============  ===============  ============  ============  ============
-
-Ready on 7 of 8 edges is one step past the limit at a frame change. Alone it stalls row 2 of the second frame by 20
-cycles at either angle. Together with latency 24 it stalls 20 cycles at -2 degrees and leaves 16 spare at +2 degrees, so
-the make target runs only ``sustained_minus2`` with that fabric. It gives ``+expect_stall=1``, and the run fails if the
-input stops stalling. With frames of 2,048 rows and an ideal slave (a 40 x 371 tile grid) the fewest spare cycles at a
-frame change were -94 at +2 degrees and -30 at -2 degrees before the change, and 31 and 186 after it (row 1 322 and
-366). ``sustained_small`` at 2,048 rows gave 455 before the change and has not been run since.
-
-The make target also runs ``sustained_plus2`` and ``sustained_minus2`` with ``m_axi_wready`` high on 1 of 4 edges
-and ``+expect_stall=1``. There row 1 overtakes the first pass, so the input receiver's bound decides when each beat
-of row 1 is taken. Both runs pass, at 1,850 Mpixel/s. In a scratch copy of the RTL, with the compare off by one tile
-column, and again with the margin and the lead of the bound removed (4Aj + C), both runs failed on ``SLOT_MISS`` and
-on beats of row 1 taken before their tile column had settled.
-
-Last, the make target runs ``sustained_plus2`` and ``sustained_minus2`` with 256-pixel rows (``+in_w=256
-+rows=40``) and an ideal slave. Both stall, at the frame changes and within frames, and fail. They stay in as a
-listed miss. The stall for each width from 256 to 2,048 pixels is given in the interface document (section 3). The
-eight runs of the make target take about a minute together.
-
-==================  ===========  ===========  ===========  ===========  ===========
-Run, 256 pixels     Throughput   Ready drops  Spare in     Spare in     Spare in
-                    (Mpixel/s)                row 1        row 2        rows
-==================  ===========  ===========  ===========  ===========  ===========
-sustained_plus2     4,070        320          -52          -106         18
-sustained_minus2    4,147        173          -62          -8           -28
-==================  ===========  ===========  ===========  ===========  ===========
+Last, the make target runs both 0.70 runs at 256, 512, 1,024, 1,536 and 1,792 pixels with an ideal slave, and at
+384, 512 and 1,792 pixels with the loaded set. The 512-pixel run at +2 degrees stalls with either fabric, and the
+loaded runs at 384 pixels at +2 degrees and 1,792 at -2 degrees also stall once after a frame change (interface
+document, section 3). Those four runs fail and stay in as a listed miss. The target's twenty runs take about two
+minutes together.
 
 3.3 Frame cut after its switch
 ------------------------------
@@ -513,21 +497,18 @@ with one exclusion. The default arm of the pass cursor's state case in ``tile_ct
 is loaded only with the codes that the case lists. The last branch reached is the frame end that ``tile_ctrl`` takes
 while no frame is open, which the ``settings`` run reaches with a frame cut within its first row before its switch.
 
-At the end of a frame every open band completes at once, so both slots of most tile columns hold done tiles. The
-next frame's pass of row -1 needs a slot in the columns whose top bands start within two rows, and the drain frees
-one slot per tile at 16 fabric cycles (31.8 core cycles) a tile. In the traced frame changes with an ideal slave,
-before row 1 was admitted beat by beat, the pass ended after 15 releases at +2 degrees and 18 at -2 degrees, 522 and
-617 core cycles after the settings switch, while row 1 is offered 512 cycles after the ``s_axis_tuser`` beat. Row 1
-now waits only for the tile columns that its next beat can reach, and with 2,048-pixel rows and an ideal slave the
-0.70 runs keep at least 94 spare cycles at the frame changes, the fewest at row 2, and ``rotated`` keeps 158
-(section 3.2). Row 2 still waits for the pass of row 0. Within the fabric limits of the interface document (section
-3) no run of 2,048-pixel rows stalls.
+At the end of a frame every open band completes at once, so both slots of most tile columns hold done tiles, and
+the drain frees one slot per tile at 16 fabric cycles (31.8 core cycles) a tile. The next frame's first bands find
+free slots in every store column that the two frames do not share (specification, section 3.7), and rows 1 and 2 wait
+only for the tile columns that their next beat can reach. With 2,048-pixel rows no run stalls within the fabric
+limits of the interface document (section 3). Widths from 256 to 2,048 pixels were run in steps of 64, in frames of
+80 rows, and the fabric limits were measured with 2,048-pixel rows only.
 
-Narrower rows give the drain fewer cycles before rows 1 and 2. At magnification 0.70 and +-2 degrees, rows of 1,856
-pixels and narrower stalled the input with an ideal slave, by up to 161 core cycles at a frame change and 61 within a
-frame (interface document, section 3). The 256-pixel runs of the make target fail on this and stay in as a listed
-miss. Widths were run in steps between 256 and 2,048 pixels, mostly in frames of 40 rows, and the fabric limits were
-measured with 2,048-pixel rows only.
+With an ideal slave the 512-pixel run at +2 degrees stalls 5 core cycles in row 6 after a frame change. With the make
+target's loaded set, rows of 384 to 576 pixels at +2 degrees and of 1,792 pixels at -2 degrees stall once after a
+frame change, by up to 48 core cycles (interface document, section 3). The drain is then still writing the ending
+frame's last bands when the new frame's top bands complete, and a tile column whose two slots hold a done and a
+filling band waits. Those runs of the make target fail and stay in as a listed miss.
 
 The mutant check of sign-off catches 28 of 30 mutants over all modules and 18 of 20 in control logic with the runs
 of section 3 and the bench of section 3.1. The runs of section 3 alone, which a release run counts, catch 27 and 18.
