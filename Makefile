@@ -341,7 +341,7 @@ MODEL_FILES    := tb/pll_observe_pkg.sv models/pll_core.v tb/sram_observe_pkg.sv
 KIT_VERILOG    := $(PLATFORM_DIR)/verilog/stdcell
 # Kit cells that the RTL instantiates: the clock gate, and the inverter and
 # AND-OR cell of the reset synchronizers' scan bypass
-CELL_MODELS    := $(foreach group,SEQ_RVT_TT_220101 INVBUF_RVT_TT_201020 AO_RVT_TT_201020, \
+CELL_MODELS    := $(foreach group,SEQ_RVT_TT_220101 INVBUF_RVT_TT_201020 AO_RVT_TT_201020 SIMPLE_RVT_TT_201020, \
                     -v $(KIT_VERILOG)/asap7sc7p5t_$(group).v)
 
 # Limits of the specification

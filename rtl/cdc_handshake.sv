@@ -45,8 +45,14 @@ module cdc_handshake #(
 
   // The levels that cross are cleared by the asynchronous assertion of the
   // link reset, because the other end may leave reset while this clock is
-  // still stopped and must not see a request from before the reset.
-  assign request_level = request_q && src_rst_n;
+  // still stopped and must not see a request from before the reset. Each is
+  // one library cell, because synthesis can share other logic into a mapped
+  // gate ahead of the synchronizer.
+  AND2x2_ASAP7_75t_R u_request_gate (
+    .A (request_q),
+    .B (src_rst_n),
+    .Y (request_level)
+  );
 
   sync_2ff #(
     .WIDTH (1)
@@ -72,7 +78,12 @@ module cdc_handshake #(
   end
 
   assign dst_valid         = request_sync && !acknowledge_q;
-  assign acknowledge_level = acknowledge_q && dst_rst_n;
+
+  AND2x2_ASAP7_75t_R u_acknowledge_gate (
+    .A (acknowledge_q),
+    .B (dst_rst_n),
+    .Y (acknowledge_level)
+  );
 
   sync_2ff #(
     .WIDTH (1)
