@@ -54,8 +54,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# The scan bypass of each reset synchronizer stays the cell that the RTL names
-set_dont_touch [get_cells {*.u_bypass *.u_mode_invert}]
+# The scan bypass of each reset synchronizer and the level gates of the
+# hand-offs stay the cells that the RTL names
+set_dont_touch [get_cells {*.u_bypass *.u_mode_invert *.u_request_gate *.u_acknowledge_gate}]
 
 read_sdc -read_dir /opt/signoff $sdc
 
