@@ -113,7 +113,7 @@ reason   = "link reset level of the sending end, into the receiving end's two-st
 [[crossing]]
 scheme = "qualified"
 from   = ["u_tile_ctrl.message_q"]
-to     = ["u_tile_drain.message_q"]
+to     = ["u_tile_drain.message_q", "u_tile_drain.message_store_q"]
 reason = "tile message, held while the tile hand-off's request is up"
 
 [[crossing]]
