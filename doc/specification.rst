@@ -612,7 +612,7 @@ signed-off block, whose idle figure stood 0.7 points under its limit (clock gate
 runs at the limits of the transform range, whose input stalled at frame changes (row 1 admitted beat by beat,
 section 3.8), and the same runs with rows narrower than 1,888 pixels, which still stalled (store columns of section
 3.7, row 2 admitted beat by beat). Each change was reviewed first (design review, sections 4 to 6). The RTL is frozen
-again as of commit 85e91bd, the first that holds all three. The outline did not change. A later change needs a
+again as of commit 04cc20d, the first that holds all three. The outline did not change. A later change needs a
 reason from a sign-off or project report, a review or a failing test.
 
 8.2 Placement of blocks

@@ -542,6 +542,11 @@ Survivor                                        Reason
                                                 separate them either. At -2 degrees the term is already 0.
 ``tile_ctrl`` free-slot pointer of one column   changes which of two free slots a band takes, and the pointer still
                                                 names the older held slot, so tiles and their order are the same
+``tile_ctrl`` sender start bit 2 stuck low      when the current frame starts at store column 8g + 4 to 8g + 7, up
+                                                to four store columns below the start are looked at first in a
+                                                round instead of last. Every column is still looked at once a
+                                                round, so only the order of tile messages among those columns
+                                                changes, not their content, which the output does not show
 ``reset_sync`` mode inverter input stuck low    holds the synchronizer's stage term on in test mode as well. The
                                                 bypass cell gives the same output, because the second stage is
                                                 cleared by the asynchronous reset whenever the reset pin is low.
