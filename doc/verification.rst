@@ -492,7 +492,7 @@ The core's level of an event stays high when it is set at a frame start and the 
 the same event, so ``EVENT`` does not show that beat's error, which the interface document allows (section 5). The
 run that sets ``STREAM_ERROR`` on an ``s_axis_tuser`` beat therefore sends a frame without stream errors before it.
 
-The coverage check of sign-off reaches every line and every branch of the RTL (1,534 lines and 660 branches),
+The coverage check of sign-off reaches every line and every branch of the RTL (1,587 lines and 682 branches),
 with one exclusion. The default arm of the pass cursor's state case in ``tile_ctrl`` is excluded, because the cursor
 is loaded only with the codes that the case lists. The last branch reached is the frame end that ``tile_ctrl`` takes
 while no frame is open, which the ``settings`` run reaches with a frame cut within its first row before its switch.
@@ -510,8 +510,11 @@ frame change, by up to 48 core cycles (interface document, section 3). The drain
 frame's last bands when the new frame's top bands complete, and a tile column whose two slots hold a done and a
 filling band waits. Those runs of the make target fail and stay in as a listed miss.
 
-The mutant check of sign-off catches 28 of 30 mutants over all modules and 18 of 20 in control logic with the runs
-of section 3 and the bench of section 3.1. The runs of section 3 alone, which a release run counts, catch 27 and 18.
+The mutant check of sign-off catches 27 of 30 mutants over all modules and 18 of 20 in control logic with the runs
+of section 3 and the bench of section 3.1, in the draw of the sign-off run of record ``29_signoff_6871040``. The
+runs of section 3 alone, which a release run counts, catch 26 and 17. The check that every drained slot holds a
+written pixel (section 3) catches a bank's write report inverted for one slot, which survived the draw before it,
+in the ``r1_minus2`` run.
 Only ``clock_gate_tb`` catches the table clock hold stuck high, by its root gate counts. It also catches the
 ``PLL_CFG`` select stuck high in the control bank's write decode, which opens the control gate for the ``IN_SIZE``
 write of the quiet window. Two survivors of
