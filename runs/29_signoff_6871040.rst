@@ -113,3 +113,19 @@ Power and drop rest on the SRAM's typical-only view and a PLL Liberty
 without power, and are estimates. The kit's deck ran on 75 of the die's 374
 windows. ``make bench-sustained`` is not part of ``make signoff``; its runs
 on the same logic are recorded in ``28_store_columns``.
+
+5. Release run
+--------------
+
+``make signoff SIGNOFF_FLAGS=--release`` on the same checkout, moved to
+commit 3d9181d, which adds only documents and ``runs/signoff.csv``, found
+every stage up to date and ran the whole sign-off command with the release
+bars and every project check again. The verdict was::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS gdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every project check passed with the figures of section 2. Coverage and
+mutants were counted by the design's own bench alone: 100% of lines and
+branches, 86.7% of 30 mutants and 85% of 20 in control logic, against bars
+of 85% and 70%.
