@@ -63,8 +63,9 @@ beat of a frame carries ``s_axis_tuser``.
 ``s_axis_tready`` is low while either domain is in reset, until every tile slot has been cleared after a reset, and
 while the tile controller has not yet given the row two ahead of its last pass the slots that it needs. Within rows
 1 and 2 it is low while the next beat can reach a tile column that the pass of row -1 or row 0 of the frame has not
-yet settled (section 3.8 of the specification). In normal frames, back to back and without blanking, it stays high
-within the fabric conditions of section 3, at every row width that the runs of that section cover.
+yet settled (section 3.8 of the specification). In normal frames of 2,048-pixel rows, back to back and without
+blanking, it stays high within the fabric conditions of section 3, which also gives the narrower rows that still
+stall once after a frame change.
 
 Once ready after a reset, the block accepts and discards beats until one carries ``s_axis_tuser``, so a source that
 cannot withdraw a beat is never stalled by a reset. A beat with ``s_axis_tuser`` in the middle of a frame ends that

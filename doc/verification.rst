@@ -132,7 +132,7 @@ distinct banks and one output row, and first(t, r + 2) > last(t, r) + 2) held fo
 ======
 
 The runs are listed below. Each is started with ``+test=NAME``, ``+seed=N`` where given, and
-``+pll_lock_ns=200``. Together they take about 23 seconds in Verilator, after a build of about 50 seconds.
+``+pll_lock_ns=200``. Together they take about 25 seconds in Verilator, after a build of about 50 seconds.
 
 .. list-table::
    :header-rows: 1
