@@ -389,3 +389,49 @@ amendment. Its findings are listed below.
      - The specification says "consecutive frames" (section 3.7). The case is no worse than before the change.
      - Not run as a timed case.
 
+
+7 Review of the hand-off order at a frame change
+================================================
+
+Release 1.1 still stalled the input after a frame change at magnification 0.70 in six of 116 sustained runs over
+widths from 256 to 2,048 pixels in steps of 64: with an ideal slave at 512 pixels and +2 degrees (5 core cycles), and
+with a slave at response latency 24 and ready on 11 of 12 edges at 384 to 576 pixels and +2 degrees (up to 48 cycles)
+and at 1,792 pixels and -2 degrees (21 cycles). Each case was traced with the hand-offs, releases, slot states,
+short columns and ``s_axis_tready`` of the frame change.
+
+- 384 to 576 pixels, +2 degrees. The two frames used separate store columns (512 pixels: 12 to 23, then 24 to 35).
+  At +2 degrees S is negative, and the sender took the last done slot that a round met. A round starts at the new
+  frame's tile column 0 and meets the previous frame's store columns last, so the ending frame's 24 done slots went
+  first. At 512 pixels tile column 1's band 0 was done in the pass of row 1 and handed over 373 core cycles later,
+  behind five tiles of the ending frame and five bands of the new one that no column needed yet. The column was short
+  in the pass of row 4, and row 6 waited for the slot.
+- 1,792 pixels, -2 degrees. Both frames had 40 tile columns, so every store column was shared. At the switch 49 of
+  the 80 slots were done, and by the stall the new frame held 67 slots, so the drain had to write 36 of the ending
+  frame's tiles in 1,251 ns. It wrote 37, at its full rate, but lowest store column first, while the new frame's
+  columns needed their second slot in the order in which the image's top edge crosses their bands. Tile column 35
+  was short in the pass of row 1, and row 3 waited for it while the done slots of 11 columns that were needed later
+  were still held.
+
+No stall held a band below the output grid, and no stall was behind a fill tile or a slot clear.
+
+The proposal changes the order in which the tile controller hands over done slots, and nothing else: the slots, the
+memory format, the tile size, the drain and the interface stay as they are.
+
+1. Each pass marks a tile column as due when band r_t or r_t + 1 has no slot, its first row is at most y + 3 (one
+   row beyond the rule of a slot), and the column has no free slot left for it. The mark is renewed at each visit of
+   the column, like the short mark.
+2. The sender ranks done slots in four classes: the slots of short columns and of columns with both slots done (as
+   before), then those of due columns, then the other done slots in store columns of the open frame, then all the
+   rest. The first two classes go lowest first in the sender's order, which starts at the current frame's tile
+   column 0, and the last two in the order in which bands complete, by the sign of S.
+3. Between a frame's end and the next switch no frame is open. The done slots of the frame before the ended one then
+   take the third class, since the next switch waits for that frame's end-of-frame message.
+
+Three other directions were weighed. A third slot for each tile column of a frame of at most 26 tile columns would
+change the crossbar's slot lookup and the slot map on the bank write path, and the narrow stalls went away without
+it. Not draining bands below the output grid would not have helped, since no stall held one. The drain's own order is
+matched to the passes by the second and third classes. On scratch copies of the RTL, the third class alone removed
+the five stalls at +2 degrees but left the 1,792-pixel one; due columns ranked with the short ones made 27 runs above
+1,400 pixels stall, because rows 1 and 2 then waited behind them; and a look-ahead of two rows in place of one left
+57 spare cycles at 1,792 pixels and -2 degrees against 149. With the proposal all 116 runs kept spare cycles, the
+fewest being 14 at 256 pixels, where the row limit sets them as before.
