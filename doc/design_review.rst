@@ -435,3 +435,51 @@ the five stalls at +2 degrees but left the 1,792-pixel one; due columns ranked w
 1,400 pixels stall, because rows 1 and 2 then waited behind them; and a look-ahead of two rows in place of one left
 57 spare cycles at 1,792 pixels and -2 degrees against 149. With the proposal all 116 runs kept spare cycles, the
 fewest being 14 at 256 pixels, where the row limit sets them as before.
+
+The proposal was reviewed by a reader who had no part in it and got only the requirements, the specification, the
+interface document and this record. No finding could corrupt data or deadlock the block. The reader found sound the
+band order within a tile column, the frame-after-next tag rule of the drain, the previous frame's slots, which class 4
+still drains within a frame of a dozen rows, and a frame of 40 tile columns after one of 12. The findings and what
+was done with them are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - The end-of-frame message of a frame went only after every done slot of every frame, so the third rule had no
+       effect: after frames of 80, 2 and 80 rows of 512 pixels the switch of the third frame waits for the first
+       frame's end-of-frame message, which went behind the 2-row frame's 12 done slots as well (about 380 core
+       cycles more of stall).
+     - minor
+     - An end-of-frame message goes as soon as its frame has no done slot left, ahead of the done slots of other
+       frames (specification, section 3.9).
+     - The runs of two narrow frames around a 2-row frame in ``make bench-sustained`` (verification document,
+       section 3.2).
+   * - J2
+     - The due mark was set by the frame's last passes for bands below the image and was never cleared, so after a
+       change of width a stale mark could put the ending frame's done slots into class 2.
+     - minor
+     - Due marks are cleared at a frame's end and at the settings switch, so they name only columns of the open
+       frame (specification, section 3.8).
+     - The sustained runs of changing width (verification document, section 3.2).
+   * - J3
+     - The specification gave the switch's wait as the previous frame's last write and final pass only, while the
+       switch also waits for the end-of-frame message of the frame before, so a frame cut after a frame of few rows
+       can be dropped later than the interface document said.
+     - minor
+     - The three conditions of the switch are listed in the specification, section 6.1, and the interface document,
+       section 2, says that such a cut can come later than 16 beats.
+     - Not run as a timed case; the frame-cut bench covers the cut right behind a frame of 80 rows.
+   * - J4
+     - The fewest spare cycles of the proposal (14 at 256 pixels) differ from the interface document's 11 for
+       256 pixels at +2 degrees with the loaded set.
+     - minor
+     - Both were right for their runs: 11 was the +2 degree run of release 1.1, which now has 18, and 14 is the -2
+       degree run, unchanged. The interface document's figures were measured again on the RTL of release 1.2.
+     - ``make bench-sustained`` and the interface document, section 3.

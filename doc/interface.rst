@@ -78,7 +78,8 @@ settings switch (section 6.1 of the specification). If the cut comes before the 
 tile of it is written, ``FRAME_COUNT`` does not count it, and the next frame runs with the set that the dropped frame
 held. If the cut comes after the switch, the frame is written whole as fill and counted. The switch waits for the last
 write of the frame before to leave the 16-cycle pipeline, so a frame cut within its first 16 beats right behind
-another frame is always dropped. ``STREAM_ERROR`` is set in either case.
+another frame is always dropped. After a frame of few rows the switch can also wait for the drain to send the end of
+the frame before that one (section 6.1 of the specification), and a cut then drops the frame later than 16 beats. ``STREAM_ERROR`` is set in either case.
 
 3 AXI4 write master
 ===================

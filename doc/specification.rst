@@ -311,21 +311,38 @@ beats of a row, so the drain can settle the short columns ahead of rows 1 and 2.
 Lane writes look up the slot of band V div 4 among the filling slots of the store column of tile column U div 32. A
 write that finds no slot is dropped and sets the sticky ``SLOT_MISS`` event; the allocation rule above excludes it.
 
-A done slot is handed to the fabric side (section 3.9), which reads it and then releases it. The done slots of short
-columns are handed over first, no more of a column than it lacks, together with one done slot of each column whose
-two slots are both done. The other done slots follow. The sender looks at the store columns in an order that starts
-at the store column of the current frame's tile column 0 and wraps from 39 to 0, so that it meets the current frame's
-tile columns in ascending order and then the previous frame's, also in ascending order. Short columns go lowest first
-in that order, and the other done slots lowest or highest first by the sign of S, which is the order in which their
-bands complete. A released slot is cleared: its 8 words in each of the 4 banks get their flags
-zeroed, in bank write cycles that no lane uses, and the slot is then free. After any reset every word of the 20 bank macros is cleared, one macro
-of each bank at a time (640 cycles), before the input accepts data.
+A done slot is handed to the fabric side (section 3.9), which reads it and then releases it. The pass also marks a
+tile column as due when band r_t or r_t + 1 has no slot, its first row is at most y + 3, so that it needs a slot at
+the next pass, and the column has no free slot left for it. The due mark, like the short mark, is set or cleared at
+each visit of the column, and it is cleared at the frame's end and at the settings switch, so that it only ever names
+columns of the open frame. The sender looks at the store columns in an order that starts at the store column of the
+current frame's tile column 0 and wraps from 39 to 0, so that it meets the current frame's tile columns in ascending
+order and then the previous frame's. It hands over done slots by the classes below, the first class first.
+
+======  ============================================  ======================
+Class   Done slots                                    Order within the class
+======  ============================================  ======================
+1       Of short columns, no more of a column than    lowest first
+        it lacks, and one of each column whose two
+        slots are both done
+2       Of due columns                                lowest first
+3       In the store columns of the open frame        by the sign of S
+4       All others                                    by the sign of S
+======  ============================================  ======================
+
+The order by the sign of S is lowest first for S >= 0 and highest first for S < 0, which is the order in which the
+bands complete. Between a frame's end and the next settings switch no frame is open, and class 3 then holds the done
+slots of the frame before the ended one, since the switch waits for that frame's end-of-frame message. Within a tile
+column the older of two done slots goes first, so the drain meets the bands of a column in order. A released slot is
+cleared: its 8 words in each of the 4 banks get their flags zeroed, in bank write cycles that no lane uses, and the
+slot is then free. After any reset every word of the 20 bank macros is cleared, one macro of each bank at a time (640
+cycles), before the input accepts data.
 
 3.9 Tile drain
 --------------
 
-The tile controller sends the fabric side one message per done slot and one end-of-frame message per frame. Done slots
-are sent ahead of end-of-frame messages, and an end-of-frame message only once no done slot of its frame is left. Each
+The tile controller sends the fabric side one message per done slot and one end-of-frame message per frame. An
+end-of-frame message is sent once no done slot of its frame is left, ahead of the done slots of other frames. Each
 message carries the frame's descriptor (``DST_BASE``, ``DST_STRIDE``, ``FILL``, ``OUT_TCOLS``, ``OUT_BANDS`` and the
 store column offset) and a frame tag, so settings committed for the next frame never reach the tiles of the current
 one. The tag of the first frame after a reset is 1, and the tag alternates from frame to frame. A tile message names
@@ -486,10 +503,12 @@ Pixel data                      core to fabric   the output-bank macros, written
 Software writes the set registers (geometry, transform, destination and fill) and then writes ``COMMIT``. A commit
 that passes the checks of section 3.2 copies the set into the committed copy, which is held for the crossing and sent
 to the core. The core acknowledges once it has stored the copy as pending. The newest pending set takes effect at the
-next accepted ``s_axis_tuser`` beat. The lanes and the tile controller switch to it once the previous frame's last
-write has left the pipeline and its final pass is done, which falls within the new frame's first row, since that row
-carries no windows. The set then stays in effect until the frame's last write has left the pipeline, and the frame's
-descriptor goes with its tiles (section 3.9). A commit made in the
+next accepted ``s_axis_tuser`` beat. The lanes and the tile controller switch to it once three conditions hold: the
+previous frame's last write has left the pipeline, its final pass is done, and the end-of-frame message of the frame
+before it has been sent (section 3.9), because the new frame takes that frame's tag. In back-to-back frames of several
+rows the switch falls within the new frame's first row, which carries no windows. After a frame of few rows the third
+condition can hold the switch, and the new frame's row 1 waits for it. The set then stays in effect until the frame's
+last write has left the pipeline, and the frame's descriptor goes with its tiles (section 3.9). A commit made in the
 middle of a frame therefore applies to the next frame.
 
 A write to ``COMMIT`` while the previous commit is still unacknowledged waits with ``ahb_hreadyout`` low until the

@@ -171,6 +171,7 @@ module tile_ctrl
   logic [TILE_COLUMNS-1:0]  column_short_band;
   logic [TILE_COLUMNS-1:0]  column_short_next;
   logic [TILE_COLUMNS-1:0]  column_short;
+  logic [TILE_COLUMNS-1:0]  column_due;
 
   always_comb begin
     for (int i = 0; i < SLOT_COUNT; i++) begin
@@ -739,6 +740,8 @@ module tile_ctrl
     logic                   need_first;
     logic                   need_next;
     logic                   set_rank;
+    logic                   due_first;
+    logic                   due_next;
     logic                   last;
   } emit_t;
 
@@ -763,6 +766,8 @@ module tile_ctrl
   assign emit_new.need_first = retry_enable ? retry_short_band : first_margin_q[MARGIN_MSB] && cursor_below_end_q;
   assign emit_new.need_next  = retry_enable ? retry_short_next : next_first_margin_q[MARGIN_MSB] && cursor_next_below_q;
   assign emit_new.set_rank   = cursor_search_q && !retry_enable;
+  assign emit_new.due_first  = !retry_enable && cursor_below_end_q && (first_margin_q[MARGIN_MSB:COEF_FRACTION] == '0);
+  assign emit_new.due_next   = !retry_enable && cursor_next_below_q && (next_first_margin_q[MARGIN_MSB:COEF_FRACTION] == '0);
   assign emit_new.last       = sweep_done;
 
   always_ff @(posedge clk_table) begin
@@ -827,6 +832,9 @@ module tile_ctrl
   logic                   decision_pointer;
   logic                   short_band_new;
   logic                   short_next_new;
+  logic                   due_new;
+  logic [1:0]             free_count;
+  logic [1:0]             wanted_count;
 
   logic [COLUMN_BITS-1:0] request_column_q;
   logic                   request_complete_q;
@@ -930,6 +938,14 @@ module tile_ctrl
   assign decision_pop   = decision_active;
   assign short_band_new = want_band && !free_pointer && !free_other;
   assign short_next_new = want_next && !(want_band ? free_pointer && free_other : free_pointer || free_other);
+
+  // A column is due when a band of it needs a slot at the next pass and no
+  // free slot is left for it, so that the sender can hand over its done slot
+  // before the pass finds it short.
+  assign free_count     = {1'b0, free_pointer} + {1'b0, free_other};
+  assign wanted_count   = {1'b0, want_band} + {1'b0, want_next};
+  assign due_new        = ((head.due_first && !has_band && !want_band) || (head.due_next && !has_next && !want_next))
+                       && (free_count <= wanted_count);
 
   assign decision_write = decision_active && (head.complete || head.set_rank || (|decision_allocate));
 
@@ -1049,9 +1065,10 @@ module tile_ctrl
 
   // Done slots go first from the columns that a pass left short, as many as
   // each lacks, and one from a column whose two slots are both done. These go
-  // lowest column first, the order in which the row -1 pass marks them. Other
-  // done slots follow the order in which bands complete, which the sign of S
-  // gives.
+  // lowest column first, the order in which the row -1 pass marks them. Due
+  // columns follow, lowest first, then the done slots in the open frame's
+  // store columns and then the rest, both in the order in which bands
+  // complete, which the sign of S gives.
 
   logic [SCAN_BITS-1:0]     scan_count_q;
   logic                     round_valid_q;
@@ -1061,6 +1078,8 @@ module tile_ctrl
   logic [GROUP_COLUMNS-1:0] group_done0_q;
   logic [GROUP_COLUMNS-1:0] group_done1_q;
   logic [GROUP_COLUMNS-1:0] group_urgent_q;
+  logic [GROUP_COLUMNS-1:0] group_open_q;
+  logic [GROUP_COLUMNS-1:0] group_due_q;
   logic [GROUP_COLUMNS-1:0] group_tag0_q;
   logic [GROUP_COLUMNS-1:0] group_tag1_q;
   logic [GROUP_COLUMNS-1:0] group_pointer_q;
@@ -1088,8 +1107,18 @@ module tile_ctrl
   logic [GROUP_BITS-1:0]    urgent_index;
   logic                     normal_found;
   logic [GROUP_BITS-1:0]    normal_index;
+  logic                     due_found;
+  logic [GROUP_BITS-1:0]    due_index;
+  logic [GROUP_COLUMNS-1:0] group_open;
+  logic                     open_found;
+  logic [GROUP_BITS-1:0]    open_index;
   logic                     take_urgent;
+  logic                     take_due;
+  logic                     take_open;
   logic                     take_normal;
+  logic                     candidate_due_q;
+  logic                     candidate_open_q;
+  logic [TILE_COLUMNS-1:0]  open_columns_q;
   logic [GROUP_BITS-1:0]    take_index;
   logic [1:0]               group_tag_found;
 
@@ -1140,6 +1169,13 @@ module tile_ctrl
     end
   end
 
+  // Store columns of the open frame
+  always_ff @(posedge clk_table) begin
+    for (int c = 0; c < TILE_COLUMNS; c++) begin
+      open_columns_q[c] <= store_difference(COLUMN_BITS'(c), store_offset_q) < active_settings.out_tcols;
+    end
+  end
+
   assign scan_step  = scan_count_q - 1'b1;
   assign group_sum  = {1'b0, scan_offset_q[COLUMN_BITS-1:GROUP_BITS]} + ((scan_step == 3'd5) ? 4'd0 : {1'b0, scan_step});
   assign group_load = (group_sum >= 4'(GROUPS)) ? SCAN_BITS'(group_sum - 4'(GROUPS)) : SCAN_BITS'(group_sum);
@@ -1163,6 +1199,8 @@ module tile_ctrl
       group_done0_q   <= column_done0[group_base +: GROUP_COLUMNS] & group_mask;
       group_done1_q   <= column_done1[group_base +: GROUP_COLUMNS] & group_mask;
       group_urgent_q  <= column_urgent[group_base +: GROUP_COLUMNS] & group_mask;
+      group_open_q    <= open_columns_q[group_base +: GROUP_COLUMNS];
+      group_due_q     <= column_due[group_base +: GROUP_COLUMNS] & group_mask;
       group_tag0_q    <= column_tag0[group_base +: GROUP_COLUMNS];
       group_tag1_q    <= column_tag1[group_base +: GROUP_COLUMNS];
       group_pointer_q <= column_pointer[group_base +: GROUP_COLUMNS];
@@ -1199,12 +1237,43 @@ module tile_ctrl
         normal_index = slope_s_negative ? GROUP_BITS'(j) : GROUP_BITS'(GROUP_COLUMNS - 1 - j);
       end
     end
+    // Due columns, lowest first
+    due_found = 1'b0;
+    due_index = '0;
+    for (int j = GROUP_COLUMNS - 1; j >= 0; j--) begin
+      if (group_has[j] && group_due_q[j]) begin
+        due_found = 1'b1;
+        due_index = GROUP_BITS'(j);
+      end
+    end
+    // Done slots in the open frame's store columns, in the order of completion.
+    // While no frame is open, the frame before the ended one goes first, since
+    // the next switch waits for its end-of-frame message.
+    open_found = 1'b0;
+    open_index = '0;
+    for (int j = 0; j < GROUP_COLUMNS; j++) begin
+      group_open[j] = frame_open_q ? group_has[j] && group_open_q[j]
+                                   : (group_done0_q[j] && (group_tag0_q[j] != frame_tag_q))
+                                     || (group_done1_q[j] && (group_tag1_q[j] != frame_tag_q));
+    end
+    for (int j = 0; j < GROUP_COLUMNS; j++) begin
+      if (group_open[slope_s_negative ? j : GROUP_COLUMNS - 1 - j]) begin
+        open_found = 1'b1;
+        open_index = slope_s_negative ? GROUP_BITS'(j) : GROUP_BITS'(GROUP_COLUMNS - 1 - j);
+      end
+    end
   end
 
   assign take_urgent = scan_evaluate && urgent_found && !(candidate_valid_q && candidate_urgent_q);
-  assign take_normal = scan_evaluate && !take_urgent && normal_found
-                    && (!candidate_valid_q || (!candidate_urgent_q && slope_s_negative));
-  assign take_index  = take_urgent ? urgent_index : normal_index;
+  assign take_due    = scan_evaluate && !take_urgent && due_found
+                    && (!candidate_valid_q || (!candidate_urgent_q && !candidate_due_q));
+  assign take_open   = scan_evaluate && !take_urgent && !take_due && open_found
+                    && (!candidate_valid_q || (!candidate_urgent_q && !candidate_due_q
+                                               && (!candidate_open_q || slope_s_negative)));
+  assign take_normal = scan_evaluate && !take_urgent && !take_due && !take_open && normal_found
+                    && (!candidate_valid_q || (!candidate_urgent_q && !candidate_due_q && !candidate_open_q
+                                               && slope_s_negative));
+  assign take_index  = take_urgent ? urgent_index : take_due ? due_index : (take_open ? open_index : normal_index);
 
   always_ff @(posedge clk_table) begin
     if (!core_rst_n) begin
@@ -1216,7 +1285,7 @@ module tile_ctrl
       found_tag_q       <= '0;
       eof_armed_q       <= eof_pending_q;
     end else begin
-      if (take_urgent || take_normal) begin
+      if (take_urgent || take_due || take_open || take_normal) begin
         candidate_valid_q <= 1'b1;
       end
       if (scan_evaluate) begin
@@ -1226,8 +1295,10 @@ module tile_ctrl
   end
 
   always_ff @(posedge clk_table) begin
-    if (take_urgent || take_normal) begin
+    if (take_urgent || take_due || take_open || take_normal) begin
       candidate_urgent_q <= take_urgent;
+      candidate_due_q    <= take_due;
+      candidate_open_q   <= take_open;
       candidate_column_q <= {group_index_q, take_index};
       candidate_slot_q   <= group_pick[take_index];
     end
@@ -1247,9 +1318,12 @@ module tile_ctrl
 
   assign channel_free = !message_valid_q && tile_message_ready;
   assign eof_eligible = eof_armed_q & ~found_tag_q & eof_pending_q;
-  assign send_tile    = (scan_count_q == SCAN_DECIDE) && round_valid_q && channel_free && candidate_valid_q;
-  assign send_eof     = (scan_count_q == SCAN_DECIDE) && round_valid_q && channel_free && !candidate_valid_q
-                     && (|eof_eligible);
+  // An end-of-frame message goes as soon as its frame has no done slot left,
+  // ahead of the done slots of other frames, because the settings switch
+  // after next waits for it.
+  assign send_tile    = (scan_count_q == SCAN_DECIDE) && round_valid_q && channel_free && candidate_valid_q
+                     && !(|eof_eligible);
+  assign send_eof     = (scan_count_q == SCAN_DECIDE) && round_valid_q && channel_free && (|eof_eligible);
   assign eof_tag      = eof_eligible[!frame_tag_q] ? !frame_tag_q : frame_tag_q;
 
   always_comb begin
@@ -1497,6 +1571,7 @@ module tile_ctrl
     logic [RANK_BITS-1:0] rank_q;
     logic                 short_band_q;
     logic                 short_next_q;
+    logic                 due_q;
     logic                 column_request;
 
     assign column_request = request_valid_q && (request_column_q == COLUMN_BITS'(c));
@@ -1526,11 +1601,20 @@ module tile_ctrl
       end
     end
 
+    always_ff @(posedge clk_table) begin
+      if (!core_rst_n || abort || frame_end_apply || switch_apply) begin
+        due_q <= 1'b0;
+      end else if (decision_active && !head.complete && (head.column == COLUMN_BITS'(c))) begin
+        due_q <= due_new;
+      end
+    end
+
     assign column_pointer[c]    = pointer_q;
     assign column_rank[c]       = rank_q;
     assign column_short_band[c] = short_band_q;
     assign column_short_next[c] = short_next_q;
     assign column_short[c]      = short_band_q || short_next_q;
+    assign column_due[c]        = due_q;
   end
 
   // --------------------------------------------------------------------------
