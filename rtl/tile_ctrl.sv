@@ -1118,7 +1118,8 @@ module tile_ctrl
   logic                     take_normal;
   logic                     candidate_due_q;
   logic                     candidate_open_q;
-  logic [TILE_COLUMNS-1:0]  open_columns_q;
+  logic [COLUMN_BITS-1:0]   open_limit_q;
+  logic [GROUP_COLUMNS-1:0] group_open_load;
   logic [GROUP_BITS-1:0]    take_index;
   logic [1:0]               group_tag_found;
 
@@ -1169,10 +1170,18 @@ module tile_ctrl
     end
   end
 
-  // Store columns of the open frame
+  always_comb begin
+    for (int j = 0; j < GROUP_COLUMNS; j++) begin
+      group_open_load[j] = {scan_step, GROUP_BITS'(j)} < open_limit_q;
+    end
+  end
+
+  // Column j of step k lies at 8k + j - (offset mod 8) from the current
+  // frame's tile column 0, so it is one of the open frame's store columns
+  // when 8k + j < OUT_TCOLS + (offset mod 8).
   always_ff @(posedge clk_table) begin
-    for (int c = 0; c < TILE_COLUMNS; c++) begin
-      open_columns_q[c] <= store_difference(COLUMN_BITS'(c), store_offset_q) < active_settings.out_tcols;
+    if (scan_count_q == SCAN_DECIDE) begin
+      open_limit_q <= active_settings.out_tcols + COLUMN_BITS'(store_offset_q[GROUP_BITS-1:0]);
     end
   end
 
@@ -1199,7 +1208,7 @@ module tile_ctrl
       group_done0_q   <= column_done0[group_base +: GROUP_COLUMNS] & group_mask;
       group_done1_q   <= column_done1[group_base +: GROUP_COLUMNS] & group_mask;
       group_urgent_q  <= column_urgent[group_base +: GROUP_COLUMNS] & group_mask;
-      group_open_q    <= open_columns_q[group_base +: GROUP_COLUMNS];
+      group_open_q    <= group_open_load;
       group_due_q     <= column_due[group_base +: GROUP_COLUMNS] & group_mask;
       group_tag0_q    <= column_tag0[group_base +: GROUP_COLUMNS];
       group_tag1_q    <= column_tag1[group_base +: GROUP_COLUMNS];
