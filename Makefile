@@ -251,10 +251,14 @@ $(BUILD)/$(TOP).gds: $(STAMPS)/gds.sig
 
 VIEWS        := $(BUILD)/views
 VIEW_CORNERS := ss tt ff
+VIEW_MODES   := func shift
+VIEW_SDCS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).sdc))
 
-views: $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+views: $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(VIEW_SDCS)
+	@grep -h '^timing_view: ' $(VIEW_SDCS:.sdc=.log)
+	grep -l -r /opt/signoff $(VIEWS); test $$? -eq 1
 
-# Abstract, netlists and the constraints of both modes after the tree
+# Abstract and netlists
 $(VIEWS)/$(TOP).lef: $(BUILD)/12_final.odb flow/views.tcl $(FLOW_COMMON) $(FAST_LIBS)
 	@mkdir -p $(VIEWS)
 	$(call stage,flow/views.tcl,$(BUILD)/12_final.odb,views/$(TOP),$(CORNERS)) \
@@ -263,10 +267,11 @@ $(VIEWS)/$(TOP).lef: $(BUILD)/12_final.odb flow/views.tcl $(FLOW_COMMON) $(FAST_
 
 # Functional constraints without the port drivers, which a timing model
 # counts into every arc. A driver that the copy still holds, in a loop or a
-# condition, stops the build.
-VIEW_SDC     := $(VIEWS)/constraints/$(notdir $(SDC_FUNC))
+# condition, stops the build. The copy sources the sign-off helper, so it
+# stays in the build folder and is not handed off.
+MODEL_SDC    := $(BUILD)/model_constraints/$(notdir $(SDC_FUNC))
 
-$(VIEW_SDC): $(SDC_ALL)
+$(MODEL_SDC): $(SDC_ALL)
 	@mkdir -p $(@D)
 	for file in $(SDC_ALL); do \
 	  sed -e '/^\s*set_driving_cell/d' -e 's|^\(\s*source\s\+\)constraints/|\1$(@D)/|' $$file \
@@ -276,11 +281,42 @@ $(VIEW_SDC): $(SDC_ALL)
 
 # Parasitics and timing model, one session a corner with that corner's
 # libraries alone
-VIEW_SETTINGS = FLOW_VIEW_CORNER=$* FLOW_SDC=$(VIEW_SDC) FLOW_TYPICAL_LIBS="$(TYPICAL_LIBS)" $(CORNERS)
+VIEW_LIBS     = FLOW_VIEW_CORNER=$(1) FLOW_TYPICAL_LIBS="$(TYPICAL_LIBS)" $(CORNERS)
 
-$(VIEWS)/$(TOP)_%.lib: $(BUILD)/12_final.odb flow/timing_view.tcl flow/settings.tcl $(VIEW_SDC) \
+$(VIEWS)/$(TOP)_%.lib: $(BUILD)/12_final.odb flow/timing_view.tcl flow/settings.tcl $(MODEL_SDC) \
                        $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS)
-	$(call stage,flow/timing_view.tcl,$(BUILD)/12_final.odb,views/$(TOP)_$*,$(VIEW_SETTINGS))
+	@mkdir -p $(VIEWS)
+	$(call stage,flow/timing_view.tcl,$(BUILD)/12_final.odb,views/$(TOP)_$*,$(call VIEW_LIBS,$*) FLOW_SDC=$(MODEL_SDC))
+
+# Constraints of each mode and corner that stand alone, with the budgets
+# that count from the mean clock arrival written as plain delays. Each takes
+# a session of its own on the netlist and SPEF of the views, and the six run
+# side by side, since reading the SPEF takes most of their time. The arrival
+# is resolved by the static timer, which finds the registers behind the mean
+# as sign-off does. The layout tool's helper counts a different set in shift
+# mode, which put the mean of clk_core 13 ps early at SS.
+VIEW_SDC_THREADS ?= 2
+
+$(VIEW_SDCS) &: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(VIEWS)/$(TOP).lef \
+                flow/timing_view.tcl $(SDC_ALL)
+	@rm -f $(VIEW_SDCS); \
+	pids=; \
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    sdc=$$(if [ $$mode = func ]; then echo $(SDC_FUNC); else echo $(SDC_SHIFT); fi); \
+	    out=$(VIEWS)/$(TOP)_$${mode}_$$corner; \
+	    $(call VIEW_LIBS,$$corner) FLOW_VIEW_MODE=$$mode FLOW_SDC=$$sdc FLOW_OUT=$$out \
+	      FLOW_VIEW_NETLIST=$(VIEWS)/$(TOP).v FLOW_VIEW_SPEF=$(VIEWS)/$(TOP)_$$corner.spef \
+	      sta -no_splash -exit -threads $(VIEW_SDC_THREADS) flow/timing_view.tcl > $$out.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for sdc in $(VIEW_SDCS); do \
+	  test -s $$sdc || { echo "views: $$sdc not written"; tail -3 $${sdc%.sdc}.log; status=1; }; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Pin table of the integration notes
