@@ -19,7 +19,8 @@ changes: the forward map is stepped by accumulators instead of multipliers, and 
 point with a guard band, while the inverse map alone decides which window owns it (section 3.4).
 
 The block is one flat ASAP7 level, ``gdc``, with top module ``gdc_top``. It holds 24 SRAM macros
-(``fakeregfile_128x64``), one PLL macro (``pll_core``, instance ``u_pll``) and about 50,000 standard cells.
+(``fakeregfile_128x64``), one PLL macro (``pll_core``, instance ``u_pll``) and 75,068 standard cells after synthesis
+(section 2.1).
 
 The main figures are listed below.
 
@@ -47,7 +48,64 @@ The lane count ``LANES`` (package ``gdc_pkg``) sizes the stream width (12 x ``LA
 excluded: 4 macros x 128 words x 3 pixels hold 1,536 pixels, short of the 2,048-pixel row, and the throughput would be
 3,180 Mpixel/s. Five lanes fit the same four banks, because five windows span at most 3.62 output columns. The lane
 count is set by the cell count of the first synthesis at ``LANES`` = 4, and becomes 5 only if that brings the count
-nearer 50,000. The macro count is 24 for either value. The chosen value and the count are recorded in the run table.
+nearer 50,000. The macro count is 24 for either value. The first synthesis gave 68,226 cells (run record
+``01_synthesis_first``), so ``LANES`` stays at 4, the smallest value that meets the throughput.
+
+2.1 Cells by unit
+-----------------
+
+The plan gave about 50,000 standard cells. Synthesis of the frozen RTL (commit 45dfc2d) gives 75,068 standard cells,
+17,795 of them registers, besides the 24 SRAM macros and the PLL. The table below lists them by unit.
+
+==============================  ======  =========
+Unit                             Cells  Registers
+==============================  ======  =========
+isp_rx                           1,228        260
+line_buffer                      1,636        733
+warp_lane 0                      7,560      1,412
+warp_lane 1                      7,275      1,381
+warp_lane 2                      7,525      1,381
+warp_lane 3                      7,609      1,381
+bank_xbar                        4,745        524
+out_bank (20)                       50         24
+sram_1r1w_128x64 (24)            7,003      3,912
+tile_ctrl                       13,145      2,499
+tile_drain                      12,811      2,741
+ahb_regs                         2,546        796
+settings_rx, cdc_handshake (4)   1,696        724
+clk_rst, pll_ctrl                  116         27
+other                              123          0
+Total                           75,068     17,795
+==============================  ======  =========
+
+Synthesis flattens the block, and only registers, macros and instantiated cells such as clock gates keep their instance
+path. Every other cell counts to the one unit whose named cells it feeds through unnamed logic, or, where it feeds
+several, to the one unit that feeds it. The 123 cells that neither rule places (buffers that drive constant outputs,
+the tie cells and logic shared between units) are listed as other. The SRAM wrappers of the line buffer and the output
+banks are counted apart from their units, and the read multiplexers of the output banks count to ``tile_drain``, which
+they feed. Registers are the kit's flip-flops (DFFHQN, DFFLQN and DFFASRHQN in this netlist), and clock gates are not
+counted among them. ``scripts/unit_cells.py`` makes the table from the synthesized netlist and fails on any line that it
+cannot read.
+
+The count lies 25,068 cells above the plan for the following reasons:
+
+- The flip-flops that synthesis uses have an inverted output only, and synthesis keeps each register's value equal
+  to the RTL's so that the layout can be proved register by register. 12,582 registers drive an inverter, and
+  inverters make up 18,108 cells (24%).
+- Registers are kept by name and never merged. 2,568 registers capture the same data on the same clock as another
+  one. 2,321 of them are in the SRAM wrappers, because the macros of one output bank, or of the line buffer, capture
+  the same write word and addresses.
+- The 24 wrappers hold 3,912 registers, 2,656 of them the falling-edge launch flip-flops of section 9, and 7,003 cells
+  with their inverters, about 290 for each macro.
+- ``tile_ctrl`` keeps two slots for each of the 40 tile columns (band, state, tag and written flag, 1,120 registers)
+  and a rank for each column (400 registers), and reads these tables by tile column. ``tile_drain`` keeps the next
+  band and the gap of each tile column for two frames (1,520 registers) and 576 bits of pixel buffer. The two units
+  hold 25,956 cells, a third of the block.
+- Each lane has twelve multipliers, eight in the inverse map and four in the interpolation. The lanes hold 5,982 of
+  the 6,678 adder and XOR cells and 29,969 cells together, 40% of the block.
+
+The transform settings are held four times (set, committed, pending and active copies of section 6.1), which gives
+1,408 of the registers of ``ahb_regs`` and ``settings_rx``.
 
 3 Function
 ==========
@@ -613,9 +671,10 @@ macros over the core. The floorplan script derives it from the synthesized cell 
 
     core area = (cell area + 24 x 280.9 um2 + 484 um2) / 0.52,    width = sqrt(1.3 x core area)
 
-The first estimate of 8,000 um2 of cells gives about 195 x 150 um. The synthesized netlist of the frozen RTL has
-10,804 um2 of standard cells and 7,225 um2 of macros, which gives the outline below. It is fixed in the floorplan
-settings from RTL freeze on, and sign-off holds the die area to it.
+The first estimate of 8,000 um2 of cells gives about 195 x 150 um. The synthesized netlist of the RTL first frozen
+had 10,804 um2 of standard cells and 7,225 um2 of macros, which gives the outline below. It is fixed in the floorplan
+settings from RTL freeze on, and sign-off holds the die area to it. The RTL frozen again (commit 45dfc2d) has
+10,862 um2 of standard cells, and the block keeps the outline.
 
 ==================  ==============  ==============  ================
 Outline             Width (um)      Height (um)     Area (um2)
@@ -626,13 +685,14 @@ Die (2.16 um edge)  216.702         167.670         36,334.4
 
 The figure ``die_area_um2`` of sign-off is at most 36,334.5.
 
-The RTL was first frozen as of commit 09f07ea. It changed after that for three reports: the power report of the
+The RTL was first frozen as of commit 09f07ea. It changed after that for four reports: the power report of the
 signed-off block, whose idle figure stood 0.7 points under its limit (clock gates of section 7.2), the sustained
 runs at the limits of the transform range, whose input stalled at frame changes (row 1 admitted beat by beat,
-section 3.8), and the same runs with rows narrower than 1,888 pixels, which still stalled (store columns of section
-3.7, row 2 admitted beat by beat). Each change was reviewed first (design review, sections 4 to 6). The RTL is frozen
-again as of commit 04cc20d, the first that holds all three. The outline did not change. A later change needs a
-reason from a sign-off or project report, a review or a failing test.
+section 3.8), the same runs with rows narrower than 1,888 pixels, which still stalled (store columns of section
+3.7, row 2 admitted beat by beat), and six runs of ``make bench-sustained`` that still stalled after a frame change at
+384 to 576 and 1,792 pixels (the hand-off order of section 3.8). Each change was reviewed first (design review,
+sections 4 to 7). The RTL is frozen again as of commit 45dfc2d, the first that holds all four. The outline did not
+change. A later change needs a reason from a sign-off or project report, a review or a failing test.
 
 8.2 Placement of blocks
 -----------------------
@@ -712,7 +772,7 @@ View                               Contents
 ``gdc_top.v``, ``gdc_top_pg.v``    netlist without taps and fill, and netlist of every cell with its supplies
 ``gdc_top_ss.spef``, ``_tt``,      parasitics of the extraction that each timing model was built from
 ``_ff``
-``gdc_top_func.sdc``, ``_shift``   constraints of each mode as sign-off times them after the clock tree
+``gdc_top_func_ss.sdc`` and so on  constraints of each mode at SS, TT and FF after the clock tree, standing alone
 =================================  ==================================================================================
 
 11.1 Supply pins
@@ -741,7 +801,7 @@ give it with the rest that the top may use.
 ----------------------------------
 
 ``clk_core`` starts at the PLL's output inside the block, so no arc of the timing models belongs to it. The ISP
-stream is therefore handed to integration as the budgets of ``gdc_top_func.sdc`` against ``isp_clk_o``, not as
+stream is therefore handed to integration as the budgets of the functional constraints against ``isp_clk_o``, not as
 arcs: 380 ps of input delay on ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tuser`` and ``s_axis_tlast``, and
 380 ps of output delay on ``s_axis_tready``, with a minimum of 0. The top must put the ISP's clock on ``isp_clk_o``
 and time the stream against these budgets. The integration notes (section 4.1) give the insertion delay of each clock and
@@ -769,7 +829,7 @@ models leave out the exceptions that end at a point or pass through one. The cro
 from the resets to the handshake outputs and the false paths to the scan outputs therefore appear as plain arcs, and
 ``scan_out[15:11]`` have arcs to ``clk_fabric`` and ``clk_ref`` that ``func`` does not time.
 
-``gdc_top_func.sdc`` and ``gdc_top_shift.sdc`` hold each mode's constraints as sign-off reads them, with the sourced
-files in line and their reasons kept, and mark the clock tree as built. Their port budgets then count from the mean
-clock arrival at the registers, which sign-off's helper (sourced from ``/opt/signoff/sdc.tcl``) finds at the corner
-being timed.
+The handed-off constraints hold each mode's constraints for one corner, with the sourced files in line and their
+reasons kept. The port budgets that sign-off counts from the mean clock arrival at the registers are written as plain
+delays against each clock's source, with the arrival that the views stage resolved at that corner, so the files
+stand alone (integration notes, section 4.3). The constraints in ``constraints/`` stay as sign-off reads them.
