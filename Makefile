@@ -434,8 +434,8 @@ SUSTAINED_RUNS   ?= sustained_plus2 sustained_minus2 sustained_small
 SUSTAINED_FILES  := $(MODEL_FILES) tb/gdc_model_pkg.sv $(RTL_FILES) $(CELL_MODELS) tb/gdc_tb_isp.sv \
                     tb/gdc_tb_axi_memory.sv tb/gdc_tb_ahb_master.sv tb/gdc_tb.sv tests/sustained_tb.sv
 
-# One step past the limit of bursts in flight at latency 24 (4 against 5),
-# where row 2 of the second frame at -2 degrees stalls
+# At most 4 bursts in flight at latency 24, one step past the limit that was
+# measured alone, where row 2 of the second frame at -2 degrees stalls
 LIMIT_FABRIC     ?= +axi_b_latency=24 +axi_outstanding=4 +expect_stall=1
 LIMIT_RUNS       ?= sustained_minus2
 
@@ -444,46 +444,102 @@ LIMIT_RUNS       ?= sustained_minus2
 BOUND_FABRIC     ?= +axi_b_latency=24 +axi_w_period=4 +axi_w_high=1 +expect_stall=1
 BOUND_RUNS       ?= sustained_plus2 sustained_minus2
 
-# Narrower rows, 6 to 40 tile columns, with an ideal slave, and three widths
-# with the loaded fabric above. The 512-pixel run at +2 degrees stalls with
-# either fabric, and the loaded runs at 384 and 512 pixels at +2 degrees and
-# 1,792 at -2 degrees stall; they stay in as a listed miss.
-NARROW_WIDTHS    ?= 256 512 1024 1536 1792
-NARROW_LOADED    ?= 384 512 1792
-NARROW_RUNS      ?= sustained_plus2 sustained_minus2
+# Widths from 256 to 2,048 pixels in steps of 64, and one width drawn in each
+# 56-pixel band from 256 up, a multiple of 4 and not of 64, from a fixed
+# seed. Each runs at +2 and -2 degrees with an ideal slave, the loaded set
+# above and the combined set below. The runs of 256, 512, 1,024, 1,536 and
+# 1,792 pixels with an ideal slave and of 384, 512 and 1,792 with the loaded
+# set are the earlier narrow runs.
+STEP_WIDTHS      := $(shell seq 256 64 2048)
+DRAWN_SEED       ?= 1206
+DRAWN_WIDTHS     := $(shell state=$(DRAWN_SEED); band=0; \
+                      while [ $$band -lt 32 ]; do \
+                        state=$$(( (state * 1103515245 + 12345) % 2147483648 )); \
+                        step=$$(( (state >> 16) % 14 )); \
+                        width=$$(( 256 + band * 56 + 4 * step )); \
+                        if [ $$(( width % 64 )) -eq 0 ]; then \
+                          if [ $$step -lt 13 ]; then width=$$(( width + 4 )); else width=$$(( width - 4 )); fi; \
+                        fi; \
+                        echo $$width; band=$$(( band + 1 )); \
+                      done)
+SWEEP_WIDTHS     ?= $(STEP_WIDTHS) $(DRAWN_WIDTHS)
+SWEEP_RUNS       ?= sustained_plus2 sustained_minus2
 
+# Frames of changing size back to back, with each fabric set: a 2,048-pixel
+# frame behind each narrower one, so that it passes from store column 39 to
+# 0, and narrow frames around a 2-row frame, which share store columns with
+# the narrow frame before it. Every one of them that stalls is a listed miss.
+WIDE_AFTER       ?= 640 1280 1664
+SHORT_BETWEEN    ?= 256 512 892
+
+# Latency, ready shares and bursts in flight all at once at the limits of the
+# interface document (section 3)
+COMBINED_FABRIC  ?= +axi_b_latency=27 +axi_aw_period=3 +axi_aw_high=1 +axi_w_period=6 +axi_w_high=5 \
+                    +axi_outstanding=6
+
+# One step past that set in a single condition each, on the run with the
+# fewest spare cycles there. The first of two equal plusargs counts, so the
+# step goes ahead of the set.
+PAST_LATENCY     ?= sustained_minus2 +in_w=1856 +axi_b_latency=28
+PAST_AW          ?= sustained_minus2 +in_w=1856 +axi_aw_period=4 +axi_aw_high=1
+PAST_W           ?= sustained_minus2 +in_w=1856 +axi_w_period=4 +axi_w_high=3
+PAST_OUTSTANDING ?= sustained_minus2 +in_w=1856 +axi_outstanding=5
+
+# Runs at once; each simulation takes one thread
+SUSTAINED_JOBS   ?= 8
+
+bench-sustained: SIM_THREADS = 1
 bench-sustained:
 	@mkdir -p $(CHECKS)
+	@{ \
+	  for run in $(SUSTAINED_RUNS); do echo "$$run +test=$$run $(SUSTAINED_FABRIC)"; done; \
+	  for run in $(LIMIT_RUNS); do echo "$$run.limit +test=$$run $(LIMIT_FABRIC)"; done; \
+	  for run in $(BOUND_RUNS); do echo "$$run.bound +test=$$run $(BOUND_FABRIC)"; done; \
+	  for width in $(WIDE_AFTER); do \
+	    for run in $(SWEEP_RUNS); do \
+	      for fabric in ideal loaded combined; do \
+	        case $$fabric in ideal) set=;; loaded) set="$(SUSTAINED_FABRIC)";; combined) set="$(COMBINED_FABRIC)";; esac; \
+	        echo "$$run.wide_after_$$width.$$fabric +test=$$run +sequence=wide_after_narrow +narrow_w=$$width $$set"; \
+	      done; \
+	    done; \
+	  done; \
+	  for width in $(SWEEP_WIDTHS); do \
+	    for run in $(SWEEP_RUNS); do \
+	      echo "$$run.$$width +test=$$run +in_w=$$width"; \
+	      echo "$$run.$$width.loaded +test=$$run +in_w=$$width $(SUSTAINED_FABRIC)"; \
+	      echo "$$run.$$width.combined +test=$$run +in_w=$$width $(COMBINED_FABRIC)"; \
+	    done; \
+	  done; \
+	  for width in $(SHORT_BETWEEN); do \
+	    for run in $(SWEEP_RUNS); do \
+	      for fabric in ideal loaded combined; do \
+	        case $$fabric in ideal) set=;; loaded) set="$(SUSTAINED_FABRIC)";; combined) set="$(COMBINED_FABRIC)";; esac; \
+	        echo "$$run.short_between_$$width.$$fabric +test=$$run +sequence=short_between_narrow +narrow_w=$$width $$set"; \
+	      done; \
+	    done; \
+	  done; \
+	  echo "past_latency +test=$(PAST_LATENCY) $(COMBINED_FABRIC) +expect_stall=1"; \
+	  echo "past_awready +test=$(PAST_AW) $(COMBINED_FABRIC) +expect_stall=1"; \
+	  echo "past_wready +test=$(PAST_W) $(COMBINED_FABRIC) +expect_stall=1"; \
+	  echo "past_outstanding +test=$(PAST_OUTSTANDING) $(COMBINED_FABRIC) +expect_stall=1"; \
+	} | sed 's/  */ /g; s/ *$$//' > $(CHECKS)/sustained.jobs
+	@while read name plusargs; do rm -f $(CHECKS)/$$name.log; done < $(CHECKS)/sustained.jobs
+	@xargs -P $(SUSTAINED_JOBS) -L 1 \
+	  sh -c '$(call simulate,sustained_tb,$(SUSTAINED_FILES) +pll_lock_ns=200 "$$@",$(CHECKS)/$$0.log)' \
+	  < $(CHECKS)/sustained.jobs || true
 	@status=0; \
-	for run in $(SUSTAINED_RUNS); do \
-	  $(call simulate,sustained_tb,$(SUSTAINED_FILES) +test=$$run +pll_lock_ns=200 $(SUSTAINED_FABRIC),$(CHECKS)/$$run.log); \
-	  echo "$$run:"; grep -h -e '^FIGURE' -e '^ERROR' $(CHECKS)/$$run.log; \
-	  grep -q '^BENCH PASS' $(CHECKS)/$$run.log || { echo "$$run: BENCH FAIL"; status=1; }; \
-	done; \
-	for run in $(LIMIT_RUNS); do \
-	  $(call simulate,sustained_tb,$(SUSTAINED_FILES) +test=$$run +pll_lock_ns=200 $(LIMIT_FABRIC),$(CHECKS)/$$run.limit.log); \
-	  echo "$$run, past the ready limit:"; grep -h -e '^FIGURE' -e '^ERROR' $(CHECKS)/$$run.limit.log; \
-	  grep -q '^BENCH PASS' $(CHECKS)/$$run.limit.log || { echo "$$run, past the ready limit: BENCH FAIL"; status=1; }; \
-	done; \
-	for run in $(BOUND_RUNS); do \
-	  $(call simulate,sustained_tb,$(SUSTAINED_FILES) +test=$$run +pll_lock_ns=200 $(BOUND_FABRIC),$(CHECKS)/$$run.bound.log); \
-	  echo "$$run, slow data channel:"; grep -h -e '^ERROR' $(CHECKS)/$$run.bound.log; \
-	  grep -q '^BENCH PASS' $(CHECKS)/$$run.bound.log || { echo "$$run, slow data channel: BENCH FAIL"; status=1; }; \
-	done; \
-	for width in $(NARROW_WIDTHS); do \
-	  for run in $(NARROW_RUNS); do \
-	    $(call simulate,sustained_tb,$(SUSTAINED_FILES) +test=$$run +pll_lock_ns=200 +in_w=$$width,$(CHECKS)/$$run.$$width.log); \
-	    echo "$$run, $$width-pixel rows:"; grep -h -e '^FIGURE' -e '^ERROR' -e 'fewest spare cycles at a frame change in row' $(CHECKS)/$$run.$$width.log; \
-	    grep -q '^BENCH PASS' $(CHECKS)/$$run.$$width.log || { echo "$$run, $$width-pixel rows: BENCH FAIL"; status=1; }; \
-	  done; \
-	done; \
-	for width in $(NARROW_LOADED); do \
-	  for run in $(NARROW_RUNS); do \
-	    $(call simulate,sustained_tb,$(SUSTAINED_FILES) +test=$$run +pll_lock_ns=200 +in_w=$$width $(SUSTAINED_FABRIC),$(CHECKS)/$$run.$$width.loaded.log); \
-	    echo "$$run, $$width-pixel rows, loaded:"; grep -h -e '^FIGURE' -e '^ERROR' -e 'fewest spare cycles at a frame change in row' $(CHECKS)/$$run.$$width.loaded.log; \
-	    grep -q '^BENCH PASS' $(CHECKS)/$$run.$$width.loaded.log || { echo "$$run, $$width-pixel rows, loaded: BENCH FAIL"; status=1; }; \
-	  done; \
-	done; \
+	while read name plusargs; do \
+	  log=$(CHECKS)/$$name.log; \
+	  figures=$$(grep -h -e '^FIGURE throughput' -e '^FIGURE ready_drops' -e '^FIGURE .*spare' $$log 2> /dev/null \
+	             | awk '{ printf " %s %s", $$2, $$3 }'); \
+	  if grep -q '^BENCH PASS' $$log 2> /dev/null; then \
+	    echo "$$name:$$figures"; \
+	  else \
+	    echo "$$name:$$figures BENCH FAIL"; \
+	    grep -h '^ERROR' $$log 2> /dev/null | head -n 3; \
+	    status=1; \
+	  fi; \
+	done < $(CHECKS)/sustained.jobs; \
 	exit $$status
 
 # A frame cut in its first row after its settings switch, behind a frame that

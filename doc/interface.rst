@@ -63,9 +63,9 @@ beat of a frame carries ``s_axis_tuser``.
 ``s_axis_tready`` is low while either domain is in reset, until every tile slot has been cleared after a reset, and
 while the tile controller has not yet given the row two ahead of its last pass the slots that it needs. Within rows
 1 and 2 it is low while the next beat can reach a tile column that the pass of row -1 or row 0 of the frame has not
-yet settled (section 3.8 of the specification). In normal frames of 2,048-pixel rows, back to back and without
-blanking, it stays high within the fabric conditions of section 3, which also gives the narrower rows that still
-stall once after a frame change.
+yet settled (section 3.8 of the specification). In frames of one size, of any accepted width and transform, sent
+back to back and without blanking, it stays high within the fabric conditions of section 3. Section 3 also gives the
+frames of changing size that still stall the input.
 
 Once ready after a reset, the block accepts and discards beats until one carries ``s_axis_tuser``, so a source that
 cannot withdraw a beat is never stalled by a reset. A beat with ``s_axis_tuser`` in the middle of a frame ends that
@@ -98,76 +98,76 @@ rows -1 and 0 need a slot in every tile column whose store column the two frames
 specification), which the drain frees one tile at a time. Rows 1 and 2 are admitted beat by beat behind the settled
 tile columns of those passes (section 3.8 of the specification).
 
-The conditions below keep the sustained runs at magnification 0.70 and +-2 degrees with 2,048-pixel rows
-(verification document, section 3.2) and the ``rotated`` frames as fast as with an ideal slave, which is always ready
-and answers at once. Each condition was varied alone with the others ideal. The latency counts fabric cycles from the
-edge that completes a burst (its address and last data beat) to the one at which ``m_axi_bvalid`` rises. The ready
-share is that of edges with both ``m_axi_awready`` and ``m_axi_wready`` high, taken from the steps 1 of 2, 2 of 3,
-3 of 4, 5 of 6, 7 of 8, 11 of 12, 15 of 16 and 31 of 32, with both channels ready on the same edges. A limit on bursts
-accepted and not yet answered matters only together with the latency, so it is given for three latencies.
+For every accepted width and transform, ``s_axis_tready`` stays high in frames of one size sent back to back while
+the fabric meets all of the conditions below at once.
 
-==============================================  ====================  ====================
-Fabric condition                                At a frame change     Elsewhere
-==============================================  ====================  ====================
-Write response latency (fabric cycles)          36 or less            30 or less
-Share of edges with both ready signals high     3 of 4                5 of 6
-Bursts not yet answered, at latency 8           2                     2
-Bursts not yet answered, at latency 16          4                     4
-Bursts not yet answered, at latency 24          5                     6
-==============================================  ====================  ====================
+==================================================  ============================
+Fabric condition                                    Limit
+==================================================  ============================
+Write response latency (fabric cycles)              27 or less
+Share of edges with ``m_axi_awready`` high          1 of 3 or more
+Share of edges with ``m_axi_wready`` high           5 of 6 or more
+Bursts in flight that the fabric accepts            6 or more
+==================================================  ============================
 
-One step beyond each limit stalled the input. The table below gives the fewest spare core cycles at each limit and
-the stall one step beyond it, with the run that decides it. Every limit of the column "elsewhere" is set by row 3 or
-4 of the next frame, which waits for the pass of row 1 just after the frame change.
+The latency counts fabric cycles from the edge that completes a burst (its address and last data beat) to the one at
+which ``m_axi_bvalid`` rises. A ready share of k of n was run as the signal high on the first k of every n fabric
+edges, with both patterns counted from the same edge. The bursts in flight are those whose address the fabric has
+taken and whose response it has not yet sent. The address channel carries one address for every four data beats, so
+its share matters far less than that of the data channel.
 
-==============================  ===============  ==================  ==========================  ===================
-Condition                       Limit            Spare at the limit  One step beyond             Stall, ready drops
-==============================  ===============  ==================  ==========================  ===================
-Latency, frame change           36               5 (-2 degrees)      37                          16, 364 (-2)
-Latency, elsewhere              30               7 (-2 degrees)      31                          30, 30 (-2)
-Ready share, frame change       3 of 4           26 (-2 degrees)     2 of 3                      50, 517 (-2)
-Ready share, elsewhere          5 of 6           42 (+2 degrees)     3 of 4                      95, 159 (-2)
-Bursts at latency 8             2                22 (-2 degrees)     1                           36,789, 53,689 (-2)
-Bursts at latency 16            4                159 (-2 degrees)    3                           231, 342 (+2)
-Bursts at latency 24, change    5                80 (-2 degrees)     4                           95, 3,424 (-2)
-Bursts at latency 24, elsewhere 6                181 (-2 degrees)    5                           34, 34 (-2)
-==============================  ===============  ==================  ==========================  ===================
+The limits were measured on the RTL of release 1.2 by the sustained runs at magnification 0.70 and +2 and -2 degrees
+(verification document, section 3.2), the corner of the transform range, at each of the 61 widths of the width set.
+That set holds the widths from 256 to 2,048 pixels in steps of 64 and 32 drawn widths between them. Every run held
+all four conditions at their limits together. The table below gives the fewest spare core cycles over those 122
+runs, and those of the run with the fewest spare cycles (-2 degrees at 1,856 pixels) with one condition at a time
+one step past its limit. A negative figure is a stall, and a stall of N edges reads 1 - N.
 
-The ``sustained_small`` run never stalled, up to latency 40, ready on 1 of 2 edges, or 1 burst in flight at latency
-24. These limits were measured on the RTL of commit 137d47a, the ``rotated`` frames on that of commit da12e52, where
-they kept more margin than the 0.70 runs and set none of the limits. Conditions within every limit can add up, so a
-combination must be run as a whole. Latency 24 with both ready signals on 11 of 12 edges, the make target's set,
-left 174 spare cycles at +2 degrees and 180 at -2 degrees, the fewest over the frame changes and the rows.
+===========================================  ==============  ==============  ===========
+Fabric                                       Frame change    Within frames   Ready drops
+===========================================  ==============  ==============  ===========
+All four limits, fewest of 122 runs          1               3               0
+Latency 28                                   -12             55              13
+``m_axi_awready`` on 1 of 4 edges            -44             19              45
+``m_axi_wready`` on 3 of 4 edges             -60             24              61
+5 bursts in flight                           -134            -1,948          2,185
+===========================================  ==============  ==============  ===========
 
-Narrower rows give the drain fewer cycles between a frame's end and the first rows of the next, and consecutive
-frames of more than 40 tile columns together share store columns (section 3.7 of the specification). The fewest
-spare cycles, in three frames of 80 rows each at magnification 0.70 and +2 / -2 degrees, are given below for an ideal
-slave and for the make target's set (latency 24, both ready signals on 11 of 12 edges). A negative figure is a
-stall, and a stall of N edges reads 1 - N.
+Frames whose size changes from one frame to the next are not covered by these limits, and some of them stall the
+input even with an ideal slave. Two orders of such frames were run, each of five frames of 80 rows at +2 and -2
+degrees. In ``wide_after_narrow`` a 2,048-pixel frame follows each narrower frame and passes from store column 39 to
+0. In ``short_between_narrow`` a 2-row frame lies between two frames of at most 20 tile columns, which then share
+store columns while the last bands of the first still hold their slots. The table below gives the fewest spare cycles
+of the two angles, at a frame change and within frames, with an ideal slave, with latency 24 and both ready signals
+on 11 of 12 edges (the loaded set), and at the limits above. Each negative figure is a listed miss of the RTL of
+release 1.2.
 
-=========  ============  =====================  =====================  =====================  =====================
-``IN_W``   Tile grid     Row 1, ideal           Row 2, ideal           Other rows, ideal      Loaded set: fewest
-                                                                                              spare, +2 / -2
-=========  ============  =====================  =====================  =====================  =====================
-256        6 x 16        32 / 30                36 / 34                18 / 17                11 / 14
-384        9 x 17        64 / 60                68 / 64                26 / 38                -47 / 38
-512        12 x 18       96 / 90                100 / 94               -4 / 62                -31 / 62
-576        13 x 18       112 / 106              116 / 110              73 / 72                -9 / 72
-768        17 x 19       160 / 150              164 / 154              109 / 109              33 / 109
-1,024      23 x 21       224 / 212              228 / 216              28 / 154               15 / 154
-1,280      28 x 22       268 / 233              292 / 275              93 / 188               59 / 126
-1,536      34 x 24       313 / 271              233 / 280              91 / 128               67 / 103
-1,792      40 x 26       295 / 255              187 / 148              127 / 95               35 / -13
-2,048      40 x 27       358 / 314              314 / 248              191 / 221              174 / 180
-=========  ============  =====================  =====================  =====================  =====================
+========================  ======  =================  =================  =================
+Frames                    Narrow  Ideal              Loaded             At the limits
+========================  ======  =================  =================  =================
+``wide_after_narrow``     640     -104 / -835        -123 / -2,493      -142 / -4,930
+``wide_after_narrow``     1,280   47 / 121           36 / 56            -33 / -1,964
+``wide_after_narrow``     1,664   171 / 220          129 / 138          58 / -3,964
+``short_between_narrow``  256     -83 / -78          -115 / -96         -147 / -165
+``short_between_narrow``  512     -183 / -385        -247 / -470        -319 / -596
+``short_between_narrow``  892     -212 / -1,021      -300 / -1,275      -444 / -2,736
+========================  ======  =================  =================  =================
 
-Widths from 256 to 2,048 pixels in steps of 64 were run. With an ideal slave only one of them stalled: 5 core
-cycles in row 6 after a frame change at 512 pixels and +2 degrees. With the loaded set, rows of 384, 448, 512 and 576
-pixels at +2 degrees stall once after a frame change, by up to 48 cycles in row 6, and rows of 1,792 pixels at -2
-degrees by 21 cycles in rows 3 and 4 (4,231 to 4,240 Mpixel/s). There the drain, which writes a tile every 17.5
-fabric cycles at 11 of 12 ready edges, is still writing the ending frame's last bands when the new frame's top bands,
-which hold few pixels and complete within its first rows, are done, and a tile column whose two slots hold a done
-and a filling band waits for the next. The fabric limits of the first table were measured with 2,048-pixel rows only.
+The traces of these runs give three causes, each of which follows from the two slots of a store column or from the
+drain's tables for two frames, and none of which the hand-off order can remove.
+
+- A narrow frame right behind a 2,048-pixel frame. The wide frame leaves two done slots in most of its 40 store
+  columns, and the narrow frame's N tile columns lie in the store columns of its lowest tile columns. Its first rows
+  need about 2N of those slots, which the drain frees at one tile per 16 fabric cycles (31.8 core cycles), about 64N
+  core cycles against about 34N for its first three rows. At 640 pixels (N = 14) row 2 waits for them.
+- A 2,048-pixel frame behind a narrow frame. It takes the tag of the 2,048-pixel frame two before it, and its tiles
+  wait until that frame is done (specification, section 3.9). That frame's fill tiles below the image, most of its 527
+  fill tiles of 1,080, are written only after its end-of-frame message, and at 640 pixels the narrow frame between them lasts
+  12,800 core cycles, less than that fill and the narrow frame's own tiles take. The new frame's row 5 or 6 then
+  waits for a short column that the drain cannot serve.
+- A frame behind a 2-row frame. Its settings switch waits for the end-of-frame message of the frame before the 2-row
+  frame (specification, section 6.1), which goes only once the drain has taken every done slot of that frame, so
+  row 1 waits for the drain.
 
 4 AHB-Lite slave
 ================

@@ -323,13 +323,13 @@ beat             idle, quiet and commit edge counts     watchdog (no frame start
 3.2 Sustained runs
 ------------------
 
-``make bench-sustained`` runs the three sustained runs below with the simulator, through ``tests/sustained_tb.sv``,
-which instantiates ``gdc_tb`` and reads the tile controller's row limit and settled prefix. They are too long for the
-sign-off list and stay outside it. Each streams three frames of 2,048-pixel rows back to back, with no blanking and
-each set committed in the frame before, and checks every pixel. A run fails if ``s_axis_tready`` drops, unless
+``make bench-sustained`` runs the sustained runs below with the simulator, through ``tests/sustained_tb.sv``, which
+instantiates ``gdc_tb`` and reads the tile controller's row limit and settled prefix. They are too long for the
+sign-off list and stay outside it. Each streams three or more frames back to back, with no blanking and each set
+committed in the frame before, and checks every pixel. A run fails if ``s_axis_tready`` drops, unless
 ``+expect_stall=1`` is given, with which it fails if the input never stalls. Every run also fails if a lane write
-finds no slot (the bank crossbar's ``SLOT_MISS`` pulse), or if a beat of row 1 or row 2 is taken before the pass of row
--1 or row 0 of its frame has ended or has settled every tile column that the beat can nominate, found from the
+finds no slot (the bank crossbar's ``SLOT_MISS`` pulse), or if a beat of row 1 or row 2 is taken before the pass of
+row -1 or row 0 of its frame has ended or has settled every tile column that the beat can nominate, found from the
 frame's A, B and C with the guard band and drift of the specification (sections 3.3, 3.4 and 3.8). ``+frames``,
 ``+rows``, ``+in_w``, ``+magnification`` and ``+rotation`` change the frames.
 
@@ -347,49 +347,106 @@ field with 16 fraction bits), so 0.1251 is close to the smallest magnification t
 pixels, the widest input, unless ``+in_w`` is given. The frames are 80 and 256 rows high rather than 2,048, which keeps
 each run near 10 seconds in Verilator. The full height is run with ``+rows=2048 +watchdog_us=6000``.
 
+Two orders of frames of changing size are selected with ``+sequence``, and ``+narrow_w`` sets the narrow width.
+Both send five frames of 80 rows, and the frame change is timed as in the other runs.
+
+==========================  ================================================================================
+``+sequence``               Frames
+==========================  ================================================================================
+``wide_after_narrow``       2,048 pixels wide, every odd frame ``+narrow_w`` wide (1,280 unless given), so that
+                            each later 40-column frame follows a narrower one and passes from store column 39
+                            to 0 (design review, finding H3)
+``short_between_narrow``    every frame ``+narrow_w`` wide (892, or 20 tile columns, unless given) and every odd
+                            frame 2 rows high, so that each 80-row frame after the first shares its store columns
+                            with the one two frames before (design review, finding H4)
+==========================  ================================================================================
+
 The spare cycles of a row count core edges from the one at which the row limit, or for rows 1 and 2 the bound of
 each beat, lets the row in to the one at which the beat is offered. A negative count is a stall, and a stall of N
-edges reads 1 - N, so a count of 0 is a stall of one edge.
+edges reads 1 - N, so a count of 0 is a stall of one edge. Every run prints the fewest spare cycles in rows 1 and 2
+after a frame change and in the other rows (``FIGURE frame_change_spare_cycles`` and ``FIGURE row_spare_cycles``).
 
-The make target gives the AXI memory the conditions of a loaded interconnect: each response 24 fabric cycles after
-its burst completes, and ``m_axi_awready`` and ``m_axi_wready`` high on 11 of every 12 edges, with no limit of its own
-on bursts in flight. This set lies within the limits of the interface document (section 3), which were found by
-varying one condition at a time in these runs and in ``rotated``. The results of the make target, and of the same
-runs with an ideal slave (``SUSTAINED_FABRIC`` left empty), are given below, both with the simulator, on the RTL of
-commit 137d47a.
+The AXI memory runs with one of the three fabric sets below. The loaded set is that of a busy interconnect, and the
+combined set holds every condition of the interface document (section 3) at its limit at once. The address and data
+ready patterns both count from the same fabric edge.
 
-==================  =============  ===========  ===========  ===============  ===========  =========
-Run                 Fabric         Throughput   Ready drops  Spare at frame   Spare in     Result
-                                   (Mpixel/s)                change           rows
-==================  =============  ===========  ===========  ===============  ===========  =========
-sustained_plus2     loaded         4,240        0            260              174          pass
-sustained_minus2    loaded         4,240        0            209              180          pass
-sustained_small     loaded         4,240        0            480              436          pass
-sustained_plus2     ideal          4,240        0            314              191          pass
-sustained_minus2    ideal          4,240        0            248              221          pass
-sustained_small     ideal          4,240        0            480              436          pass
-==================  =============  ===========  ===========  ===============  ===========  =========
+==========  =================  ==================  ==================  ==================
+Fabric      Response latency   ``m_axi_awready``   ``m_axi_wready``    Bursts in flight
+==========  =================  ==================  ==================  ==================
+ideal       0                  every edge          every edge          no limit
+loaded      24                 11 of 12 edges      11 of 12 edges      no limit
+combined    27                 1 of 3 edges        5 of 6 edges        6
+==========  =================  ==================  ==================  ==================
+
+The make target runs the groups below. The width set holds the 29 widths from 256 to 2,048 pixels in steps of 64
+and 32 widths drawn between them, one in each 56-pixel band from 256 pixels up, a multiple of 4 and not of 64. The
+Makefile draws them with its own generator from a fixed seed (``DRAWN_SEED``), so every checkout gets the same list:
+260, 332, 396, 460, 528, 540, 632, 680, 732, 796, 836, 916, 928, 996, 1,040, 1,132, 1,180, 1,260, 1,268, 1,352, 1,416,
+1,448, 1,504, 1,572, 1,604, 1,688, 1,748, 1,796, 1,860, 1,892, 1,968 and 2,040 pixels.
+
+==========================================  ========  ===============  ===========================================
+Runs                                        Count     Fabric           Passes when
+==========================================  ========  ===============  ===========================================
+The three runs above                        3         loaded           the input never stalls
+Both 0.70 runs at each width of the set     366       all three        the input never stalls
+``wide_after_narrow`` at 640, 1,280 and     18        all three        the input never stalls
+1,664 pixels, +2 and -2 degrees
+``short_between_narrow`` at 256, 512 and    18        all three        the input never stalls
+892 pixels, +2 and -2 degrees
+``sustained_minus2``, 4 bursts in flight    1         latency 24       the input stalls
+Both 0.70 runs, wready on 1 of 4 edges      2         latency 24       the input stalls
+``sustained_minus2`` at 1,856 pixels, one   4         combined, one    the input stalls
+condition one step past the combined set              step past
+==========================================  ========  ===============  ===========================================
+
+The target writes its list of runs to ``sustained.jobs`` in the checks folder and runs them ``SUSTAINED_JOBS`` at a time
+(8 unless given), each with one simulator thread. It then prints one line for each run, with its throughput, ready drops
+and fewest spare cycles, and fails if any log lacks ``BENCH PASS``, which also covers a run that could not start or did
+not finish. One run of the target with ``SUSTAINED_JOBS=6`` took 14 minutes, on a machine shared with other simulations.
+
+The figures below are from one run of the make target on the RTL of release 1.2. Every run of the width set kept
+spare cycles with each fabric. The fewest spare cycles over its 61 widths are given below for each fabric and angle.
+
+==========  =======  ==========================  ==========================  =========
+Fabric      Angle    Fewest at a frame change    Fewest within frames        Failed
+==========  =======  ==========================  ==========================  =========
+ideal       +2 deg   32 at 256 pixels            18 at 256 pixels            0 of 61
+ideal       -2 deg   29 at 260 pixels            17 at 256 pixels            0 of 61
+loaded      +2 deg   32 at 256 pixels            18 at 256 pixels            0 of 61
+loaded      -2 deg   29 at 260 pixels            14 at 256 pixels            0 of 61
+combined    +2 deg   32 at 256 pixels            3 at 332 pixels             0 of 61
+combined    -2 deg   1 at 1,856 pixels           8 at 256 pixels             0 of 61
+==========  =======  ==========================  ==========================  =========
+
+With the loaded set the three runs above kept 301, 259 and 480 spare cycles at a frame change and 311, 339 and 436
+within frames, all at 4,240 Mpixel/s. The limits of the interface document (section 3) were found from the width set
+with the combined set, and the four runs one step past them stalled the input by the figures given there. The runs of
+frames of changing size that stall are listed in the same section. They fail and stay in as a listed miss, so the make
+target fails.
+
+The make target also runs ``sustained_minus2`` at latency 24 with the memory taking at most 4 bursts in flight, and
+``+expect_stall=1``, a step past the limit that was measured alone before release 1.2. It stalls from row 1 of the
+second frame, by 48 core cycles at the frame change and 2,919 in all, and the run fails if the input stops stalling. It
+runs ``sustained_plus2`` and ``sustained_minus2`` with ``m_axi_wready`` high on 1 of 4 edges and ``+expect_stall=1``,
+where rows 1 and 2 overtake the passes of rows -1 and 0, so the input receiver's bounds decide when their beats are
+taken. Both runs pass, at 1,858 and 1,859 Mpixel/s. In a scratch copy of the RTL with the row 1 compare off by one tile
+column, and again with the margin and the lead of the bound removed (4Aj + C), both runs failed on ``SLOT_MISS`` and on
+beats of row 1 taken before their tile column had settled. With the row 2 compare off by one tile column (``<=`` for
+``<``), both failed on beats of row 2 taken before their tile column had settled for the pass of row 0 (92 and 78
+errors), and the -2 degree run also on ``SLOT_MISS``.
+
+Each check added with the width set and the frames of changing size was seen to fail once on a bad input, on the RTL
+of release 1.2. ``wide_after_narrow`` at 1,664 pixels, which keeps spare cycles with the loaded set, failed on
+``input stalled within the stated fabric conditions`` with latency 100 and ``m_axi_wready`` on 1 of 4 edges. The
+run of the latency step past the combined set fails in the same way without ``+expect_stall=1``, and that run with
+an ideal slave and ``+expect_stall=1`` failed on ``input never stalled``. An unknown ``+sequence`` fails at once.
+With a file list that named a missing file, so that no simulation could start, the make target printed
+``BENCH FAIL`` for every run and failed.
 
 Before the store columns and the row 2 rule (specification, sections 3.7 and 3.8), rows of 1,856 pixels and narrower
 stalled at every frame change even with an ideal slave, by up to 181 core cycles at 384 pixels, and the loaded runs
 kept 53 and 25 spare cycles at a frame change. The figures for each row width before and after are in run record
 ``28_store_columns``.
-
-The make target also runs ``sustained_minus2`` with the memory taking at most 4 bursts not yet answered at latency 24,
-one step past the limit of the interface document, and ``+expect_stall=1``. It stalls by 95 cycles in row 2 of the
-second frame, and the run fails if the input stops stalling. It runs ``sustained_plus2`` and ``sustained_minus2`` with
-``m_axi_wready`` high on 1 of 4 edges and ``+expect_stall=1``, where rows 1 and 2 overtake the passes of rows -1 and 0,
-so the input receiver's bounds decide when their beats are taken. Both runs pass, at 1,850 Mpixel/s. In a scratch copy
-of the RTL with the row 1 compare off by one tile column, and again with the margin and the lead of the bound removed
-(4Aj + C), both runs failed on ``SLOT_MISS`` and on beats of row 1 taken before their tile column had settled. With
-the row 2 compare off by one tile column (``<=`` for ``<``), both failed on beats of row 2 taken before their tile
-column had settled for the pass of row 0 (92 and 78 errors), and the -2 degree run also on ``SLOT_MISS``.
-
-Last, the make target runs both 0.70 runs at 256, 512, 1,024, 1,536 and 1,792 pixels with an ideal slave, and at
-384, 512 and 1,792 pixels with the loaded set. The 512-pixel run at +2 degrees stalls with either fabric, and the
-loaded runs at 384 pixels at +2 degrees and 1,792 at -2 degrees also stall once after a frame change (interface
-document, section 3). Those four runs fail and stay in as a listed miss. The target's twenty runs take about two
-minutes together.
 
 3.3 Frame cut after its switch
 ------------------------------
@@ -500,15 +557,14 @@ while no frame is open, which the ``settings`` run reaches with a frame cut with
 At the end of a frame every open band completes at once, so both slots of most tile columns hold done tiles, and
 the drain frees one slot per tile at 16 fabric cycles (31.8 core cycles) a tile. The next frame's first bands find
 free slots in every store column that the two frames do not share (specification, section 3.7), and rows 1 and 2 wait
-only for the tile columns that their next beat can reach. With 2,048-pixel rows no run stalls within the fabric
-limits of the interface document (section 3). Widths from 256 to 2,048 pixels were run in steps of 64, in frames of
-80 rows, and the fabric limits were measured with 2,048-pixel rows only.
+only for the tile columns that their next beat can reach. No run of frames of one size stalls within the fabric
+limits of the interface document (section 3), which were measured over the 61 widths of the width set (section 3.2)
+in frames of 80 rows. Taller frames and magnifications below 0.70 were not run at those limits.
 
-With an ideal slave the 512-pixel run at +2 degrees stalls 5 core cycles in row 6 after a frame change. With the make
-target's loaded set, rows of 384 to 576 pixels at +2 degrees and of 1,792 pixels at -2 degrees stall once after a
-frame change, by up to 48 core cycles (interface document, section 3). The drain is then still writing the ending
-frame's last bands when the new frame's top bands complete, and a tile column whose two slots hold a done and a
-filling band waits. Those runs of the make target fail and stay in as a listed miss.
+Frames of changing size still stall the input, even with an ideal slave: a 640-pixel frame behind a 2,048-pixel
+frame and the 2,048-pixel frame behind it (at the combined limits also with 1,280 and 1,664 pixels), and a frame of
+at most 20 tile columns behind a 2-row frame (interface document, section 3, which gives the causes). Those runs of
+the make target fail and stay in as a listed miss.
 
 The mutant check of sign-off catches 27 of 30 mutants over all modules and 18 of 20 in control logic with the runs
 of section 3 and the bench of section 3.1, in the draw of the sign-off run of record ``29_signoff_6871040``. The

@@ -351,7 +351,7 @@ module gdc_tb;
           OP_POLL_FRAMES:  do_poll_frame_count();
           OP_WAIT_FRAMES:  do_wait_frames_done(int'(request.a), real'(request.c), what);
           OP_RESET_VALUES: do_check_reset_values(what);
-          OP_COMMIT_NEXT:  do_commit_for_next(request.set, int'(request.a), what);
+          OP_COMMIT_NEXT:  do_commit_for_next(request.set, int'(request.a), request.b[0], what);
           OP_CHECK_FRAMES: do_check_all_frames();
           default:         fail("bench: unknown operation");
         endcase
@@ -914,6 +914,18 @@ module gdc_tb;
     run(request, what, result);
   endtask
 
+  // Commit a set written ahead, from the first row of the current frame. A frame of two rows is too short for
+  // the whole set to be written and committed within it.
+  task automatic commit_written_for_next(input int frame_number, input string what);
+    operation_t  request;
+    logic [31:0] result;
+    request      = '0;
+    request.code = OP_COMMIT_NEXT;
+    request.a    = frame_number;
+    request.b    = 32'd1;
+    run(request, what, result);
+  endtask
+
   // --------------------------------------------------------------------------
   // Resets
   // --------------------------------------------------------------------------
@@ -1225,10 +1237,11 @@ module gdc_tb;
     do_expect_register(REG_PLL_CFG, PLL_CFG_RESET, what);
   endtask
 
-  task automatic do_commit_for_next(input gdc_set_t set, input int frame_number, input string what);
-    wait_source_row(frame_number, 1);
+  task automatic do_commit_for_next(input gdc_set_t set, input int frame_number, input bit written,
+                                   input string what);
+    wait_source_row(frame_number, written ? 0 : 1);
     if (u_isp.frames_started != frame_number) fail($sformatf("%s: frame %0d over before the commit", what, frame_number));
-    do_program_set(set);
+    if (!written) do_program_set(set);
     do_commit();
     do_wait_commit_acknowledged(what);
     if (u_isp.frames_started != frame_number) fail($sformatf("%s: commit acknowledged after the next frame began", what));
@@ -2119,33 +2132,61 @@ module gdc_tb;
 
   // Three or more frames, of 2,048-pixel rows unless +in_w is given, back to back under the fabric conditions
   // given on the command line. With +expect_stall=1 the run passes only if the input stalls, which marks the edge
-  // of those conditions.
+  // of those conditions. +sequence=wide_after_narrow gives every odd frame +narrow_w pixels, so that a wider
+  // frame follows each of them, and +sequence=short_between_narrow makes every frame +narrow_w pixels wide and
+  // every odd frame 2 rows high.
   task automatic test_sustained(input real magnification, input real rotation, input int default_rows);
     gdc_set_t   set[$];
     gdc_image_t image[$];
     int         index[$];
-    int         frames, rows, width;
+    int         frames, rows, width, narrow_width;
     bit         expect_stall;
-    real        throughput, span_v;
+    real        throughput;
+    string      order;
     frames       = 3;
     rows         = default_rows;
     width        = 2048;
     expect_stall = 0;
+    order        = "";
+    void'($value$plusargs("sequence=%s", order));
+    if (order == "wide_after_narrow") begin
+      frames       = 5;
+      narrow_width = 1280;
+    end else if (order == "short_between_narrow") begin
+      frames       = 5;
+      narrow_width = 892;
+    end else if (order != "") begin
+      fail($sformatf("unknown sustained sequence %s", order));
+    end
     void'($value$plusargs("frames=%d", frames));
     void'($value$plusargs("rows=%d", rows));
     void'($value$plusargs("in_w=%d", width));
+    void'($value$plusargs("narrow_w=%d", narrow_width));
     void'($value$plusargs("expect_stall=%d", expect_stall));
     void'($value$plusargs("magnification=%f", magnification));
     void'($value$plusargs("rotation=%f", rotation));
     if (frames < 3) frames = 3;
 
     // Offsets keep the whole image below the grid's top edge
-    span_v = magnification * $sin(rotation * 3.14159265358979 / 180.0) * real'(width - 1);
     for (int i = 0; i < frames; i++) begin
-      set.push_back(build_set(width, rows, magnification, rotation, 0.3 * (i % 3),
+      int  frame_width, frame_rows;
+      real span_v;
+      frame_width = width;
+      frame_rows  = rows;
+      if (order == "wide_after_narrow" && i % 2 == 1) frame_width = narrow_width;
+      if (order == "short_between_narrow") begin
+        frame_width = narrow_width;
+        if (i % 2 == 1) frame_rows = 2;
+      end
+      span_v = magnification * $sin(rotation * 3.14159265358979 / 180.0) * real'(frame_width - 1);
+      set.push_back(build_set(frame_width, frame_rows, magnification, rotation, 0.3 * (i % 3),
                               ((span_v < 0.0) ? -span_v : 0.0) + 1.4 + 0.2 * (i % 3), 4095, 0));
-      image.push_back(build_image(rows, 4094));
+      image.push_back(build_image(frame_rows, 4094));
       index.push_back(0);
+      if (order != "") begin
+        $display("note: frame %0d of %0dx%0d, %0dx%0d tile grid", i, frame_width, frame_rows, set[i].out_tcols,
+                 set[i].out_bands);
+      end
     end
     $display("note: %0d frames of %0dx%0d at magnification %0.4f and %0.1f degrees, %0dx%0d tile grid",
              frames, width, rows, magnification, rotation, set[0].out_tcols, set[0].out_bands);
@@ -2159,7 +2200,12 @@ module gdc_tb;
     u_isp.watch_ready = 1;
     for (int i = 0; i < frames; i++) send_frame(set[i], image[i], index[i]);
     for (int i = 1; i < frames; i++) begin
-      commit_for_next(set[i], frame_ordinal[index[i - 1]], $sformatf("sustained set %0d", i));
+      if (order == "short_between_narrow") begin
+        program_set(set[i]);
+        commit_written_for_next(frame_ordinal[index[i - 1]], $sformatf("sustained set %0d", i));
+      end else begin
+        commit_for_next(set[i], frame_ordinal[index[i - 1]], $sformatf("sustained set %0d", i));
+      end
     end
     wait_source_idle();
     throughput = real'(u_isp.beats_accepted) * LANES * 1000.0 / u_isp.valid_time;
