@@ -381,13 +381,15 @@ amendment. Its findings are listed below.
        to 0, so "frames of 40 tile columns are placed as before" was wrong.
      - minor
      - The claim was dropped. The sender's order of H1 makes the pass from 39 to 0 harmless for the order.
-     - The ``rotated`` run's frames of changing width. The fabric limits were measured after a reset only.
+     - The ``rotated`` run's frames of changing width, and from release 1.2 the ``wide_after_narrow`` runs of ``make
+       bench-sustained``, which stall the input at 640 pixels, a listed miss (interface document, section 3).
    * - H4
      - Two frames of at most 20 tile columns with a 2-row frame, or a frame cut after its switch, between them share
        store columns, as before the change.
      - minor
      - The specification says "consecutive frames" (section 3.7). The case is no worse than before the change.
-     - Not run as a timed case.
+     - From release 1.2 the ``short_between_narrow`` runs of ``make bench-sustained``, which stall the input behind
+       every 2-row frame, a listed miss (interface document, section 3, and finding J1).
 
 
 7 Review of the hand-off order at a frame change
@@ -459,8 +461,9 @@ was done with them are listed below.
      - minor
      - An end-of-frame message goes as soon as its frame has no done slot left, ahead of the done slots of other
        frames (specification, section 3.9).
-     - The runs of two narrow frames around a 2-row frame in ``make bench-sustained`` (verification document,
-       section 3.2).
+     - The ``short_between_narrow`` runs of ``make bench-sustained`` (verification document, section 3.2). They still
+       stall behind the 2-row frame, with an ideal slave for 207 to 2,363 core cycles in all, against 516 to 3,068
+       with the order of release 1.1 (a listed miss).
    * - J2
      - The due mark was set by the frame's last passes for bands below the image and was never cleared, so after a
        change of width a stale mark could put the ending frame's done slots into class 2.
