@@ -672,9 +672,11 @@ macros over the core. The floorplan script derives it from the synthesized cell 
     core area = (cell area + 24 x 280.9 um2 + 484 um2) / 0.52,    width = sqrt(1.3 x core area)
 
 The first estimate of 8,000 um2 of cells gives about 195 x 150 um. The synthesized netlist of the RTL first frozen
-had 10,804 um2 of standard cells and 7,225 um2 of macros, which gives the outline below. It is fixed in the floorplan
-settings from RTL freeze on, and sign-off holds the die area to it. The RTL frozen again (commit 45dfc2d) has
-10,862 um2 of standard cells, and the block keeps the outline.
+had 10,804 um2 of standard cells and 7,225 um2 of macros at the floorplan, which gives the outline below. It is fixed
+in the floorplan settings from RTL freeze on, and sign-off holds the die area to it. The RTL frozen again (commit
+45dfc2d) has 10,999 um2 of standard cells at the floorplan, so the block keeps the outline and starts at 52.5%
+utilization instead of 52.0%. The floorplan check in CI holds the core to the frozen outline, holds the outline to
+52% of the cell area that it was derived from, and prints the starting utilization of the current netlist beside it.
 
 ==================  ==============  ==============  ================
 Outline             Width (um)      Height (um)     Area (um2)

@@ -20,11 +20,13 @@ set thread_count       8
 
 # Outline. The core was derived from the synthesized area at 52% and 1.3:1,
 # and is fixed from RTL freeze on; the floorplan prints the derived size
-# beside it.
+# beside it. The cell area is the one that the core was derived from, at the
+# floorplan of the RTL first frozen.
 set core_utilization   0.52
 set aspect_ratio       1.3
 set core_margin        2.16
 set core_frozen        {212.382 163.350}
+set core_frozen_cells  10804.1
 
 # PLL in the south-west corner, keep-out for cells and routing
 set pll_keepout        4.0

@@ -34,16 +34,26 @@ set core_height [microns [$core dy]]
 # Outline and utilization
 # ----------------------------------------------------------------------------
 
-# Planned utilization of the synthesized cells and macros, within a row or a
-# site of rounding
-set planned [expr {([dict get $figures std_area] + [dict get $figures macro_area]) / ($core_width * $core_height)}]
+# The core is the frozen outline, which is 1.3:1 and gives the planned
+# utilization to the cell area that it was derived from, within a row or a
+# site of rounding. RTL changed after the outline freeze fills the same core
+# further, so the starting utilization of this netlist is printed, and the
+# region limits below bound it.
+lassign $core_frozen frozen_width frozen_height
+if {abs($core_width - $frozen_width) > 0.001 || abs($core_height - $frozen_height) > 0.001} {
+  fail [format "core %.3f x %.3f um, frozen %.3f x %.3f um" $core_width $core_height $frozen_width $frozen_height]
+}
+set planned [expr {($core_frozen_cells + [dict get $figures macro_area]) / ($frozen_width * $frozen_height)}]
 if {abs($planned - $core_utilization) > 0.005} {
-  fail [format "utilization at the floorplan %.3f, planned %.3f" $planned $core_utilization]
+  fail [format "frozen outline at utilization %.3f of its cell area, planned %.3f" $planned $core_utilization]
 }
 if {abs($core_width / $core_height - $aspect_ratio) > 0.01} {
   fail [format "core %.2f x %.2f um is %.3f:1, planned %.2f:1" $core_width $core_height \
           [expr {$core_width / $core_height}] $aspect_ratio]
 }
+set starting [expr {([dict get $figures std_area] + [dict get $figures macro_area]) / ($core_width * $core_height)}]
+puts [format "check_floorplan: utilization at the floorplan %.1f %%, %.1f %% at the outline freeze" \
+        [expr {100 * $starting}] [expr {100 * $planned}]]
 
 # Cell density of each region against its limit; global placement may
 # overfill a bin by its overflow target, so that much is allowed.
