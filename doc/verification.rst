@@ -566,11 +566,11 @@ frame and the 2,048-pixel frame behind it (at the combined limits also with 1,28
 at most 20 tile columns behind a 2-row frame (interface document, section 3, which gives the causes). Those runs of
 the make target fail and stay in as a listed miss.
 
-The mutant check of sign-off catches 27 of 30 mutants over all modules and 18 of 20 in control logic with the runs
-of section 3 and the bench of section 3.1, in the draw of the sign-off run of record ``29_signoff_6871040``. The
-runs of section 3 alone, which a release run counts, catch 26 and 17. The check that every drained slot holds a
-written pixel (section 3) catches a bank's write report inverted for one slot, which survived the draw before it,
-in the ``r1_minus2`` run.
+The mutant check of sign-off catches 27 of 30 mutants over all modules and 19 of 20 in control logic with the runs
+of section 3 and the bench of section 3.1, in the draw of the sign-off run of record ``31_signoff_3606846``. The
+runs of section 3 alone, which a release run counts, catch 26 and 19 (record ``32_release_598cede``). The check
+that every drained slot holds a written pixel (section 3) catches a bank's write report inverted for one slot, which
+survived the draw before it, in the ``r1_minus2`` run.
 Only ``clock_gate_tb`` catches the table clock hold stuck high, by its root gate counts. It also catches the
 ``PLL_CFG`` select stuck high in the control bank's write decode, which opens the control gate for the ``IN_SIZE``
 write of the quiet window. Two survivors of
@@ -587,25 +587,15 @@ Survivor                                        Reason
                                                 ends before the first lane write of the next frame, which comes
                                                 no sooner than its row 1 (also seen on twelve aimed resets in a
                                                 scratch bench)
-``tile_ctrl`` send priority by slope sign       the term holds only at positive rotation, where it makes the
-                                                lowest tile column's done tile go first instead of the highest.
-                                                That changes the order of tile messages, not their content. A
-                                                scratch copy of the RTL with the same change cut the fewest spare
-                                                cycles within a frame of ``rotated`` from 254 to 193 but left
-                                                the frame changes as they were. In ``sustained_plus2`` with ready
-                                                on 2 of 3 edges or a response latency of 36 cycles, the figures
-                                                with and without the change were the same. Counting the image
-                                                tiles sent ahead of a tile of another column whose band completed
-                                                in an earlier pass gave 6 and 6 in the second and third frames of
-                                                ``rotated``, and 6 and 7 with the change, so that count does not
-                                                separate them either. At -2 degrees the term is already 0.
 ``tile_ctrl`` free-slot pointer of one column   changes which of two free slots a band takes, and the pointer still
                                                 names the older held slot, so tiles and their order are the same
 ``tile_ctrl`` sender start bit 2 stuck low      when the current frame starts at store column 8g + 4 to 8g + 7, up
-                                                to four store columns below the start are looked at first in a
-                                                round instead of last. Every column is still looked at once a
-                                                round, so only the order of tile messages among those columns
-                                                changes, not their content, which the output does not show
+                                                to four store columns below the start are looked at in the first
+                                                step of a round as well as in the last. By a reading of the RTL,
+                                                a slot leaves the done state when it is sent, and every run
+                                                passed with the mutant in place, so only the order of tile
+                                                messages among those columns was seen to change, which the
+                                                output does not show
 ``reset_sync`` mode inverter input stuck low    holds the synchronizer's stage term on in test mode as well. The
                                                 bypass cell gives the same output, because the second stage is
                                                 cleared by the asynchronous reset whenever the reset pin is low.

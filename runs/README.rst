@@ -39,6 +39,9 @@ Record                        Stage reached     WNS       TNS     Hold      Over
 27_release_13fbd03            release           +16.8 ps  0       +5.6 ps   5         0       20,141 um2
 28_store_columns              testbench         n/a       n/a     n/a       n/a       n/a     n/a
 29_signoff_6871040            sign-off          +26.5 ps  0       +3.2 ps   11        0       20,226 um2
+30_hand_off_order             testbench         n/a       n/a     n/a       n/a       n/a     n/a
+31_signoff_3606846            sign-off          +34.5 ps  0       +5.8 ps   n/a       0       20,322 um2
+32_release_598cede            release           +34.5 ps  0       +5.8 ps   18        0       20,322 um2
 ============================  ================  ========  ======  ========  ========  ======  ==========
 
 Synthesis slacks are the synthesis tool's estimate of the layout. Up to
@@ -49,20 +52,23 @@ and hold the hold slack at the fast corner (FF, the fast Liberty of the kit),
 with wires estimated from the placement or the global routes, and extracted
 in the last rows. DRC is the router's own count of violations up to record
 14 and in records 19 to 21, and sign-off's router check and the kit's deck in
-records 15, 16, 18, 25 to 27 and 29. The slacks of records 16, 18, 19, 26, 27 and
-29 are sign-off's (the flow's own timer read +33.9 ps for the layout of records 16
+records 15, 16, 18, 25 to 27, 29, 31 and 32. The slacks of records 16, 18, 19, 26, 27,
+29, 31 and 32 are sign-off's (the flow's own timer read +33.9 ps for the layout of records 16
 and 18, +32.3 ps for that of record 19 and +12.8 ps for that of record 26);
-the others are the flow's. Records 22 to 24 and 28 ran checks or benches
-alone and have no layout figures of their own.
+the others are the flow's. Records 22 to 24, 28 and 30 ran checks or benches
+alone and have no layout figures of their own. Record 31 kept no global route
+log, and record 32 rebuilt the same layout, whose global route left 18 gcell
+edges over the capacity after the router's layer adjustments, all with free
+tracks.
 
 The layout picture (``layout_final.png``, and ``layout_final_small.png`` for
 the README), the drop map (``ir_drop_final.png``) and the congestion map after
 global routing (``congestion_global_route.png``, red and magenta where the
-routes fill the gcells) are those of record 29. ``make images`` draws the pictures with
+routes fill the gcells) are those of record 32. ``make images`` draws the pictures with
 ``scripts/layout_image.py``, and ``make ir-map`` draws the map with
 ``scripts/ir_map.py`` from the voltage files of sign-off's ``ir`` check. Each
 PNG names its generator in a text chunk.
 
-``signoff.csv`` holds the main figures of the recording run of record 29,
+``signoff.csv`` holds the main figures of the recording run of record 31,
 written by ``signoff run signoff/gdc.toml --record``. Sign-off's ``record``
 check compares every later run with it.
