@@ -90,7 +90,31 @@ The hold buffers by class, from ``make hold-buffers`` on the final layout::
 Record 29 counted 792 on the layout of release 1.1. The cause of the
 difference was not traced.
 
-3. Mutant survivors
+3. Power by unit
+----------------
+
+``check-power`` simulated the routed netlist in the ``idle`` window (15,959
+to 18,459 ns of the ``idle`` run) and the ``workload`` window, at TT without
+the macros.
+
+===============  ========  =========  ======
+Unit             Idle mW   Load mW    Idle %
+===============  ========  =========  ======
+u_tile_drain     0.006     1.384      0.4
+u_ahb_regs       0.039     0.040      97.4
+u_isp_rx         0.188     0.513      36.6
+u_settings_rx    0.015     0.016      93.9
+u_tile_ctrl      0.062     2.953      2.1
+u_bank_xbar      0.021     1.374      1.5
+u_line_buffer    0.002     2.827      0.1
+u_lane           0.073     12.438     0.6
+u_out_bank       0.157     6.405      2.4
+clock tree       0.603     8.500      7.1
+other            0.040     0.128      31.2
+total            1.205     36.578     3.3
+===============  ========  =========  ======
+
+4. Mutant survivors
 -------------------
 
 A release run counts the design's own bench alone. Four mutants of the draw
@@ -107,7 +131,7 @@ Survivor 21, the table clock hold stuck high, is caught by the clock-gate
 bench, which the record run of record 31 counted (27 of 30). The verification
 document, section 5, gives the reason that no run catches each of the others.
 
-4. Not checked
+5. Not checked
 --------------
 
 Power and drop rest on the SRAM's typical-only view and a PLL Liberty
