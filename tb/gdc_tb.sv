@@ -622,8 +622,9 @@ module gdc_tb;
     return index;
   endfunction
 
-  task automatic send_frame(input gdc_set_t set, input gdc_image_t image, output int index);
-    u_isp.push(image, int'(set.in_w));
+  // The idle cycles go between the frame before and this frame's tuser beat
+  task automatic send_frame(input gdc_set_t set, input gdc_image_t image, output int index, input int idle_cycles = 0);
+    u_isp.push(image, int'(set.in_w), idle_cycles);
     index = register_frame(set, image);
   endtask
 
@@ -2134,12 +2135,13 @@ module gdc_tb;
   // given on the command line. With +expect_stall=1 the run passes only if the input stalls, which marks the edge
   // of those conditions. +sequence=wide_after_narrow gives every odd frame +narrow_w pixels, so that a wider
   // frame follows each of them, and +sequence=short_between_narrow makes every frame +narrow_w pixels wide and
-  // every odd frame 2 rows high.
+  // every odd frame 2 rows high. +size_change_gap puts that many idle core cycles ahead of every frame whose width
+  // or row count differs from the frame before.
   task automatic test_sustained(input real magnification, input real rotation, input int default_rows);
     gdc_set_t   set[$];
     gdc_image_t image[$];
     int         index[$];
-    int         frames, rows, width, narrow_width;
+    int         frames, rows, width, narrow_width, gap;
     bit         expect_stall;
     real        throughput;
     string      order;
@@ -2148,6 +2150,7 @@ module gdc_tb;
     width        = 2048;
     expect_stall = 0;
     order        = "";
+    gap          = 0;
     void'($value$plusargs("sequence=%s", order));
     if (order == "wide_after_narrow") begin
       frames       = 5;
@@ -2165,7 +2168,9 @@ module gdc_tb;
     void'($value$plusargs("expect_stall=%d", expect_stall));
     void'($value$plusargs("magnification=%f", magnification));
     void'($value$plusargs("rotation=%f", rotation));
+    void'($value$plusargs("size_change_gap=%d", gap));
     if (frames < 3) frames = 3;
+    if (gap < 0) gap = 0;
 
     // Offsets keep the whole image below the grid's top edge
     for (int i = 0; i < frames; i++) begin
@@ -2193,12 +2198,18 @@ module gdc_tb;
     $display("note: fabric response latency %0d, awready %0d of %0d, wready %0d of %0d, bursts in flight %0d (0: no limit)",
              u_memory.b_latency, u_memory.aw_high, u_memory.aw_period, u_memory.w_high, u_memory.w_period,
              u_memory.in_flight_most);
+    if (gap != 0) $display("note: %0d idle cycles ahead of every frame whose size differs from the frame before", gap);
 
     power_on_reset();
     apply_set(set[0], "sustained set 0");
     wait_input_ready();
     u_isp.watch_ready = 1;
-    for (int i = 0; i < frames; i++) send_frame(set[i], image[i], index[i]);
+    send_frame(set[0], image[0], index[0]);
+    for (int i = 1; i < frames; i++) begin
+      bit resized;
+      resized = set[i].in_w != set[i - 1].in_w || set[i].in_h != set[i - 1].in_h;
+      send_frame(set[i], image[i], index[i], resized ? gap : 0);
+    end
     for (int i = 1; i < frames; i++) begin
       if (order == "short_between_narrow") begin
         program_set(set[i]);
@@ -2220,6 +2231,7 @@ module gdc_tb;
     $display("note: at most %0d bursts outstanding", u_memory.most_pending);
     $display("FIGURE throughput_mpix_s %0d", $rtoi(throughput + 0.5));
     $display("FIGURE ready_drops %0d", u_isp.ready_drops);
+    $display("FIGURE size_change_gap %0d", gap);
     check_all_frames();
   endtask
 

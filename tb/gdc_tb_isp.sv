@@ -19,11 +19,13 @@ module gdc_tb_isp
   // Frames to send
   // --------------------------------------------------------------------------
 
-  // Rows of in_w / 4 beats, except those listed in row_length
+  // Rows of in_w / 4 beats, except those listed in row_length. The idle cycles hold tvalid low between the
+  // previous frame's last beat, or the push if later, and this frame's first beat.
   typedef struct packed {
     gdc_image_t  image;
     logic [11:0] in_w;
     logic [15:0] number;
+    int          idle_cycles;
   } stream_frame_t;
 
   stream_frame_t queue[$];
@@ -62,9 +64,10 @@ module gdc_tb_isp
   bit      mid_row_offered = 0;
 
   stream_frame_t current;
-  bit            busy = 0;
-  int            row  = 0;
-  int            beat = 0;
+  bit            busy      = 0;
+  int            row       = 0;
+  int            beat      = 0;
+  int            idle_left = 0;
 
   function automatic int unsigned next_random();
     random_state = random_state ^ (random_state << 13);
@@ -84,12 +87,13 @@ module gdc_tb_isp
     return y == 0 && first_row_cut.exists(int'(frame.number));
   endfunction
 
-  function automatic void push(input gdc_image_t image, input int in_w);
+  function automatic void push(input gdc_image_t image, input int in_w, input int idle_cycles = 0);
     stream_frame_t frame;
     frames_queued++;
-    frame.image  = image;
-    frame.in_w   = 12'(in_w);
-    frame.number = 16'(frames_queued);
+    frame.image       = image;
+    frame.in_w        = 12'(in_w);
+    frame.number      = 16'(frames_queued);
+    frame.idle_cycles = idle_cycles;
     queue.push_back(frame);
   endfunction
 
@@ -168,12 +172,16 @@ module gdc_tb_isp
       #(DRIVE_DELAY);
       if (!tvalid || ready_sampled === 1'b1) begin
         if (!busy && queue.size() != 0) begin
-          current = queue.pop_front();
-          busy    = 1;
-          row     = 0;
-          beat    = 0;
+          current   = queue.pop_front();
+          busy      = 1;
+          row       = 0;
+          beat      = 0;
+          idle_left = current.idle_cycles;
         end
-        offer = busy && (stall_percent == 0 || (next_random() % 100) >= stall_percent);
+
+        // Idle cycles draw no random number, which keeps the stall pattern of the beats
+        offer = busy && idle_left == 0 && (stall_percent == 0 || (next_random() % 100) >= stall_percent);
+        if (idle_left > 0) idle_left--;
         if (offer) begin
           if (!tvalid && valid_time == 0.0) begin
             first_valid       = last_edge;
