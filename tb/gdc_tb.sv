@@ -2136,21 +2136,26 @@ module gdc_tb;
   // of those conditions. +sequence=wide_after_narrow gives every odd frame +narrow_w pixels, so that a wider
   // frame follows each of them, and +sequence=short_between_narrow makes every frame +narrow_w pixels wide and
   // every odd frame 2 rows high. +size_change_gap puts that many idle core cycles ahead of every frame whose width
-  // or row count differs from the frame before.
+  // or row count differs from the frame before. +size_change_wait=1 holds each such frame until FRAME_COUNT shows
+  // every frame before it, and any gap follows the wait.
   task automatic test_sustained(input real magnification, input real rotation, input int default_rows);
     gdc_set_t   set[$];
     gdc_image_t image[$];
     int         index[$];
-    int         frames, rows, width, narrow_width, gap;
-    bit         expect_stall;
+    bit         resized[$];
+    bit         held[$];
+    int         frames, rows, width, narrow_width, gap, pushed;
+    bit         expect_stall, size_change_wait;
+    longint     wait_cycles;
     real        throughput;
     string      order;
-    frames       = 3;
-    rows         = default_rows;
-    width        = 2048;
-    expect_stall = 0;
-    order        = "";
-    gap          = 0;
+    frames           = 3;
+    rows             = default_rows;
+    width            = 2048;
+    expect_stall     = 0;
+    order            = "";
+    gap              = 0;
+    size_change_wait = 0;
     void'($value$plusargs("sequence=%s", order));
     if (order == "wide_after_narrow") begin
       frames       = 5;
@@ -2169,6 +2174,7 @@ module gdc_tb;
     void'($value$plusargs("magnification=%f", magnification));
     void'($value$plusargs("rotation=%f", rotation));
     void'($value$plusargs("size_change_gap=%d", gap));
+    void'($value$plusargs("size_change_wait=%d", size_change_wait));
     if (frames < 3) frames = 3;
     if (gap < 0) gap = 0;
 
@@ -2199,16 +2205,22 @@ module gdc_tb;
              u_memory.b_latency, u_memory.aw_high, u_memory.aw_period, u_memory.w_high, u_memory.w_period,
              u_memory.in_flight_most);
     if (gap != 0) $display("note: %0d idle cycles ahead of every frame whose size differs from the frame before", gap);
+    if (size_change_wait) $display("note: every frame whose size differs from the frame before waits for FRAME_COUNT");
+
+    // Frames of changing size
+    for (int i = 0; i < frames; i++) begin
+      resized.push_back(i > 0 && (set[i].in_w != set[i - 1].in_w || set[i].in_h != set[i - 1].in_h));
+      held.push_back(size_change_wait && resized[i]);
+    end
 
     power_on_reset();
     apply_set(set[0], "sustained set 0");
     wait_input_ready();
     u_isp.watch_ready = 1;
-    send_frame(set[0], image[0], index[0]);
-    for (int i = 1; i < frames; i++) begin
-      bit resized;
-      resized = set[i].in_w != set[i - 1].in_w || set[i].in_h != set[i - 1].in_h;
-      send_frame(set[i], image[i], index[i], resized ? gap : 0);
+    pushed = 0;
+    while (pushed < frames && (pushed == 0 || !held[pushed])) begin
+      send_frame(set[pushed], image[pushed], index[pushed], resized[pushed] ? gap : 0);
+      pushed++;
     end
     for (int i = 1; i < frames; i++) begin
       if (order == "short_between_narrow") begin
@@ -2217,8 +2229,27 @@ module gdc_tb;
       end else begin
         commit_for_next(set[i], frame_ordinal[index[i - 1]], $sformatf("sustained set %0d", i));
       end
+
+      // A held frame is pushed once FRAME_COUNT shows every frame before it, with the frames of its size behind it
+      if (!held[i]) continue;
+      wait_frames_done(i, 400_000.0 * i, $sformatf("sustained frame %0d held", i));
+      while (pushed < frames && (pushed == i || !held[pushed])) begin
+        send_frame(set[pushed], image[pushed], index[pushed], resized[pushed] ? gap : 0);
+        pushed++;
+      end
     end
     wait_source_idle();
+
+    // Idle edges from the last beat of the frame before to the first beat of a held frame
+    wait_cycles = 0;
+    for (int i = 1; i < frames; i++) begin
+      longint idle_edges;
+      if (!held[i]) continue;
+      idle_edges = u_isp.first_offer_edge[frame_ordinal[index[i]]]
+                 - u_isp.last_beat_edge[frame_ordinal[index[i - 1]]];
+      $display("note: frame %0d held for %0d core cycles after the last beat of frame %0d", i, idle_edges, i - 1);
+      if (idle_edges > wait_cycles) wait_cycles = idle_edges;
+    end
     throughput = real'(u_isp.beats_accepted) * LANES * 1000.0 / u_isp.valid_time;
     if (u_isp.ready_drops != 0) begin
       $display("note: s_axis_tready dropped on %0d cycles in %0d runs, first at %0.3f ns in frame %0d row %0d",
@@ -2232,6 +2263,7 @@ module gdc_tb;
     $display("FIGURE throughput_mpix_s %0d", $rtoi(throughput + 0.5));
     $display("FIGURE ready_drops %0d", u_isp.ready_drops);
     $display("FIGURE size_change_gap %0d", gap);
+    $display("FIGURE size_change_wait_cycles %0d", wait_cycles);
     check_all_frames();
   endtask
 

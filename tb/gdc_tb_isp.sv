@@ -63,6 +63,10 @@ module gdc_tb_isp
   realtime last_edge       = 0.0;
   bit      mid_row_offered = 0;
 
+  // Edges of each frame's last beat taken and first beat driven, by frame number
+  longint  last_beat_edge[int];
+  longint  first_offer_edge[int];
+
   stream_frame_t current;
   bit            busy      = 0;
   int            row       = 0;
@@ -164,6 +168,7 @@ module gdc_tb_isp
           if (row == int'(current.image.rows)) begin
             busy = 0;
             frames_sent++;
+            last_beat_edge[int'(current.number)] = cycles;
           end
         end
       end
@@ -191,6 +196,7 @@ module gdc_tb_isp
           tdata  = image_beat(current.image, beat, row);
           tuser  = (row == 0 && beat == 0);
           tlast  = (beat == beats_in_row(current, row) - 1) && !row_cut(current, row);
+          if (tuser && !first_offer_edge.exists(int'(current.number))) first_offer_edge[int'(current.number)] = cycles;
         end else begin
           tvalid = 1'b0;
           tuser  = 1'b0;
