@@ -465,12 +465,19 @@ DRAWN_WIDTHS     := $(shell state=$(DRAWN_SEED); band=0; \
 SWEEP_WIDTHS     ?= $(STEP_WIDTHS) $(DRAWN_WIDTHS)
 SWEEP_RUNS       ?= sustained_plus2 sustained_minus2
 
-# Frames of changing size back to back, with each fabric set: a 2,048-pixel
-# frame behind each narrower one, so that it passes from store column 39 to
-# 0, and narrow frames around a 2-row frame, which share store columns with
-# the narrow frame before it. Every one of them that stalls is a listed miss.
-WIDE_AFTER       ?= 640 1280 1664
-SHORT_BETWEEN    ?= 256 512 892
+# Frames of changing size back to back, with each fabric set, at each width
+# of 64-pixel steps: a 2,048-pixel frame behind each narrower one, so that it
+# passes from store column 39 to 0, and frames around a 2-row frame, which
+# share store columns with the frame before it. Every one of them that stalls
+# is a listed miss.
+WIDE_AFTER       ?= $(STEP_WIDTHS)
+SHORT_BETWEEN    ?= $(STEP_WIDTHS)
+
+# The same frames, each frame of another size held until the block reports
+# the frames before it done, as the interface document (section 3) asks.
+# These runs must keep spare cycles.
+WAIT_WIDE_AFTER  ?= $(WIDE_AFTER)
+WAIT_SHORT_BETWEEN ?= $(SHORT_BETWEEN)
 
 # Latency, ready shares and bursts in flight all at once at the limits of the
 # interface document (section 3)
@@ -518,6 +525,24 @@ bench-sustained:
 	      done; \
 	    done; \
 	  done; \
+	  for width in $(WAIT_WIDE_AFTER); do \
+	    for run in $(SWEEP_RUNS); do \
+	      for fabric in ideal loaded combined; do \
+	        case $$fabric in ideal) set=;; loaded) set="$(SUSTAINED_FABRIC)";; combined) set="$(COMBINED_FABRIC)";; esac; \
+	        echo "$$run.wide_after_$$width.$$fabric.wait +test=$$run +sequence=wide_after_narrow +narrow_w=$$width \
+	              +size_change_wait=1 $$set"; \
+	      done; \
+	    done; \
+	  done; \
+	  for width in $(WAIT_SHORT_BETWEEN); do \
+	    for run in $(SWEEP_RUNS); do \
+	      for fabric in ideal loaded combined; do \
+	        case $$fabric in ideal) set=;; loaded) set="$(SUSTAINED_FABRIC)";; combined) set="$(COMBINED_FABRIC)";; esac; \
+	        echo "$$run.short_between_$$width.$$fabric.wait +test=$$run +sequence=short_between_narrow \
+	              +narrow_w=$$width +size_change_wait=1 $$set"; \
+	      done; \
+	    done; \
+	  done; \
 	  echo "past_latency +test=$(PAST_LATENCY) $(COMBINED_FABRIC) +expect_stall=1"; \
 	  echo "past_awready +test=$(PAST_AW) $(COMBINED_FABRIC) +expect_stall=1"; \
 	  echo "past_wready +test=$(PAST_W) $(COMBINED_FABRIC) +expect_stall=1"; \
@@ -530,7 +555,8 @@ bench-sustained:
 	@status=0; \
 	while read name plusargs; do \
 	  log=$(CHECKS)/$$name.log; \
-	  figures=$$(grep -h -e '^FIGURE throughput' -e '^FIGURE ready_drops' -e '^FIGURE .*spare' $$log 2> /dev/null \
+	  figures=$$(grep -h -e '^FIGURE throughput' -e '^FIGURE ready_drops' -e '^FIGURE .*spare' \
+	             -e '^FIGURE size_change_wait' $$log 2> /dev/null \
 	             | awk '{ printf " %s %s", $$2, $$3 }'); \
 	  if grep -q '^BENCH PASS' $$log 2> /dev/null; then \
 	    echo "$$name:$$figures"; \
