@@ -382,14 +382,16 @@ amendment. Its findings are listed below.
      - minor
      - The claim was dropped. The sender's order of H1 makes the pass from 39 to 0 harmless for the order.
      - The ``rotated`` run's frames of changing width, and from release 1.2 the ``wide_after_narrow`` runs of ``make
-       bench-sustained``, which stall the input at 640 pixels, a listed miss (interface document, section 3).
+       bench-sustained`` at 29 widths, which stall the input back to back, a listed miss, and keep spare cycles with
+       each resized frame held until the frames before are done (interface document, section 3).
    * - H4
      - Two frames of at most 20 tile columns with a 2-row frame, or a frame cut after its switch, between them share
        store columns, as before the change.
      - minor
      - The specification says "consecutive frames" (section 3.7). The case is no worse than before the change.
-     - From release 1.2 the ``short_between_narrow`` runs of ``make bench-sustained``, which stall the input behind
-       every 2-row frame, a listed miss (interface document, section 3, and finding J1).
+     - From release 1.2 the ``short_between_narrow`` runs of ``make bench-sustained`` at 29 widths, which stall the
+       input back to back around every 2-row frame, a listed miss, and keep spare cycles with each resized frame held
+       until the frames before are done (interface document, section 3, and finding J1).
 
 
 7 Review of the hand-off order at a frame change

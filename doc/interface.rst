@@ -64,8 +64,9 @@ beat of a frame carries ``s_axis_tuser``.
 while the tile controller has not yet given the row two ahead of its last pass the slots that it needs. Within rows
 1 and 2 it is low while the next beat can reach a tile column that the pass of row -1 or row 0 of the frame has not
 yet settled (section 3.8 of the specification). In frames of one size, of any accepted width and transform, sent
-back to back and without blanking, it stays high within the fabric conditions of section 3. Section 3 also gives the
-frames of changing size that still stall the input.
+back to back and without blanking, it stays high within the fabric conditions of section 3. A frame whose width or
+height differs from the frame before must be held until ``FRAME_COUNT`` shows every earlier frame done (section 3).
+Sent back to back instead, such a frame can stall the input for thousands of cycles.
 
 Once ready after a reset, the block accepts and discards beats until one carries ``s_axis_tuser``, so a source that
 cannot withdraw a beat is never stalled by a reset. A beat with ``s_axis_tuser`` in the middle of a frame ends that
@@ -133,28 +134,41 @@ Latency 28                                   -12             55              13
 5 bursts in flight                           -134            -1,948          2,185
 ===========================================  ==============  ==============  ===========
 
-Frames whose size changes from one frame to the next are not covered by these limits, and some of them stall the
-input even with an ideal slave. Two orders of such frames were run, each of five frames of 80 rows at +2 and -2
-degrees. In ``wide_after_narrow`` a 2,048-pixel frame follows each narrower frame and passes from store column 39 to
-0. In ``short_between_narrow`` a 2-row frame lies between two frames of at most 20 tile columns, which then share
-store columns while the last bands of the first still hold their slots. The table below gives the fewest spare cycles
-of the two angles, at a frame change and within frames, with an ideal slave, with latency 24 and both ready signals
-on 11 of 12 edges (the loaded set), and at the limits above. Each negative figure is a listed miss of the RTL of
-release 1.2.
+Frames whose size changes from one frame to the next are not covered by these limits. For them the source must
+hold the first beat of a frame whose ``IN_W`` or ``IN_H`` differs from that of the frame before until ``FRAME_COUNT``
+(or the ``FRAME_DONE`` event) shows every earlier frame done. Frames of the same size as the frame before go back to
+back as above. The held frame then starts on an empty tile store, as the first frame after a reset does, and its input
+does not stall within the fabric conditions above. The hold lasts from the last beat of the frame before until its
+last tiles are written. In the runs below it was at most 22,465 core cycles (21.2 us), at 2,048 pixels around a
+2-row frame with the fabric at its limits, and at most 12,553 core cycles where 2,048-pixel and narrower frames
+alternate.
 
-========================  ======  =================  =================  =================
-Frames                    Narrow  Ideal              Loaded             At the limits
-========================  ======  =================  =================  =================
-``wide_after_narrow``     640     -104 / -835        -123 / -2,493      -142 / -4,930
-``wide_after_narrow``     1,280   47 / 121           36 / 56            -33 / -1,964
-``wide_after_narrow``     1,664   171 / 220          129 / 138          58 / -3,964
-``short_between_narrow``  256     -83 / -78          -115 / -96         -147 / -165
-``short_between_narrow``  512     -183 / -385        -247 / -470        -319 / -596
-``short_between_narrow``  892     -212 / -1,021      -300 / -1,275      -444 / -2,736
-========================  ======  =================  =================  =================
+Two orders of such frames were run, each of five frames of 80 rows at magnification 0.70 and +2 and -2 degrees, at
+each of the 29 widths from 256 to 2,048 pixels in steps of 64, with an ideal slave, with latency 24 and both ready
+signals on 11 of 12 edges (the loaded set), and at the limits above. In ``wide_after_narrow`` a 2,048-pixel frame
+follows each frame of the given width and passes from store column 39 to 0. In ``short_between_narrow`` a 2-row frame
+lies between two frames of the given width. The table below gives the runs that stalled and the fewest spare cycles
+of the 58 runs of each row (at a frame change and within frames), back to back and with the hold. A negative figure
+is a stall.
 
-The traces of these runs give three causes, each of which follows from the two slots of a store column or from the
-drain's tables for two frames, and none of which the hand-off order can remove.
+========================  ==========  ==============  =====================  ==============  =====================
+Frames                    Fabric      Back to back,   Back to back,          Held, stalled   Held, fewest spare
+                                      stalled         fewest spare
+========================  ==========  ==============  =====================  ==============  =====================
+``wide_after_narrow``     ideal       26 of 58        -132 / -4,535          0 of 58         34 / 17
+``wide_after_narrow``     loaded      30 of 58        -154 / -5,881          0 of 58         34 / 17
+``wide_after_narrow``     limits      53 of 58        -182 / -7,711          0 of 58         34 / 17
+``short_between_narrow``  ideal       58 of 58        -576 / -11,111         0 of 58         34 / 17
+``short_between_narrow``  loaded      58 of 58        -1,337 / -15,137       0 of 58         34 / 17
+``short_between_narrow``  limits      58 of 58        -6,393 / -18,753       0 of 58         34 / 17
+========================  ==========  ==============  =====================  ==============  =====================
+
+Back to back, ``wide_after_narrow`` stalls with an ideal slave at every width up to 1,024 pixels, and at the limits
+at every width up to 1,920 pixels. ``short_between_narrow`` stalls at every width. The stalls are a listed miss of
+the RTL of release 1.2, for which the hold is the stated rule. A fixed gap ahead of each such frame is not enough at
+every width: with 4,000 idle core cycles, 34 of 232 runs at the ideal and limit sets still stalled, among them every
+``short_between_narrow`` run from 1,472 pixels up at the limits (run record ``33_size_change``). The traces of the earlier runs give the causes
+below, none of which the hand-off order can remove.
 
 - A narrow frame right behind a 2,048-pixel frame. The wide frame leaves two done slots in most of its 40 store
   columns, and the narrow frame's N tile columns lie in the store columns of its lowest tile columns. Its first rows
@@ -162,12 +176,14 @@ drain's tables for two frames, and none of which the hand-off order can remove.
   core cycles against about 34N for its first three rows. At 640 pixels (N = 14) row 2 waits for them.
 - A 2,048-pixel frame behind a narrow frame. It takes the tag of the 2,048-pixel frame two before it, and its tiles
   wait until that frame is done (specification, section 3.9). That frame's fill tiles below the image, most of its 527
-  fill tiles of 1,080, are written only after its end-of-frame message, and at 640 pixels the narrow frame between them lasts
-  12,800 core cycles, less than that fill and the narrow frame's own tiles take. The new frame's row 5 or 6 then
-  waits for a short column that the drain cannot serve.
+  fill tiles of 1,080, are written only after its end-of-frame message, and at 640 pixels the narrow frame between
+  them lasts 12,800 core cycles, less than that fill and the narrow frame's own tiles take. The new frame's row 5 or
+  6 then waits for a short column that the drain cannot serve.
 - A frame behind a 2-row frame. Its settings switch waits for the end-of-frame message of the frame before the 2-row
   frame (specification, section 6.1), which goes only once the drain has taken every done slot of that frame, so
-  row 1 waits for the drain.
+  row 1 waits for the drain. A 2-row frame still has a full output grid (40 x 14 tiles at 2,048 pixels and +-2
+  degrees, mostly fill), which takes the drain about 17,800 core cycles at its full rate against 1,024 cycles of
+  input. The stalls of the wider frames of this order were not traced beyond that count.
 
 4 AHB-Lite slave
 ================

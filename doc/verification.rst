@@ -348,7 +348,11 @@ pixels, the widest input, unless ``+in_w`` is given. The frames are 80 and 256 r
 each run near 10 seconds in Verilator. The full height is run with ``+rows=2048 +watchdog_us=6000``.
 
 Two orders of frames of changing size are selected with ``+sequence``, and ``+narrow_w`` sets the narrow width.
-Both send five frames of 80 rows, and the frame change is timed as in the other runs.
+Both send five frames of 80 rows, and the frame change is timed as in the other runs. With ``+size_change_wait=1`` the
+test holds each frame whose width or height differs from the frame before until ``FRAME_COUNT``, read over the AHB
+port, shows every earlier frame done, as the interface document (section 3) asks of the source, and prints the longest
+hold as ``FIGURE size_change_wait_cycles``. ``+size_change_gap=N`` instead puts N idle core cycles ahead of each such
+frame. Neither changes a run without it.
 
 ==========================  ================================================================================
 ``+sequence``               Frames
@@ -389,10 +393,10 @@ Runs                                        Count     Fabric           Passes wh
 ==========================================  ========  ===============  ===========================================
 The three runs above                        3         loaded           the input never stalls
 Both 0.70 runs at each width of the set     366       all three        the input never stalls
-``wide_after_narrow`` at 640, 1,280 and     18        all three        the input never stalls
-1,664 pixels, +2 and -2 degrees
-``short_between_narrow`` at 256, 512 and    18        all three        the input never stalls
-892 pixels, +2 and -2 degrees
+Both orders of changing size at each of     348       all three        the input never stalls (a listed miss)
+the 29 widths of 64-pixel steps, back to
+back, +2 and -2 degrees
+The same runs with ``+size_change_wait=1``  348       all three        the input never stalls
 ``sustained_minus2``, 4 bursts in flight    1         latency 24       the input stalls
 Both 0.70 runs, wready on 1 of 4 edges      2         latency 24       the input stalls
 ``sustained_minus2`` at 1,856 pixels, one   4         combined, one    the input stalls
@@ -402,9 +406,9 @@ condition one step past the combined set              step past
 The target writes its list of runs to ``sustained.jobs`` in the checks folder and runs them ``SUSTAINED_JOBS`` at a time
 (8 unless given), each with one simulator thread. It then prints one line for each run, with its throughput, ready drops
 and fewest spare cycles, and fails if any log lacks ``BENCH PASS``, which also covers a run that could not start or did
-not finish. One run of the target with ``SUSTAINED_JOBS=6`` took 14 minutes, on a machine shared with other simulations.
+not finish. One run of the target's 1,072 runs with ``SUSTAINED_JOBS=12`` took 11 minutes.
 
-The figures below are from one run of the make target on the RTL of release 1.2. Every run of the width set kept
+The figures below are from one run of the make target at commit c00e2bc (run record ``33_size_change``). Every run of the width set kept
 spare cycles with each fabric. The fewest spare cycles over its 61 widths are given below for each fabric and angle.
 
 ==========  =======  ==========================  ==========================  =========
@@ -421,8 +425,10 @@ combined    -2 deg   1 at 1,856 pixels           8 at 256 pixels             0 o
 With the loaded set the three runs above kept 301, 259 and 480 spare cycles at a frame change and 311, 339 and 436
 within frames, all at 4,240 Mpixel/s. The limits of the interface document (section 3) were found from the width set
 with the combined set, and the four runs one step past them stalled the input by the figures given there. The runs of
-frames of changing size that stall are listed in the same section. They fail and stay in as a listed miss, so the make
-target fails.
+frames of changing size sent back to back, 283 of 348, stall the input and are listed in the same section. They fail
+and stay in as a listed miss, so the make target fails. With each resized frame held, all 348 keep spare cycles, at
+least 34 at a frame change and 17 within frames, which are the figures of a first frame of 256 pixels. The longest
+hold was 22,465 core cycles.
 
 The make target also runs ``sustained_minus2`` at latency 24 with the memory taking at most 4 bursts in flight, and
 ``+expect_stall=1``, a step past the limit that was measured alone before release 1.2. It stalls from row 1 of the
@@ -561,10 +567,11 @@ only for the tile columns that their next beat can reach. No run of frames of on
 limits of the interface document (section 3), which were measured over the 61 widths of the width set (section 3.2)
 in frames of 80 rows. Taller frames and magnifications below 0.70 were not run at those limits.
 
-Frames of changing size still stall the input, even with an ideal slave: a 640-pixel frame behind a 2,048-pixel
-frame and the 2,048-pixel frame behind it (at the combined limits also with 1,280 and 1,664 pixels), and a frame of
-at most 20 tile columns behind a 2-row frame (interface document, section 3, which gives the causes). Those runs of
-the make target fail and stay in as a listed miss.
+Frames of changing size sent back to back still stall the input, even with an ideal slave: 2,048-pixel frames and
+narrower ones in turn at every narrow width up to 1,024 pixels, and frames of every width around a 2-row frame
+(interface document, section 3, which gives the causes). Those runs of the make target fail and stay in as a listed
+miss. Held until the block reports the frames before done, as the interface document asks of the source, the same
+frames keep spare cycles at every width and fabric set that was run.
 
 The mutant check of sign-off catches 27 of 30 mutants over all modules and 19 of 20 in control logic with the runs
 of section 3 and the bench of section 3.1, in the draw of the sign-off run of record ``31_signoff_3606846``. The
