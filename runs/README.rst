@@ -43,6 +43,7 @@ Record                        Stage reached     WNS       TNS     Hold      Over
 31_signoff_3606846            sign-off          +34.5 ps  0       +5.8 ps   n/a       0       20,322 um2
 32_release_598cede            release           +34.5 ps  0       +5.8 ps   18        0       20,322 um2
 33_size_change                testbench         n/a       n/a     n/a       n/a       n/a     n/a
+34_release_5a30005            release           +34.5 ps  0       +5.8 ps   18        0       20,322 um2
 ============================  ================  ========  ======  ========  ========  ======  ==========
 
 Synthesis slacks are the synthesis tool's estimate of the layout. Up to
@@ -53,12 +54,12 @@ and hold the hold slack at the fast corner (FF, the fast Liberty of the kit),
 with wires estimated from the placement or the global routes, and extracted
 in the last rows. DRC is the router's own count of violations up to record
 14 and in records 19 to 21, and sign-off's router check and the kit's deck in
-records 15, 16, 18, 25 to 27, 29, 31 and 32. The slacks of records 16, 18, 19, 26, 27,
-29, 31 and 32 are sign-off's (the flow's own timer read +33.9 ps for the layout of records 16
+records 15, 16, 18, 25 to 27, 29, 31, 32 and 34. The slacks of records 16, 18, 19, 26, 27,
+29, 31, 32 and 34 are sign-off's (the flow's own timer read +33.9 ps for the layout of records 16
 and 18, +32.3 ps for that of record 19 and +12.8 ps for that of record 26);
 the others are the flow's. Records 22 to 24, 28, 30 and 33 ran checks or benches
 alone and have no layout figures of their own. Record 31 kept no global route
-log, and record 32 rebuilt the same layout, whose global route left 18 gcell
+log, and records 32 and 34 rebuilt the same layout, whose global route left 18 gcell
 edges over the capacity after the router's layer adjustments, all with free
 tracks.
 
