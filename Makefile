@@ -114,7 +114,7 @@ endef
 # Stages from the clock tree on time the slow and the fast corner
 CORNERS      := FLOW_FAST_LIBS="$(FAST_LIBS)"
 
-.PHONY: all synth floorplan pdn power-sources scan_swap global_place_first scan_stitch global_place place cts global_route \
+.PHONY: all synth floorplan pdn power-sources scan_swap global_place_first scan_stitch global_place spares place cts global_route \
         detail_route eco fill gds views signoff ci ci-function \
         ci-flow ci-checks equivalence signoff-early check-floorplan own-checks check-reset check-latency \
         check-shares check-scan check-clocks check-pll-drop check-power hold-buffers bench-sustained bench-cut images ir-map \
@@ -185,10 +185,18 @@ global_place: $(BUILD)/6_global_place.odb
 $(BUILD)/6_global_place.odb: $(STAMPS)/global_place.sig
 	$(call stage,flow/global_place.tcl,$(BUILD)/5_scan_stitch.odb,6_global_place)
 
-$(eval $(call signature,place,$(BUILD)/6_global_place.odb flow/place.tcl flow/report.tcl $(FLOW_COMMON),$(DONT_USE)))
+# Spare cell groups over the placed core, legalized with the rest by the
+# detailed placement of the next stage
+$(eval $(call signature,spares,$(BUILD)/6_global_place.odb flow/spares.tcl $(FLOW_COMMON),$(DONT_USE)))
+spares: $(BUILD)/6_1_spares.odb
+$(BUILD)/6_1_spares.odb: $(STAMPS)/spares.sig
+	$(call stage,flow/spares.tcl,$(BUILD)/6_global_place.odb,6_1_spares)
+	@grep -E '^spares: ' $(BUILD)/6_1_spares.log
+
+$(eval $(call signature,place,$(BUILD)/6_1_spares.odb flow/place.tcl flow/report.tcl $(FLOW_COMMON),$(DONT_USE)))
 place: $(BUILD)/7_place.odb
 $(BUILD)/7_place.odb: $(STAMPS)/place.sig
-	$(call stage,flow/place.tcl,$(BUILD)/6_global_place.odb,7_place)
+	$(call stage,flow/place.tcl,$(BUILD)/6_1_spares.odb,7_place)
 	@grep -E '^(worst slack|tns|place:)' $(BUILD)/7_place.log
 
 # ----------------------------------------------------------------------------
@@ -343,27 +351,30 @@ ci-function: tools-installed
 # Coverage joined at RTL freeze
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-# The flow through global placement, its checks, the proof against the RTL,
-# the early sign-off and the floorplan rules
+# The flow through global placement and the spare cells, its checks, the
+# proof against the RTL, the early sign-off and the floorplan rules
 ci-flow: ci-checks equivalence signoff-early check-floorplan
+
+# Database, DEF and netlist that CI holds
+PLACED       := $(BUILD)/6_1_spares
 
 # Unconstrained endpoints, constraints that match nothing, illegal macros and
 # unconnected supplies, in both modes
-ci-checks: $(BUILD)/6_global_place.odb
-	FLOW_IN_DB=$(BUILD)/6_global_place.odb FLOW_SDC=$(SDC_FUNC) \
+ci-checks: $(PLACED).odb
+	FLOW_IN_DB=$(PLACED).odb FLOW_SDC=$(SDC_FUNC) \
 	$(call layout,flow/checks.tcl,$(BUILD)/checks_func.log) || { grep -h 'checks:' $(BUILD)/checks_func.log; exit 1; }
-	FLOW_IN_DB=$(BUILD)/6_global_place.odb FLOW_SDC=$(SDC_SHIFT) \
+	FLOW_IN_DB=$(PLACED).odb FLOW_SDC=$(SDC_SHIFT) \
 	$(call layout,flow/checks.tcl,$(BUILD)/checks_shift.log) || { grep -h 'checks:' $(BUILD)/checks_shift.log; exit 1; }
 	@grep -h 'checks: .* passed' $(BUILD)/checks_func.log $(BUILD)/checks_shift.log
 
-equivalence: $(BUILD)/6_global_place.odb
-	$(call equivalence,$(BUILD)/equivalence,$(BUILD)/6_global_place.v,$(BUILD)/synth/stages)
+equivalence: $(PLACED).odb
+	$(call equivalence,$(BUILD)/equivalence,$(PLACED).v,$(BUILD)/synth/stages)
 
-signoff-early: $(BUILD)/6_global_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_global_place.def --out build/signoff-early
+signoff-early: $(PLACED).odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED).def --out build/signoff-early
 
-check-floorplan: $(BUILD)/6_global_place.odb
-	FLOW_IN_DB=$(BUILD)/6_global_place.odb \
+check-floorplan: $(PLACED).odb
+	FLOW_IN_DB=$(PLACED).odb \
 	$(call layout,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan.log) \
 	  || { grep -h 'check_floorplan:' $(BUILD)/check_floorplan.log; exit 1; }
 	@grep -h 'check_floorplan: passed' $(BUILD)/check_floorplan.log

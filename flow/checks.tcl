@@ -68,6 +68,11 @@ foreach line [split [read $handle] "\n"] {
       set timed [lmap start $starts {expr {$start in $excused ? [continue] : $start}}]
       if {[llength $starts] == 0 || [llength $timed]} { fail "unconstrained endpoint: $name from [lrange $timed 0 3]" }
     }
+    "unclocked register/latch pins" {
+      # Spare flip-flops have their clock pins on a tie cell, which the
+      # timer holds constant. Any other clock pin without a clock fails.
+      if {[sta::pin_sim_logic_value [get_pins $name]] ni {0 1}} { fail "unclocked register: $name" }
+    }
     default {
       fail "$section: $name"
     }

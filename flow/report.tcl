@@ -91,7 +91,7 @@ proc report_east_strip {stage} {
     if {[$master isBlock]} continue
     set name [$master getName]
     if {![dict exists $sequential $name]} { dict set sequential $name [is_sequential $inst] }
-    if {![dict get $sequential $name]} continue
+    if {![dict get $sequential $name] || [string match spare_* [$inst getName]]} continue
     regexp {^[A-Za-z0-9_]+} [$inst getName] unit
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]

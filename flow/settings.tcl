@@ -121,6 +121,58 @@ set clock_layers       M4-M7
 set setup_margin       0
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Contents of one group: name, master and count. The kit has no two-input
+# multiplexer, so the AO22 with the inverter on the select stands in for one.
+set spare_cells {
+  inv    INVx2_ASAP7_75t_R        1
+  buf    BUFx2_ASAP7_75t_R        1
+  nand2  NAND2x1_ASAP7_75t_R      2
+  nor2   NOR2x1_ASAP7_75t_R       2
+  ao21   AO21x1_ASAP7_75t_R       1
+  oa21   OA21x2_ASAP7_75t_R       1
+  xor2   XOR2x1_ASAP7_75t_R       1
+  ao22   AO22x1_ASAP7_75t_R       1
+  sdfh   SDFHx1_ASAP7_75t_R       1
+  sdfl   SDFLx1_ASAP7_75t_R       1
+  dffasr DFFASRHQNx1_ASAP7_75t_R  1
+}
+set spare_prefix        spare_
+
+# Tie sources of each group. Every input goes to the low net but the
+# asynchronous set and reset, which are held inactive. The kit's tie cells
+# state no capacitance or fanout limit, so one of each serves the 32 and 2
+# pins of a group; the stage stops if the timer finds a limit broken.
+set spare_tie_low       TIELOx1_ASAP7_75t_R
+set spare_tie_high      TIEHIx1_ASAP7_75t_R
+set spare_high_pins     {SETN RESETN}
+set spare_tie_cells     1
+
+# Distance that an ECO net may run from a spare, as the Manhattan distance
+# from a register's centre to a group's centre. On M2, the slowest signal
+# layer of the platform's RC (46 ohm and 0.185 fF a micron), 30 um loaded
+# with one flop input gives 94 ps of slew at SS from the weakest x1 spares
+# (NAND2x1, XOR2x1), a tenth of the 943 ps core cycle, and adds 37 ps to
+# their delay. The registers in the channel between bank columns 2 and 3 lie
+# 26 um from the nearest place outside the channels, so the distance must
+# be longer than that.
+set spare_distance      30.0
+
+# Groups are planned this far inside the distance, since legalization and
+# repair moved groups and registers by up to 1.3 um
+set spare_place_margin  1.5
+
+# Control units, held to 20 um, where those spares stay under 70 ps of slew
+# and the wire adds 24 ps. Half the distance took 2.3 % of the cells.
+set spare_units         {u_ahb_regs u_isp_rx u_tile_ctrl u_tile_drain}
+set spare_unit_distance 20.0
+
+# Rows that a group's cells are stacked in
+set spare_rows          3
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 

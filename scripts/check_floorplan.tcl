@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# check_floorplan.tcl    Floorplan and scan rules of the placed design
+# check_floorplan.tcl    Floorplan, scan and spare rules of the placed design
 # ----------------------------------------------------------------------------
 
 source flow/load.tcl
@@ -324,7 +324,19 @@ if {[lmap domain $scan_chain_domains {dict get $domain_clocks $domain}] ne [list
   fail "the scan ports' clocks in the constraints differ from the chains' domains"
 }
 
-set domains [flop_domains]
+# Domains of the scan flops. The spare flops have their clock pins tied and
+# belong to no domain.
+set roots   [dict create $pll_instance/clk_out core clk_fabric fabric clk_ref ref]
+set domains [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match $spare_prefix* [$inst getName]]} continue
+  set root [clock_root [$inst findITerm CLK]]
+  if {![dict exists $roots $root]} {
+    fail "scan flop [$inst getName] is clocked from '$root', which is no domain root"
+    continue
+  }
+  dict set domains [$inst getName] [dict get $roots $root]
+}
 set seen    [dict create]
 for {set index 0} {$index < [llength $scan_chain_domains]} {incr index} {
   set domain [lindex $scan_chain_domains $index]
@@ -379,6 +391,151 @@ foreach inst [$block getInsts] {
     fail "flop [$inst getName] ($master) was not replaced by a scan flop"
   }
 }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Groups that the spare stage placed
+set plan_file $::env(FLOW_REPORTS)/spares.txt
+set planned 0
+if {![file exists $plan_file]} {
+  fail "no spare plan in $plan_file"
+} else {
+  set handle [open $plan_file]
+  regexp -line {^groups\s+(\d+)$} [read $handle] -> planned
+  close $handle
+  if {$planned == 0} { fail "the spare plan in $plan_file holds no groups" }
+}
+
+# Contents of a group by kind
+set kinds [concat $spare_cells [list tielo $spare_tie_low $spare_tie_cells tiehi $spare_tie_high $spare_tie_cells]]
+set group_size 0
+set planned_master [dict create]
+foreach {kind master count} $kinds {
+  dict set planned_master $kind $master
+  incr group_size $count
+}
+
+# Spares by group, by name
+set members [dict create]
+set counts  [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match $spare_prefix* $name]} continue
+  set master [[$inst getMaster] getName]
+  if {![regexp "^${spare_prefix}g(\\d+)_(\[a-z0-9\]+)_\\d+\$" $name -> group kind] ||
+      ![dict exists $planned_master $kind]} {
+    fail "spare $name is of no planned kind"
+    continue
+  }
+  if {$master ne [dict get $planned_master $kind]} {
+    fail "spare $name is a $master, planned [dict get $planned_master $kind]"
+  }
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} { fail "spare $name is not placed" }
+  dict lappend members $group $inst
+  dict incr counts $kind
+}
+
+foreach {kind master count} $kinds {
+  set found [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+  if {$found != $planned * $count} {
+    fail "$found spares of kind $kind ($master), planned $planned groups of $count"
+  }
+}
+if {[dict size $members] != $planned} {
+  fail "[dict size $members] spare groups, planned $planned"
+}
+
+# Every input on its own group's tie net, driven by a tie cell of the group;
+# every cell on a tie net carries the prefix
+set tie_masters [list $spare_tie_low $spare_tie_high]
+dict for {group cells} $members {
+  set tag ${spare_prefix}g$group
+  if {[llength $cells] != $group_size} { fail "spare group $tag holds [llength $cells] cells, planned $group_size" }
+  foreach inst $cells {
+    if {[[$inst getMaster] getName] in $tie_masters} continue
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
+      set pin   [$inst getName]/[$mterm getName]
+      set level [expr {[$mterm getName] in $spare_high_pins ? "hi" : "lo"}]
+      set net   [$iterm getNet]
+      if {$net eq "NULL"} {
+        fail "spare input $pin is not connected"
+        continue
+      }
+      set driver [net_driver $net]
+      if {![regexp "^${tag}_tie_${level}(_\\d+)?\$" [$net getName]] || $driver eq "" ||
+          [$driver getTypeName] ne "dbITerm" || ![string match ${tag}_tie${level}_* [[$driver getInst] getName]]} {
+        fail "spare input $pin is on [$net getName], not on a tie net of $tag"
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {![string match $spare_prefix* [[$load getInst] getName]]} {
+          fail "[[$load getInst] getName] on spare tie net [$net getName] lacks the prefix $spare_prefix"
+        }
+      }
+    }
+  }
+}
+
+# Every register within the distance of a group's centre, the middle of its
+# cells' outline, and those of the control units within their own
+set centres {}
+dict for {group cells} $members {
+  set boxes [lmap inst $cells {$inst getBBox}]
+  set x1 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set y1 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set x2 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y2 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  lappend centres [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]
+}
+set limit      [um $spare_distance]
+set unit_limit [um $spare_unit_distance]
+set worst      0
+set worst_name ""
+set far        0
+set unit_worst [dict create]
+set unit_far   0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock] || [string match $spare_prefix* $name] || ![is_sequential $inst]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set nearest inf
+  foreach {centre_x centre_y} $centres {
+    set nearest [expr {min($nearest, abs($x - $centre_x) + abs($y - $centre_y))}]
+  }
+  if {$nearest > $worst} {
+    set worst $nearest
+    set worst_name $name
+  }
+  if {$nearest > $limit && [incr far] <= 5} {
+    fail [format "register %s has no spare group within %.1f um (%.2f um)" $name $spare_distance [microns $nearest]]
+  }
+  foreach unit $spare_units {
+    if {![string match $unit.* $name]} continue
+    if {![dict exists $unit_worst $unit] || $nearest > [dict get $unit_worst $unit]} { dict set unit_worst $unit $nearest }
+    if {$nearest > $unit_limit && [incr unit_far] <= 5} {
+      fail [format "register %s of %s has no spare group within %.1f um (%.2f um)" $name $unit \
+              $spare_unit_distance [microns $nearest]]
+    }
+  }
+}
+if {$far > 5} { fail "[expr {$far - 5}] more registers have no spare group within $spare_distance um" }
+if {$unit_far > 5} { fail "[expr {$unit_far - 5}] more registers of the control units are out of reach" }
+foreach unit $spare_units {
+  if {![dict exists $unit_worst $unit]} {
+    fail "no register of $unit"
+    continue
+  }
+  puts [format "check_floorplan: spares, %-14s worst register distance %5.2f um, limit %.1f um" \
+          $unit [microns [dict get $unit_worst $unit]] $spare_unit_distance]
+}
+puts [format "check_floorplan: spares, %d groups of %d cells, worst register distance %.2f um (%s), limit %.1f um" \
+        [dict size $members] $group_size [microns $worst] $worst_name $spare_distance]
 
 # ----------------------------------------------------------------------------
 # Routing layers
