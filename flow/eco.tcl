@@ -56,7 +56,11 @@ scan_enable_free 1
 repair_design
 scan_enable_free 0
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+# As at global routing, only the ends that miss hold are padded. Without
+# that, one end 1.6 ps short at SS took 1,345 buffers onto every end under
+# the margin.
+set hold_options [expr {[info exists ::env(FLOW_ROUTED_HOLD_OPTIONS)] ? $::env(FLOW_ROUTED_HOLD_OPTIONS) : ""}]
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 
 set changed {}
 foreach inst [$block getInsts] {
