@@ -340,9 +340,9 @@ pin-table: $(VIEWS)/$(TOP).lef
 # CI
 # ----------------------------------------------------------------------------
 
-# The test command of the README: the function checks of sign-off, then the
-# flow through global placement with its own checks
-ci: ci-function ci-flow
+# The test command of the README: the function checks of sign-off on both
+# levels, then the flow through global placement with its own checks
+ci: ci-function ci-function-eco ci-flow
 
 # Lock, design description, every bench run and the mutants
 ci-function: tools-installed
@@ -384,6 +384,10 @@ check-floorplan: $(PLACED).odb
 # ----------------------------------------------------------------------------
 
 CHECKS         ?= $(BUILD)/checks
+
+# Benches of the checks; a revision's checks take those of its patched copy
+BENCH_DIR      ?= tb
+TESTS_DIR      ?= tests
 MODEL_FILES    := tb/pll_observe_pkg.sv models/pll_core.v tb/sram_observe_pkg.sv models/fakeregfile_128x64.v
 KIT_VERILOG    := $(PLATFORM_DIR)/verilog/stdcell
 # Kit cells that the RTL instantiates: the clock gate, and the inverter and
@@ -415,7 +419,7 @@ own-checks: check-reset check-latency check-shares check-scan check-clocks check
 # Single-bit outputs from X through reset and the PLL lock time
 check-reset:
 	@mkdir -p $(CHECKS)
-	$(call simulate,reset_check_tb,$(MODEL_FILES) $(RTL_FILES) $(CELL_MODELS) tests/reset_check_tb.sv \
+	$(call simulate,reset_check_tb,$(MODEL_FILES) $(RTL_FILES) $(CELL_MODELS) $(TESTS_DIR)/reset_check_tb.sv \
 	  +pll_lock_ns=$(RESET_LOCK_NS),$(CHECKS)/reset.log) \
 	  || { grep -h -e '^ERROR' -e '^unknown' -e '^FIGURE' $(CHECKS)/reset.log; exit 1; }
 	@grep -h '^FIGURE' $(CHECKS)/reset.log
@@ -424,8 +428,8 @@ check-reset:
 # Core cycles from the input register to each output-bank write
 check-latency:
 	@mkdir -p $(CHECKS)
-	$(call simulate,latency_tb,$(MODEL_FILES) tb/gdc_model_pkg.sv $(RTL_FILES) $(CELL_MODELS) \
-	  tb/gdc_tb_isp.sv tb/gdc_tb_axi_memory.sv tb/gdc_tb_ahb_master.sv tests/latency_tb.sv \
+	$(call simulate,latency_tb,$(MODEL_FILES) $(BENCH_DIR)/gdc_model_pkg.sv $(RTL_FILES) $(CELL_MODELS) \
+	  $(BENCH_DIR)/gdc_tb_isp.sv $(BENCH_DIR)/gdc_tb_axi_memory.sv $(BENCH_DIR)/gdc_tb_ahb_master.sv $(TESTS_DIR)/latency_tb.sv \
 	  +pll_lock_ns=200 +limit=$(LATENCY_LIMIT),$(CHECKS)/latency.log) \
 	  || { grep -h -e '^ERROR' -e '^FIGURE' $(CHECKS)/latency.log; exit 1; }
 	@grep -h '^FIGURE' $(CHECKS)/latency.log
@@ -442,8 +446,8 @@ check-latency:
 # interface document (section 3).
 SUSTAINED_FABRIC ?= +axi_b_latency=24 +axi_aw_period=12 +axi_aw_high=11 +axi_w_period=12 +axi_w_high=11
 SUSTAINED_RUNS   ?= sustained_plus2 sustained_minus2 sustained_small
-SUSTAINED_FILES  := $(MODEL_FILES) tb/gdc_model_pkg.sv $(RTL_FILES) $(CELL_MODELS) tb/gdc_tb_isp.sv \
-                    tb/gdc_tb_axi_memory.sv tb/gdc_tb_ahb_master.sv tb/gdc_tb.sv tests/sustained_tb.sv
+SUSTAINED_FILES  := $(MODEL_FILES) $(BENCH_DIR)/gdc_model_pkg.sv $(RTL_FILES) $(CELL_MODELS) $(BENCH_DIR)/gdc_tb_isp.sv \
+                    $(BENCH_DIR)/gdc_tb_axi_memory.sv $(BENCH_DIR)/gdc_tb_ahb_master.sv $(BENCH_DIR)/gdc_tb.sv $(TESTS_DIR)/sustained_tb.sv
 
 # At most 4 bursts in flight at latency 24, one step past the limit that was
 # measured alone, where row 2 of the second frame at -2 degrees stalls
@@ -582,8 +586,8 @@ bench-sustained:
 # A frame cut in its first row after its settings switch, behind a frame that
 # leaves tile columns with two done slots. The bench watches the settings
 # switch, so no beat of row 1 of the next frame may be taken before it.
-CUT_FILES := $(MODEL_FILES) tb/gdc_model_pkg.sv $(RTL_FILES) $(CELL_MODELS) tb/gdc_tb_isp.sv \
-             tb/gdc_tb_axi_memory.sv tb/gdc_tb_ahb_master.sv tb/gdc_tb.sv tests/cut_switch_tb.sv
+CUT_FILES := $(MODEL_FILES) $(BENCH_DIR)/gdc_model_pkg.sv $(RTL_FILES) $(CELL_MODELS) $(BENCH_DIR)/gdc_tb_isp.sv \
+             $(BENCH_DIR)/gdc_tb_axi_memory.sv $(BENCH_DIR)/gdc_tb_ahb_master.sv $(BENCH_DIR)/gdc_tb.sv $(TESTS_DIR)/cut_switch_tb.sv
 
 bench-cut:
 	@mkdir -p $(CHECKS)
@@ -621,7 +625,7 @@ check-scan: $(BUILD)/6_global_place.odb
 	  awk '/^primitive/,/^endprimitive/ {next} {print}' $(KIT_VERILOG)/asap7sc7p5t_*_RVT_TT_*.v $(KIT_VERILOG)/empty.v \
 	    | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" > $(CHECKS)/cells/asap7sc7p5t_$$flavour.v; \
 	done
-	$(call simulate_gates,scan_shift_tb,$(MODEL_FILES) $(SCAN_NETLIST) tests/scan_shift_tb.sv +chains=$(SCAN_CHAINS), \
+	$(call simulate_gates,scan_shift_tb,$(MODEL_FILES) $(SCAN_NETLIST) $(TESTS_DIR)/scan_shift_tb.sv +chains=$(SCAN_CHAINS), \
 	  $(wildcard $(KIT_VERILOG)/asap7sc7p5t_*_RVT_TT_*.v) $(KIT_VERILOG)/empty.v $(CHECKS)/cells/asap7sc7p5t_L.v \
 	  $(CHECKS)/cells/asap7sc7p5t_SL.v,$(CHECKS)/scan.log) \
 	  || { grep -h -e '^chain' -e '^FIGURE' $(CHECKS)/scan.log; exit 1; }
@@ -655,8 +659,8 @@ POWER_SPEF     ?= $(FINAL).spef
 POWER_DB       ?= $(FINAL).odb
 POWER_DIR      ?= $(CHECKS)/power
 POWER_SCOPE    := power_window_tb.bench.dut
-POWER_FILES    := $(MODEL_FILES) tb/gdc_model_pkg.sv $(POWER_NETLIST) tb/gdc_tb_isp.sv tb/gdc_tb_axi_memory.sv \
-                  tb/gdc_tb_ahb_master.sv tb/gdc_tb.sv tests/power_window_tb.sv +pll_lock_ns=200
+POWER_FILES    := $(MODEL_FILES) $(BENCH_DIR)/gdc_model_pkg.sv $(POWER_NETLIST) $(BENCH_DIR)/gdc_tb_isp.sv $(BENCH_DIR)/gdc_tb_axi_memory.sv \
+                  $(BENCH_DIR)/gdc_tb_ahb_master.sv $(BENCH_DIR)/gdc_tb.sv $(TESTS_DIR)/power_window_tb.sv +pll_lock_ns=200
 POWER_CELLS    := $(wildcard $(KIT_VERILOG)/asap7sc7p5t_*_RVT_TT_*.v) $(KIT_VERILOG)/empty.v \
                   $(POWER_DIR)/cells/asap7sc7p5t_L.v $(POWER_DIR)/cells/asap7sc7p5t_SL.v
 
@@ -698,6 +702,124 @@ check-power: $(POWER_DB)
 	@grep -h -e '^check_power' -e '^FIGURE' -e '^CHECK' $(POWER_DIR)/power.log
 
 # ----------------------------------------------------------------------------
+# ECO 1
+# ----------------------------------------------------------------------------
+
+# The frozen RTL, benches and scripts stay as they are, so that the targets
+# above rebuild the release 1.3 database. The patch of RTL and benches is
+# applied to a copy, which is synthesized with the same script and settings
+# into the reference netlist of the ECO level. The ECO script rewires spares
+# of the release 1.3 database and routes the touched nets alone.
+ECO             := eco1
+ECO_PATCH       := eco/$(ECO).patch
+ECO_BUILD       := build/$(DESIGN)_$(ECO)
+ECO_SRC         := $(ECO_BUILD)/src
+ECO_RTL         := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_CONFIG      := signoff/$(DESIGN)_$(ECO).toml
+ECO_SIGNOFF_OUT := build/signoff/$(DESIGN)_$(ECO)
+ECO_FINAL       := $(ECO_BUILD)/12_final
+
+.PHONY: eco-source eco-synth eco-layout eco-gds eco-views eco-bench eco-bench-frozen eco-signoff ci-function-eco
+
+# Patched copy, with a design description whose paths lead into it
+$(eval $(call signature,eco_source,$(ECO_PATCH) $(RTL_FILES) $(wildcard tb/*.sv tb/*.f tests/*.sv) design.json))
+eco-source: $(ECO_BUILD)/design.json
+$(ECO_BUILD)/design.json: $(STAMPS)/eco_source.sig
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb tests design.json $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $(ECO_PATCH)
+	python3 -c 'import json, sys; \
+	  design = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
+	  design["files"] = [prefix + name for name in design["files"]]; \
+	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+	  design["model"] = prefix + design["model"]; \
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(ECO_SRC)/design.json $(ECO_SRC) $@
+
+$(eval $(call signature,eco_synth,$(STAMPS)/eco_source.sig tools/synth.tcl $(SDC_ALL) $(SLOW_LIBS),$(TOP) $(DONT_USE) $(SCAN_FLOPS) $(SLOW_LIBS) $(SYNTH_SETTINGS)))
+eco-synth: $(ECO_BUILD)/synth/$(TOP).v
+$(ECO_BUILD)/synth/$(TOP).v: $(STAMPS)/eco_synth.sig $(ECO_BUILD)/design.json
+	@rm -rf $(ECO_BUILD)/synth && mkdir -p $(ECO_BUILD)/synth
+	printf '%s\n' $(ECO_RTL) > $(ECO_BUILD)/synth/files.f
+	$(call synthesize,$(ECO_BUILD)/synth,$(ECO_BUILD)/synth/files.f,$(SDC_FUNC))
+	@grep -E '^(cells|registers|area|worst slack)' $(ECO_BUILD)/synth/synth.log
+
+# Spares rewired on the release 1.3 database, written as the revision's
+# final database, DEF, netlist and SPEF, with the list of rerouted nets
+$(eval $(call signature,eco_layout,$(BUILD)/12_final.odb flow/eco1.tcl $(FLOW_ROUTE)))
+eco-layout: $(ECO_FINAL).odb
+$(ECO_FINAL).odb: $(STAMPS)/eco_layout.sig
+	@mkdir -p $(ECO_BUILD)/reports
+	FLOW_IN_DB=$(BUILD)/12_final.odb FLOW_NETLIST=$(BUILD)/synth/$(TOP).v FLOW_OUT=$(ECO_FINAL) \
+	FLOW_REPORTS=$(ECO_BUILD)/reports $(CORNERS) $(call layout,flow/eco1.tcl,$(ECO_FINAL).log) \
+	  || { grep -h -e '^eco1:' -e '^\[ERROR' -e '^Error' $(ECO_FINAL).log; exit 1; }
+	@grep -E '^eco1: ' $(ECO_FINAL).log
+
+$(eval $(call signature,eco_gds,$(ECO_FINAL).odb scripts/merge_gds.py $(CELL_GDS) $(LAYER_MAP) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(GDS_ABSTRACT)))
+eco-gds: $(ECO_BUILD)/$(TOP).gds
+$(ECO_BUILD)/$(TOP).gds: $(STAMPS)/eco_gds.sig
+	klayout -zz -r scripts/merge_gds.py -rd def_file=$(ECO_FINAL).def -rd tech_file=$(LAYER_MAP) \
+	  -rd lef_files="$(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))" -rd gds_files="$(CELL_GDS)" \
+	  -rd abstract_cells="$(GDS_ABSTRACT)" -rd out_file=$@ > $(ECO_BUILD)/gds.log 2>&1 \
+	  || { tail -5 $(ECO_BUILD)/gds.log; exit 1; }
+	@grep -h 'merge_gds:' $(ECO_BUILD)/gds.log
+
+# Hand-off views of the revision, by the rules of the base level on the
+# revision's database, in build/gdc_eco1/views/
+eco-views: $(ECO_FINAL).odb
+	$(MAKE) -o $(ECO_FINAL).odb views BUILD=$(ECO_BUILD)
+
+# The event runs of the patch, each of which must pass on the revision, and
+# on the frozen sources must fail but for the two whose events come from
+# lane writes. The list is that of the ECO level's sign-off configuration.
+EVENT_RUNS      := id:1 tuser_pair:1 cut_pair:2 mid_frame_pair:3 core_reset:4 fabric_reset:5 bank_conflict:1 \
+                   slot_miss:1
+EVENT_UNCHANGED := bank_conflict slot_miss
+EVENT_BENCH     := $(ECO_SRC)/tests/event_tb.sv +pll_lock_ns=200
+ECO_CHECKS      := $(ECO_BUILD)/checks
+
+# $(1) log folder, $(2) files, $(3) runs that must pass, $(4) runs that must fail
+define event_runs
+	@mkdir -p $(1)
+	@status=0; \
+	for item in $(EVENT_RUNS); do \
+	  test=$${item%%:*}; seed=$${item##*:}; log=$(1)/event_$$test.log; \
+	  $(call simulate,event_tb,$(2) +test=$$test +seed=$$seed,$$log); \
+	  if grep -q '^BENCH PASS' $$log; then result=pass; else result=fail; fi; \
+	  if echo " $(3) " | grep -q " $$test "; then expected=pass; else expected=fail; fi; \
+	  echo "event_tb $$test: $$result, expected $$expected"; \
+	  test $$result = $$expected || { grep -h '^ERROR' $$log | head -n 3; status=1; }; \
+	done; \
+	exit $$status
+endef
+
+eco-bench: $(ECO_BUILD)/design.json
+	$(call event_runs,$(ECO_CHECKS),$(MODEL_FILES) $(ECO_SRC)/tb/gdc_model_pkg.sv $(ECO_RTL) $(CELL_MODELS) \
+	  $(ECO_SRC)/tb/gdc_tb_isp.sv $(ECO_SRC)/tb/gdc_tb_axi_memory.sv $(ECO_SRC)/tb/gdc_tb_ahb_master.sv \
+	  $(EVENT_BENCH),$(foreach item,$(EVENT_RUNS),$(firstword $(subst :, ,$(item)))))
+
+eco-bench-frozen: $(ECO_BUILD)/design.json
+	$(call event_runs,$(ECO_CHECKS)/frozen,$(MODEL_FILES) tb/gdc_model_pkg.sv $(RTL_FILES) $(CELL_MODELS) \
+	  tb/gdc_tb_isp.sv tb/gdc_tb_axi_memory.sv tb/gdc_tb_ahb_master.sv $(EVENT_BENCH),$(EVENT_UNCHANGED))
+
+# The whole sign-off run of the revision, then the event runs and the
+# project checks that apply to a metal change, on the revision's layout and
+# patched sources
+eco-signoff: eco-gds eco-views eco-synth
+	status=0; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) eco-bench eco-bench-frozen || status=1; \
+	$(MAKE) -k check-reset check-latency check-scan check-clocks check-power check-pll-drop \
+	  -o $(ECO_FINAL).odb CHECKS=$(ECO_CHECKS) RTL_FILES="$(ECO_RTL)" BENCH_DIR=$(ECO_SRC)/tb \
+	  TESTS_DIR=$(ECO_SRC)/tests SCAN_NETLIST=$(ECO_FINAL).v CLOCKS_DB=$(ECO_FINAL).odb \
+	  CLOCKS_SPEF=$(ECO_FINAL).spef POWER_DB=$(ECO_FINAL).odb POWER_NETLIST=$(ECO_FINAL).v \
+	  POWER_SPEF=$(ECO_FINAL).spef SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) || status=1; \
+	exit $$status
+
+# Lock, design description and bench of the revision, for CI
+ci-function-eco: tools-installed $(ECO_BUILD)/design.json
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff-function-eco
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -708,13 +830,14 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
 # The whole sign-off run on the final layout, then the project checks on the
-# same build. The checks run whatever the verdict, and a miss of either fails
-# the target.
+# same build, then the same for ECO 1. The checks run whatever the verdict,
+# and a miss of any fails the target.
 signoff: gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k own-checks SHARES_DB=$(BUILD)/12_final.odb SCAN_NETLIST=$(BUILD)/12_final.v \
 	  IR_RESULTS=$(SIGNOFF_OUT)/ir || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
