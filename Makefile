@@ -262,7 +262,11 @@ VIEW_CORNERS := ss tt ff
 VIEW_MODES   := func shift
 VIEW_SDCS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).sdc))
 
-views: $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(VIEW_SDCS)
+# Views of both revisions: release 1.3 in build/gdc/views, ECO 1 in
+# build/gdc_eco1/views
+views: level-views eco-views
+
+level-views: $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(VIEW_SDCS)
 	@grep -h '^timing_view: ' $(VIEW_SDCS:.sdc=.log)
 	grep -l -r /opt/signoff $(VIEWS); test $$? -eq 1
 
@@ -719,7 +723,7 @@ ECO_CONFIG      := signoff/$(DESIGN)_$(ECO).toml
 ECO_SIGNOFF_OUT := build/signoff/$(DESIGN)_$(ECO)
 ECO_FINAL       := $(ECO_BUILD)/12_final
 
-.PHONY: eco-source eco-synth eco-layout eco-gds eco-views eco-bench eco-bench-frozen eco-signoff ci-function-eco
+.PHONY: level-views eco-source eco-synth eco-layout eco-gds eco-views eco-bench eco-bench-frozen eco-signoff ci-function-eco
 
 # Patched copy, with a design description whose paths lead into it
 $(eval $(call signature,eco_source,$(ECO_PATCH) $(RTL_FILES) $(wildcard tb/*.sv tb/*.f tests/*.sv) design.json))
@@ -766,7 +770,7 @@ $(ECO_BUILD)/$(TOP).gds: $(STAMPS)/eco_gds.sig
 # Hand-off views of the revision, by the rules of the base level on the
 # revision's database, in build/gdc_eco1/views/
 eco-views: $(ECO_FINAL).odb
-	$(MAKE) -o $(ECO_FINAL).odb views BUILD=$(ECO_BUILD)
+	$(MAKE) -o $(ECO_FINAL).odb level-views BUILD=$(ECO_BUILD)
 
 # The event runs of the patch, each of which must pass on the revision, and
 # on the frozen sources must fail but for the two whose events come from

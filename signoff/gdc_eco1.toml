@@ -42,11 +42,11 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# 21 nets of the spares' outputs, 9 tie nets of the groups they come from and
-# 27 nets that the change reads or rewires (specification, section 12)
+# 20 nets of the spares' outputs, 10 tie nets and 26 nets that the change
+# reads or rewires (specification, section 12.2)
 [[goal]]
 figure = "nets_rerouted"
-max    = 57
+max    = 56
 
 # ----------------------------------------------------------------------------
 # Macros
