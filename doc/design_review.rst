@@ -488,3 +488,63 @@ was done with them are listed below.
      - Both were right for their runs: 11 was the +2 degree run of release 1.1, which now has 18, and 14 is the -2
        degree run, unchanged. The interface document's figures were measured again on the RTL of release 1.2.
      - ``make bench-sustained`` and the interface document, section 3.
+
+8 Review of release 1.2 and ECO 1
+=================================
+
+Release 1.2 was read against the requirements and its release run was repeated on a clean checkout. The findings,
+and the fixes of release 1.3 and ECO 1, are listed below. The change of the event crossing in ECO 1 is an architecture
+change, so its failing cases were worked through before the patch was written: a core reset while a toggle is high,
+a fabric reset alone, and an event on a frame's ``s_axis_tuser`` beat behind a frame that raised the same event.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - Frames of changing size sent back to back stall the input, in 283 of 348 runs and by up to 18,753 core cycles
+       around a 2-row frame, after three reviewed attempts.
+     - serious
+     - None in release 1.3. The item stays a listed miss, with the hold that the interface document asks of the
+       source.
+     - ``make bench-sustained`` (a listed miss in ``signoff/pending``).
+   * - K2
+     - The layout has no spare cells, so a one-gate fix after the masks are made needs new base layers.
+     - serious
+     - Spare groups in the base layers, placed by query after global placement, with a count derived from the
+       distance an ECO net may run (specification, section 8.4).
+     - The floorplan check of CI, and ECO 1, which passes the ``[frozen]`` base layers on them.
+   * - K3
+     - Two frames in turn whose ``s_axis_tuser`` beats each raise ``STREAM_ERROR``, with ``EVENT`` cleared between
+       them, report one error, since the core's level stays high across the second frame start.
+     - serious
+     - ECO 1: each kind is sent as a toggle that flips at its first event in a frame, and the fabric side sets
+       ``EVENT`` on each change. ``ID`` moves to version 2 (specification, section 12).
+     - The event runs of the patch, six of which fail on the frozen RTL (verification document, section 7).
+   * - K4
+     - A toggle falls to zero when a reset clears the core, and a fabric side that counted every change would report
+       an event for the reset.
+     - serious
+     - A fall counts only while the fabric's link is up. The link reset asserts with either reset, before the
+       fall reaches the synchronizer's output, and releases two fabric cycles after the reset ends.
+     - The ``core_reset`` and ``fabric_reset`` event runs, each with a reset alone in mid-traffic and an access in
+       the first cycle after it.
+   * - K5
+     - The event runs reach ``SLOT_MISS`` with a set that the commit checks accept (magnification 0.13 at 10 degrees)
+       and ``BANK_CONFLICT`` with an inverse that does not match the forward map, against the verification document,
+       which said that neither could be reached.
+     - minor
+     - None to the design: both events are reported as the interface document states. The verification document
+       and the README list the commit checks' envelope as weaker than the transform range they were derived from.
+     - The ``slot_miss`` and ``bank_conflict`` event runs.
+   * - K6
+     - Hold buffers rose from 792 to 938 and the SLVT share from 4.0% to 7.3% between releases 1.1 and 1.2, untraced.
+     - minor
+     - Traced to the layout of the new netlist: new skew between clock branches on global routes, and a sizing pass
+       of the global-route setup repair that release 1.1's run had rejected.
+     - Run record ``35_spare_cells``.

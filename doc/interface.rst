@@ -204,7 +204,7 @@ The registers are listed below by offset. Reserved bits read as zero.
 ======  ===============  ======  ===========  ==================================================================
 Offset  Name             Access  Reset        Fields
 ======  ===============  ======  ===========  ==================================================================
-0x000   ``ID``           RO      0x4744_0104  block code 0x4744, version 1, ``LANES`` in bits 3:0
+0x000   ``ID``           RO      0x4744_0204  block code 0x4744, version in bits 15:8, ``LANES`` in bits 3:0
 0x004   ``CTRL``         RW      0x0000_0000  bit 0 ``IRQ_DONE_EN``, bit 1 ``IRQ_ERROR_EN``
 0x008   ``STATUS``       RO      --           bit 0 ``BUSY``, bit 1 ``COMMIT_PENDING``, bit 2 ``PLL_PENDING``, bit 3 ``PLL_LOCK``, bit 4 ``CORE_READY``
 0x00C   ``EVENT``        W1C     0x0000_0000  bit 0 ``FRAME_DONE``, bit 1 ``AXI_ERROR``, bit 2 ``COEF_ERROR``, bit 3 ``BANK_CONFLICT``, bit 4 ``STREAM_ERROR``, bit 5 ``SLOT_MISS``
@@ -239,9 +239,16 @@ committed copy after fabric reset. Coefficient fields are sign-extended on read.
 ``CORE_READY`` is high when the core domain is out of reset and has cleared its slots.
 
 ``irq`` is high while (``FRAME_DONE`` and ``IRQ_DONE_EN``) or (any of bits 5:1 of ``EVENT`` and ``IRQ_ERROR_EN``).
-Events from the core side (``BANK_CONFLICT``, ``STREAM_ERROR``, ``SLOT_MISS``) are sticky in the core until the next
-accepted ``s_axis_tuser`` beat and set the ``EVENT`` bit on the rising edge of their synchronized level, so each kind
-is reported at most once per frame.
+Events from the core side (``BANK_CONFLICT``, ``STREAM_ERROR``, ``SLOT_MISS``) set their ``EVENT`` bit once for
+every frame in which they occur, a frame counting from its accepted ``s_axis_tuser`` beat, which may itself raise an
+event. Each kind is reported at most once per frame, a few fabric cycles after the beat that raised it. A reset of
+either domain sets no core event bit.
+
+The block has two revisions, told apart by the version field of ``ID``. The reset value in the table above and the
+event behaviour above are those of version 2 (ECO 1). Version 1 (release 1.3, and releases 1.0 to 1.2) reads
+0x4744_0104, and reports a core event on the rising edge of a level that stays high until the next accepted
+``s_axis_tuser`` beat. When that beat raises the event that the frame before had raised, the level does not fall, so
+version 1 does not report that frame's event, whether or not software cleared the bit in between.
 
 6 Requests that meet
 ====================

@@ -725,6 +725,65 @@ pair, ``VDDPLL`` and ``VSSPLL``, on its own M8 and M9 straps over the PLL and it
 PLL itself. The core straps stop at the keep-out. The static drop limits are 2.5% on each core rail and 2% on the PLL
 pair, with 1.5 mW for each SRAM and 4 mA for the PLL.
 
+8.4 Spare cells
+---------------
+
+Spare cells sit in the base layers so that a logic fix found after the masks are made can be made in metal alone.
+They are added after global placement and legalized with the rest, and they stay through the clock tree, routing and
+fill. Each group holds the cells listed below, all of the regular threshold flavour.
+
+==================  =====  ==============================================================================
+Cell                Count  Use
+==================  =====  ==============================================================================
+``INVx2``           1      inverter
+``BUFx2``           1      buffer
+``NAND2x1``         2      two-input NAND
+``NOR2x1``          2      two-input NOR
+``AO21x1``          1      AND-OR
+``OA21x2``          1      OR-AND
+``XOR2x1``          1      exclusive OR
+``AO22x1``          1      two-input multiplexer with the inverter on its select; the kit has no multiplexer
+``SDFHx1``          1      rising-edge flip-flop without reset, the netlist's kind
+``SDFLx1``          1      falling-edge flip-flop without reset, the netlist's kind
+``DFFASRHQNx1``     1      flip-flop with asynchronous set and reset, the netlist's kind
+``TIELOx1``         1      low tie of the group's inputs
+``TIEHIx1``         1      high tie of the flip-flop's set and reset
+==================  =====  ==============================================================================
+
+Every input of a group is tied to its ``TIELOx1``, but for the set and reset of the ``DFFASRHQNx1``, which its
+``TIEHIx1`` holds inactive. The outputs are open. The logic and tie cells are ``dont_touch``, so that repair leaves
+them as they are. The flip-flops are not, because a ``dont_touch`` flip-flop stops the clock tree builder. Their
+clock pins are tied, so they are no sinks of the tree, and they stay out of the scan chains, which are stitched
+before the spares are added. Names start with ``spare_g`` and the group number, for example ``spare_g017_nor2_1``,
+and the tie nets are ``spare_g017_tie_lo`` and ``spare_g017_tie_hi``.
+
+The count follows from the distance that an ECO net may run. On M2, the slowest signal layer (46 ohm and 0.185 fF
+a micron), a net of 30 um loaded by one flip-flop input gives 94 ps of slew at SS from the weakest spare gates
+(``NAND2x1``, ``XOR2x1``), a tenth of the core cycle, and adds 37 ps to their delay. Every register therefore has a
+group within 30 um, as the Manhattan distance from its centre to the centre of the group. Groups stand on a grid of
+8 by 5 points, 26.55 by 32.67 um apart, which leaves no point of the core farther than 29.6 um from a group. The
+registers of the control units ``ahb_regs``, ``isp_rx``, ``tile_ctrl`` and ``tile_drain`` have a group within 20 um
+at the spares stage, where a spare's slew stays under 70 ps and the wire adds 24 ps. A group goes into no keep-out,
+no macro halo and neither of the two channels between paired bank columns, which hold the banks' launch and capture
+registers. A grid point that falls there moves to the nearest allowed place, and a register still out of reach gets
+a group at the nearest allowed place, planned 1.5 um inside the distance to allow for legalization. Groups in the
+east strip join its fence.
+
+The floorplan check of CI holds the count of each kind, the ties of every input, the placement, the prefix and both
+distances on the database of the spares stage. The layout of release 1.3 has the figures below (run record
+``35_spare_cells``).
+
+=========================================  ====================
+Figure                                     Value
+=========================================  ====================
+Groups                                     110 (40 on the grid, 47 over the control units, 23 for registers out of reach)
+Spare cells                                1,650, 1.97% of the 83,959 placed cells
+Worst register distance, spares stage      28.48 um (limit 30)
+Worst register distance, routed            29.16 um
+Worst control-unit distance, spares stage  19.93 um (limit 20)
+Worst control-unit distance, routed        20.66 um, after legalization
+=========================================  ====================
+
 9 Memories
 ==========
 
@@ -835,3 +894,69 @@ The handed-off constraints hold each mode's constraints for one corner, with the
 reasons kept. The port budgets that sign-off counts from the mean clock arrival at the registers are written as plain
 delays against each clock's source, with the arrival that the views stage resolved at that corner, so the files
 stand alone (integration notes, section 4.3). The constraints in ``constraints/`` stay as sign-off reads them.
+
+12 Revisions
+============
+
+The block has the two revisions listed below. Both are built from one checkout: the base layers and every mask of
+release 1.3 from the frozen RTL, and ECO 1 from the release 1.3 database by a metal change on its spare cells.
+
+=============  ========  ============  ==================================================================================
+Revision       Version   ``ID``        Masks
+=============  ========  ============  ==================================================================================
+Release 1.3    1         0x4744_0104   all
+ECO 1          2         0x4744_0204   M1 to M7 and V1 to V6 of release 1.3 changed; base layers, M8, M9, V7 and V8 kept
+=============  ========  ============  ==================================================================================
+
+12.1 Changes of ECO 1
+---------------------
+
+The revision makes two changes.
+
+Every frame's core events are reported. In version 1 the core keeps one level for each event kind, cleared at an
+accepted ``s_axis_tuser`` beat and set by the event, and the fabric side sets the ``EVENT`` bit on the rising edge of
+its synchronized level. When the beat that clears the level raises the same event, the level stays high, so two
+frames in turn whose ``s_axis_tuser`` beats each raise ``STREAM_ERROR`` report one error, even when software cleared
+``EVENT`` between them. In version 2 the core keeps the level as before and sends each kind as a toggle instead,
+which flips at the first event of that kind in a frame (an event while the level, cleared at the frame's start, is
+low). The fabric side sets ``EVENT`` on each change of the synchronized toggle. A reset clears the toggles, and a
+fall of a toggle then is not an event, so a fall counts only while the fabric's link is up. The link reset asserts
+with either reset, at once, so the link is down at the first fabric edge after the assertion, before the fall can
+pass the two synchronizer stages, and it comes up two fabric cycles after the reset ends, when the synchronizer
+holds zero.
+
+``ID`` reads version 2 (bits 15:8), so that software can tell the revisions apart.
+
+12.2 Implementation
+-------------------
+
+The patch of the RTL and benches is ``eco/eco1.patch``. make applies it to a copy of ``rtl/``, ``tb/``, ``tests/``
+and the design description, and synthesizes the copy with the same script and settings. That netlist is the
+reference of the ECO level's equivalence check. The ECO script ``flow/eco1.tcl`` finds the nets of the changed logic
+by query in the release 1.3 database and takes the nearest free spares of the kinds needed, as listed below.
+
+===================  ========================================================  ====================  ======
+Function             Cells                                                     Spares                Count
+===================  ========================================================  ====================  ======
+Frame start          NOR of the beat register's valid and user flags (QN)      ``NOR2x1``            1
+Toggle of each kind  flip-flop on the event register's clock net               ``SDFHx1``            3
+First event          OR-AND of start, the level's QN and the level's D         ``OA21x2``            3
+Next toggle          XOR of the toggle's QN and the first event, NOR with      ``XOR2x1``,           6
+                     the active-high core reset                                ``NOR2x1``
+Synchronizer input   the gate that read the level's QN reads the toggle's QN   none                  0
+Event change         XOR of the synchronized and seen QN, and NAND of the      ``XOR2x1``,           6
+                     synchronized and link QN, into the AND term of the gate   ``NAND2x1``
+                     before each ``EVENT`` bit, with the fabric reset
+``ID`` bit 8         the select's input of the read data gate tied high        none                  0
+``ID`` bit 9         AND-OR of the select into the port buffer's input         ``AO21x1``            1
+Total                                                                                                20
+===================  ========================================================  ====================  ======
+
+No cell is added, removed, moved or resized, and the fill stays. The nets whose pins change are routed again, 56 of
+them: the 20 new nets of the spares' outputs, the low tie nets of the 8 groups that the spares come from, two high
+tie nets (the AND-OR's input and the read data gate's), and 26 nets that the change reads or rewires. The router would move
+the wires of other nets too, so the script holds every other routed net as a special net with its own shapes while
+the touched nets are routed, and gives each its wires back after. The touched nets use M2 to M7 and, through the
+vias to the cells' pins, M1, so the revision's masks are M1 to M7 and V1 to V6. The ECO level's sign-off configuration
+holds the base layers, M8, M9, V7 and V8, the ports, pins and outline against the release 1.3 database, and sets its
+own goals: no cell added, removed, moved or resized, and at most 56 nets routed again.

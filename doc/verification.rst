@@ -540,8 +540,13 @@ pauses. A run prints the fewest spare cycles of rows 1 and 2 at the frame change
 5 Limits of the testbench
 =========================
 
-``BANK_CONFLICT`` and ``SLOT_MISS`` cannot be reached with a set that the commit checks accept, so no run raises
-them. The sustained runs fail on any ``SLOT_MISS`` pulse, which a wrong row 1 bound raised in a scratch copy (section
+No run of the design's bench raises ``BANK_CONFLICT`` or ``SLOT_MISS``. Both can be reached with a set that the
+commit checks accept, as the event runs of ECO 1 show (section 7). ``SLOT_MISS`` follows from a magnification of about
+0.13 at 10 degrees, which the bounds on B and D of the specification (section 3.2) admit, because they limit the
+product of magnification and rotation, not the rotation. A tile column then spans more input rows than two bands
+hold. ``BANK_CONFLICT`` follows from an inverse map that does not match the forward map, which no commit check
+compares. A model sweep of 395 accepted transforms with matching inverses put two lanes on one bank in none. The
+sustained runs fail on any ``SLOT_MISS`` pulse, which a wrong row 1 bound raised in a scratch copy (section
 3.2). The ``settings`` run fails if ``EVENT`` shows ``SLOT_MISS`` after the cut of section 3.3, which a stale settled
 prefix raised in a scratch copy. The four-state simulation with ``clk_core`` stopped for the lock time (finding R2)
 is the project check ``check-reset`` (section 6). The idle and full-load power (findings R6, R7 and R11) are measured
@@ -551,9 +556,10 @@ through ``sram_observe_pkg``, which their model updates at each clock edge and e
 holds either model must also hold its package, ahead of it. Setup and hold of the PLL pins to the reference are
 timing checks, not testbench checks.
 
-The core's level of an event stays high when it is set at a frame start and the frame's ``s_axis_tuser`` beat raises
-the same event, so ``EVENT`` does not show that beat's error, which the interface document allows (section 5). The
-run that sets ``STREAM_ERROR`` on an ``s_axis_tuser`` beat therefore sends a frame without stream errors before it.
+In version 1 the core's level of an event stays high when it is set at a frame start and the frame's
+``s_axis_tuser`` beat raises the same event, so ``EVENT`` does not show that beat's error. The run that sets
+``STREAM_ERROR`` on an ``s_axis_tuser`` beat therefore sends a frame without stream errors before it. ECO 1 reports
+every frame's events (section 7).
 
 The coverage check of sign-off reaches every line and every branch of the RTL (1,587 lines and 682 branches),
 with one exclusion. The default arm of the pass cursor's state case in ``tile_ctrl`` is excluded, because the cursor
@@ -680,3 +686,44 @@ only a QN output. A chain that starts with falling-edge flip-flops takes each bi
 its bits appear one cycle earlier. The kit
 models only the regular threshold flavour, so the low and super-low threshold cells are simulated with renamed
 copies of those models, made in the build folder at run time.
+
+7 ECO 1
+=======
+
+ECO 1 is tested on the patched copy of the RTL and benches that make builds under ``build/gdc_eco1/src/``. The
+design's bench and the clock gate bench run there unchanged but for the ``ID`` value of the model package, and every
+run passes. The patch adds the bench ``event_tb``, which checks at the ports alone, with its own watchdog, and whose
+runs are listed below. Each takes ``+seed``, which draws the fabric clock's phase, the transform, the fill, the
+gaps, the share of AXI ready cycles, and the row and length of a reset.
+
+==================  ==================================================================================  ============
+Run                 Checks                                                                              Frozen RTL
+==================  ==================================================================================  ============
+``id``              ``ID`` reads 0x4744_0204, also after a write to it; ``EVENT`` is 0 after power-on   fails
+``tuser_pair``      two frames in turn with ``s_axis_tlast`` on the ``s_axis_tuser`` beat and           fails
+                    ``EVENT`` cleared between: both reported, ``irq`` too; a clean frame reports
+                    nothing; a later error is reported
+``cut_pair``        a frame cut by the next ``s_axis_tuser``, cleared, then a second cut is reported;    fails
+                    then a whole clean frame reports nothing
+``mid_frame_pair``  a late ``s_axis_tlast`` mid-frame, cleared, then an error on the next frame's        fails
+                    ``s_axis_tuser`` beat is reported; errors at the beat and mid-frame in one frame
+                    report once; without a clear between frames the bit stays set
+``core_reset``      ``rst_n`` alone twice, mid-row after a reported error and idle after an error        fails
+                    frame: no core event, handshake outputs idle at once, an access in the first cycle
+                    after the reset, ``s_axis_tready`` low until the slots are clear; then a pair of
+                    errors, both reported
+``fabric_reset``    ``fabric_rst_n`` alone twice, mid-frame on an AXI data beat and idle, as above,      fails
+                    with an ``ID`` read in the first cycle after the reset
+``bank_conflict``   two frames in turn with ``BANK_CONFLICT``, from an inverse map that does not match  passes
+                    the forward map, both reported; a clean frame reports nothing
+``slot_miss``       ``SLOT_MISS`` at magnification 0.13 and 10 degrees, reported once a frame and in     passes
+                    two frames in turn
+==================  ==================================================================================  ============
+
+``make eco-bench`` runs the eight runs on the patched copy with the four-state simulator, and each must pass.
+``make eco-bench-frozen`` runs them on the frozen RTL and benches, where each must fail but for ``bank_conflict`` and
+``slot_miss``, whose events come from lane writes and never from an ``s_axis_tuser`` beat, so version 1 reports them
+too. Both targets are part of ``make signoff``. The sign-off configuration of the ECO level holds the same runs as an
+extra bench, which counts for coverage and mutants but not at a release. The event runs compare no pixel values.
+An event raised by a frame's last lane writes after the next frame's ``s_axis_tuser`` beat was not run, since the
+interface document does not say to which frame it belongs.
