@@ -69,6 +69,9 @@ proc flop_domains {} {
   set found [dict create]
   foreach inst [$::block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
+
+    # Spare flip-flops have their clock pins tied and belong to no domain
+    if {[string match spare_* [$inst getName]]} continue
     set root [clock_root [$inst findITerm CLK]]
     if {![dict exists $roots $root]} {
       error "scan: [$inst getName] is clocked from '$root', which is no domain root"
