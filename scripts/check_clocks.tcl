@@ -60,7 +60,9 @@ foreach pin [all_registers -clock_pins] {
     lappend sinks($clock,register) [list $pin [dict get $triggers $name $clock]]
     incr counted
   }
-  if {!$counted} { lappend unclocked $name }
+  # Spare flip-flops have their clock pins on a tie cell, which the timer
+  # holds constant; any other pin without a clock fails
+  if {!$counted && [sta::pin_sim_logic_value $pin] ni {0 1}} { lappend unclocked $name }
 }
 
 # Every clock pin of the SRAMs and the PLL, all on the rising edge
