@@ -389,7 +389,9 @@ check-floorplan: $(PLACED).odb
 
 CHECKS         ?= $(BUILD)/checks
 
-# Benches of the checks; a revision's checks take those of its patched copy
+# RTL and benches of the checks; a revision's checks take those of its
+# patched copy. RTL_FILES itself stays, since the synthesis signature holds it.
+CHECK_RTL      ?= $(RTL_FILES)
 BENCH_DIR      ?= tb
 TESTS_DIR      ?= tests
 MODEL_FILES    := tb/pll_observe_pkg.sv models/pll_core.v tb/sram_observe_pkg.sv models/fakeregfile_128x64.v
@@ -423,7 +425,7 @@ own-checks: check-reset check-latency check-shares check-scan check-clocks check
 # Single-bit outputs from X through reset and the PLL lock time
 check-reset:
 	@mkdir -p $(CHECKS)
-	$(call simulate,reset_check_tb,$(MODEL_FILES) $(RTL_FILES) $(CELL_MODELS) $(TESTS_DIR)/reset_check_tb.sv \
+	$(call simulate,reset_check_tb,$(MODEL_FILES) $(CHECK_RTL) $(CELL_MODELS) $(TESTS_DIR)/reset_check_tb.sv \
 	  +pll_lock_ns=$(RESET_LOCK_NS),$(CHECKS)/reset.log) \
 	  || { grep -h -e '^ERROR' -e '^unknown' -e '^FIGURE' $(CHECKS)/reset.log; exit 1; }
 	@grep -h '^FIGURE' $(CHECKS)/reset.log
@@ -432,7 +434,7 @@ check-reset:
 # Core cycles from the input register to each output-bank write
 check-latency:
 	@mkdir -p $(CHECKS)
-	$(call simulate,latency_tb,$(MODEL_FILES) $(BENCH_DIR)/gdc_model_pkg.sv $(RTL_FILES) $(CELL_MODELS) \
+	$(call simulate,latency_tb,$(MODEL_FILES) $(BENCH_DIR)/gdc_model_pkg.sv $(CHECK_RTL) $(CELL_MODELS) \
 	  $(BENCH_DIR)/gdc_tb_isp.sv $(BENCH_DIR)/gdc_tb_axi_memory.sv $(BENCH_DIR)/gdc_tb_ahb_master.sv $(TESTS_DIR)/latency_tb.sv \
 	  +pll_lock_ns=200 +limit=$(LATENCY_LIMIT),$(CHECKS)/latency.log) \
 	  || { grep -h -e '^ERROR' -e '^FIGURE' $(CHECKS)/latency.log; exit 1; }
@@ -813,7 +815,8 @@ eco-signoff: eco-gds eco-views eco-synth
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) eco-bench eco-bench-frozen || status=1; \
 	$(MAKE) -k check-reset check-latency check-scan check-clocks check-power check-pll-drop \
-	  -o $(ECO_FINAL).odb CHECKS=$(ECO_CHECKS) RTL_FILES="$(ECO_RTL)" BENCH_DIR=$(ECO_SRC)/tb \
+	  -o $(ECO_FINAL).odb -o $(BUILD)/6_global_place.odb CHECKS=$(ECO_CHECKS) CHECK_RTL="$(ECO_RTL)" \
+	  BENCH_DIR=$(ECO_SRC)/tb \
 	  TESTS_DIR=$(ECO_SRC)/tests SCAN_NETLIST=$(ECO_FINAL).v CLOCKS_DB=$(ECO_FINAL).odb \
 	  CLOCKS_SPEF=$(ECO_FINAL).spef POWER_DB=$(ECO_FINAL).odb POWER_NETLIST=$(ECO_FINAL).v \
 	  POWER_SPEF=$(ECO_FINAL).spef SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) || status=1; \
