@@ -47,6 +47,7 @@ Record                        Stage reached     WNS       TNS     Hold      Over
 35_spare_cells                GDS               +41.3 ps  0       +6.7 ps   11        0       20,517 um2
 36_eco1                       ECO 1             +41.3 ps  0       +6.6 ps   n/a       0       20,517 um2
 37_signoff_ffd4aaf            sign-off          +48.0 ps  0       +2.4 ps   11        0       20,517 um2
+38_release_a098557            release           +48.0 ps  0       +2.4 ps   11        0       20,517 um2
 ============================  ================  ========  ======  ========  ========  ======  ==========
 
 Synthesis slacks are the synthesis tool's estimate of the layout. Up to
