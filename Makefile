@@ -65,7 +65,8 @@ RTL_FILES    := $(shell if [ -f rtl/files.f ]; then grep -v '^\s*\(\#\|//\|$$\)'
 SDC_FUNC     := constraints/gdc_func.sdc
 SDC_SHIFT    := constraints/gdc_shift.sdc
 ASYNC_INPUTS := rst_n fabric_rst_n
-SDC_ALL      := $(SDC_FUNC) $(SDC_SHIFT) $(filter-out $(SDC_FUNC) $(SDC_SHIFT),$(wildcard constraints/*.sdc))
+# The files of the 1.2 GHz grade stand beside these; the grade lists its own set
+SDC_ALL      := $(SDC_FUNC) $(SDC_SHIFT) $(filter-out $(SDC_FUNC) $(SDC_SHIFT) constraints/gdc_1200_%,$(wildcard constraints/*.sdc))
 EQUIV_CLOCKS := clk_ref clk_fabric
 EQUIV_RESETS := rst_n fabric_rst_n
 
@@ -86,7 +87,11 @@ export FLOW_SDC          := $(SDC_FUNC)
 export FLOW_SDC_SHIFT    := $(SDC_SHIFT)
 export FLOW_REPORTS      := $(REPORTS)
 
-FLOW_COMMON  := flow/settings.tcl flow/load.tcl $(SDC_ALL) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+# Settings file of a grade, read after flow/settings.tcl; none for gdc
+export FLOW_GRADE_SETTINGS ?=
+
+FLOW_COMMON  := flow/settings.tcl flow/load.tcl $(SDC_ALL) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+                $(FLOW_GRADE_SETTINGS)
 
 # ----------------------------------------------------------------------------
 # Content signatures
@@ -116,7 +121,7 @@ CORNERS      := FLOW_FAST_LIBS="$(FAST_LIBS)"
 
 .PHONY: all synth floorplan pdn power-sources scan_swap global_place_first scan_stitch global_place spares place cts global_route \
         detail_route eco fill gds views signoff ci ci-function \
-        ci-flow ci-checks equivalence signoff-early check-floorplan own-checks check-reset check-latency \
+        ci-flow ci-checks equivalence signoff-early check-floorplan check-floorplan-final own-checks check-reset check-latency \
         check-shares check-scan check-clocks check-pll-drop check-power hold-buffers bench-sustained bench-cut images ir-map \
         clean FORCE
 FORCE:
@@ -382,6 +387,14 @@ check-floorplan: $(PLACED).odb
 	$(call layout,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan.log) \
 	  || { grep -h 'check_floorplan:' $(BUILD)/check_floorplan.log; exit 1; }
 	@grep -h 'check_floorplan: passed' $(BUILD)/check_floorplan.log
+
+# The same rules on the final database, where legalization, repair and fill
+# have moved cells since the spares stage
+check-floorplan-final: $(BUILD)/12_final.odb
+	FLOW_IN_DB=$(BUILD)/12_final.odb FLOOR_CHECK_FINAL=1 \
+	$(call layout,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan_final.log) \
+	  || { grep -h 'check_floorplan:' $(BUILD)/check_floorplan_final.log; exit 1; }
+	@grep -h 'check_floorplan: passed' $(BUILD)/check_floorplan_final.log
 
 # ----------------------------------------------------------------------------
 # Project checks beside sign-off
@@ -825,6 +838,97 @@ eco-signoff: eco-gds eco-views eco-synth
 # Lock, design description and bench of the revision, for CI
 ci-function-eco: tools-installed $(ECO_BUILD)/design.json
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff-function-eco
+
+# ----------------------------------------------------------------------------
+# The 1.2 GHz grade
+# ----------------------------------------------------------------------------
+
+# The grade is the version 2 function at a core clock of 1.2 GHz on the
+# outline and pins of release 1.3. Its sources are the frozen RTL and benches
+# with ECO 1's patch and then the grade's own, applied to a copy. Its layout
+# runs the stages above in build/gdc_1200 with the grade's constraints and
+# its settings file, through a second make with these variables.
+GRADE           := gdc_1200
+GRADE_PATCH     := eco/$(GRADE).patch
+GRADE_BUILD     := build/$(GRADE)
+GRADE_SRC       := $(GRADE_BUILD)/src
+GRADE_RTL       := $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
+GRADE_CONFIG    := signoff/$(GRADE).toml
+GRADE_SDC_ALL   := constraints/$(GRADE)_func.sdc constraints/$(GRADE)_shift.sdc constraints/$(GRADE)_crossings.sdc \
+                   constraints/gdc_clocks.sdc constraints/gdc_ports.sdc constraints/gdc_interfaces.sdc
+GRADE_FINAL     := $(GRADE_BUILD)/12_final
+GRADE_CHECKS    := $(GRADE_BUILD)/checks
+
+GRADE_VARS       = DESIGN=$(GRADE) RTL_FILES="$(GRADE_RTL)" SDC_FUNC=constraints/$(GRADE)_func.sdc \
+                   SDC_SHIFT=constraints/$(GRADE)_shift.sdc SDC_ALL="$(GRADE_SDC_ALL)" \
+                   FLOW_GRADE_SETTINGS=flow/settings_$(GRADE).tcl POWER_SOURCES=$(POWER_SOURCES)
+
+# Benches and tests of the grade's checks, from its patched copy
+GRADE_CHECK_VARS = CHECK_RTL="$(GRADE_RTL)" BENCH_DIR=$(GRADE_SRC)/tb TESTS_DIR=$(GRADE_SRC)/tests
+
+.PHONY: grade-source grade-gds grade-views grade-bench grade-signoff grade-images grade-bench-sustained \
+        ci-function-grade
+
+# Patched copy, with a design description whose paths lead into it
+$(eval $(call signature,grade_source,$(ECO_PATCH) $(GRADE_PATCH) $(RTL_FILES) $(wildcard tb/*.sv tb/*.f tests/*.sv) \
+  design.json))
+grade-source: $(GRADE_BUILD)/design.json
+$(GRADE_BUILD)/design.json: $(STAMPS)/grade_source.sig
+	rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)
+	cp -r rtl tb tests design.json $(GRADE_SRC)/
+	patch -d $(GRADE_SRC) -p1 --forward --no-backup-if-mismatch < $(ECO_PATCH)
+	patch -d $(GRADE_SRC) -p1 --forward --no-backup-if-mismatch < $(GRADE_PATCH)
+	python3 -c 'import json, sys; \
+	  design = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
+	  design["files"] = [prefix + name for name in design["files"]]; \
+	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+	  design["model"] = prefix + design["model"]; \
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(GRADE_SRC)/design.json $(GRADE_SRC) $@
+
+# Synthesis at the grade's period to GDS
+grade-gds: $(GRADE_BUILD)/design.json
+	$(MAKE) gds $(GRADE_VARS)
+
+grade-views: grade-gds
+	$(MAKE) level-views $(GRADE_VARS)
+
+grade-images: grade-gds
+	$(MAKE) images $(GRADE_VARS)
+
+# The PLL reset run must pass on the grade and fail on ECO 1's copy, whose
+# PLL pins hold 53/5 through reset. It runs at the model's own lock time.
+GRADE_RESET_BENCH := $(GRADE_SRC)/tb/gdc_model_pkg.sv $(GRADE_SRC)/tb/gdc_tb_ahb_master.sv $(GRADE_SRC)/tests/pll_reset_tb.sv
+
+grade-bench: $(GRADE_BUILD)/design.json $(ECO_BUILD)/design.json
+	@mkdir -p $(GRADE_CHECKS)
+	@status=0; \
+	$(call simulate,pll_reset_tb,$(MODEL_FILES) $(GRADE_RTL) $(CELL_MODELS) $(GRADE_RESET_BENCH),$(GRADE_CHECKS)/pll_reset.log); \
+	if grep -q '^BENCH PASS' $(GRADE_CHECKS)/pll_reset.log; then echo "pll_reset_tb on the grade: pass, expected pass"; \
+	else echo "pll_reset_tb on the grade: fail, expected pass"; grep -h '^ERROR' $(GRADE_CHECKS)/pll_reset.log | head -n 3; status=1; fi; \
+	$(call simulate,pll_reset_tb,$(MODEL_FILES) $(ECO_RTL) $(CELL_MODELS) $(GRADE_RESET_BENCH),$(GRADE_CHECKS)/pll_reset_eco1.log); \
+	if grep -q '^BENCH PASS' $(GRADE_CHECKS)/pll_reset_eco1.log; then echo "pll_reset_tb on ECO 1: pass, expected fail"; status=1; \
+	else echo "pll_reset_tb on ECO 1: fail, expected fail"; grep -h '^ERROR' $(GRADE_CHECKS)/pll_reset_eco1.log | head -n 1; fi; \
+	exit $$status
+
+# The sustained runs of the 1.06 GHz block on the grade's sources
+grade-bench-sustained: $(GRADE_BUILD)/design.json
+	$(MAKE) bench-sustained $(GRADE_VARS) $(GRADE_CHECK_VARS) CHECKS=$(GRADE_CHECKS)/sustained
+
+# The whole sign-off run of the grade, the reset run, and the project checks
+# on the grade's layout. The frozen table compares with the release 1.3
+# database, which the gdc level builds.
+grade-signoff: grade-gds grade-views $(BUILD)/12_final.odb
+	status=0; \
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(GRADE) || status=1; \
+	$(MAKE) grade-bench || status=1; \
+	$(MAKE) -k own-checks check-floorplan-final hold-buffers $(GRADE_VARS) $(GRADE_CHECK_VARS) \
+	  SHARES_DB=$(GRADE_FINAL).odb SCAN_NETLIST=$(GRADE_FINAL).v IR_RESULTS=build/signoff/$(GRADE)/ir \
+	  SIGNOFF_OUT=build/signoff/$(GRADE) || status=1; \
+	exit $$status
+
+# Lock, design description and bench of the grade, for CI
+ci-function-grade: tools-installed $(GRADE_BUILD)/design.json
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff-function-grade
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -229,3 +229,12 @@ set scan_enable_buffer       BUFx4_ASAP7_75t_R
 set scan_enable_fanout       24
 set scan_enable_trunk_buffer BUFx12f_ASAP7_75t_R
 set scan_enable_trunk_fanout 4
+
+# ----------------------------------------------------------------------------
+# Grade
+# ----------------------------------------------------------------------------
+
+# A grade of the block replaces some of the settings above with its own file
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+  source $::env(FLOW_GRADE_SETTINGS)
+}

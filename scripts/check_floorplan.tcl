@@ -91,6 +91,11 @@ foreach blockage [$block getBlockages] {
     dict set limits [format "%.2f %.2f" [microns [$bbox xMin]] [microns [$bbox yMin]]] [$blockage getMaxDensity]
   }
 }
+# The limits hold for placement. The final database has fill in every row
+# and no longer holds the partial blockages, so they are not checked there.
+if {[info exists ::env(FLOOR_CHECK_FINAL)]} {
+  set regions {}
+}
 foreach {region limit} $regions {
   set box [expr {[llength $region] == 2 ? [lindex $region 1] : [dict get $figures $region]}]
   set key [format "%.2f %.2f" {*}[lrange $box 0 1]]
