@@ -454,7 +454,9 @@ foreach group $groups {
 
     # The tree builder stops on a flop that it may not touch, so the
     # flops stay free.
-    if {![dict get $sequential [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
+    set name [[$inst getMaster] getName]
+    if {![dict exists $sequential $name]} { dict set sequential $name [is_sequential $inst] }
+    if {![dict get $sequential $name]} { $inst setDoNotTouch 1 }
   }
 
   if {$fence ne ""} {
