@@ -31,6 +31,14 @@ UNITS = [
 BUFFERS = ("tree and repair buffers", "#9a9a9a")
 OTHER   = ("other", "#d2d2d2")
 
+# Spare cells by the prefix of the spares stage. A spare with a pin on a
+# net other than its group's ties was taken by a metal change, and is drawn
+# enlarged, since a single cell is a few pixels wide.
+SPARE_PREFIX = "spare_"
+SPARE_TIE    = re.compile(r"spare_g\d+_tie_(lo|hi)$")
+SPARES       = ("spare cells", "#000000")
+USED_SPARES  = ("spare cells in use", "#39ff14")
+
 # Cells that the clock tree, scan and timing repair added
 BUFFER_PREFIXES = ("clkbuf", "clkload", "hold", "rebuffer", "split", "input", "output", "load", "wire",
                    "scan_enable_tree", "scan_out_buffer")
@@ -68,6 +76,7 @@ for path in lef_files.split():
 components = {}
 pins = []
 connections = []
+used_spares = set()
 with open(def_file) as lines:
     section = ""
     net = None
@@ -100,10 +109,14 @@ with open(def_file) as lines:
             if words[0] == "-":
                 net = []
                 connections.append(net)
+                tie = SPARE_TIE.match(words[1]) is not None
             elif words[0] != "(":
                 net = None
             if net is not None:
-                net.extend(found for found in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", line) if found[0] != "PIN")
+                found = [item for item in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", line) if item[0] != "PIN"]
+                net.extend(found)
+                if not tie:
+                    used_spares.update(cell for cell, _ in found if cell.startswith(SPARE_PREFIX))
 
 # ----------------------------------------------------------------------------
 # Unit of each cell
@@ -121,7 +134,9 @@ groups = {}
 for name, (master, _, _, _) in components.items():
     if master.startswith(("FILLER", "TAPCELL")) or master not in sizes:
         continue
-    if name.startswith(BUFFER_PREFIXES):
+    if name.startswith(SPARE_PREFIX):
+        groups[name] = "used spare" if name in used_spares else "spare"
+    elif name.startswith(BUFFER_PREFIXES):
         groups[name] = "buffer"
     else:
         groups[name] = unit_of(name)
@@ -163,6 +178,8 @@ def layer(colour, frame=None, solid=True):
 cell_layers = [layer(colour) for _, _, colour in UNITS]
 buffer_layer = layer(BUFFERS[1])
 other_layer = layer(OTHER[1])
+spare_layer = layer(SPARES[1])
+used_spare_layer = layer(USED_SPARES[1])
 macro_layers = [layer(colour, "#000000") for _, colour in MACROS]
 pin_layers = [layer(colour) for _, colour, _ in PINS]
 die_layer = layer("#000000", solid=False)
@@ -189,7 +206,15 @@ for name, (master, x, y, orient) in components.items():
             target, label = macro_layers[2], "C" + column
     else:
         group = groups.get(name)
-        target = buffer_layer if group == "buffer" else other_layer if group is None else cell_layers[group]
+        if group == "buffer":
+            target = buffer_layer
+        elif group == "spare":
+            target = spare_layer
+        elif group == "used spare":
+            target = used_spare_layer
+            box = box.enlarged(round(0.8 * units), round(0.8 * units))
+        else:
+            target = other_layer if group is None else cell_layers[group]
     top.shapes(target).insert(box)
     if label:
         text = pya.Text(label, pya.Trans(box.center().x, box.center().y))
@@ -213,7 +238,9 @@ swatch = round(4.0 * units)
 left = die.right + round(10.0 * units)
 row = die.top - swatch
 entries = [(cell_layers[index], label) for index, (_, label, _) in enumerate(UNITS)]
-entries += [(buffer_layer, BUFFERS[0]), (other_layer, OTHER[0])]
+entries += [(buffer_layer, BUFFERS[0]), (other_layer, OTHER[0]), (spare_layer, SPARES[0])]
+if used_spares:
+    entries.append((used_spare_layer, USED_SPARES[0]))
 entries += [(macro_layers[0], "PLL"), (macro_layers[1], "SRAM, line buffer (LB)"),
             (macro_layers[2], "SRAM, bank column k (Ck)")]
 entries += [(pin_layers[index], "pins, " + label) for index, (label, _, _) in enumerate(PINS)]
@@ -276,4 +303,4 @@ for group in groups.values():
     counts[group] = counts.get(group, 0) + 1
 summary = ", ".join(f"{label} {counts.get(index, 0)}" for index, (_, label, _) in enumerate(UNITS))
 print(f"layout_image: {out_file}, {image_width} x {image_height} px; cells: {summary}, buffers {counts.get('buffer', 0)}, "
-      f"other {counts.get(None, 0)}")
+      f"other {counts.get(None, 0)}, spares {counts.get('spare', 0)}, spares in use {counts.get('used spare', 0)}")
