@@ -960,3 +960,30 @@ the touched nets are routed, and gives each its wires back after. The touched ne
 vias to the cells' pins, M1, so the revision's masks are M1 to M7 and V1 to V6. The ECO level's sign-off configuration
 holds the base layers, M8, M9, V7 and V8, the ports, pins and outline against the release 1.3 database, and sets its
 own goals: no cell added, removed, moved or resized, and at most 56 nets routed again.
+
+12.3 Scan
+---------
+
+The three toggles sit on spare ``SDFHx1`` flip-flops, whose scan input and scan enable stay on their group's low tie,
+so they are on no chain (section 7.1). The ECO 1 layout therefore has 3 functional flip-flops outside the scan chains
+besides the 10 of the reset synchronizers. They are listed below. The 327 spare flip-flops left unused keep their tied
+clocks and hold no state of the design.
+
+=====================  =====================  ====================================================================
+Instance               Toggle of              Feeds
+=====================  =====================  ====================================================================
+``spare_g022_sdfh_1``  ``BANK_CONFLICT``      its own next-value XOR, and stage 1 of bit 0 of the core status
+                                              synchronizer, which sets ``EVENT`` bit 3
+``spare_g027_sdfh_1``  ``STREAM_ERROR``       its own next-value XOR, and stage 1 of bit 1, which sets ``EVENT``
+                                              bit 4
+``spare_g097_sdfh_1``  ``SLOT_MISS``          its own next-value XOR, and stage 1 of bit 2, which sets ``EVENT``
+                                              bit 5
+=====================  =====================  ====================================================================
+
+Scan can neither load nor observe the toggles, so the logic of version 2's core side has no scan test: the three
+flip-flops, the ten spare gates of their next value (the frame-start NOR, and the first-event OA21, the XOR and the
+reset NOR of each kind), and the gate through which each toggle reaches its synchronizer. The fabric side's XOR and
+NAND gates and the AND-OR of ``ID`` bit 9 lie between scan flip-flops and ports, as the rest of the logic does. Only
+the revision's event runs test the toggles. A full-mask revision synthesizes the patched RTL, in which the toggles
+are registers of ``isp_rx`` (17,798 registers against 17,795) that are swapped for scan flip-flops and stitched into
+the core chains with the others.

@@ -48,6 +48,7 @@ Record                        Stage reached     WNS       TNS     Hold      Over
 36_eco1                       ECO 1             +41.3 ps  0       +6.6 ps   n/a       0       20,517 um2
 37_signoff_ffd4aaf            sign-off          +48.0 ps  0       +2.4 ps   11        0       20,517 um2
 38_release_a098557            release           +48.0 ps  0       +2.4 ps   11        0       20,517 um2
+39_sustained_eco1             testbench         n/a       n/a     n/a       n/a       n/a     n/a
 ============================  ================  ========  ======  ========  ========  ======  ==========
 
 Synthesis slacks are the synthesis tool's estimate of the layout. Up to
@@ -61,20 +62,26 @@ in the last rows. DRC is the router's own count of violations up to record
 records 15, 16, 18, 25 to 27, 29, 31, 32 and 34. The slacks of records 16, 18, 19, 26, 27,
 29, 31, 32 and 34 are sign-off's (the flow's own timer read +33.9 ps for the layout of records 16
 and 18, +32.3 ps for that of record 19 and +12.8 ps for that of record 26);
-the others are the flow's. Records 22 to 24, 28, 30 and 33 ran checks or benches
-alone and have no layout figures of their own. Record 31 kept no global route
+the others are the flow's. Records 22 to 24, 28, 30, 33 and 39 ran checks or
+benches alone and have no layout figures of their own. Record 31 kept no global route
 log, and records 32 and 34 rebuilt the same layout, whose global route left 18 gcell
 edges over the capacity after the router's layer adjustments, all with free
 tracks.
 
-The layout picture (``layout_final.png``, and ``layout_final_small.png`` for
-the README), the drop map (``ir_drop_final.png``) and the congestion map after
-global routing (``congestion_global_route.png``, red and magenta where the
-routes fill the gcells) are those of record 32. ``make images`` draws the pictures with
-``scripts/layout_image.py``, and ``make ir-map`` draws the map with
-``scripts/ir_map.py`` from the voltage files of sign-off's ``ir`` check. Each
-PNG names its generator in a text chunk.
+The pictures show the layout of release 1.3, which the runs of records 37
+and 38 built alike from commits ffd4aaf and a098557. The layout picture
+(``layout_final.png``, and ``layout_final_small.png`` for the README) is drawn
+from the DEF of a build of that layout, with the spare cells in a class of
+their own. ``layout_eco1.png`` is drawn from the DEF of ECO 1 built on it, and
+marks the 20 spares that the revision rewired. The drop map
+(``ir_drop_final.png``) comes from the voltage files of sign-off's ``ir``
+check in the run of record 37, and the congestion map after global routing
+(``congestion_global_route.png``, red and magenta where the routes fill the
+gcells) from the global route of the same layout. ``make images`` draws the
+release 1.3 pictures and ``make eco-images`` that of ECO 1 with
+``scripts/layout_image.py``, and ``make ir-map`` draws the drop map with
+``scripts/ir_map.py``. Each PNG names its generator in a text chunk.
 
-``signoff.csv`` holds the main figures of the recording run of record 31,
-written by ``signoff run signoff/gdc.toml --record``. Sign-off's ``record``
-check compares every later run with it.
+``signoff.csv`` holds the main figures of both levels from the recording run
+of record 37, written by ``make signoff SIGNOFF_FLAGS=--record``. Sign-off's
+``record`` check compares every later run with it.
