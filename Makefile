@@ -267,9 +267,9 @@ VIEW_CORNERS := ss tt ff
 VIEW_MODES   := func shift
 VIEW_SDCS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).sdc))
 
-# Views of both revisions: release 1.3 in build/gdc/views, ECO 1 in
-# build/gdc_eco1/views
-views: level-views eco-views
+# Views of the three levels: release 1.3 in build/gdc/views, ECO 1 in
+# build/gdc_eco1/views and the 1.2 GHz grade in build/gdc_1200/views
+views: level-views eco-views grade-views
 
 level-views: $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(VIEW_SDCS)
 	@grep -h '^timing_view: ' $(VIEW_SDCS:.sdc=.log)
@@ -349,9 +349,10 @@ pin-table: $(VIEWS)/$(TOP).lef
 # CI
 # ----------------------------------------------------------------------------
 
-# The test command of the README: the function checks of sign-off on both
-# levels, then the flow through global placement with its own checks
-ci: ci-function ci-function-eco ci-flow
+# The test command of the README: the function checks of sign-off on the
+# three levels, then the flow through global placement with its own checks,
+# and the grade's constraints on its synthesized netlist
+ci: ci-function ci-function-eco ci-function-grade ci-flow signoff-early-grade
 
 # Lock, design description, every bench run and the mutants
 ci-function: tools-installed
@@ -738,7 +739,8 @@ ECO_CONFIG      := signoff/$(DESIGN)_$(ECO).toml
 ECO_SIGNOFF_OUT := build/signoff/$(DESIGN)_$(ECO)
 ECO_FINAL       := $(ECO_BUILD)/12_final
 
-.PHONY: level-views eco-source eco-synth eco-layout eco-gds eco-views eco-bench eco-bench-frozen eco-signoff ci-function-eco
+.PHONY: level-views eco-source eco-synth eco-layout eco-gds eco-views eco-bench eco-bench-frozen eco-bench-sustained \
+        eco-images eco-signoff ci-function-eco
 
 # Patched copy, with a design description whose paths lead into it
 $(eval $(call signature,eco_source,$(ECO_PATCH) $(RTL_FILES) $(wildcard tb/*.sv tb/*.f tests/*.sv) design.json))
@@ -820,6 +822,18 @@ eco-bench-frozen: $(ECO_BUILD)/design.json
 	$(call event_runs,$(ECO_CHECKS)/frozen,$(MODEL_FILES) tb/gdc_model_pkg.sv $(RTL_FILES) $(CELL_MODELS) \
 	  tb/gdc_tb_isp.sv tb/gdc_tb_axi_memory.sv tb/gdc_tb_ahb_master.sv $(EVENT_BENCH),$(EVENT_UNCHANGED))
 
+# The sustained runs of the block on the revision's sources
+eco-bench-sustained: $(ECO_BUILD)/design.json
+	$(MAKE) bench-sustained RTL_FILES="$(ECO_RTL)" BENCH_DIR=$(ECO_SRC)/tb TESTS_DIR=$(ECO_SRC)/tests \
+	  CHECKS=$(ECO_CHECKS)/sustained
+
+# The revision's routed block by unit, with the spares that it rewired
+eco-images: $(ECO_FINAL).odb
+	klayout -zz -r scripts/layout_image.py -rd def_file=$(ECO_FINAL).def -rd lef_files="$(CELL_LEFS) $(MACRO_LEFS)" \
+	  -rd out_file=runs/layout_eco1.png -rd width=1000 -rd legend=1 > $(ECO_BUILD)/image_layout_eco1.log 2>&1 \
+	  || { tail -5 $(ECO_BUILD)/image_layout_eco1.log; exit 1; }
+	@grep -h '^layout_image:' $(ECO_BUILD)/image_layout_eco1.log
+
 # The whole sign-off run of the revision, then the event runs and the
 # project checks that apply to a metal change, on the revision's layout and
 # patched sources
@@ -867,7 +881,7 @@ GRADE_VARS       = DESIGN=$(GRADE) RTL_FILES="$(GRADE_RTL)" SDC_FUNC=constraints
 GRADE_CHECK_VARS = CHECK_RTL="$(GRADE_RTL)" BENCH_DIR=$(GRADE_SRC)/tb TESTS_DIR=$(GRADE_SRC)/tests
 
 .PHONY: grade-source grade-gds grade-views grade-bench grade-signoff grade-images grade-bench-sustained \
-        ci-function-grade
+        ci-function-grade signoff-early-grade
 
 # Patched copy, with a design description whose paths lead into it
 $(eval $(call signature,grade_source,$(ECO_PATCH) $(GRADE_PATCH) $(RTL_FILES) $(wildcard tb/*.sv tb/*.f tests/*.sv) \
@@ -892,8 +906,12 @@ grade-gds: $(GRADE_BUILD)/design.json
 grade-views: grade-gds
 	$(MAKE) level-views $(GRADE_VARS)
 
-grade-images: grade-gds
-	$(MAKE) images $(GRADE_VARS)
+# The grade's routed block by unit, with its spares
+grade-images: $(GRADE_FINAL).def
+	klayout -zz -r scripts/layout_image.py -rd def_file=$(GRADE_FINAL).def -rd lef_files="$(CELL_LEFS) $(MACRO_LEFS)" \
+	  -rd out_file=runs/layout_gdc_1200.png -rd width=1000 -rd legend=1 > $(GRADE_BUILD)/image_layout.log 2>&1 \
+	  || { tail -5 $(GRADE_BUILD)/image_layout.log; exit 1; }
+	@grep -h '^layout_image:' $(GRADE_BUILD)/image_layout.log
 
 # The PLL reset run must pass on the grade and fail on ECO 1's copy, whose
 # PLL pins hold 53/5 through reset. It runs at the model's own lock time.
@@ -930,6 +948,11 @@ grade-signoff: grade-gds grade-views $(BUILD)/12_final.odb
 ci-function-grade: tools-installed $(GRADE_BUILD)/design.json
 	signoff run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff-function-grade
 
+# The grade's constraints on its synthesized netlist, for CI
+signoff-early-grade: tools-installed $(GRADE_BUILD)/design.json
+	$(MAKE) synth $(GRADE_VARS)
+	signoff run $(GRADE_CONFIG) --early $(GRADE_BUILD)/synth/$(TOP).v --out build/signoff-early-grade
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -941,14 +964,15 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
 # The whole sign-off run on the final layout, then the project checks on the
-# same build, then the same for ECO 1. The checks run whatever the verdict,
-# and a miss of any fails the target.
+# same build, then the same for ECO 1 and for the 1.2 GHz grade. The checks
+# run whatever the verdict, and a miss of any fails the target.
 signoff: gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k own-checks SHARES_DB=$(BUILD)/12_final.odb SCAN_NETLIST=$(BUILD)/12_final.v \
 	  IR_RESULTS=$(SIGNOFF_OUT)/ir || status=1; \
 	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) grade-signoff || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
