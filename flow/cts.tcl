@@ -76,6 +76,15 @@ foreach gate [concat $root_gates $fabric_gates] {
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 
+# The spare flops stay free until the tree is built, since the builder stops
+# on a flop that it may not touch. Where the settings ask, no later step may
+# size or move them.
+if {$spare_flops_held} {
+  foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]]} { $inst setDoNotTouch 1 }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Forwarded clock
 # ----------------------------------------------------------------------------

@@ -32,3 +32,16 @@ set spare_cells {
   sdfl   SDFLx2_ASAP7_75t_R       1
   dffasr DFFASRHQNx1_ASAP7_75t_R  1
 }
+
+# Repair after the clock tree sized the free x2 spare flops down to x1, so
+# they are held from then on.
+set spare_flops_held    1
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Repair closes every stage to 20 ps of setup slack rather than to zero. At
+# zero, the first layout of the grade signed off at +11.4 ps, and the flow's
+# timer and sign-off's have parted by up to 7 ps on this block.
+set setup_margin       20
