@@ -87,11 +87,13 @@ export FLOW_SDC          := $(SDC_FUNC)
 export FLOW_SDC_SHIFT    := $(SDC_SHIFT)
 export FLOW_REPORTS      := $(REPORTS)
 
-# Settings file of a grade, read after flow/settings.tcl; none for gdc
+# Settings file of a grade, read after flow/settings.tcl, and the DEF whose
+# signal pins it copies; neither for gdc
 export FLOW_GRADE_SETTINGS ?=
+export FLOW_PIN_SOURCE ?=
 
 FLOW_COMMON  := flow/settings.tcl flow/load.tcl $(SDC_ALL) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
-                $(FLOW_GRADE_SETTINGS)
+                $(FLOW_GRADE_SETTINGS) $(FLOW_PIN_SOURCE)
 
 # ----------------------------------------------------------------------------
 # Content signatures
@@ -351,7 +353,7 @@ pin-table: $(VIEWS)/$(TOP).lef
 
 # The test command of the README: the function checks of sign-off on the
 # three levels, then the flow through global placement with its own checks,
-# and the grade's constraints on its synthesized netlist
+# and the grade's constraints on its placed DEF
 ci: ci-function ci-function-eco ci-function-grade ci-flow signoff-early-grade
 
 # Lock, design description, every bench run and the mutants
@@ -860,8 +862,9 @@ ci-function-eco: tools-installed $(ECO_BUILD)/design.json
 # The grade is the version 2 function at a core clock of 1.2 GHz on the
 # outline and pins of release 1.3. Its sources are the frozen RTL and benches
 # with ECO 1's patch and then the grade's own, applied to a copy. Its layout
-# runs the stages above in build/gdc_1200 with the grade's constraints and
-# its settings file, through a second make with these variables.
+# runs the stages above in build/gdc_1200 with the grade's constraints, its
+# settings file and the signal pins of release 1.3's final DEF, through a
+# second make with these variables.
 GRADE           := gdc_1200
 GRADE_PATCH     := eco/$(GRADE).patch
 GRADE_BUILD     := build/$(GRADE)
@@ -875,7 +878,8 @@ GRADE_CHECKS    := $(GRADE_BUILD)/checks
 
 GRADE_VARS       = DESIGN=$(GRADE) RTL_FILES="$(GRADE_RTL)" SDC_FUNC=constraints/$(GRADE)_func.sdc \
                    SDC_SHIFT=constraints/$(GRADE)_shift.sdc SDC_ALL="$(GRADE_SDC_ALL)" \
-                   FLOW_GRADE_SETTINGS=flow/settings_$(GRADE).tcl POWER_SOURCES=$(POWER_SOURCES)
+                   FLOW_GRADE_SETTINGS=flow/settings_$(GRADE).tcl FLOW_PIN_SOURCE=$(BUILD)/12_final.def \
+                   POWER_SOURCES=$(POWER_SOURCES)
 
 # Benches and tests of the grade's checks, from its patched copy
 GRADE_CHECK_VARS = CHECK_RTL="$(GRADE_RTL)" BENCH_DIR=$(GRADE_SRC)/tb TESTS_DIR=$(GRADE_SRC)/tests
@@ -897,10 +901,11 @@ $(GRADE_BUILD)/design.json: $(STAMPS)/grade_source.sig
 	  design["files"] = [prefix + name for name in design["files"]]; \
 	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
 	  design["model"] = prefix + design["model"]; \
-	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(GRADE_SRC)/design.json $(GRADE_SRC) $@
+	  design["flow"]["sdc"] = [sys.argv[4]]; \
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(GRADE_SRC)/design.json $(GRADE_SRC) $@ constraints/$(GRADE)_func.sdc
 
-# Synthesis at the grade's period to GDS
-grade-gds: $(GRADE_BUILD)/design.json
+# Synthesis at the grade's period to GDS, with the pins of release 1.3
+grade-gds: $(GRADE_BUILD)/design.json $(BUILD)/12_final.odb
 	$(MAKE) gds $(GRADE_VARS)
 
 grade-views: grade-gds
@@ -948,10 +953,15 @@ grade-signoff: grade-gds grade-views $(BUILD)/12_final.odb
 ci-function-grade: tools-installed $(GRADE_BUILD)/design.json
 	signoff run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff-function-grade
 
-# The grade's constraints on its synthesized netlist, for CI
+# The grade's constraints and taps on its placed DEF, for CI. CI builds no
+# routed layout of release 1.3, whose pins the grade copies, so this
+# placement takes the tool's own pins, in a folder of its own. The check
+# judges neither pin places nor timing.
+GRADE_CI_BUILD  := build/$(GRADE)_ci
+
 signoff-early-grade: tools-installed $(GRADE_BUILD)/design.json
-	$(MAKE) synth $(GRADE_VARS)
-	signoff run $(GRADE_CONFIG) --early $(GRADE_BUILD)/synth/$(TOP).v --out build/signoff-early-grade
+	$(MAKE) $(GRADE_CI_BUILD)/6_1_spares.odb $(GRADE_VARS) BUILD=$(GRADE_CI_BUILD) FLOW_PIN_SOURCE=
+	signoff run $(GRADE_CONFIG) --early $(GRADE_CI_BUILD)/6_1_spares.def --out build/signoff-early-grade
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -2,6 +2,43 @@
 # pins.tcl    Ports by edge, placed against the floorplan
 # ----------------------------------------------------------------------------
 
+# A grade that drops into the place of an earlier layout takes every signal
+# pin from that layout's DEF, so that its pins and their order stay as they
+# were. The supply pins come from the grid, which is the same.
+if {[info exists ::env(FLOW_PIN_SOURCE)] && $::env(FLOW_PIN_SOURCE) ne ""} {
+  set handle [open $::env(FLOW_PIN_SOURCE)]
+  set def_units 0
+  set inside    0
+  set copied    0
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units]} continue
+    if {[regexp {^PINS } $line]} { set inside 1; continue }
+    if {!$inside} continue
+    if {[regexp {^END PINS} $line]} break
+    if {[regexp {^\s*- (\S+) \+ NET .* USE (\S+)} $line -> name use]} continue
+    if {[regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} continue
+    if {![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N} $line -> status x y] || $use ne "SIGNAL"} continue
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "pins: $name of $::env(FLOW_PIN_SOURCE) is no port of the design" }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin  [odb::dbBPin_create $bterm]
+    set scale [expr {double($dbu) / $def_units}]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+      [expr {round(($x + $x1) * $scale)}] [expr {round(($y + $y1) * $scale)}] \
+      [expr {round(($x + $x2) * $scale)}] [expr {round(($y + $y2) * $scale)}]
+    $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : "PLACED"}]
+    incr copied
+  }
+  close $handle
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} { incr ports }
+  }
+  if {$copied != $ports} { error "pins: $copied pins copied from $::env(FLOW_PIN_SOURCE) for $ports ports" }
+  puts "pins: $copied pins copied from $::env(FLOW_PIN_SOURCE)"
+  return
+}
+
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
