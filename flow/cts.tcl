@@ -73,16 +73,23 @@ foreach gate [concat $root_gates $fabric_gates] {
 # Each SRAM clock pin hangs on its wrapper's own clock gate, a leaf of the
 # register tree, so the builder sizes that gate's net for the macro and forms
 # no separate macro tree. The pins stay connected for that reason.
+# The builder stops on a flop that it may not touch, so spare flops that
+# the settings hold are freed while it runs, and held again after.
+set held_flops {}
+if {$spare_flops_held} {
+  foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]] && [is_sequential $inst]} {
+      $inst setDoNotTouch 0
+      lappend held_flops $inst
+    }
+  }
+}
+
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 
-# The spare flops stay free until the tree is built, since the builder stops
-# on a flop that it may not touch. Where the settings ask, no later step may
-# size or move them.
-if {$spare_flops_held} {
-  foreach inst [$block getInsts] {
-    if {[string match ${spare_prefix}* [$inst getName]]} { $inst setDoNotTouch 1 }
-  }
+foreach inst $held_flops {
+  $inst setDoNotTouch 1
 }
 
 # ----------------------------------------------------------------------------

@@ -172,7 +172,8 @@ set spare_unit_distance 20.0
 # Rows that a group's cells are stacked in
 set spare_rows          3
 
-# Spare flops held from repair once the clock tree is built (1), or left free
+# Spare flops held from repair (1), but while the clock tree is built, or
+# left free
 set spare_flops_held    0
 
 # ----------------------------------------------------------------------------

@@ -33,8 +33,8 @@ set spare_cells {
   dffasr DFFASRHQNx1_ASAP7_75t_R  1
 }
 
-# Repair after the clock tree sized the free x2 spare flops down to x1, so
-# they are held from then on.
+# Repair sized the free x2 spare flops down to x1, at placement or after
+# the clock tree, so they are held.
 set spare_flops_held    1
 
 # ----------------------------------------------------------------------------

@@ -453,10 +453,11 @@ foreach group $groups {
     }
 
     # The tree builder stops on a flop that it may not touch, so the
-    # flops stay free.
+    # flops stay free, unless the settings hold them; the clock tree stage
+    # then frees them while it builds the tree.
     set name [[$inst getMaster] getName]
     if {![dict exists $sequential $name]} { dict set sequential $name [is_sequential $inst] }
-    if {![dict get $sequential $name]} { $inst setDoNotTouch 1 }
+    if {![dict get $sequential $name] || $spare_flops_held} { $inst setDoNotTouch 1 }
   }
 
   if {$fence ne ""} {
