@@ -43,5 +43,5 @@ set spare_flops_held    1
 
 # Repair closes every stage to 20 ps of setup slack rather than to zero. At
 # zero, the first layout of the grade signed off at +11.4 ps, and the flow's
-# timer and sign-off's have parted by up to 7 ps on this block.
+# timer and sign-off's have parted by up to 10 ps on this block.
 set setup_margin       20
