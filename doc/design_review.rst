@@ -548,3 +548,109 @@ a fabric reset alone, and an event on a frame's ``s_axis_tuser`` beat behind a f
      - Traced to the layout of the new netlist: new skew between clock branches on global routes, and a sizing pass
        of the global-route setup repair that release 1.1's run had rejected.
      - Run record ``35_spare_cells``.
+
+9 Review of release 1.3
+=======================
+
+Release 1.3 was read against the requirements and its release run was repeated on a clean checkout, which gave
+SIGNOFF PASS at both levels and the figures of the README. The findings, and their fixes, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The integration notes give the figures of release 1.2: a ``VDD`` drop of 1.67% with 0.83% left to the top,
+       and 43.2 ps of ``clk_core`` skew, where release 1.3 has 1.44% and 39.8 ps.
+     - serious
+     - The integration notes take every figure from the release run of the revision and grade that they hand off,
+       and name that run.
+     - The release run's record, against which the notes are written.
+   * - L2
+     - ECO 1's three event toggles sit on spare flip-flops that are on no chain, so the version 2 event logic has
+       no scan test, and no document says so.
+     - serious
+     - The specification (section 12.3) and the integration notes list the three flip-flops and the logic behind
+       them. The 1.2 GHz grade synthesizes that logic onto the chains.
+     - The scan shift check of the grade, whose chains hold the toggles.
+   * - L3
+     - ``make bench-sustained`` was never run on the version 2 copy. That ECO 1 leaves the slot and drain logic
+       alone was reasoning, not a run.
+     - minor
+     - ``make eco-bench-sustained`` runs the set on ECO 1's copy.
+     - Run record ``39_sustained_eco1``: every log equals the frozen RTL's.
+   * - L4
+     - The worst control-unit register lies 20.66 um from a spare group on the routed layout of release 1.3,
+       against the 20 um of the plan, which was checked only at the spares stage.
+     - minor
+     - None in release 1.3, whose base layers are released. The floorplan check now also runs on a final database
+       (``make check-floorplan-final``), where it fails on release 1.3 at five ``tile_ctrl`` registers, and the
+       grade's spares meet both distances there.
+     - ``check-floorplan-final`` on the grade's final database.
+   * - L5
+     - The layout picture draws the spares with the other cells.
+     - minor
+     - The spares are a class of their own in every picture, and a revision's rewired spares another.
+     - The pictures in ``runs/``.
+
+10 Review of the plan of the 1.2 GHz grade
+==========================================
+
+The plan of the grade (specification, section 13) was read against the requirements, both limits files and the
+sources of release 1.3, for faults in operation, at limits and mode changes, and against the budgets. The plan was
+changed for each finding below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The frozen bench fails any workload figure other than 4,240, so at 60/5 the run prints 4,800 and fails, and
+       the grade's throughput goal would rest on a failing run.
+     - serious
+     - The grade's patch makes the bench's expected figure follow the PLL setting (4 lanes x 100 MHz x 60 / 5).
+     - The grade's bench check and its throughput goal.
+   * - G2
+     - ``pll_ctrl`` keeps its own reset setting of 53/5, so with ``rst_n`` held past the lock time the core is
+       released at 1.06 GHz and the PLL relocks at 60/5 with the core running, against the rule that it relocks only
+       between frames.
+     - serious
+     - The patch sets both reset values, ``PLL_CFG`` and the pin registers, to 60/5.
+     - The ``pll_reset_tb`` run, which passes on the grade and fails on ECO 1's copy and on a copy with one of the
+       two values changed.
+   * - G3
+     - The supply pins are the M8 and M9 straps that the top lands its bumps on, and the plan let the grid above M7
+       change.
+     - serious
+     - M8, M9 and V8 are held by the grade's ``[frozen]`` table against release 1.3, with the PLL and its straps in
+       place.
+     - Sign-off's ``frozen`` check of the grade.
+   * - G4
+     - 5% of 833 ps is 41.7 ps against 39.8 ps in release 1.3 and 43.2 ps in release 1.2, and useful skew adds to the
+       measured spread.
+     - serious
+     - No useful skew. The tree builder gets a skew target of 36 ps at SS.
+     - The clock check on the grade's final layout.
+   * - G5
+     - At the grade's current the top's own drop rises too, so a block inside 2.5% can leave the chip outside it.
+     - serious
+     - The integration notes give the grade's block drop and what is left to the top, and state that the top's drop
+       must be checked again at the grade's current. The block's limit is unchanged.
+     - Sign-off's ``ir`` check at 1.70 mW a macro, and the integration notes.
+   * - G6
+     - The crossing constraints write one core period as fixed figures (943, 1,323 and 1,943 ps), and the spare
+       distance rule rests on a tenth of the 943 ps cycle.
+     - minor
+     - The grade's constraints derive the bounds from 833 ps (833, 1,213 and 1,833 ps). The distance rule is derived
+       again for 833 ps, and the grade's groups hold x2 gates and scan flops.
+     - Sign-off's ``exceptions`` and ``slack`` checks of the grade, and ``check-floorplan-final``.

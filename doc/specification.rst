@@ -987,3 +987,124 @@ NAND gates and the AND-OR of ``ID`` bit 9 lie between scan flip-flops and ports,
 the revision's event runs test the toggles. A full-mask revision synthesizes the patched RTL, in which the toggles
 are registers of ``isp_rx`` (17,798 registers against 17,795) that are swapped for scan flip-flops and stitched into
 the core chains with the others.
+
+13 The 1.2 GHz grade
+====================
+
+The grade ``gdc_1200`` is the block for SoCs that run the camera path at 1.2 GHz. It has the version 2 function of
+ECO 1 at a core clock of 1.2 GHz, so its four lanes take 4,800 Mpixel/s. It drops into the place of the 1.06 GHz
+block: it has the same outline, ports, pin positions and pin order, and the same supply pins on the M8 and M9 straps.
+It is a full mask set, so the version 2 logic sits in its base layers rather than on spares, and every layer below
+M8 is new. It is built from the same checkout as release 1.3 and ECO 1, into ``build/gdc_1200/``.
+
+13.1 Sources
+------------
+
+The grade's sources are the frozen RTL and benches with ECO 1's patch and then the grade's own, ``eco/gdc_1200.patch``,
+applied by make to a copy. The grade's patch changes what is listed below and nothing else.
+
+=========================  ===================================================  =================================================
+File                       Change                                               Reason
+=========================  ===================================================  =================================================
+``rtl/ahb_regs.sv``        reset value of ``PLL_CFG`` 0x0000_053C               the PLL locks at 100 MHz x 60 / 5 after any reset
+                           (``FBDIV`` 60, ``REFDIV`` 5)
+``rtl/pll_ctrl.sv``        reset value of the pin registers, ``FBDIV`` 60       the pins never pass through 53/5 while
+                                                                                ``rst_n`` is held, so the PLL locks once
+``rtl/ahb_regs.sv``        ``ID`` bits 7:4 hold the grade, 1 (0x4744_0214)     software tells the grade from the 1.06 GHz block
+``tb/gdc_model_pkg.sv``    reset values of ``PLL_CFG`` and ``ID``               the reference model follows the RTL
+``tb/gdc_tb.sv``           expected workload throughput from the PLL setting   4 lanes x 100 MHz x 60 / 5 = 4,800 Mpixel/s,
+                                                                                where the frozen bench fixes 4,240
+``tests/event_tb.sv``      expected ``ID`` of the ``id`` run                   the event runs check the grade's ``ID``
+``tests/pll_reset_tb.sv``  new run                                             the PLL pins show only 60/5 through every reset
+=========================  ===================================================  =================================================
+
+The run ``pll_reset_tb`` holds ``rst_n`` low past the PLL's lock time, releases it, then gives ``rst_n`` and
+``fabric_rst_n`` a pulse each. From the second reference edge on it checks at every edge that the PLL pins show 60/5
+with the bypass off, that the PLL locks once, that the core period averages 833.3 ps within 0.5 ps after each
+release, and that ``PLL_CFG`` reads 0x0000_053C. The first reference edge loads the pin registers, which have no
+asynchronous reset. On ECO 1's copy and on a copy with only one of the two reset values changed the run fails.
+
+13.2 Clocks and constraints
+---------------------------
+
+``clk_core`` and ``isp_clk`` have a period of 833 ps in ``func``. Every other clock, the ``shift`` mode and every
+uncertainty are those of section 5.1. The constraints of the grade are ``constraints/gdc_1200_func.sdc`` and
+``constraints/gdc_1200_shift.sdc``, which share the port groups, budgets and derates of the 1.06 GHz block and
+source the grade's crossing file. The figures derived from the core period are derived again from it, as listed
+below.
+
+=================================================  ==========  ==========
+Bound                                              1.06 GHz    1.2 GHz
+=================================================  ==========  ==========
+Crossings between ``clk_core`` and ``clk_fabric``  943 ps      833 ps
+Reset ports and PLL lock into a synchronizer       943 ps      833 ps
+Resets to ``s_axis_tready`` (period plus 380 ps)   1,323 ps    1,213 ps
+Resets to the fabric handshake outputs             1,943 ps    1,833 ps
+(period plus 1,000 ps)
+=================================================  ==========  ==========
+
+The ISP budgets stay 380 ps against ``isp_clk_o``, because the ISP abuts and its own timing does not scale with the
+block's clock. The AXI and AHB budgets stay 1,000 ps against ``clk_fabric``. The skew limit of section 5.1 is 41.7 ps
+for ``clk_core`` at 833 ps.
+
+The PLL's data sheet gives no output range. The grade assumes that the PLL runs at 1.2 GHz from 60/5, which the
+integration notes state for the clocking team to confirm.
+
+13.3 Implementation
+-------------------
+
+The grade runs the stages of the 1.06 GHz block with the grade's constraints, so synthesis and every repair work
+to the 833 ps period. Its settings file ``flow/settings_gdc_1200.tcl`` replaces the settings listed below. The
+floorplan, the macro placement, the channels, the densities, the grid and the clock structure are those of
+release 1.3. The signal pins are copied from release 1.3's final DEF, since the tool would place them by the new
+netlist's connections.
+
+=========================  ==========  ==========  ======================================================================
+Setting                    gdc         gdc_1200    Reason
+=========================  ==========  ==========  ======================================================================
+Skew target of the tree    40 ps       36 ps       margin to the 41.7 ps limit; no useful skew
+Setup margin of repair     0           20 ps       at zero the first layout signed off at +11.4 ps
+Spare gates                x1          x2          distance rule of section 13.4
+Spare flops held           no          yes         repair after the tree sized the x2 spare flops down
+=========================  ==========  ==========  ======================================================================
+
+The plan expected the layout of release 1.3 to miss 833 ps by about 62 ps, with about 200 endpoints within 110 ps
+of the worst. Synthesized for the shorter period, the first layout met it without a change of settings: sign-off
+gave +11.4 ps of setup at SS and +7.9 ps of hold at FF. The worst paths were the crossbar's side valid bits from the
+lanes' ``lane_u`` and the ``tile_ctrl`` slot state from the drain's release. The closure steps are in run record
+``41_grade_closure``, and the grade's figures are listed below.
+
+.. GRADE_FIGURES
+
+13.4 Spare cells
+----------------
+
+The spare plan of section 8.4 holds, with the distance rule derived again for the 833 ps cycle. A net of 30 um on M2
+loaded by one flip-flop input loads a spare with 6.2 fF. The x1 gates of the 1.06 GHz block give 92 to 99 ps of slew
+into that at SS, more than a tenth of the cycle (83 ps), and their x2 twins 51 to 58 ps (``SDFHx2`` and ``SDFLx2``
+68 ps). The grade's groups therefore hold ``NAND2x2``, ``NOR2x2``, ``AO21x2``, ``XOR2x2``, ``AO22x2``, ``SDFHx2``
+and ``SDFLx2`` in place of the x1 cells, and keep 30 um and 20 um for the control units. The set and reset flop has
+no x2 twin. It gives 81 ps at 20 um, so an ECO net from it that runs farther takes the group's buffer. Both distances
+are held on the final database by ``make check-floorplan-final``, which fails on release 1.3's final database at five
+``tile_ctrl`` registers (20.01 to 20.66 um).
+
+13.5 Power
+----------
+
+Standard-cell and SRAM power rise with the clock. The drop limits of section 8.3 stay, with 1.70 mW for each SRAM
+(the 1.5 mW of the 1.06 GHz block, scaled to 1.2 GHz), and idle stays at most 15% of full load. The grade's block
+drop is measured by sign-off's ``ir`` check at that load, and the integration notes give what it leaves to the top,
+whose own drop rises at the grade's current and must be checked again.
+
+13.6 Revisions and grades
+-------------------------
+
+The three levels are listed below. Each builds from one checkout.
+
+=============  ==========  ========  =============  ======  ==============  ==============================================
+Level          Revision    Clock     ``ID``         PLL     ``LANES``       Masks
+=============  ==========  ========  =============  ======  ==============  ==============================================
+``gdc``        1.3         1.06 GHz  0x4744_0104    53/5    4               all
+``gdc_eco1``   ECO 1       1.06 GHz  0x4744_0204    53/5    4               M1 to M7 and V1 to V6 of release 1.3 changed
+``gdc_1200``   1.2 GHz     1.2 GHz   0x4744_0214    60/5    4               all but M8, M9 and V8, which are release 1.3's
+=============  ==========  ========  =============  ======  ==============  ==============================================
