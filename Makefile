@@ -933,9 +933,18 @@ grade-bench: $(GRADE_BUILD)/design.json $(ECO_BUILD)/design.json
 	else echo "pll_reset_tb on ECO 1: fail, expected fail"; grep -h '^ERROR' $(GRADE_CHECKS)/pll_reset_eco1.log | head -n 1; fi; \
 	exit $$status
 
-# The sustained runs of the 1.06 GHz block on the grade's sources
+# The sustained runs of the 1.06 GHz block on the grade's sources, with the
+# grade's fabric set of the interface document (section 3) and the steps
+# past it. The address share and the bursts in flight are those of the
+# 1.06 GHz block, and so are their steps.
+GRADE_COMBINED_FABRIC ?= +axi_b_latency=24 +axi_aw_period=3 +axi_aw_high=1 +axi_w_period=12 +axi_w_high=11 \
+                         +axi_outstanding=6
+GRADE_PAST_LATENCY    ?= sustained_minus2 +in_w=1856 +axi_b_latency=25
+GRADE_PAST_W          ?= sustained_minus2 +in_w=1856 +axi_w_period=8 +axi_w_high=7
+
 grade-bench-sustained: $(GRADE_BUILD)/design.json
-	$(MAKE) bench-sustained $(GRADE_VARS) $(GRADE_CHECK_VARS) CHECKS=$(GRADE_CHECKS)/sustained
+	$(MAKE) bench-sustained $(GRADE_VARS) $(GRADE_CHECK_VARS) CHECKS=$(GRADE_CHECKS)/sustained \
+	  COMBINED_FABRIC="$(GRADE_COMBINED_FABRIC)" PAST_LATENCY="$(GRADE_PAST_LATENCY)" PAST_W="$(GRADE_PAST_W)"
 
 # The whole sign-off run of the grade, the reset run, and the project checks
 # on the grade's layout. The frozen table compares with the release 1.3

@@ -99,17 +99,21 @@ rows -1 and 0 need a slot in every tile column whose store column the two frames
 specification), which the drain frees one tile at a time. Rows 1 and 2 are admitted beat by beat behind the settled
 tile columns of those passes (section 3.8 of the specification).
 
-For every accepted width and transform, ``s_axis_tready`` stays high in frames of one size sent back to back while
-the fabric meets all of the conditions below at once.
+For every accepted width and transform, ``s_axis_tready`` stayed high in runs of three frames of one size sent back
+to back, from an empty tile store, while the fabric met all of the conditions below at once. Longer runs of short
+frames need more of the data channel, as given at the end of this section. The 1.2 GHz grade (specification, section 13) takes 4,800
+Mpixel/s against the same 533 MHz fabric clock, so its tiles come 13% faster and it needs a faster fabric. The
+conditions of each grade are listed below. Those of the 1.2 GHz grade hold as a set, and the grade's input also
+stalled at some fabrics that are better than the set in one condition, as given further below.
 
-==================================================  ============================
-Fabric condition                                    Limit
-==================================================  ============================
-Write response latency (fabric cycles)              27 or less
-Share of edges with ``m_axi_awready`` high          1 of 3 or more
-Share of edges with ``m_axi_wready`` high           5 of 6 or more
-Bursts in flight that the fabric accepts            6 or more
-==================================================  ============================
+==================================================  ==================  ==================
+Fabric condition                                    1.06 GHz            1.2 GHz
+==================================================  ==================  ==================
+Write response latency (fabric cycles)              27 or less          24
+Share of edges with ``m_axi_awready`` high          1 of 3 or more      1 of 3
+Share of edges with ``m_axi_wready`` high           5 of 6 or more      11 of 12
+Bursts in flight that the fabric accepts            6 or more           6
+==================================================  ==================  ==================
 
 The latency counts fabric cycles from the edge that completes a burst (its address and last data beat) to the one at
 which ``m_axi_bvalid`` rises. A ready share of k of n was run as the signal high on the first k of every n fabric
@@ -117,12 +121,12 @@ edges, with both patterns counted from the same edge. The bursts in flight are t
 taken and whose response it has not yet sent. The address channel carries one address for every four data beats, so
 its share matters far less than that of the data channel.
 
-The limits were measured on the RTL of release 1.2 by the sustained runs at magnification 0.70 and +2 and -2 degrees
-(verification document, section 3.2), the corner of the transform range, at each of the 61 widths of the width set.
-That set holds the widths from 256 to 2,048 pixels in steps of 64 and 32 drawn widths between them. Every run held
-all four conditions at their limits together. The table below gives the fewest spare core cycles over those 122
-runs, and those of the run with the fewest spare cycles (-2 degrees at 1,856 pixels) with one condition at a time
-one step past its limit. A negative figure is a stall, and a stall of N edges reads 1 - N.
+The limits of the 1.06 GHz block were measured on the RTL of release 1.2 by the sustained runs at magnification
+0.70 and +2 and -2 degrees (verification document, section 3.2), the corner of the transform range, at each of the 61
+widths of the width set. That set holds the widths from 256 to 2,048 pixels in steps of 64 and 32 drawn widths
+between them. Every run held all four conditions at their limits together. The table below gives the fewest spare
+core cycles over those 122 runs, and those of the run with the fewest spare cycles (-2 degrees at 1,856 pixels) with
+one condition at a time one step past its limit. A negative figure is a stall, and a stall of N edges reads 1 - N.
 
 ===========================================  ==============  ==============  ===========
 Fabric                                       Frame change    Within frames   Ready drops
@@ -133,6 +137,50 @@ Latency 28                                   -12             55              13
 ``m_axi_wready`` on 3 of 4 edges             -60             24              61
 5 bursts in flight                           -134            -1,948          2,185
 ===========================================  ==============  ==============  ===========
+
+The set of the 1.2 GHz grade was found in the same way on the grade's sources, from the make target's runs at 1.2
+GHz (run record ``40_sustained_gdc_1200``). With the set of the 1.06 GHz block, 21 of the 122 runs stalled, by up to
+1,155 edges at 1,792 pixels and -2 degrees, and so did both runs of five 2,048-pixel frames. The share of
+``m_axi_wready`` bounds the drain's rate, and the five 2,048-pixel frames at +2 degrees still stalled with it on 7
+of 8 edges and every other condition ideal. The grade's set keeps the address share and the bursts in flight of the
+1.06 GHz block. The table below gives its fewest spare cycles over the 122 runs, and those of the run with the
+fewest spare cycles, again -2 degrees at 1,856 pixels, with one condition at a time one step past the set.
+
+===========================================  ==============  ==============  ===========
+Fabric, 1.2 GHz grade                        Frame change    Within frames   Ready drops
+===========================================  ==============  ==============  ===========
+The grade's set, fewest of 122 runs          11              6               0
+Latency 25                                   -18             44              19
+``m_axi_awready`` on 1 of 4 edges            -32             33              33
+``m_axi_wready`` on 7 of 8 edges             -18             44              19
+5 bursts in flight                           -133            -3,370          3,666
+===========================================  ==============  ==============  ===========
+
+At 1.2 GHz the input keeps few spare cycles even with an ideal slave, 9 within frames at 256 pixels and -2 degrees
+against 17 at 1.06 GHz, and where the ready patterns fall against the drain's bursts then decides short stalls. The
+runs below lie inside the grade's set in every condition and stalled. Latency 20 with the rest of the set kept
+spare cycles in all 122 runs. The 1.06 GHz block kept spare cycles in all 122 runs with ``m_axi_wready`` on 11 of
+12 edges and on 15 of 16 edges, every other condition ideal.
+
+=====================================================  ==================  ===========  =======================
+Fabric, 1.2 GHz grade                                  Run                 Ready drops  Fewest spare
+=====================================================  ==================  ===========  =======================
+The grade's set with latency 0, 8, 12 or 16            -2 deg, 1,856 px    20           -19 at a frame change
+``m_axi_wready`` on 11 of 12 edges, otherwise ideal    -2 deg, 1,856 px    20           -19 at a frame change
+``m_axi_wready`` on 15 of 16 edges, otherwise ideal    -2 deg, 256 px      13           -12 within frames
+The grade's set with 7 bursts in flight or no limit    +2 deg, 332 px      6            -5 within frames
+The grade's set with ``m_axi_awready`` on every edge   +2 deg, 332 px      6            -5 within frames
+The loaded set, latency 24 and 11 of 12 edges          +2 deg, 332 px      6            -5 within frames
+=====================================================  ==================  ===========  =======================
+
+The sets of both grades were measured in runs of three frames, or five of 2,048 pixels, that start on an empty
+tile store. A frame of 80 rows of 2,048 pixels at +-2 degrees has a grid of 40 x 27 tiles, which the drain writes in
+32.4 us at its full rate, against 38.6 us of input at 1.06 GHz and 34.1 us at 1.2 GHz. A long run of such frames
+therefore needs ``m_axi_wready`` high on at least 84% of edges at 1.06 GHz and 95% at 1.2 GHz, more than either set
+gives. In runs of twelve such frames the input stalled from the seventh frame on with the set of the 1.06 GHz block
+and from the sixth with the grade's, and at 1.2 GHz also from the eighth with latency 24 and both ready signals on
+11 of 12 edges. With that fabric the 1.06 GHz block, and with an ideal slave the grade, kept spare cycles in all
+twelve frames. Long runs of taller frames were not made.
 
 Frames whose size changes from one frame to the next are not covered by these limits. For them the source must
 hold the first beat of a frame whose ``IN_W`` or ``IN_H`` differs from that of the frame before until ``FRAME_COUNT``
@@ -204,7 +252,7 @@ The registers are listed below by offset. Reserved bits read as zero.
 ======  ===============  ======  ===========  ==================================================================
 Offset  Name             Access  Reset        Fields
 ======  ===============  ======  ===========  ==================================================================
-0x000   ``ID``           RO      0x4744_0204  block code 0x4744, version in bits 15:8, ``LANES`` in bits 3:0
+0x000   ``ID``           RO      0x4744_0204  block code 0x4744, version in bits 15:8, grade in bits 7:4, ``LANES`` in bits 3:0
 0x004   ``CTRL``         RW      0x0000_0000  bit 0 ``IRQ_DONE_EN``, bit 1 ``IRQ_ERROR_EN``
 0x008   ``STATUS``       RO      --           bit 0 ``BUSY``, bit 1 ``COMMIT_PENDING``, bit 2 ``PLL_PENDING``, bit 3 ``PLL_LOCK``, bit 4 ``CORE_READY``
 0x00C   ``EVENT``        W1C     0x0000_0000  bit 0 ``FRAME_DONE``, bit 1 ``AXI_ERROR``, bit 2 ``COEF_ERROR``, bit 3 ``BANK_CONFLICT``, bit 4 ``STREAM_ERROR``, bit 5 ``SLOT_MISS``
@@ -244,10 +292,24 @@ every frame in which they occur, a frame counting from its accepted ``s_axis_tus
 event. Each kind is reported at most once per frame, a few fabric cycles after the beat that raised it. A reset of
 either domain sets no core event bit.
 
-The block has two revisions, told apart by the version field of ``ID``. The reset value in the table above and the
-event behaviour above are those of version 2 (ECO 1). Version 1 (release 1.3, and releases 1.0 to 1.2) reads
-0x4744_0104, and reports a core event on the rising edge of a level that stays high until the next accepted
-``s_axis_tuser`` beat. When that beat raises the event that the frame before had raised, the level does not fall, so
+The block has two revisions, told apart by the version field of ``ID``, and two grades, told apart by its grade
+field. The reset values in the table above and the event behaviour above are those of version 2 (ECO 1) at the
+1.06 GHz grade. The grades differ in ``ID`` and in the reset value of ``PLL_CFG`` alone, as listed below.
+
+============  ========  ==========  ============  ============  ===============================
+Level         Version   Core clock  ``ID``        ``PLL_CFG``   PLL setting after reset
+============  ========  ==========  ============  ============  ===============================
+``gdc``       1         1.06 GHz    0x4744_0104   0x0000_0535   100 MHz x 53 / 5 = 1,060 MHz
+``gdc_eco1``  2         1.06 GHz    0x4744_0204   0x0000_0535   100 MHz x 53 / 5 = 1,060 MHz
+``gdc_1200``  2         1.2 GHz     0x4744_0214   0x0000_053C   100 MHz x 60 / 5 = 1,200 MHz
+============  ========  ==========  ============  ============  ===============================
+
+On the 1.2 GHz grade the PLL pins hold 60/5 from the first reference edge through every reset, so the PLL locks once
+after power-on and never at 53/5. Each grade is timed only at the clock of its reset setting, so software must not
+program a faster one.
+
+Version 1 (release 1.3, and releases 1.0 to 1.2) reads 0x4744_0104, and reports a core event on the rising edge of a
+level that stays high until the next accepted ``s_axis_tuser`` beat. When that beat raises the event that the frame before had raised, the level does not fall, so
 version 1 does not report that frame's event, whether or not software cleared the bit in between.
 
 6 Requests that meet

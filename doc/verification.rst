@@ -727,3 +727,34 @@ too. Both targets are part of ``make signoff``. The sign-off configuration of th
 extra bench, which counts for coverage and mutants but not at a release. The event runs compare no pixel values.
 An event raised by a frame's last lane writes after the next frame's ``s_axis_tuser`` beat was not run, since the
 interface document does not say to which frame it belongs.
+
+8 The 1.2 GHz grade
+===================
+
+The grade is tested on the copy of the RTL and benches that make builds under ``build/gdc_1200/src/``, with ECO 1's
+patch and the grade's. The PLL resets to 60/5 there, so every run of the copy runs the core at 1.2 GHz (833.3 ps on
+average) against the fabric and reference clocks of the 1.06 GHz block. Nothing of the frozen bench is changed but
+what the grade's patch lists (specification, section 13.1), and every run of the design's bench passes at 1.2 GHz
+unchanged. The sustained runs take the grade's fabric set of the interface document (section 3), and at 1.2 GHz
+they stall in the frames of changing size, as at 1.06 GHz, and in one run of one size with the loaded set, which
+is better than the grade's set in two conditions (run record ``40_sustained_gdc_1200``). Both are listed misses.
+The runs are listed below.
+
+==============================  ========================================================  ==================================
+Runs                            Checks                                                    Target
+==============================  ========================================================  ==================================
+the design's bench, 12 runs     as in section 3; the workload run expects 4,800 Mpixel/s  sign-off ``bench`` of ``gdc_1200``
+``clock_gate_tb``               every clock gate, as in section 3.1                       sign-off, extra bench
+``event_tb``, 8 runs            as in section 7, with ``ID`` 0x4744_0214                  sign-off, extra bench
+``pll_reset_tb``                the PLL pins show only 60/5 through every reset, one     sign-off, extra bench, and
+                                lock, an average core period of 833.3 ps                  ``make grade-bench``
+sustained runs                  as in section 3.2, at 1.2 GHz                             ``make grade-bench-sustained``
+project checks                  as in section 6, on the grade's final layout              ``make grade-signoff``
+==============================  ========================================================  ==================================
+
+``make grade-bench`` runs ``pll_reset_tb`` on the grade, where it must pass, and on ECO 1's copy, where the PLL
+pins hold 53/5 and it must fail. It also failed on a copy with only the ``PLL_CFG`` reset value changed, where the
+pins showed 53/5 through the hold of ``rst_n``, changed to 60/5 when the register's value was sent after the
+release, and the PLL locked three times. The grade's layout adds ``make check-floorplan-final``, which holds the
+spare distances on the final database and failed on release 1.3's, where five ``tile_ctrl`` registers lie 20.01 to
+20.66 um from a group against 20 um.

@@ -49,6 +49,8 @@ Record                        Stage reached     WNS       TNS     Hold      Over
 37_signoff_ffd4aaf            sign-off          +48.0 ps  0       +2.4 ps   11        0       20,517 um2
 38_release_a098557            release           +48.0 ps  0       +2.4 ps   11        0       20,517 um2
 39_sustained_eco1             testbench         n/a       n/a     n/a       n/a       n/a     n/a
+40_sustained_gdc_1200         testbench         n/a       n/a     n/a       n/a       n/a     n/a
+41_grade_closure              sign-off slack    +23.7 ps  0       +7.0 ps   45        0       20,664 um2
 ============================  ================  ========  ======  ========  ========  ======  ==========
 
 Synthesis slacks are the synthesis tool's estimate of the layout. Up to
@@ -62,8 +64,10 @@ in the last rows. DRC is the router's own count of violations up to record
 records 15, 16, 18, 25 to 27, 29, 31, 32 and 34. The slacks of records 16, 18, 19, 26, 27,
 29, 31, 32 and 34 are sign-off's (the flow's own timer read +33.9 ps for the layout of records 16
 and 18, +32.3 ps for that of record 19 and +12.8 ps for that of record 26);
-the others are the flow's. Records 22 to 24, 28, 30, 33 and 39 ran checks or
-benches alone and have no layout figures of their own. Record 31 kept no global route
+the others are the flow's. Records 22 to 24, 28, 30, 33, 39 and 40 ran checks or
+benches alone and have no layout figures of their own. Record 41 gives sign-off's
+slacks of the grade's final layout from a run of the ``slack`` check alone, and the
+router's own DRC count. Record 31 kept no global route
 log, and records 32 and 34 rebuilt the same layout, whose global route left 18 gcell
 edges over the capacity after the router's layer adjustments, all with free
 tracks.
