@@ -180,6 +180,15 @@ foreach clock $clocks {
   }
 }
 
+# The forwarded clock leaves on isp_clk_o with the tree's delay, which the
+# top's timing of the ISP stream needs
+set forward [edge_latency [get_ports isp_clk_o] isp_clk ^]
+if {$forward eq ""} {
+  fail "isp_clk arrival at isp_clk_o unread"
+} else {
+  puts [format "FIGURE clock_insertion_isp_clk_o_%s_ps %.1f" $corner $forward]
+}
+
 if {$failures} {
   puts "check_clocks: FAIL at the $corner corner"
   exit 1
