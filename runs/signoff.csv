@@ -18,6 +18,25 @@ gdc,setup_slack_ns,0.04799
 gdc,synth_cells,75068
 gdc,timed_endpoints,76764
 gdc,wire_length_um,634653
+gdc_1200,bench_cycles,26421
+gdc_1200,bench_idle_end_ns,17481
+gdc_1200,bench_idle_start_ns,14981
+gdc_1200,bench_load_end_ns,21412
+gdc_1200,bench_load_start_ns,932
+gdc_1200,bench_throughput_mpix_s,4800
+gdc_1200,cell_area_um2,13438.8
+gdc_1200,core_area_um2,34692.6
+gdc_1200,die_area_um2,36334.4
+gdc_1200,excepted_endpoints,9351
+gdc_1200,exceptions,23
+gdc_1200,hold_slack_ns,0.007035
+gdc_1200,max_delays_ns,5.755
+gdc_1200,period_ns,10
+gdc_1200,power_mw,98.3408
+gdc_1200,setup_slack_ns,0.023698
+gdc_1200,synth_cells,76652
+gdc_1200,timed_endpoints,76776
+gdc_1200,wire_length_um,645948
 gdc_eco1,bench_cycles,26206
 gdc_eco1,bench_idle_end_ns,18459
 gdc_eco1,bench_idle_start_ns,15959
