@@ -1003,20 +1003,22 @@ M8 is new. It is built from the same checkout as release 1.3 and ECO 1, into ``b
 The grade's sources are the frozen RTL and benches with ECO 1's patch and then the grade's own, ``eco/gdc_1200.patch``,
 applied by make to a copy. The grade's patch changes what is listed below and nothing else.
 
-=========================  ===================================================  =================================================
-File                       Change                                               Reason
-=========================  ===================================================  =================================================
-``rtl/ahb_regs.sv``        reset value of ``PLL_CFG`` 0x0000_053C               the PLL locks at 100 MHz x 60 / 5 after any reset
-                           (``FBDIV`` 60, ``REFDIV`` 5)
-``rtl/pll_ctrl.sv``        reset value of the pin registers, ``FBDIV`` 60       the pins never pass through 53/5 while
-                                                                                ``rst_n`` is held, so the PLL locks once
-``rtl/ahb_regs.sv``        ``ID`` bits 7:4 hold the grade, 1 (0x4744_0214)     software tells the grade from the 1.06 GHz block
-``tb/gdc_model_pkg.sv``    reset values of ``PLL_CFG`` and ``ID``               the reference model follows the RTL
-``tb/gdc_tb.sv``           expected workload throughput from the PLL setting   4 lanes x 100 MHz x 60 / 5 = 4,800 Mpixel/s,
-                                                                                where the frozen bench fixes 4,240
-``tests/event_tb.sv``      expected ``ID`` of the ``id`` run                   the event runs check the grade's ``ID``
-``tests/pll_reset_tb.sv``  new run                                             the PLL pins show only 60/5 through every reset
-=========================  ===================================================  =================================================
+==========================  ==============================================  ===============================================
+File                        Change                                          Reason
+==========================  ==============================================  ===============================================
+``rtl/ahb_regs.sv``         reset value of ``PLL_CFG`` 0x0000_053C          the PLL locks at 100 MHz x 60 / 5 after any
+                            (``FBDIV`` 60, ``REFDIV`` 5)                    reset
+``rtl/pll_ctrl.sv``         reset value of the pin registers, ``FBDIV``     the pins never pass through 53/5 while
+                            60                                              ``rst_n`` is held, so the PLL locks once
+``rtl/ahb_regs.sv``         ``ID`` bits 7:4 hold the grade, 1               software tells the grade from the 1.06 GHz
+                            (0x4744_0214)                                   block
+``tb/gdc_model_pkg.sv``     reset values of ``PLL_CFG`` and ``ID``          the reference model follows the RTL
+``tb/gdc_tb.sv``            expected workload throughput from the PLL       4 lanes x 100 MHz x 60 / 5 = 4,800 Mpixel/s,
+                            setting                                         where the frozen bench fixes 4,240
+``tests/event_tb.sv``       expected ``ID`` of the ``id`` run               the event runs check the grade's ``ID``
+``tests/pll_reset_tb.sv``   new run                                         the PLL pins show only 60/5 through every
+                                                                            reset
+==========================  ==============================================  ===============================================
 
 The run ``pll_reset_tb`` holds ``rst_n`` low past the PLL's lock time, releases it, then gives ``rst_n`` and
 ``fabric_rst_n`` a pulse each. From the second reference edge on it checks at every edge that the PLL pins show 60/5
@@ -1074,7 +1076,20 @@ gave +11.4 ps of setup at SS and +7.9 ps of hold at FF. The worst paths were the
 lanes' ``lane_u`` and the ``tile_ctrl`` slot state from the drain's release. The closure steps are in run record
 ``41_grade_closure``, and the grade's figures are listed below.
 
-.. GRADE_FIGURES
+=========================================  ==============  ==============  ==============  ==============
+Stage of the final layout                  Setup at SS     Hold at FF      SLVT share      Cells
+=========================================  ==============  ==============  ==============  ==============
+Synthesis, estimate                        -19 ps          n/a             n/a             76,652
+Placement, ideal clocks                    +41.3 ps        n/a             7.0%            n/a
+Clock tree                                 +27.3 ps        +9.8 ps         6.6%            n/a
+Global route                               +29.3 ps        +9.8 ps         10.4%           n/a
+Final, the flow's timer                    +20.0 ps        +8.2 ps         10.4%           85,313
+Final, sign-off                            +23.7 ps        +7.0 ps         10.4%           85,288
+=========================================  ==============  ==============  ==============  ==============
+
+The figures of the final layout are those of the record run of commit b44f909 (run record
+``42_signoff_b44f909``). ``clk_core`` has 37.0 ps of skew at SS and 22.0 ps at FF, against the limit of 41.7 ps,
+and the layout holds 660 hold buffers against 782 in release 1.3.
 
 13.4 Spare cells
 ----------------

@@ -740,17 +740,18 @@ they stall in the frames of changing size, as at 1.06 GHz, and in one run of one
 is better than the grade's set in two conditions (run record ``40_sustained_gdc_1200``). Both are listed misses.
 The runs are listed below.
 
-==============================  ========================================================  ==================================
-Runs                            Checks                                                    Target
-==============================  ========================================================  ==================================
-the design's bench, 12 runs     as in section 3; the workload run expects 4,800 Mpixel/s  sign-off ``bench`` of ``gdc_1200``
-``clock_gate_tb``               every clock gate, as in section 3.1                       sign-off, extra bench
-``event_tb``, 8 runs            as in section 7, with ``ID`` 0x4744_0214                  sign-off, extra bench
-``pll_reset_tb``                the PLL pins show only 60/5 through every reset, one     sign-off, extra bench, and
-                                lock, an average core period of 833.3 ps                  ``make grade-bench``
-sustained runs                  as in section 3.2, at 1.2 GHz                             ``make grade-bench-sustained``
-project checks                  as in section 6, on the grade's final layout              ``make grade-signoff``
-==============================  ========================================================  ==================================
+==============================  ====================================================  ================================
+Runs                            Checks                                                Target
+==============================  ====================================================  ================================
+the design's bench, 12 runs     as in section 3; the workload run expects 4,800       sign-off ``bench`` of
+                                Mpixel/s                                              ``gdc_1200``
+``clock_gate_tb``               every clock gate, as in section 3.1                   sign-off, extra bench
+``event_tb``, 8 runs            as in section 7, with ``ID`` 0x4744_0214              sign-off, extra bench
+``pll_reset_tb``                the PLL pins show only 60/5 through every reset,      sign-off, extra bench, and
+                                one lock, an average core period of 833.3 ps          ``make grade-bench``
+sustained runs                  as in section 3.2, at 1.2 GHz                         ``make grade-bench-sustained``
+project checks                  as in section 6, on the grade's final layout          ``make grade-signoff``
+==============================  ====================================================  ================================
 
 ``make grade-bench`` runs ``pll_reset_tb`` on the grade, where it must pass, and on ECO 1's copy, where the PLL
 pins hold 53/5 and it must fail. It also failed on a copy with only the ``PLL_CFG`` reset value changed, where the
