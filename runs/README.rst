@@ -51,6 +51,7 @@ Record                        Stage reached     WNS       TNS     Hold      Over
 39_sustained_eco1             testbench         n/a       n/a     n/a       n/a       n/a     n/a
 40_sustained_gdc_1200         testbench         n/a       n/a     n/a       n/a       n/a     n/a
 41_grade_closure              sign-off slack    +23.7 ps  0       +7.0 ps   45        0       20,664 um2
+42_signoff_b44f909            sign-off          +23.7 ps  0       +7.0 ps   45        0       20,664 um2
 ============================  ================  ========  ======  ========  ========  ======  ==========
 
 Synthesis slacks are the synthesis tool's estimate of the layout. Up to
@@ -64,7 +65,7 @@ in the last rows. DRC is the router's own count of violations up to record
 records 15, 16, 18, 25 to 27, 29, 31, 32 and 34. The slacks of records 16, 18, 19, 26, 27,
 29, 31, 32 and 34 are sign-off's (the flow's own timer read +33.9 ps for the layout of records 16
 and 18, +32.3 ps for that of record 19 and +12.8 ps for that of record 26);
-the others are the flow's. Records 22 to 24, 28, 30, 33, 39 and 40 ran checks or
+the others are the flow's. The slacks of record 42 are sign-off's. Records 22 to 24, 28, 30, 33, 39 and 40 ran checks or
 benches alone and have no layout figures of their own. Record 41 gives sign-off's
 slacks of the grade's final layout from a run of the ``slack`` check alone, and the
 router's own DRC count. Record 31 kept no global route
@@ -77,15 +78,19 @@ and 38 built alike from commits ffd4aaf and a098557. The layout picture
 (``layout_final.png``, and ``layout_final_small.png`` for the README) is drawn
 from the DEF of a build of that layout, with the spare cells in a class of
 their own. ``layout_eco1.png`` is drawn from the DEF of ECO 1 built on it, and
-marks the 20 spares that the revision rewired. The drop map
+marks the 20 spares that the revision rewired. ``layout_gdc_1200.png`` is drawn
+from the grade's final DEF, which the record run of record 42 built alike. The
+drop map
 (``ir_drop_final.png``) comes from the voltage files of sign-off's ``ir``
 check in the run of record 37, and the congestion map after global routing
 (``congestion_global_route.png``, red and magenta where the routes fill the
 gcells) from the global route of the same layout. ``make images`` draws the
-release 1.3 pictures and ``make eco-images`` that of ECO 1 with
+release 1.3 pictures, ``make eco-images`` that of ECO 1 and ``make
+grade-images`` that of the grade with
 ``scripts/layout_image.py``, and ``make ir-map`` draws the drop map with
 ``scripts/ir_map.py``. Each PNG names its generator in a text chunk.
 
-``signoff.csv`` holds the main figures of both levels from the recording run
-of record 37, written by ``make signoff SIGNOFF_FLAGS=--record``. Sign-off's
+``signoff.csv`` holds the main figures of the three levels from the recording
+run of record 42 (those of ``gdc`` and ``gdc_eco1`` unchanged since record 37),
+written by ``make signoff SIGNOFF_FLAGS=--record``. Sign-off's
 ``record`` check compares every later run with it.
