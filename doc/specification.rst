@@ -1070,11 +1070,11 @@ Spare gates                x1          x2          distance rule of section 13.4
 Spare flops held           no          yes         repair after the tree sized the x2 spare flops down
 =========================  ==========  ==========  ======================================================================
 
-The plan expected the layout of release 1.3 to miss 833 ps by about 62 ps, with about 200 endpoints within 110 ps
-of the worst. Synthesized for the shorter period, the first layout met it without a change of settings: sign-off
-gave +11.4 ps of setup at SS and +7.9 ps of hold at FF. The worst paths were the crossbar's side valid bits from the
-lanes' ``lane_u`` and the ``tile_ctrl`` slot state from the drain's release. The closure steps are in run record
-``41_grade_closure``, and the grade's figures are listed below.
+The plan expected the layout of release 1.3 to miss 833 ps by about 62 ps, with about 200 endpoints within 110 ps of
+the worst. Synthesized for the shorter period, the first layout met it with the settings of gdc but the skew target:
+sign-off gave +11.4 ps of setup at SS and +7.9 ps of hold at FF. The worst paths were the crossbar's side valid bits
+from the lanes' ``lane_u`` and the ``tile_ctrl`` slot state from the drain's release. The closure steps are in run
+record ``41_grade_closure``, and the grade's figures are listed below.
 
 =========================================  ==============  ==============  ==============  ==============
 Stage of the final layout                  Setup at SS     Hold at FF      SLVT share      Cells
