@@ -64,7 +64,8 @@ beat of a frame carries ``s_axis_tuser``.
 while the tile controller has not yet given the row two ahead of its last pass the slots that it needs. Within rows
 1 and 2 it is low while the next beat can reach a tile column that the pass of row -1 or row 0 of the frame has not
 yet settled (section 3.8 of the specification). In frames of one size, of any accepted width and transform, sent
-back to back and without blanking, it stays high within the fabric conditions of section 3. A frame whose width or
+back to back and without blanking, it stayed high within the fabric conditions of section 3 for each grade, in runs
+of three frames. Longer runs of short frames need more of the data channel (section 3). A frame whose width or
 height differs from the frame before must be held until ``FRAME_COUNT`` shows every earlier frame done (section 3).
 Sent back to back instead, such a frame can stall the input for thousands of cycles.
 
