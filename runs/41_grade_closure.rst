@@ -88,4 +88,4 @@ Unknown control outputs after reset        0                            0
 =========================================  ===========================  ==================
 
 Not checked in this record: idle power, the PLL pair's drop and the hold buffers by class, which need the whole
-sign-off run (run record ``42_signoff_gdc_1200``).
+sign-off run (run record ``42_signoff_b44f909``).
