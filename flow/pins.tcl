@@ -4,7 +4,12 @@
 
 # A grade that drops into the place of an earlier layout takes every signal
 # pin from that layout's DEF, so that its pins and their order stay as they
-# were. The supply pins come from the grid, which is the same.
+# were. The supply pins come from the grid, which is the same. A derivative
+# on a new outline takes only the order (pins_in_order.tcl).
+if {[info exists ::env(FLOW_PIN_SOURCE)] && $::env(FLOW_PIN_SOURCE) ne "" && $pin_source_mode eq "order"} {
+  source flow/pins_in_order.tcl
+  return
+}
 if {[info exists ::env(FLOW_PIN_SOURCE)] && $::env(FLOW_PIN_SOURCE) ne ""} {
   set handle [open $::env(FLOW_PIN_SOURCE)]
   set def_units 0

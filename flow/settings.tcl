@@ -87,6 +87,10 @@ set pin_ver_layer      M5
 set isp_pin_span       30.0
 set pin_corner_avoid   2.0
 
+# Pins of an earlier layout's DEF, where a level names one: copied as they
+# are, or only their order along each edge
+set pin_source_mode    copy
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
