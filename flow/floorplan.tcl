@@ -105,6 +105,20 @@ set core_height  [expr {$row_height * round(sqrt($core_area / $aspect_ratio) / $
 set core_width   [expr {$site_width * round($aspect_ratio * $core_height / $site_width)}]
 puts [format "floorplan: derived core %.2f x %.2f um" $core_width $core_height]
 lassign $core_frozen core_width core_height
+
+# A derivative's die fills the slot that its SoC gives, and the core follows
+# from the die by the edge, rounded down to sites and rows, then narrowed by
+# whole sites until the die's area fits the slot's.
+if {[info exists die_slot]} {
+  lassign $die_slot slot_width slot_height
+  set core_width  [expr {$site_width * floor(($slot_width - 2 * $core_margin) / $site_width + 1e-6)}]
+  set core_height [expr {$row_height * floor(($slot_height - 2 * $core_margin) / $row_height + 1e-6)}]
+  while {($core_width + 2 * $core_margin) * ($core_height + 2 * $core_margin) > $die_slot_area} {
+    set core_width [expr {$core_width - $site_width}]
+  }
+  puts [format "floorplan: slot %.3f x %.3f um and %.1f um2, core %.3f x %.3f um from it" \
+          $slot_width $slot_height $die_slot_area $core_width $core_height]
+}
 set die_width    [expr {$core_width + 2 * $core_margin}]
 set die_height   [expr {$core_height + 2 * $core_margin}]
 set core_llx     $core_margin

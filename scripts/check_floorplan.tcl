@@ -39,21 +39,49 @@ set core_height [microns [$core dy]]
 # site of rounding. RTL changed after the outline freeze fills the same core
 # further, so the starting utilization of this netlist is printed, and the
 # region limits below bound it.
-lassign $core_frozen frozen_width frozen_height
-if {abs($core_width - $frozen_width) > 0.001 || abs($core_height - $frozen_height) > 0.001} {
-  fail [format "core %.3f x %.3f um, frozen %.3f x %.3f um" $core_width $core_height $frozen_width $frozen_height]
-}
-set planned [expr {($core_frozen_cells + [dict get $figures macro_area]) / ($frozen_width * $frozen_height)}]
-if {abs($planned - $core_utilization) > 0.005} {
-  fail [format "frozen outline at utilization %.3f of its cell area, planned %.3f" $planned $core_utilization]
-}
-if {abs($core_width / $core_height - $aspect_ratio) > 0.01} {
-  fail [format "core %.2f x %.2f um is %.3f:1, planned %.2f:1" $core_width $core_height \
-          [expr {$core_width / $core_height}] $aspect_ratio]
-}
 set starting [expr {([dict get $figures std_area] + [dict get $figures macro_area]) / ($core_width * $core_height)}]
-puts [format "check_floorplan: utilization at the floorplan %.1f %%, %.1f %% at the outline freeze" \
-        [expr {100 * $starting}] [expr {100 * $planned}]]
+if {[info exists die_slot]} {
+  # A derivative's die lies inside its slot, and its core is the die less
+  # the edge, rounded down to sites and rows
+  lassign $die_slot slot_width slot_height
+  set die_width  [microns [$die dx]]
+  set die_height [microns [$die dy]]
+  if {$die_width > $slot_width + 0.0005 || $die_height > $slot_height + 0.0005 ||
+      $die_width * $die_height > $die_slot_area + 0.0005} {
+    fail [format "die %.3f x %.3f um (%.1f um2) outside the slot of %.3f x %.3f um and %.1f um2" \
+            $die_width $die_height [expr {$die_width * $die_height}] $slot_width $slot_height $die_slot_area]
+  }
+  set site       [[lindex [$block getRows] 0] getSite]
+  set site_width [expr {[$site getWidth] / double($dbu)}]
+  set row_height [expr {[$site getHeight] / double($dbu)}]
+  set wider [expr {$core_width + $site_width + 2 * $core_margin}]
+  if {abs($core_llx - $core_margin) > 0.0005 || abs($core_lly - $core_margin) > 0.0005 ||
+      abs($die_width - $core_width - 2 * $core_margin) > 0.0005 ||
+      abs($die_height - $core_height - 2 * $core_margin) > 0.0005 ||
+      $slot_height - 2 * $core_margin - $core_height > $row_height - 0.0005 ||
+      ($wider <= $slot_width + 0.0005 && $wider * $die_height <= $die_slot_area + 0.0005)} {
+    fail [format "core %.3f x %.3f um at (%.3f, %.3f) does not follow from the die by the %.2f um edge" \
+            $core_width $core_height $core_llx $core_lly $core_margin]
+  }
+  puts [format "check_floorplan: die %.3f x %.3f um (%.1f um2) in the slot of %.1f x %.1f um and %.0f um2" \
+          $die_width $die_height [expr {$die_width * $die_height}] $slot_width $slot_height $die_slot_area]
+  puts [format "check_floorplan: utilization at the floorplan %.1f %%" [expr {100 * $starting}]]
+} else {
+  lassign $core_frozen frozen_width frozen_height
+  if {abs($core_width - $frozen_width) > 0.001 || abs($core_height - $frozen_height) > 0.001} {
+    fail [format "core %.3f x %.3f um, frozen %.3f x %.3f um" $core_width $core_height $frozen_width $frozen_height]
+  }
+  set planned [expr {($core_frozen_cells + [dict get $figures macro_area]) / ($frozen_width * $frozen_height)}]
+  if {abs($planned - $core_utilization) > 0.005} {
+    fail [format "frozen outline at utilization %.3f of its cell area, planned %.3f" $planned $core_utilization]
+  }
+  if {abs($core_width / $core_height - $aspect_ratio) > 0.01} {
+    fail [format "core %.2f x %.2f um is %.3f:1, planned %.2f:1" $core_width $core_height \
+            [expr {$core_width / $core_height}] $aspect_ratio]
+  }
+  puts [format "check_floorplan: utilization at the floorplan %.1f %%, %.1f %% at the outline freeze" \
+          [expr {100 * $starting}] [expr {100 * $planned}]]
+}
 
 # Cell density of each region against its limit; global placement may
 # overfill a bin by its overflow target, so that much is allowed.
