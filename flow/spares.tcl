@@ -103,6 +103,7 @@ proc pin_side {inst} {
   return [expr {$sum / $count < ([$box xMin] + [$box xMax]) / 2.0 ? "west" : "east"}]
 }
 
+set channels {}
 set previous ""
 foreach x [lsort -integer [dict keys $bank_columns]] {
   set column [dict get $bank_columns $x]
@@ -113,6 +114,7 @@ foreach x [lsort -integer [dict keys $bank_columns]] {
                       [tcl::mathfunc::min {*}[lmap inst $column {[$inst getBBox] xMin}]] \
                       [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]]
     lappend keepouts $channel
+    lappend channels $channel
     puts [format "spares: channel %.2f to %.2f um kept free" [microns [lindex $channel 0]] [microns [lindex $channel 2]]]
   }
   set previous $column
@@ -137,7 +139,8 @@ proc subtract {intervals low high} {
   return $result
 }
 
-set free [dict create]
+set free      [dict create]
+set rows_free [dict create]
 foreach row [$block getRows] {
   set box [$row getBBox]
   dict lappend free [$box yMin] [list [$box xMin] [$box xMax]]
@@ -151,6 +154,7 @@ dict for {y intervals} $free {
       lappend merged $interval
     }
   }
+  dict set rows_free $y $merged
   foreach box $keepouts {
     lassign $box x1 y1 x2 y2
     if {$y1 < $y + $row_height && $y2 > $y} { set merged [subtract $merged $x1 $x2] }
@@ -315,6 +319,74 @@ for {set column 0} {$column < $grid_columns} {incr column} {
 set grid_groups [llength $groups]
 puts "spares: $grid_groups grid groups, $moved moved out of keep-outs, $empty points without a register"
 
+# Registers of a list still out of reach, farthest first. Of the free places
+# within reach of that register, north and south of it, the group takes the
+# one that serves the most registers still out of reach.
+proc reach_registers {members limit span} {
+  while 1 {
+    set worst 0
+    set farthest ""
+    foreach index $members {
+      if {[lindex $::reach $index] > $worst} {
+        set worst    [lindex $::reach $index]
+        set farthest $index
+      }
+    }
+    if {$worst <= $limit} break
+    lassign [lindex $::registers $farthest] name x y
+    set waiting [lmap index $members {expr {[lindex $::reach $index] > $limit ? $index : [continue]}}]
+    set best ""
+    for {set shift -$span} {$shift <= $span} {set shift [expr {$shift + 1.0}]} {
+      lassign [nearest_place $x [expr {$y + [um $shift]}]] first centre_x centre_y
+      if {[distance $x $y $centre_x $centre_y] > $limit} continue
+      set served 0
+      foreach index $waiting {
+        if {[distance $centre_x $centre_y {*}[lrange [lindex $::registers $index] 1 2]] <= $limit} { incr served }
+      }
+      if {$best eq "" || $served > [lindex $best 0]} { set best [list $served $centre_x $centre_y] }
+    }
+    if {$best ne ""} {
+      add_group {*}[lrange $best 1 2]
+      continue
+    }
+
+    # A register that placement put inside a channel, beyond reach of every
+    # place outside it, takes a group in that channel beside it
+    set inside ""
+    foreach box $::channels {
+      lassign $box x1 y1 x2 y2
+      if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} { set inside $box }
+    }
+    if {$inside eq ""} { error "spares: no free place within [microns $limit] um of $name" }
+    open_channel $inside 1
+    add_group $x $y
+    open_channel $inside 0
+    puts [format "spares: a group in the channel at %.2f um beside %s" [microns $x] $name]
+  }
+}
+
+# Opens a channel's rows to groups, or closes them again
+proc open_channel {box open} {
+  lassign $box x1 y1 x2 y2
+  foreach y $::row_ys {
+    if {$y1 >= $y + $::row_height || $y2 <= $y} continue
+    set intervals [dict get $::free $y]
+    if {$open} {
+      foreach interval [dict get $::rows_free $y] {
+        lassign $interval start end
+        if {$end > $x1 && $start < $x2} { lappend intervals [list [expr {max($start, $x1)}] [expr {min($end, $x2)}]] }
+      }
+      set intervals [lsort -integer -index 0 $intervals]
+    } else {
+      set intervals [subtract $intervals $x1 $x2]
+    }
+    dict set ::free $y $intervals
+  }
+  for {set band 0} {$band < [llength $::row_ys]} {incr band} {
+    dict set ::bands $band [band_places $band]
+  }
+}
+
 # Control units: a grid of half the pitch over the unit's registers. A point
 # takes a group where a register of the unit within the unit's distance of
 # it has no group that near yet.
@@ -349,35 +421,21 @@ foreach unit $spare_units {
       }
     }
   }
+  # Where legalization moves cells far, registers still out of reach of the
+  # grid's groups take groups of their own, inside the distance by a margin
+  if {[info exists spare_unit_margin]} {
+    reach_registers $members [um [expr {$spare_unit_distance - $spare_unit_margin}]] $spare_unit_distance
+  }
   set worst [tcl::mathfunc::max {*}[lmap index $members {lindex $reach $index}]]
   puts [format "spares: %-14s %5d registers, %2d groups added, worst distance %.2f um" \
           $unit [llength $members] [expr {[llength $groups] - $before}] [microns $worst]]
 }
 
-# Registers still out of reach, farthest first, with the margin that
-# legalization takes. Of the free places within reach of that register,
-# north and south of it, the group takes the one that serves the most
-# registers still out of reach.
+# Every register still out of reach, with the margin that legalization
+# takes
 set limit  [um [expr {$spare_distance - $spare_place_margin}]]
 set before [llength $groups]
-while 1 {
-  set worst [tcl::mathfunc::max {*}$reach]
-  if {$worst <= $limit} break
-  lassign [lindex $registers [lsearch -exact $reach $worst]] name x y
-  set waiting [lsearch -all -exact -not [lmap distance $reach {expr {$distance > $limit}}] 0]
-  set best ""
-  for {set shift -$spare_distance} {$shift <= $spare_distance} {set shift [expr {$shift + 1.0}]} {
-    lassign [nearest_place $x [expr {$y + [um $shift]}]] first centre_x centre_y
-    if {[distance $x $y $centre_x $centre_y] > $limit} continue
-    set served 0
-    foreach index $waiting {
-      if {[distance $centre_x $centre_y {*}[lrange [lindex $registers $index] 1 2]] <= $limit} { incr served }
-    }
-    if {$best eq "" || $served > [lindex $best 0]} { set best [list $served $centre_x $centre_y] }
-  }
-  if {$best eq ""} { error "spares: no free place within $spare_distance um of $name" }
-  add_group {*}[lrange $best 1 2]
-}
+reach_registers [lsearch -all [lrepeat [llength $registers] 1] 1] $limit $spare_distance
 puts "spares: [expr {[llength $groups] - $before}] groups added for registers out of reach"
 
 # ----------------------------------------------------------------------------
