@@ -92,8 +92,11 @@ export FLOW_REPORTS      := $(REPORTS)
 export FLOW_GRADE_SETTINGS ?=
 export FLOW_PIN_SOURCE ?=
 
+# Scripts that only a grade or a derivative runs
+FLOW_LEVEL_SCRIPTS ?=
+
 FLOW_COMMON  := flow/settings.tcl flow/load.tcl $(SDC_ALL) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
-                $(FLOW_GRADE_SETTINGS) $(FLOW_PIN_SOURCE)
+                $(FLOW_GRADE_SETTINGS) $(FLOW_PIN_SOURCE) $(FLOW_LEVEL_SCRIPTS)
 
 # ----------------------------------------------------------------------------
 # Content signatures
@@ -125,6 +128,7 @@ CORNERS      := FLOW_FAST_LIBS="$(FAST_LIBS)"
         detail_route eco fill gds views signoff ci ci-function \
         ci-flow ci-checks equivalence signoff-early check-floorplan check-floorplan-final own-checks check-reset check-latency \
         check-shares check-scan check-clocks check-pll-drop check-power hold-buffers bench-sustained bench-cut images ir-map \
+        region-cells \
         clean FORCE
 FORCE:
 
@@ -161,7 +165,8 @@ $(BUILD)/2_pdn.odb: $(STAMPS)/pdn.sig
 	       rm -f $@; exit 1; }
 
 # Feed points of the supplies for sign-off's drop analysis, from the bumps
-POWER_SOURCES := signoff/$(DESIGN)_power.toml
+POWER_SOURCES ?= signoff/$(DESIGN)_power.toml
+export FLOW_POWER_SOURCES = $(POWER_SOURCES)
 
 power-sources: $(BUILD)/1_floorplan.odb
 	$(call stage,flow/pdn.tcl,$(BUILD)/1_floorplan.odb,2_pdn)
@@ -271,7 +276,7 @@ VIEW_SDCS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(
 
 # Views of the three levels: release 1.3 in build/gdc/views, ECO 1 in
 # build/gdc_eco1/views and the 1.2 GHz grade in build/gdc_1200/views
-views: level-views eco-views grade-views
+views: level-views eco-views grade-views compact-views
 
 level-views: $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(VIEW_SDCS)
 	@grep -h '^timing_view: ' $(VIEW_SDCS:.sdc=.log)
@@ -354,7 +359,8 @@ pin-table: $(VIEWS)/$(TOP).lef
 # The test command of the README: the function checks of sign-off on the
 # three levels, then the flow through global placement with its own checks,
 # and the grade's constraints on its placed DEF
-ci: ci-function ci-function-eco ci-function-grade ci-flow signoff-early-grade
+ci: ci-function ci-function-eco ci-function-grade ci-function-compact ci-flow signoff-early-grade \
+    signoff-early-compact check-floorplan-slot
 
 # Lock, design description, every bench run and the mutants
 ci-function: tools-installed
@@ -481,6 +487,19 @@ LIMIT_RUNS       ?= sustained_minus2
 BOUND_FABRIC     ?= +axi_b_latency=24 +axi_w_period=4 +axi_w_high=1 +expect_stall=1
 BOUND_RUNS       ?= sustained_plus2 sustained_minus2
 
+# Twelve frames of one size back to back, each size given as width.rows, at
+# the long-run set of the interface document (section 3). A frame whose grid
+# takes the drain longer than its input takes adds to the backlog, and the
+# input stalls once the backlog fills the tile store, after about six 80-row
+# frames. Of the 80-row frames of the width set, 1,792 pixels needs the most.
+LONG_FABRIC      ?= +axi_b_latency=20 +axi_aw_period=3 +axi_aw_high=1 +axi_w_period=24 +axi_w_high=23 \
+                    +axi_outstanding=6
+LONG_FRAMES      ?= 12
+LONG_SIZES       ?= 2048.80 1792.80 2048.160 2048.320
+
+# Twelve-frame runs that must stall, each given as width.rows.fabric
+LONG_PAST        ?= 2048.80.combined
+
 # Widths from 256 to 2,048 pixels in steps of 64, and one width drawn in each
 # 56-pixel band from 256 up, a multiple of 4 and not of 64, from a fixed
 # seed. Each runs at +2 and -2 degrees with an ideal slave, the loaded set
@@ -539,6 +558,19 @@ bench-sustained:
 	  for run in $(SUSTAINED_RUNS); do echo "$$run +test=$$run $(SUSTAINED_FABRIC)"; done; \
 	  for run in $(LIMIT_RUNS); do echo "$$run.limit +test=$$run $(LIMIT_FABRIC)"; done; \
 	  for run in $(BOUND_RUNS); do echo "$$run.bound +test=$$run $(BOUND_FABRIC)"; done; \
+	  for size in $(LONG_SIZES); do \
+	    for run in $(SWEEP_RUNS); do \
+	      echo "$$run.long_$$size +test=$$run +frames=$(LONG_FRAMES) +in_w=$${size%.*} +rows=$${size#*.} $(LONG_FABRIC)"; \
+	    done; \
+	  done; \
+	  for past in $(LONG_PAST); do \
+	    size=$${past%.*}; \
+	    case $${past##*.} in ideal) set=;; combined) set="$(COMBINED_FABRIC)";; esac; \
+	    for run in $(SWEEP_RUNS); do \
+	      echo "$$run.long_$$past +test=$$run +frames=$(LONG_FRAMES) +in_w=$${size%.*} +rows=$${size#*.} $$set \
+	            +expect_stall=1"; \
+	    done; \
+	  done; \
 	  for width in $(WIDE_AFTER); do \
 	    for run in $(SWEEP_RUNS); do \
 	      for fabric in ideal loaded combined; do \
@@ -942,9 +974,16 @@ GRADE_COMBINED_FABRIC ?= +axi_b_latency=24 +axi_aw_period=3 +axi_aw_high=1 +axi_
 GRADE_PAST_LATENCY    ?= sustained_minus2 +in_w=1856 +axi_b_latency=25
 GRADE_PAST_W          ?= sustained_minus2 +in_w=1856 +axi_w_period=8 +axi_w_high=7
 
+# The block's long-run set, with 1,792-pixel frames of 160 rows. At 1.2 GHz
+# the drain needs more than every edge for 80-row frames of that width, so
+# they run with an ideal slave and must stall.
+GRADE_LONG_SIZES      ?= 2048.80 1792.160 2048.160 2048.320
+GRADE_LONG_PAST       ?= 2048.80.combined 1792.80.ideal
+
 grade-bench-sustained: $(GRADE_BUILD)/design.json
 	$(MAKE) bench-sustained $(GRADE_VARS) $(GRADE_CHECK_VARS) CHECKS=$(GRADE_CHECKS)/sustained \
-	  COMBINED_FABRIC="$(GRADE_COMBINED_FABRIC)" PAST_LATENCY="$(GRADE_PAST_LATENCY)" PAST_W="$(GRADE_PAST_W)"
+	  COMBINED_FABRIC="$(GRADE_COMBINED_FABRIC)" PAST_LATENCY="$(GRADE_PAST_LATENCY)" PAST_W="$(GRADE_PAST_W)" \
+	  LONG_SIZES="$(GRADE_LONG_SIZES)" LONG_PAST="$(GRADE_LONG_PAST)"
 
 # The whole sign-off run of the grade, the reset run, and the project checks
 # on the grade's layout. The frozen table compares with the release 1.3
@@ -973,6 +1012,98 @@ signoff-early-grade: tools-installed $(GRADE_BUILD)/design.json
 	signoff run $(GRADE_CONFIG) --early $(GRADE_CI_BUILD)/6_1_spares.def --out build/signoff-early-grade
 
 # ----------------------------------------------------------------------------
+# The compact derivative
+# ----------------------------------------------------------------------------
+
+# The derivative is the version 2 function at 1.06 GHz in the smaller slot of
+# a second SoC. Its sources are ECO 1's patched copy, made again in its own
+# folder and held equal to ECO 1's file for file. Its layout runs the stages
+# above in build/gdc_compact with the block's constraints, its settings file,
+# and the pin order of release 1.3's final DEF on the new outline.
+COMPACT         := gdc_compact
+COMPACT_BUILD   := build/$(COMPACT)
+COMPACT_SRC     := $(COMPACT_BUILD)/src
+COMPACT_RTL     := $(addprefix $(COMPACT_SRC)/,$(RTL_FILES))
+COMPACT_CONFIG  := signoff/$(COMPACT).toml
+COMPACT_FINAL   := $(COMPACT_BUILD)/12_final
+COMPACT_CHECKS  := $(COMPACT_BUILD)/checks
+
+COMPACT_VARS     = DESIGN=$(COMPACT) RTL_FILES="$(COMPACT_RTL)" FLOW_GRADE_SETTINGS=flow/settings_$(COMPACT).tcl \
+                   FLOW_PIN_SOURCE=$(BUILD)/12_final.def FLOW_LEVEL_SCRIPTS=flow/pins_in_order.tcl
+COMPACT_CHECK_VARS = CHECK_RTL="$(COMPACT_RTL)" BENCH_DIR=$(COMPACT_SRC)/tb TESTS_DIR=$(COMPACT_SRC)/tests
+
+.PHONY: compact-source compact-gds compact-views compact-images compact-signoff compact-pin-table ci-function-compact \
+        signoff-early-compact check-floorplan-slot
+
+# Patched copy, equal to ECO 1's, with a design description whose paths lead
+# into it
+$(eval $(call signature,compact_source,$(ECO_PATCH) $(RTL_FILES) $(wildcard tb/*.sv tb/*.f tests/*.sv) design.json))
+compact-source: $(COMPACT_BUILD)/design.json
+$(COMPACT_BUILD)/design.json: $(STAMPS)/compact_source.sig $(ECO_BUILD)/design.json
+	rm -rf $(COMPACT_SRC) && mkdir -p $(COMPACT_SRC)
+	cp -r rtl tb tests design.json $(COMPACT_SRC)/
+	patch -d $(COMPACT_SRC) -p1 --forward --no-backup-if-mismatch < $(ECO_PATCH)
+	diff -r -q $(ECO_SRC) $(COMPACT_SRC)
+	@echo "compact-source: $$(find $(COMPACT_SRC) -type f | wc -l) files, equal to $(ECO_SRC)"
+	python3 -c 'import json, sys; \
+	  design = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
+	  design["files"] = [prefix + name for name in design["files"]]; \
+	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+	  design["model"] = prefix + design["model"]; \
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(COMPACT_SRC)/design.json $(COMPACT_SRC) $@
+
+# Synthesis to GDS on the new outline, with the pin order of release 1.3
+compact-gds: $(COMPACT_BUILD)/design.json $(BUILD)/12_final.odb
+	$(MAKE) gds $(COMPACT_VARS)
+
+compact-views: compact-gds
+	$(MAKE) level-views $(COMPACT_VARS)
+
+# The derivative's routed block by unit, with its spares
+compact-images: $(COMPACT_FINAL).def
+	klayout -zz -r scripts/layout_image.py -rd def_file=$(COMPACT_FINAL).def -rd lef_files="$(CELL_LEFS) $(MACRO_LEFS)" \
+	  -rd out_file=runs/layout_gdc_compact.png -rd width=1000 -rd legend=1 > $(COMPACT_BUILD)/image_layout.log 2>&1 \
+	  || { tail -5 $(COMPACT_BUILD)/image_layout.log; exit 1; }
+	@grep -h '^layout_image:' $(COMPACT_BUILD)/image_layout.log
+
+# The whole sign-off run of the derivative and the project checks on its
+# layout. The frozen table compares with the release 1.3 database, which the
+# gdc level builds.
+compact-signoff: compact-gds compact-views $(BUILD)/12_final.odb
+	status=0; \
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(COMPACT) || status=1; \
+	$(MAKE) -k own-checks check-floorplan-final hold-buffers $(COMPACT_VARS) $(COMPACT_CHECK_VARS) \
+	  SHARES_DB=$(COMPACT_FINAL).odb SCAN_NETLIST=$(COMPACT_FINAL).v IR_RESULTS=build/signoff/$(COMPACT)/ir \
+	  SIGNOFF_OUT=build/signoff/$(COMPACT) || status=1; \
+	exit $$status
+
+# Pin tables of the derivative's integration notes
+compact-pin-table: compact-views
+	python3 scripts/pin_table.py $(COMPACT_BUILD)/views/$(TOP).lef --target compact-pin-table --out doc/pins_compact.rst
+
+# Lock, design description and bench of the derivative, for CI
+ci-function-compact: tools-installed $(COMPACT_BUILD)/design.json
+	signoff run $(COMPACT_CONFIG) --only lock,design,bench --out build/signoff-function-compact
+
+# The derivative's placement for CI, with the tool's own pins, since CI
+# builds no routed layout of release 1.3: its constraints and taps by the
+# early sign-off, and the floorplan rules with the slot
+COMPACT_CI_BUILD := build/$(COMPACT)_ci
+
+signoff-early-compact: tools-installed $(COMPACT_BUILD)/design.json
+	$(MAKE) $(COMPACT_CI_BUILD)/6_1_spares.odb $(COMPACT_VARS) BUILD=$(COMPACT_CI_BUILD) FLOW_PIN_SOURCE=
+	signoff run $(COMPACT_CONFIG) --early $(COMPACT_CI_BUILD)/6_1_spares.def --out build/signoff-early-compact
+	$(MAKE) check-floorplan $(COMPACT_VARS) BUILD=$(COMPACT_CI_BUILD) FLOW_PIN_SOURCE= -o $(COMPACT_CI_BUILD)/6_1_spares.odb
+
+# The floorplan check with the derivative's slot on release 1.3's placed
+# layout, whose die lies outside the slot, must fail on the slot
+check-floorplan-slot: $(PLACED).odb
+	FLOW_IN_DB=$(PLACED).odb FLOW_GRADE_SETTINGS=flow/settings_$(COMPACT).tcl \
+	$(call layout,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan_slot.log); \
+	grep -h 'check_floorplan: FAIL .*slot' $(BUILD)/check_floorplan_slot.log \
+	  || { echo "check-floorplan-slot: the check passed an outline outside the slot"; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -992,6 +1123,7 @@ signoff: gds views
 	  IR_RESULTS=$(SIGNOFF_OUT)/ir || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) grade-signoff || status=1; \
+	$(MAKE) compact-signoff || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -1015,6 +1147,15 @@ images: $(BUILD)/6_global_place.odb $(BUILD)/12_final.odb
 	done
 	$(call layout_image,layout_final,1000,1)
 	$(call layout_image,layout_final_small,480,0)
+
+# Standard-cell area by unit and floorplan region, placed and routed, from
+# which a new outline's region budgets are derived
+region-cells: $(BUILD)/7_place.odb $(BUILD)/12_final.odb
+	for stage in 7_place 12_final; do \
+	  FLOW_IN_DB=$(BUILD)/$$stage.odb $(call layout,scripts/region_cells.tcl,$(BUILD)/region_cells_$$stage.log) \
+	    || { tail -5 $(BUILD)/region_cells_$$stage.log; exit 1; }; \
+	  echo "$$stage:"; grep -h '^region_cells:' $(BUILD)/region_cells_$$stage.log; \
+	done
 
 # Drop map of VDD and VSS from the voltage files of a sign-off ir check
 IR_RESULTS   ?= $(SIGNOFF_OUT)/ir
