@@ -488,16 +488,18 @@ BOUND_FABRIC     ?= +axi_b_latency=24 +axi_w_period=4 +axi_w_high=1 +expect_stal
 BOUND_RUNS       ?= sustained_plus2 sustained_minus2
 
 # Twelve frames of one size back to back, each size given as width.rows, at
-# the long-run set of the interface document (section 3). A frame whose grid
-# takes the drain longer than its input takes adds to the backlog, and the
-# input stalls once the backlog fills the tile store, after about six 80-row
-# frames. Of the 80-row frames of the width set, 1,792 pixels needs the most.
+# the long-run set of the interface document (section 3). Three frames are
+# too few: a frame whose grid takes the drain longer than its input adds to
+# the backlog, and the input stalls only once the backlog fills the tile
+# store, from the seventh 2,048 x 80 frame at the combined set. Of the 80-row
+# frames of the width set, 1,792 pixels needs the most.
 LONG_FABRIC      ?= +axi_b_latency=20 +axi_aw_period=3 +axi_aw_high=1 +axi_w_period=24 +axi_w_high=23 \
                     +axi_outstanding=6
 LONG_FRAMES      ?= 12
 LONG_SIZES       ?= 2048.80 1792.80 2048.160 2048.320
 
-# Twelve-frame runs that must stall, each given as width.rows.fabric
+# Twelve-frame runs that must stall, each given as width.rows.fabric with
+# the fabric ideal or combined
 LONG_PAST        ?= 2048.80.combined
 
 # Widths from 256 to 2,048 pixels in steps of 64, and one width drawn in each

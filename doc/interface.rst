@@ -101,14 +101,15 @@ specification), which the drain frees one tile at a time. Rows 1 and 2 are admit
 tile columns of those passes (section 3.8 of the specification).
 
 For every accepted width and transform, ``s_axis_tready`` stayed high in runs of three frames of one size sent back
-to back, from an empty tile store, while the fabric met all of the conditions below at once. Longer runs of short
-frames need more of the data channel, as given at the end of this section. The 1.2 GHz grade (specification, section 13) takes 4,800
+to back, from an empty tile store, while the fabric met all of the conditions below at once. These conditions hold
+for short runs only, of three frames, or five of 2,048 pixels. Long runs need the long-run set given at the end of
+this section. The 1.2 GHz grade (specification, section 13) takes 4,800
 Mpixel/s against the same 533 MHz fabric clock, so its tiles come 13% faster and it needs a faster fabric. The
 conditions of each grade are listed below. Those of the 1.2 GHz grade hold as a set, and the grade's input also
 stalled at some fabrics that are better than the set in one condition, as given further below.
 
 ==================================================  ==================  ==================
-Fabric condition                                    1.06 GHz            1.2 GHz
+Fabric condition, short runs                        1.06 GHz            1.2 GHz
 ==================================================  ==================  ==================
 Write response latency (fabric cycles)              27 or less          24
 Share of edges with ``m_axi_awready`` high          1 of 3 or more      1 of 3
@@ -174,14 +175,87 @@ The grade's set with ``m_axi_awready`` on every edge   +2 deg, 332 px      6    
 The loaded set, latency 24 and 11 of 12 edges          +2 deg, 332 px      6            -5 within frames
 =====================================================  ==================  ===========  =======================
 
-The sets of both grades were measured in runs of three frames, or five of 2,048 pixels, that start on an empty
-tile store. A frame of 80 rows of 2,048 pixels at +-2 degrees has a grid of 40 x 27 tiles, which the drain writes in
-32.4 us at its full rate, against 38.6 us of input at 1.06 GHz and 34.1 us at 1.2 GHz. A long run of such frames
-therefore needs ``m_axi_wready`` high on at least 84% of edges at 1.06 GHz and 95% at 1.2 GHz, more than either set
-gives. In runs of twelve such frames the input stalled from the seventh frame on with the set of the 1.06 GHz block
-and from the sixth with the grade's, and at 1.2 GHz also from the eighth with latency 24 and both ready signals on
-11 of 12 edges. With that fabric the 1.06 GHz block, and with an ideal slave the grade, kept spare cycles in all
-twelve frames. Long runs of taller frames were not made.
+The sets above hold for short runs, which start on an empty tile store. In a long run of frames of one size the
+drain must also write each frame's grid, on average, within the time that the frame's input takes. It writes the
+whole output grid of every frame, and each 32 x 4 tile is 16 beats of 128 bits on the W channel, so the W channel
+must take a beat on the share S of fabric edges given below. ``T_core`` is 943.4 ps at 1.06 GHz and 833.3 ps at 1.2
+GHz, and 1,876 ps is the period of the 533 MHz fabric clock.
+
+::
+
+    S = 16 x OUT_TCOLS x OUT_BANDS x 1,876 ps / (IN_H x IN_W / 4 x T_core)
+
+The fabric takes no more beats than its share of edges with ``m_axi_wready`` high, and no more than 4B / (L + 3) a
+fabric cycle with B bursts in flight and latency L, because each burst holds its place for at least L + 3 cycles.
+Both must exceed S. Where either falls short, the drain's backlog grows in every frame, and the input stalls once the
+backlog reaches about 4,000 beats (250 tiles). The table below gives S for the frames of the long runs, at
+magnification 0.70 and +-2 degrees, with the drain's time at one beat a fabric cycle and the input time.
+
+=============  ==========  ==========  ==========  ==============  ==============  ==============  ==============
+Frame          Grid,       Tiles       Drain       Input,          S,              Input,          S,
+(pixels x      tiles                               1.06 GHz        1.06 GHz        1.2 GHz         1.2 GHz
+rows)
+=============  ==========  ==========  ==========  ==============  ==============  ==============  ==============
+2,048 x 80     40 x 27     1,080       32.4 us     38.6 us         83.9%           34.1 us         95.0%
+1,792 x 80     40 x 26     1,040       31.2 us     33.8 us         92.3%           29.9 us         104.5%
+2,048 x 160    40 x 41     1,640       49.2 us     77.3 us         63.7%           68.3 us         72.1%
+1,792 x 160    40 x 40     1,600       48.0 us     67.6 us         71.0%           59.7 us         80.4%
+2,048 x 320    40 x 69     2,760       82.8 us     154.6 us        53.6%           136.5 us        60.7%
+=============  ==========  ==========  ==========  ==============  ==============  ==============  ==============
+
+S rises as frames get shorter, and it is highest near 1,792 pixels, whose grid is 40 tile columns wide without
+clipping. Of the 80-row frames of the width set, those of 1,792 pixels need the most at both grades. At 1.2 GHz the
+80-row frames of eight widths of the set, from 1,600 to 1,860 pixels, need more than 100%, and no fabric can hold a
+long run of them. Every width of the set needs 100% or less from 69 rows at 1.06 GHz and from 87 rows at 1.2 GHz, and
+less than 23 of 24 edges (95.8%) from 75 and 98 rows. Idle cycles between frames count as input time in the formula,
+but no run had them.
+
+The runs bear the formula out. At 1.06 GHz, twelve 2,048 x 80 frames stalled from the seventh frame with
+``m_axi_wready`` on 4 of 5 edges and every other condition ideal, and in the same way at the short-run set, whose
+latency of 27 with 6 bursts in flight allows 4 x 6 / 30 = 80%. With ``m_axi_wready`` on 5 of 6 edges alone (83.3%
+against an S of 83.9%) the backlog grows by 115 beats a frame. A run of twelve frames then kept spare cycles, and
+a run of 50 stalled from the 36th frame. With 6 of 7 edges alone the frames kept spare cycles. At 1.2 GHz the same
+frames stalled from the eighth frame at latency 24 with both ready signals on 11 of 12 edges, and from the sixth at
+the grade's short-run set (88.9% by the bound on bursts), and kept spare cycles with ``m_axi_wready`` on 19 of 20 or
+23 of 24 edges alone. Latency can cost more than the bound shows: with 23 of 24 edges, latency 24 and no limit on
+bursts, the grade's input stalled from the eleventh frame.
+
+The long-run set below holds for both grades and was measured as a set. It lies within the short-run conditions of
+the 1.06 GHz block, and at both grades it kept spare cycles in the 122 runs of the width set and in both runs of five
+2,048-pixel frames (run record ``44_long_runs``).
+
+==================================================  ==================  ==================
+Fabric condition, long runs                         1.06 GHz            1.2 GHz
+==================================================  ==================  ==================
+Write response latency (fabric cycles)              20                  20
+Share of edges with ``m_axi_awready`` high          1 of 3              1 of 3
+Share of edges with ``m_axi_wready`` high           23 of 24            23 of 24
+Bursts in flight that the fabric accepts            6                   6
+==================================================  ==================  ==================
+
+The twelve-frame runs of the sustained make targets, at +2 and -2 degrees, gave the figures below: the fewest spare
+core cycles at a frame change and within frames, or the first frame that stalled and the ready drops of the worse
+angle. The runs marked as trials were made outside the targets.
+
+=============  ======================  ====================================  ====================================
+Frame          Fabric                  1.06 GHz                              1.2 GHz
+=============  ======================  ====================================  ====================================
+2,048 x 80     long-run set            282 / 312                             199 / 259
+1,792 x 80     long-run set            170 / 240                             stall from frame 5, 23,889 (trial)
+1,792 x 80     ideal slave             not run                               stall from frame 8, 8,086
+2,048 x 160    long-run set            288 / 312                             218 / 293
+1,792 x 160    long-run set            not run                               85 / 102
+2,048 x 320    long-run set            288 / 312                             218 / 293
+2,048 x 80     short-run set           stall from frame 7, 10,467            stall from frame 6, 18,267
+=============  ======================  ====================================  ====================================
+
+At 1.06 GHz no 80-row frame of the width set needs more than the 92.3% of 1,792 pixels, which the long-run set
+held. At 1.2 GHz a long run of 2,048 x 80 frames needs the W channel to take a beat on 95% of fabric edges, which the
+long-run set gives with less than 1% to spare and the grade's short-run set does not give. Long runs of frames whose
+S exceeds 100% stall at 1.2 GHz even with an ideal slave, as the 1,792 x 80 frames did. A system that streams frames
+of one size back to back at 1.2 GHz must therefore give the W channel a beat on more than S of the fabric edges, at
+the latency and bursts of the long-run set, and keep S under 100%, which at every width of the width set takes
+frames of at least 87 rows.
 
 Frames whose size changes from one frame to the next are not covered by these limits. For them the source must
 hold the first beat of a frame whose ``IN_W`` or ``IN_H`` differs from that of the frame before until ``FRAME_COUNT``

@@ -53,6 +53,7 @@ Record                        Stage reached     WNS       TNS     Hold      Over
 41_grade_closure              sign-off slack    +23.7 ps  0       +7.0 ps   45        0       20,664 um2
 42_signoff_b44f909            sign-off          +23.7 ps  0       +7.0 ps   45        0       20,664 um2
 43_release_0e3ed3b            release           +23.7 ps  0       +7.0 ps   45        0       20,664 um2
+44_long_runs                  testbench         n/a       n/a     n/a       n/a       n/a     n/a
 ============================  ================  ========  ======  ========  ========  ======  ==========
 
 Synthesis slacks are the synthesis tool's estimate of the layout. Up to
@@ -66,7 +67,7 @@ in the last rows. DRC is the router's own count of violations up to record
 records 15, 16, 18, 25 to 27, 29, 31, 32 and 34. The slacks of records 16, 18, 19, 26, 27,
 29, 31, 32 and 34 are sign-off's (the flow's own timer read +33.9 ps for the layout of records 16
 and 18, +32.3 ps for that of record 19 and +12.8 ps for that of record 26);
-the others are the flow's. The slacks of records 42 and 43 are sign-off's. Records 22 to 24, 28, 30, 33, 39 and 40 ran checks or
+the others are the flow's. The slacks of records 42 and 43 are sign-off's. Records 22 to 24, 28, 30, 33, 39, 40 and 44 ran checks or
 benches alone and have no layout figures of their own. Record 41 gives sign-off's
 slacks of the grade's final layout from a run of the ``slack`` check alone, and the
 router's own DRC count. Record 31 kept no global route
