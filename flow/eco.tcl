@@ -20,8 +20,21 @@ read_spef $::env(FLOW_OUT)_before.spef
 
 report_flow_timing eco_before
 
+# Clock pins whose slew at SS passes the level's bound, where a level sets
+# one. The kit's rule holds the slew at typical, which the flow does not
+# time, so the bound at SS stands below it.
+proc clock_slew_misses {} {
+  if {![info exists ::clock_pin_slew_limit]} { return {} }
+  set misses {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $::clock_pin_slew_limit} { lappend misses $pin }
+  }
+  return $misses
+}
+
 proc violations {} {
-  set count [tcl::mathop::+ {*}[slew_load_violations]]
+  set count [expr {[tcl::mathop::+ {*}[slew_load_violations]] + [llength [clock_slew_misses]]}]
   foreach scene [sta::scenes] {
     foreach side {max min} {
       if {[sta::worst_slack_scene $scene $side] < 0} { incr count }
@@ -52,6 +65,38 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# A clock net with a pin over the bound gets a second driver, of the same
+# cell as the first, for the half of its sinks farthest from that driver,
+# placed at their centre
+set split [dict create]
+foreach pin [clock_slew_misses] {
+  dict set split [get_full_name [get_nets -of_objects $pin]] 1
+}
+foreach name [dict keys $split] {
+  set net    [get_nets $name]
+  set driver [get_pins -of_objects $net -filter "direction==output"]
+  set driver_inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+  lassign [$driver_inst getLocation] driver_x driver_y
+  set sinks {}
+  foreach load [get_pins -of_objects $net -filter "direction==input"] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $load]]]
+    lassign [$inst getLocation] x y
+    lappend sinks [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y [get_full_name $load]]
+  }
+  set far [lrange [lsort -integer -decreasing -index 0 $sinks] 0 [expr {[llength $sinks] / 2 - 1}]]
+  set centre_x [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]] / double([llength $far]) / $dbu}]
+  set centre_y [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]] / double([llength $far]) / $dbu}]
+  set buffer [insert_buffer -buffer_cell [get_property [get_cells -of_objects $driver] ref_name] \
+                -load_pins [get_pins [lmap sink $far {lindex $sink 3}]] -location [list $centre_x $centre_y] \
+                -buffer_name clock_split -net_name clock_split]
+  foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} { [$iterm getNet] setSigType CLOCK }
+  }
+  puts [format "eco: %s split, %d of %d sinks on a second driver at (%.2f, %.2f)" $name [llength $far] \
+          [llength $sinks] $centre_x $centre_y]
+}
+
 scan_enable_free 1
 repair_design
 scan_enable_free 0

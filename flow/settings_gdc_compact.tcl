@@ -43,3 +43,13 @@ set pin_source_mode    order
 # the unit's grid leaves out of reach take groups of their own.
 set spare_place_margin  5.0
 set spare_unit_margin   3.5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Sign-off holds clock pins to 60 ps of slew at typical. The first routed
+# layout had two leaf nets over it (63.0 ps), which the flow read at 66.8 and
+# 72.9 ps at SS, against 51 ps for the next pin, so the routed repair splits
+# any clock net with a pin over 55 ps at SS.
+set clock_pin_slew_limit 55
