@@ -1034,7 +1034,7 @@ COMPACT_VARS     = DESIGN=$(COMPACT) RTL_FILES="$(COMPACT_RTL)" FLOW_GRADE_SETTI
                    FLOW_PIN_SOURCE=$(BUILD)/12_final.def FLOW_LEVEL_SCRIPTS=flow/pins_in_order.tcl
 COMPACT_CHECK_VARS = CHECK_RTL="$(COMPACT_RTL)" BENCH_DIR=$(COMPACT_SRC)/tb TESTS_DIR=$(COMPACT_SRC)/tests
 
-.PHONY: compact-source compact-gds compact-views compact-images compact-signoff compact-pin-table ci-function-compact \
+.PHONY: compact-source compact-gds compact-views compact-images compact-signoff compact-pins ci-function-compact \
         signoff-early-compact check-floorplan-slot
 
 # Patched copy, equal to ECO 1's, with a design description whose paths lead
@@ -1080,8 +1080,8 @@ compact-signoff: compact-gds compact-views $(BUILD)/12_final.odb
 	exit $$status
 
 # Pin tables of the derivative's integration notes
-compact-pin-table: compact-views
-	python3 scripts/pin_table.py $(COMPACT_BUILD)/views/$(TOP).lef --target compact-pin-table --out doc/pins_compact.rst
+compact-pins: compact-views
+	python3 scripts/pin_table.py $(COMPACT_BUILD)/views/$(TOP).lef --target compact-pins --out doc/pins_compact.rst
 
 # Lock, design description and bench of the derivative, for CI
 ci-function-compact: tools-installed $(COMPACT_BUILD)/design.json

@@ -173,6 +173,9 @@ set spare_place_margin  1.5
 set spare_units         {u_ahb_regs u_isp_rx u_tile_ctrl u_tile_drain}
 set spare_unit_distance 20.0
 
+# Channels kept free of groups: those between paired columns, or all
+set spare_free_channels paired
+
 # Rows that a group's cells are stacked in
 set spare_rows          3
 

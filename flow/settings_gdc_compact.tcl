@@ -44,6 +44,11 @@ set pin_source_mode    order
 set spare_place_margin  5.0
 set spare_unit_margin   3.5
 
+# The channel of column 4 holds its launch and capture registers at 78% of
+# its rows, and groups for registers out of reach took it to 90% at the
+# spares stage, over its 75% limit and the placement overflow
+set spare_free_channels all
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

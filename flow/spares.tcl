@@ -120,6 +120,24 @@ foreach x [lsort -integer [dict keys $bank_columns]] {
   set previous $column
 }
 
+# Where a level keeps every channel free, the channel of a last column that
+# faces east alone is kept free too, as the floorplan stage sized it
+if {$spare_free_channels eq "all" && $previous ne "" && [pin_side [lindex $previous 0]] eq "east"} {
+  set handle [open $::env(FLOW_REPORTS)/floorplan.txt]
+  regexp -line {^channel_boxes\s+(.*)$} [read $handle] -> boxes
+  close $handle
+  set column_x2 [tcl::mathfunc::max {*}[lmap inst $previous {[$inst getBBox] xMax}]]
+  foreach box $boxes {
+    lassign [lmap value $box {um $value}] x1 y1 x2 y2
+    if {$x1 < $column_x2 + [um 1.0] && $x2 > $column_x2} {
+      set channel [list $column_x2 $y1 $x2 $y2]
+      lappend keepouts $channel
+      lappend channels $channel
+      puts [format "spares: channel %.2f to %.2f um kept free" [microns $column_x2] [microns $x2]]
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Free places
 # ----------------------------------------------------------------------------
