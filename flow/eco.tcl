@@ -66,35 +66,49 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# A clock net with a pin over the bound gets a second driver, of the same
-# cell as the first, for the half of its sinks farthest from that driver,
-# placed at their centre
+# A clock net with a pin over the bound gets a second driver, a copy of its
+# own driver on the same parent net, so that the tree keeps its depth, for
+# the half of its sinks farthest from the driver, placed at their centre
 set split [dict create]
 foreach pin [clock_slew_misses] {
   dict set split [get_full_name [get_nets -of_objects $pin]] 1
 }
+set split_drivers {}
+set number 0
 foreach name [dict keys $split] {
-  set net    [get_nets $name]
-  set driver [get_pins -of_objects $net -filter "direction==output"]
-  set driver_inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+  set net [$block findNet $name]
+  set driver ""
+  set sinks  {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  set driver_inst [$driver getInst]
+  set parent ""
+  foreach iterm [$driver_inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set parent [$iterm getNet]; set input_pin [[$iterm getMTerm] getName] }
+  }
   lassign [$driver_inst getLocation] driver_x driver_y
-  set sinks {}
-  foreach load [get_pins -of_objects $net -filter "direction==input"] {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $load]]]
-    lassign [$inst getLocation] x y
-    lappend sinks [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y [get_full_name $load]]
+  set far [lmap item [lrange [lsort -integer -decreasing -index 0 [lmap iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm
+  }]] 0 [expr {[llength $sinks] / 2 - 1}]] {lindex $item 1}]
+  set centre_x [expr {round([tcl::mathop::+ {*}[lmap iterm $far {lindex [[$iterm getInst] getLocation] 0}]] / double([llength $far]))}]
+  set centre_y [expr {round([tcl::mathop::+ {*}[lmap iterm $far {lindex [[$iterm getInst] getLocation] 1}]] / double([llength $far]))}]
+
+  set copy     [odb::dbInst_create $block [$driver_inst getMaster] clock_split_[incr number]]
+  set copy_net [odb::dbNet_create $block clock_split_net_$number]
+  $copy_net setSigType CLOCK
+  [$copy findITerm $input_pin] connect $parent
+  [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $copy_net
   }
-  set far [lrange [lsort -integer -decreasing -index 0 $sinks] 0 [expr {[llength $sinks] / 2 - 1}]]
-  set centre_x [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]] / double([llength $far]) / $dbu}]
-  set centre_y [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]] / double([llength $far]) / $dbu}]
-  set buffer [insert_buffer -buffer_cell [get_property [get_cells -of_objects $driver] ref_name] \
-                -load_pins [get_pins [lmap sink $far {lindex $sink 3}]] -location [list $centre_x $centre_y] \
-                -buffer_name clock_split -net_name clock_split]
-  foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
-    if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} { [$iterm getNet] setSigType CLOCK }
-  }
-  puts [format "eco: %s split, %d of %d sinks on a second driver at (%.2f, %.2f)" $name [llength $far] \
-          [llength $sinks] $centre_x $centre_y]
+  $copy setLocation $centre_x $centre_y
+  $copy setPlacementStatus PLACED
+  lappend split_drivers $driver_inst
+  puts [format "eco: %s split, %d of %d sinks on a copy of its driver at (%.2f, %.2f)" $name [llength $far] \
+          [llength $sinks] [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
 }
 
 scan_enable_free 1
@@ -116,6 +130,8 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# The split nets' own drivers lost sinks, so their nets are routed again
+set changed [concat $changed $split_drivers]
 puts "eco: [llength $changed] cells added or resized"
 
 region_limits 1

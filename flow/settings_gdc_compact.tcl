@@ -50,6 +50,15 @@ set spare_unit_margin   3.5
 set spare_free_channels all
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree builder estimated 24 ps of skew and warned that routing may add
+# 26 ps; on the derivative's denser channels the routed tree read 67 ps
+# against the 47.2 ps limit, so the tree is built to a tighter target
+set clock_max_skew     30
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
