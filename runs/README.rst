@@ -54,6 +54,8 @@ Record                        Stage reached     WNS       TNS     Hold      Over
 42_signoff_b44f909            sign-off          +23.7 ps  0       +7.0 ps   45        0       20,664 um2
 43_release_0e3ed3b            release           +23.7 ps  0       +7.0 ps   45        0       20,664 um2
 44_long_runs                  testbench         n/a       n/a     n/a       n/a       n/a     n/a
+45_compact_trial              global route      +19.3 ps  0       +9.9 ps   38        n/a     20,462 um2
+46_compact_closure            sign-off          +53.1 ps  0       +8.0 ps   17        0       20,530 um2
 ============================  ================  ========  ======  ========  ========  ======  ==========
 
 Synthesis slacks are the synthesis tool's estimate of the layout. Up to
@@ -67,7 +69,7 @@ in the last rows. DRC is the router's own count of violations up to record
 records 15, 16, 18, 25 to 27, 29, 31, 32 and 34. The slacks of records 16, 18, 19, 26, 27,
 29, 31, 32 and 34 are sign-off's (the flow's own timer read +33.9 ps for the layout of records 16
 and 18, +32.3 ps for that of record 19 and +12.8 ps for that of record 26);
-the others are the flow's. The slacks of records 42 and 43 are sign-off's. Records 22 to 24, 28, 30, 33, 39, 40 and 44 ran checks or
+the others are the flow's. The slacks of records 42, 43 and 46 are sign-off's, and record 46's overflow is that of its global route. Records 22 to 24, 28, 30, 33, 39, 40 and 44 ran checks or
 benches alone and have no layout figures of their own. Record 41 gives sign-off's
 slacks of the grade's final layout from a run of the ``slack`` check alone, and the
 router's own DRC count. Record 31 kept no global route
@@ -81,7 +83,9 @@ and 38 built alike from commits ffd4aaf and a098557. The layout picture
 from the DEF of a build of that layout, with the spare cells in a class of
 their own. ``layout_eco1.png`` is drawn from the DEF of ECO 1 built on it, and
 marks the 20 spares that the revision rewired. ``layout_gdc_1200.png`` is drawn
-from the grade's final DEF, which the record run of record 42 built alike. The
+from the grade's final DEF, which the record run of record 42 built alike.
+``layout_gdc_compact.png`` is drawn, by ``make compact-images``, from the
+derivative's final DEF of record 46. The
 drop map
 (``ir_drop_final.png``) comes from the voltage files of sign-off's ``ir``
 check in the run of record 37, and the congestion map after global routing
@@ -92,7 +96,9 @@ grade-images`` that of the grade with
 ``scripts/layout_image.py``, and ``make ir-map`` draws the drop map with
 ``scripts/ir_map.py``. Each PNG names its generator in a text chunk.
 
-``signoff.csv`` holds the main figures of the three levels from the recording
-run of record 42 (those of ``gdc`` and ``gdc_eco1`` unchanged since record 37),
-written by ``make signoff SIGNOFF_FLAGS=--record``. Sign-off's
-``record`` check compares every later run with it.
+``signoff.csv`` holds the main figures of the four levels: those of ``gdc``,
+``gdc_eco1`` and ``gdc_1200`` from the recording run of record 42 (those of
+``gdc`` and ``gdc_eco1`` unchanged since record 37), written by ``make
+signoff SIGNOFF_FLAGS=--record``, and those of ``gdc_compact`` from its own
+recording run, ``signoff run signoff/gdc_compact.toml --record``, of record
+46. Sign-off's ``record`` check compares every later run with it.
