@@ -654,3 +654,96 @@ changed for each finding below.
      - The grade's constraints derive the bounds from 833 ps (833, 1,213 and 1,833 ps). The distance rule is derived
        again for 833 ps, and the grade's groups hold x2 gates and scan flops.
      - Sign-off's ``exceptions`` and ``slack`` checks of the grade, and ``check-floorplan-final``.
+
+11 Review of the plan of the compact derivative
+===============================================
+
+The plan of the derivative (specification, section 14) was read against the requirements, its limits file and the
+sources of release 1.4, for faults in operation, at limits and mode changes, and against the budgets. The plan was
+changed for each finding below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Taking the 13% from the lanes alone leaves them about 61.9 x 151.7 um for about 8,600 um2 of cells after the
+       scan swap, 66% at the floorplan and about 73% routed, over the 65% of the block's specification, with only
+       +48 ps of setup to lose in legalization.
+     - serious
+     - An area budget for each region from release 1.3's cell area by region (``make region-cells``), area taken from
+       every region (east fence at 70%, channels at 70%), and a first trial through global routing before the
+       settings were fixed.
+     - The trial's run record ``45_compact_trial`` and the floorplan check's region densities.
+   * - C2
+     - Release 1.3 and the grade routed clean with gcell edges over capacity left at global route, so a rule of no
+       overflow fails the denser derivative and would push its die out of the slot.
+     - serious
+     - The target is no router violation and sign-off's routing and deck checks. Overflow is recorded against
+       release 1.3's, and the die never grows past the slot.
+     - Sign-off's ``routing`` and ``drc`` checks of the derivative.
+   * - C3
+     - The I/O placer orders pins by placement, and copying release 1.3's DEF puts the east pins about 15 um outside
+       the new die.
+     - serious
+     - A pin step (``flow/pins_in_order.tcl``) reads the order along each edge from release 1.3's final DEF and
+       places the pins in that order on the new edges.
+     - Sign-off's ``frozen`` check (ports, pin order).
+   * - C4
+     - Release 1.3 planned 1.5 um inside the 20 um control-unit distance and ended at 20.66 um routed, and denser
+       rows move cells further.
+     - serious
+     - Margins derived from the movement measured at the derivative's density (5.0 um and 3.5 um), groups for
+       control-unit registers still out of reach, and both distances held on the final database.
+     - ``make check-floorplan-final`` on the derivative, which fails on release 1.3's final database.
+   * - C5
+     - In this project 1.3:1 is the core's ratio, so a 1.3:1 core of 31,500 um2 of die is 156.2 um tall against a
+       1.3:1 slot's 155.7 um, while the area goal still passes.
+     - serious
+     - The slot is given as the die, at most 202.4 x 155.7 um and 31,500 um2, and the core follows from the die.
+     - The floorplan check, which holds the die's width and height to the slot and fails on release 1.3's outline
+       (``make check-floorplan-slot``).
+   * - C6
+     - The limits file called the slot a 1.3:1 die while holding only its area.
+     - minor
+     - Its comment gives the width and height, which the project's floorplan check holds, since sign-off's goals have
+       no figure of width or height.
+     - The floorplan check.
+
+12 Review of release 1.4
+========================
+
+Release 1.4 (commit 0e3ed3b) was read against the requirements, and ``make signoff SIGNOFF_FLAGS=--release`` was run
+once more on a clean checkout of it. Every figure equalled the README's at all three levels, and each level passed
+every check but ``lock``, which failed only on the derivative's limits file, added to the lock after the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The fabric conditions of the interface document (section 3) come from runs of three frames, or five of 2,048
+       pixels. Twelve back-to-back 80-row frames of 2,048 pixels at +-2 degrees need ``m_axi_wready`` on 84% of
+       edges at 1.06 GHz and stall from the seventh frame at the table's 5 of 6, and at 1.2 GHz they held only with an
+       ideal slave.
+     - serious
+     - The long-run share of the data channel as a formula of the output tiles against the input time, for each
+       grade, a fabric set measured on twelve-frame runs, and plain statements where the table holds only for short
+       runs (interface document, section 3).
+     - The twelve-frame runs of ``make bench-sustained`` and ``make grade-bench-sustained`` (run record
+       ``44_long_runs``).
+   * - R2
+     - Run record ``41_grade_closure`` named a record that does not exist.
+     - minor
+     - The reference names ``42_signoff_b44f909``.
+     - Reading of every run record reference.

@@ -1123,3 +1123,162 @@ Level          Revision    Clock     ``ID``         PLL     ``LANES``       Mask
 ``gdc_eco1``   ECO 1       1.06 GHz  0x4744_0204    53/5    4               M1 to M7 and V1 to V6 of release 1.3 changed
 ``gdc_1200``   1.2 GHz     1.2 GHz   0x4744_0214    60/5    4               all but M8, M9 and V8, which are release 1.3's
 =============  ==========  ========  =============  ======  ==============  ==============================================
+
+14 The compact derivative
+=========================
+
+The derivative ``gdc_compact`` is the block for a second SoC that has room for it only in a smaller slot. It has the
+version 2 function of ECO 1 at 1.06 GHz, with every clock, mode, uncertainty and port budget of the 1.06 GHz block, on
+a die of at most 202.4 x 155.7 um and 31,500 um2, 13% less than release 1.3's 36,334.4 um2. The ISP is on the west
+edge, AXI and AHB on the east and the reference on the south by the PLL in the south-west corner, as in the block. It
+is a full mask set, built from the same checkout into ``build/gdc_compact/``.
+
+14.1 Sources and constraints
+----------------------------
+
+The sources are the frozen RTL and benches with ECO 1's patch, applied by make to a copy under
+``build/gdc_compact/src``. Make compares the copy with ECO 1's file for file and stops where they differ, so ``ID``
+reads version 2 (0x4744_0204) and the derivative's RTL runs are those of ECO 1's copy. The constraints are the block's
+of both modes, unchanged. Synthesis, scan, the clock tree and every later stage are run again for the new outline.
+
+14.2 Outline
+------------
+
+The slot is given as the die. The core follows from it by the 2.16 um edge of section 8.1, rounded down to sites
+(0.054 um) and rows (0.27 um), and is narrowed by whole sites until the die's area fits the slot's:
+
+    core width  = 0.054 x floor((202.4 - 2 x 2.16) / 0.054) = 198.072 um (3,668 sites)
+    core height = 0.27 x floor((155.7 - 2 x 2.16) / 0.27)   = 151.200 um (560 rows)
+
+The die is the core with the edge added, as listed below. The 24 macros and the synthesized cells of the version 2
+netlist (10,995 um2 at the floorplan) fill 60.8% of the core at the start, against 52.5% in release 1.3.
+
+==================  ==============  ==============  ================
+Outline             Width (um)      Height (um)     Area (um2)
+==================  ==============  ==============  ================
+Slot                202.4           155.7           31,500 at most
+Core                198.072         151.200         29,948.5
+Die (2.16 um edge)  202.392         155.520         31,476.0
+==================  ==============  ==============  ================
+
+Sign-off holds the die area to at most 31,500 um2. The floorplan check holds the die's width and height to the slot
+and the core to the rule above, and fails on an outline outside the slot (``make check-floorplan-slot`` runs it on
+release 1.3's layout and must see it fail).
+
+14.3 Pins
+---------
+
+The ports are those of release 1.3, on the same edges and in the same order along each edge. The pin step
+(``flow/pins_in_order.tcl``) reads release 1.3's final DEF and maps each group's stretch of the old edge onto the same
+group's stretch of the new edge, found by the rules of section 8.2: the ISP stream over 30 um at the middle of the
+west edge, ``isp_clk_o`` 1 um above the PLL keep-out, ``clk_ref`` below the PLL's reference pin, reset and scan from
+the keep-out to the middle of the south edge, and the fabric ports over the east edge less 2 um at each corner. Each
+pin keeps its layer and shape, is put on the nearest track, and keeps at least the smallest spacing of the old edge,
+0.096 um (two tracks). The 287 east pins then lie between 2.03 and 152.03 um. Sign-off's ``frozen`` check holds the
+ports and the pin order against release 1.3's final database.
+
+14.4 Floorplan
+--------------
+
+The data flow and the block arrangement of section 8.2 hold. The area comes out of every region, budgeted from release
+1.3's routed cell area by region (``make region-cells``), as listed below. The line-buffer column cannot move west,
+since the PLL keep-out lies beside it, and the bank array keeps its 2.7 um row gaps, which leave 4.35 um above and
+below it in place of 10.4 um. The channels are sized from the registers that they hold at 70% rather than 60%, since
+the buses to and from the banks cross the array on M6 over the macros and in the row gaps, not through the channels.
+The east fence is sized at 70%, and each region's placement limit stands above its planned density, since the placer
+reads the limit as the region's capacity. The lanes keep the limit of 65% of section 8.2.
+
+==================  =================  ==================  =================  ==================  ============
+Region              Release 1.3 width  Release 1.3 routed  Derivative width   Derivative routed   Limit
+==================  =================  ==================  =================  ==================  ============
+West strip          30.02 um           2,084 um2, 54%      30.02 um           2,527 um2, 72%      75% (70%)
+Lanes               77.61 um           6,201 um2, 50%      66.75 um           6,153 um2, 63%      65% (65%)
+Channels 0/1, 2/3   8.26 um each       325, 336 um2, 56%   7.40 um each       346, 359 um2, 74%   75% (70%)
+Channel 4           6.53 um            446 um2, 71%        6.53 um            496 um2, 80%        75% (70%)
+East band           4.32 um            380 um2, 54%        4.32 um            516 um2, 79%        80% (70%)
+East fence          22.90 um           2,397 um2, 64%      21.17 um           2,400 um2, 75%      80% (70%)
+Gaps and margins    n/a                1,122 um2           n/a                507 um2             none
+==================  =================  ==================  =================  ==================  ============
+
+A density is the cell area over the rows of the region, without fill, and the limit of release 1.3 is given in
+parentheses. The routed block holds 20,530 um2 of cells and macros in its 29,948.5 um2 core (68.6%, against 59.1% in
+release 1.3). The first trial through global routing, with the block's limits of 70% on the fence, is recorded in run
+record ``45_compact_trial``: the placer stopped at the fence, whose planned density equalled its limit, and with the
+limits above the plan the trial reached global routing with +19.3 ps of setup at SS and 38 gcell edges over capacity.
+
+14.5 Power grid
+---------------
+
+The grid keeps the structure of section 8.3. The same current over 13% less area raises the density over the bank
+array from about 2.3 to 2.65 W/mm2, which moves the strap estimate of ``flow/pdn.tcl`` from 0.24% to 0.28% of drop, so
+the M8 and M9 pitch of 8 um and width of 2 um stand. The bumps are placed again on the new die by the same rule (a
+checkerboard of 25 um, 8 columns by 6 rows), and the grid stage writes the feed points under them to
+``signoff/gdc_compact_power.toml``. The PLL pair keeps its own straps over the PLL, which has not moved.
+
+14.6 Spare cells
+----------------
+
+The spare plan of section 8.4 holds, with the margins derived from the movement measured at the derivative's
+density. From the spares stage to global routing of the first trial a register's distance to its nearest group grew
+by up to 4.9 um, and a control-unit register's by up to 2.5 um (3.2 um in release 1.3 from the spares stage to the
+final database). Groups are therefore planned 5.0 um inside the 30 um distance and 3.5 um inside the 20 um distance,
+and a control-unit register that the unit's grid leaves out of reach takes a group of its own. The channel of
+column 4, which holds that column's launch and capture registers as the paired channels hold theirs, is kept free of
+groups as well: groups for registers out of reach had taken it from 78% to 90% of its rows at the spares stage, over
+its limit of 75% and the placement overflow. Placement put four registers inside the channel of columns 2 and 3
+beyond reach of any place outside it (an ``isp_rx`` event toggle, whose reader sits in the east strip, a crossbar
+register and two bank registers), so each of those got a group in that channel beside it, the only groups in a
+channel. The derivative has 102 groups of 15 cells (1,530 cells, 1.91% of the placed cells at the spares stage), and
+both distances are held on the final database by ``make check-floorplan-final``.
+
+14.7 Closure
+------------
+
+The derivative was closed by implementation alone, with the settings of the 1.06 GHz block but those listed below
+(``flow/settings_gdc_compact.tcl``). The repair margins and the clock structure are the block's.
+
+=========================  ==========  ============  ======================================================================
+Setting                    gdc         gdc_compact   Reason
+=========================  ==========  ============  ======================================================================
+Outline                    frozen      slot          section 14.2
+Pins                       placed      in order      release 1.3's order on the new edges, section 14.3
+East fence density         60%         70%           region budget, section 14.4
+Channel density            60%         70%           region budget, section 14.4
+Limits: west, channels,    70, 70, 70  75, 75, 80    the placer reads a limit as the region's capacity
+east
+Spare margins              1.5 um      5.0, 3.5 um   movement measured at the derivative's density, section 14.6
+Channels free of spares    paired      all           section 14.6
+Skew target of the tree    40 ps       30 ps         routing added 43 ps to the tree's estimate on the second layout
+Clock-pin slew bound, SS   none        55 ps         sign-off's 60 ps at typical, run record ``46_compact_closure``
+=========================  ==========  ============  ======================================================================
+
+The figures of the final layout by stage are listed below. The flow's figures are those of its own timer, and the
+last row is sign-off's.
+
+=========================================  ==============  ==============  ==============  ==============
+Stage of the final layout                  Setup at SS     Hold at FF      SLVT share      Gcell edges
+                                                                                           over capacity
+=========================================  ==============  ==============  ==============  ==============
+Placement, ideal clocks                    +21.9 ps        n/a             n/a             n/a
+Clock tree                                 +16.3 ps        +9.4 ps         n/a             n/a
+Global route                               +26.6 ps        +9.0 ps         7.3%            17 (11 in 1.3)
+Final, the flow's timer                    +39.6 ps        +8.3 ps         7.3%            n/a
+Final, sign-off                            +53.1 ps        +8.0 ps         7.3%            n/a
+=========================================  ==============  ==============  ==============  ==============
+
+The routed core holds 20,530 um2 of cells and macros (68.6%). ``clk_core`` has 34.5 ps of skew at SS against the limit
+of 47.2 ps, and the layout holds 754 hold buffers against 782 in release 1.3.
+
+14.8 Levels
+-----------
+
+The four levels are listed below. Each builds from one checkout.
+
+=================  ==========  ========  =============  ======  ==============================================
+Level              Revision    Clock     ``ID``         PLL     Masks
+=================  ==========  ========  =============  ======  ==============================================
+``gdc``            1.3         1.06 GHz  0x4744_0104    53/5    all
+``gdc_eco1``       ECO 1       1.06 GHz  0x4744_0204    53/5    M1 to M7 and V1 to V6 of release 1.3 changed
+``gdc_1200``       1.2 GHz     1.2 GHz   0x4744_0214    60/5    all but M8, M9 and V8, which are release 1.3's
+``gdc_compact``    compact     1.06 GHz  0x4744_0204    53/5    all, on its own outline
+=================  ==========  ========  =============  ======  ==============================================

@@ -759,3 +759,31 @@ pins showed 53/5 through the hold of ``rst_n``, changed to 60/5 when the registe
 release, and the PLL locked three times. The grade's layout adds ``make check-floorplan-final``, which holds the
 spare distances on the final database and failed on release 1.3's, where five ``tile_ctrl`` registers lie 20.01 to
 20.66 um from a group against 20 um.
+
+9 The compact derivative
+========================
+
+The derivative is tested on a copy of the RTL and benches that make builds under ``build/gdc_compact/src/`` with ECO
+1's patch and compares with ECO 1's copy file for file, so its RTL runs are those of ECO 1 (section 7), and its
+sustained runs are those of ``make eco-bench-sustained``. The layout is new, so every run on a netlist and every
+project check is made again on the derivative's final layout. The runs are listed below.
+
+==============================  ====================================================  ================================
+Runs                            Checks                                                Target
+==============================  ====================================================  ================================
+the design's bench, 12 runs     as in section 3; the workload run expects 4,240       sign-off ``bench`` of
+                                Mpixel/s                                              ``gdc_compact``
+``clock_gate_tb``               every clock gate, as in section 3.1                   sign-off, extra bench
+``event_tb``, 8 runs            as in section 7, with ``ID`` 0x4744_0204              sign-off, extra bench
+gate-level runs                 the bench on the derivative's routed netlist          sign-off ``gatesim``
+project checks                  as in section 6, on the derivative's final layout     ``make compact-signoff``
+floorplan with the slot         die inside 202.4 x 155.7 um and 31,500 um2, core      ``make check-floorplan``,
+                                from the die, regions, pins, chains, spares           ``check-floorplan-final``
+slot check seen to fail         the floorplan check on release 1.3's layout with the  ``make check-floorplan-slot``
+                                derivative's slot must fail on the slot
+==============================  ====================================================  ================================
+
+The floorplan check with the derivative's settings failed on release 1.3's placed layout, whose die of 216.702 x
+167.670 um lies outside the slot (``make check-floorplan-slot``, which CI runs and which fails if the check passes
+there). It also failed on the derivative's first trial, where two ``isp_rx`` registers lay 23.27 and 23.81 um from a
+spare group against 20 um (run record ``45_compact_trial``).
