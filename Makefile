@@ -360,7 +360,7 @@ pin-table: $(VIEWS)/$(TOP).lef
 # three levels, then the flow through global placement with its own checks,
 # and the grade's constraints on its placed DEF
 ci: ci-function ci-function-eco ci-function-grade ci-function-compact ci-flow signoff-early-grade \
-    signoff-early-compact check-floorplan-slot
+    signoff-early-compact check-floorplan-slot repair-bench
 
 # Lock, design description, every bench run and the mutants
 ci-function: tools-installed
@@ -890,15 +890,24 @@ ci-function-eco: tools-installed $(ECO_BUILD)/design.json
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff-function-eco
 
 # ----------------------------------------------------------------------------
+# Repairs of the version 2 function
+# ----------------------------------------------------------------------------
+
+# The levels with base layers of their own, the grade and the derivative,
+# carry the repairs of the version 2 function after ECO 1's patch. The
+# release 1.3 layout and ECO 1 keep the frozen RTL and ECO 1's patch.
+REPAIR_PATCH    := eco/repair.patch
+
+# ----------------------------------------------------------------------------
 # The 1.2 GHz grade
 # ----------------------------------------------------------------------------
 
 # The grade is the version 2 function at a core clock of 1.2 GHz on the
 # outline and pins of release 1.3. Its sources are the frozen RTL and benches
-# with ECO 1's patch and then the grade's own, applied to a copy. Its layout
-# runs the stages above in build/gdc_1200 with the grade's constraints, its
-# settings file and the signal pins of release 1.3's final DEF, through a
-# second make with these variables.
+# with ECO 1's patch, the repairs and then the grade's own, applied to a
+# copy. Its layout runs the stages above in build/gdc_1200 with the grade's
+# constraints, its settings file and the signal pins of release 1.3's final
+# DEF, through a second make with these variables.
 GRADE           := gdc_1200
 GRADE_PATCH     := eco/$(GRADE).patch
 GRADE_BUILD     := build/$(GRADE)
@@ -922,13 +931,15 @@ GRADE_CHECK_VARS = CHECK_RTL="$(GRADE_RTL)" BENCH_DIR=$(GRADE_SRC)/tb TESTS_DIR=
         ci-function-grade signoff-early-grade
 
 # Patched copy, with a design description whose paths lead into it
-$(eval $(call signature,grade_source,$(ECO_PATCH) $(GRADE_PATCH) $(RTL_FILES) $(wildcard tb/*.sv tb/*.f tests/*.sv) \
+$(eval $(call signature,grade_source,$(ECO_PATCH) $(REPAIR_PATCH) $(GRADE_PATCH) $(RTL_FILES) \
+  $(wildcard tb/*.sv tb/*.f tests/*.sv) \
   design.json))
 grade-source: $(GRADE_BUILD)/design.json
 $(GRADE_BUILD)/design.json: $(STAMPS)/grade_source.sig
 	rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)
 	cp -r rtl tb tests design.json $(GRADE_SRC)/
 	patch -d $(GRADE_SRC) -p1 --forward --no-backup-if-mismatch < $(ECO_PATCH)
+	patch -d $(GRADE_SRC) -p1 --forward --no-backup-if-mismatch < $(REPAIR_PATCH)
 	patch -d $(GRADE_SRC) -p1 --forward --no-backup-if-mismatch < $(GRADE_PATCH)
 	python3 -c 'import json, sys; \
 	  design = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
@@ -1018,10 +1029,11 @@ signoff-early-grade: tools-installed $(GRADE_BUILD)/design.json
 # ----------------------------------------------------------------------------
 
 # The derivative is the version 2 function at 1.06 GHz in the smaller slot of
-# a second SoC. Its sources are ECO 1's patched copy, made again in its own
-# folder and held equal to ECO 1's file for file. Its layout runs the stages
-# above in build/gdc_compact with the block's constraints, its settings file,
-# and the pin order of release 1.3's final DEF on the new outline.
+# a second SoC. Its sources are ECO 1's patched copy with the repairs, made
+# in its own folder, and differ from ECO 1's copy in exactly the files that
+# the repairs name. Its layout runs the stages above in build/gdc_compact
+# with the block's constraints, its settings file, and the pin order of
+# release 1.3's final DEF on the new outline.
 COMPACT         := gdc_compact
 COMPACT_BUILD   := build/$(COMPACT)
 COMPACT_SRC     := $(COMPACT_BUILD)/src
@@ -1035,24 +1047,36 @@ COMPACT_VARS     = DESIGN=$(COMPACT) RTL_FILES="$(COMPACT_RTL)" FLOW_GRADE_SETTI
 COMPACT_CHECK_VARS = CHECK_RTL="$(COMPACT_RTL)" BENCH_DIR=$(COMPACT_SRC)/tb TESTS_DIR=$(COMPACT_SRC)/tests
 
 .PHONY: compact-source compact-gds compact-views compact-images compact-signoff compact-pins ci-function-compact \
-        signoff-early-compact check-floorplan-slot
+        signoff-early-compact check-floorplan-slot compact-bench-sustained
 
-# Patched copy, equal to ECO 1's, with a design description whose paths lead
-# into it
-$(eval $(call signature,compact_source,$(ECO_PATCH) $(RTL_FILES) $(wildcard tb/*.sv tb/*.f tests/*.sv) design.json))
+# Patched copy, with a design description whose paths lead into it. The
+# files that differ from ECO 1's copy must be those that the repairs name.
+$(eval $(call signature,compact_source,$(ECO_PATCH) $(REPAIR_PATCH) $(RTL_FILES) $(wildcard tb/*.sv tb/*.f tests/*.sv) \
+  design.json))
 compact-source: $(COMPACT_BUILD)/design.json
 $(COMPACT_BUILD)/design.json: $(STAMPS)/compact_source.sig $(ECO_BUILD)/design.json
 	rm -rf $(COMPACT_SRC) && mkdir -p $(COMPACT_SRC)
 	cp -r rtl tb tests design.json $(COMPACT_SRC)/
 	patch -d $(COMPACT_SRC) -p1 --forward --no-backup-if-mismatch < $(ECO_PATCH)
-	diff -r -q $(ECO_SRC) $(COMPACT_SRC)
-	@echo "compact-source: $$(find $(COMPACT_SRC) -type f | wc -l) files, equal to $(ECO_SRC)"
+	patch -d $(COMPACT_SRC) -p1 --forward --no-backup-if-mismatch < $(REPAIR_PATCH)
+	@named=$$(sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(REPAIR_PATCH) | sort); \
+	differ=$$(cd $(COMPACT_SRC) && find . -type f | sed 's|^\./||' | sort | while read -r name; do \
+	  cmp -s $$name $(CURDIR)/$(ECO_SRC)/$$name || echo $$name; done); \
+	test -n "$$named" && test "$$named" = "$$differ" \
+	  || { echo "compact-source: files that differ from $(ECO_SRC): $$differ; the repairs name: $$named"; exit 1; }
+	@echo "compact-source: $$(find $(COMPACT_SRC) -type f | wc -l) files, equal to $(ECO_SRC) but for the repairs' files"
 	python3 -c 'import json, sys; \
 	  design = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
 	  design["files"] = [prefix + name for name in design["files"]]; \
 	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
 	  design["model"] = prefix + design["model"]; \
 	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(COMPACT_SRC)/design.json $(COMPACT_SRC) $@
+
+# The sustained runs of the 1.06 GHz block on the derivative's sources,
+# which carry the repairs
+compact-bench-sustained: $(COMPACT_BUILD)/design.json
+	$(MAKE) bench-sustained RTL_FILES="$(COMPACT_RTL)" BENCH_DIR=$(COMPACT_SRC)/tb TESTS_DIR=$(COMPACT_SRC)/tests \
+	  CHECKS=$(COMPACT_CHECKS)/sustained
 
 # Synthesis to GDS on the new outline, with the pin order of release 1.3
 compact-gds: $(COMPACT_BUILD)/design.json $(BUILD)/12_final.odb
@@ -1104,6 +1128,54 @@ check-floorplan-slot: $(PLACED).odb
 	$(call layout,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan_slot.log); \
 	grep -h 'check_floorplan: FAIL .*slot' $(BUILD)/check_floorplan_slot.log \
 	  || { echo "check-floorplan-slot: the check passed an outline outside the slot"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Repair tests
+# ----------------------------------------------------------------------------
+
+# Sources of the repaired copy, the derivative's, and of version 2 (ECO 1).
+# The tests stand in the repaired copy's tests folder and run unchanged on
+# both copies.
+REPAIR_SRC      ?= $(COMPACT_SRC)
+REPAIR_RTL      ?= $(addprefix $(REPAIR_SRC)/,$(RTL_FILES))
+REPAIR_BENCH    ?= $(REPAIR_SRC)/tb
+REPAIR_TESTS    ?= $(REPAIR_SRC)/tests
+PRIOR_RTL       ?= $(ECO_RTL)
+PRIOR_BENCH     ?= $(ECO_SRC)/tb
+REPAIR_CHECKS   ?= $(COMPACT_CHECKS)/repair
+
+# One test a fault: STATUS.BUSY against FRAME_COUNT (interface document,
+# section 5), a frame cut in the cycle of its settings switch (section 2),
+# and the AXI master after rst_n within a setup window (specification,
+# section 5.2). Each must pass on the repaired copy and fail on version 2.
+REPAIR_RUNS     := busy_status_tb cut_at_switch_tb reset_capture_tb
+
+# $(1) RTL, $(2) bench folder
+repair_files     = $(MODEL_FILES) $(2)/gdc_model_pkg.sv $(1) $(CELL_MODELS) $(2)/gdc_tb_isp.sv \
+                   $(2)/gdc_tb_axi_memory.sv $(2)/gdc_tb_ahb_master.sv
+
+.PHONY: repair-bench
+
+# A run without a verdict line counts as unmet, whatever was expected
+repair-bench: $(COMPACT_BUILD)/design.json $(ECO_BUILD)/design.json
+	@mkdir -p $(REPAIR_CHECKS)
+	@status=0; \
+	for test in $(REPAIR_RUNS); do \
+	  log=$(REPAIR_CHECKS)/$$test.log; \
+	  $(call simulate,$$test,$(call repair_files,$(REPAIR_RTL),$(REPAIR_BENCH)) $(REPAIR_TESTS)/$$test.sv +pll_lock_ns=200,$$log); \
+	  if grep -q '^BENCH PASS' $$log; then result=pass; elif grep -q '^BENCH FAIL' $$log; then result=fail; \
+	  else result="no verdict"; fi; \
+	  echo "$$test on the repaired copy: $$result, expected pass"; \
+	  test "$$result" = pass || { grep -h '^ERROR' $$log | head -n 3; grep -q '^BENCH' $$log || tail -n 3 $$log; status=1; }; \
+	  log=$(REPAIR_CHECKS)/$${test}_version2.log; \
+	  $(call simulate,$$test,$(call repair_files,$(PRIOR_RTL),$(PRIOR_BENCH)) $(REPAIR_TESTS)/$$test.sv +pll_lock_ns=200,$$log); \
+	  if grep -q '^BENCH PASS' $$log; then result=pass; elif grep -q '^BENCH FAIL' $$log; then result=fail; \
+	  else result="no verdict"; fi; \
+	  echo "$$test on version 2: $$result, expected fail"; \
+	  if [ "$$result" = fail ]; then grep -h '^ERROR' $$log | head -n 1; \
+	  else grep -q '^BENCH' $$log || tail -n 3 $$log; status=1; fi; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Sign-off

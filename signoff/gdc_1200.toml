@@ -7,8 +7,8 @@
 include = ["signoff/gdc_1200.limits.toml", "signoff/gdc_power.toml"]
 design  = "build/gdc_1200/design.json"
 
-# The frozen RTL and benches with ECO 1's patch and the grade's, synthesized
-# and laid out at the grade's period
+# The frozen RTL and benches with ECO 1's patch, the repairs and the grade's,
+# synthesized and laid out at the grade's period
 [files]
 synth = "build/gdc_1200/synth/gdc_top.v"
 def   = "build/gdc_1200/12_final.def"

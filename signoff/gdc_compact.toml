@@ -7,8 +7,8 @@
 include = ["signoff/gdc_compact.limits.toml", "signoff/gdc_compact_power.toml"]
 design  = "build/gdc_compact/design.json"
 
-# The frozen RTL and benches with ECO 1's patch, synthesized and laid out on
-# the slot's outline
+# The frozen RTL and benches with ECO 1's patch and the repairs, synthesized
+# and laid out on the slot's outline
 [files]
 synth = "build/gdc_compact/synth/gdc_top.v"
 def   = "build/gdc_compact/12_final.def"
