@@ -76,12 +76,17 @@ early or late sets ``STREAM_ERROR``; the row is taken as ending at the beat that
 of a row beyond ``IN_W`` / 4 are dropped. Rows after row ``IN_H`` - 1 are discarded until the next ``s_axis_tuser``.
 
 A frame that the next ``s_axis_tuser`` cuts within its first row holds no window, and its outcome depends on its
-settings switch (section 6.1 of the specification). If the cut comes before the switch, the frame is dropped: no
-tile of it is written, ``FRAME_COUNT`` does not count it, and the next frame runs with the set that the dropped frame
-held. If the cut comes after the switch, the frame is written whole as fill and counted. The switch waits for the last
-write of the frame before to leave the 16-cycle pipeline, so a frame cut within its first 16 beats right behind
-another frame is always dropped. After a frame of few rows the switch can also wait for the drain to send the end of
-the frame before that one (section 6.1 of the specification), and a cut then drops the frame later than 16 beats. ``STREAM_ERROR`` is set in either case.
+settings switch (section 6.1 of the specification). If the cut comes before the switch, the frame is dropped: no tile
+of it is written, ``FRAME_COUNT`` does not count it, and the next frame runs with the set that the dropped frame held.
+If the cut comes after the switch, the frame is written whole as fill and counted. A cut decoded in the cycle in which
+the switch would be taken counts as before the switch, and the next frame waits for its own switch. The switch waits
+for the last write of the frame before to leave the 16-cycle pipeline, so a frame that is cut by an ``s_axis_tuser``
+beat accepted within 16 core cycles of its own, right behind another frame, is always dropped. After a frame of few
+rows the switch can also wait for the drain to send the end of the frame before that one (section 6.1 of the
+specification), and a later cut can then drop the frame as well. ``STREAM_ERROR`` is set in either case.
+
+On ``gdc`` and ``gdc_eco1`` a frame cut at its switch can let the next frame's rows 1 and 2 in before that frame's
+own switch. Their lane writes are then dropped with ``SLOT_MISS``, and the pixels that they own are written as fill.
 
 3 AXI4 write master
 ===================
@@ -89,10 +94,20 @@ the frame before that one (section 6.1 of the specification), and a cut then dro
 The master writes 4-beat INCR bursts of 16-byte beats with ID 0, one burst per tile row (section 3.9 of the
 specification). Address and data channels are independent: an address may lead or follow its data. At most 8 bursts
 are outstanding. Responses return in order, since all bursts share one ID. A response of SLVERR or DECERR sets the
-``AXI_ERROR`` event; the burst is not repeated. After ``rst_n`` alone the master completes the address and data of any burst whose address or first beat it has
-issued, waits for its responses, and only then drops its pending tiles. ``fabric_rst_n`` resets the master with the
-rest of the fabric side, and its valid outputs fall at once. ``m_axi_bready`` is high whenever the fabric side is out
-of reset.
+``AXI_ERROR`` event, and the burst is not repeated.
+
+After ``rst_n`` alone the master completes the address and data of each burst whose address or first beat it has
+issued, with each valid held until its handshake, and waits for its response. It drops every other burst, also the
+rest of a tile that it has started, and counts none of the frames that the reset abandons (specification, section
+5.2). On ``gdc`` and ``gdc_eco1`` an ``rst_n`` that falls inside the setup window of a ``clk_fabric`` edge can
+corrupt the drain's queue pointers and hang the AXI port until a fabric reset. ``fabric_rst_n`` resets the master
+with the rest of the fabric side, and its valid outputs fall at once. ``m_axi_bready`` is high whenever the fabric
+side is out of reset.
+
+The order of two frames' writes to one address is not defined. Where their sets differ, an older frame's image tile
+can be written after a newer frame's fill tile at the same address. A frame whose output must replace an earlier
+frame's at the same addresses is started after ``FRAME_COUNT`` shows the earlier frame done, or given its own
+destination.
 
 The drain has the least margin at a frame change, from the last beat of a frame to the first beats of the next
 frame's rows 1 and 2. There every open band of the ending frame completes at once, and the next frame's passes of
@@ -315,9 +330,10 @@ The slave takes 32-bit transfers (``ahb_hsize`` = 2) on word addresses. A NONSEQ
 ``ahb_hready`` high is taken in its address phase. Reads have no wait states. A write completes in one data phase,
 except a write to ``COMMIT`` or ``PLL_CFG`` while the previous transfer of that register is unacknowledged, which
 holds ``ahb_hreadyout`` low until the acknowledge (about 10 cycles of ``clk_ref`` for ``PLL_CFG`` and a few core
-cycles for ``COMMIT``, longer from an accepted ``s_axis_tuser`` beat until the new frame's settings switch). A transfer of another size gets a two-cycle ERROR
-response and changes nothing. Addresses that no register uses read as zero and ignore writes. ``ahb_hreadyout`` is low
-throughout fabric reset.
+cycles for ``COMMIT``, longer from an accepted ``s_axis_tuser`` beat until the new frame's settings switch). While
+``rst_n`` holds the hand-off in reset, such a write does not wait (section 6). A transfer of another size gets a
+two-cycle ERROR response and changes nothing. Addresses that no register uses read as zero and ignore writes.
+``ahb_hreadyout`` is low throughout fabric reset.
 
 5 Registers
 ===========
@@ -349,7 +365,7 @@ Offset  Name             Access  Reset        Fields
 0x070   ``DST_BASE``     set     0x0000_0000  bits 31:6 destination of tile (0, 0), 64-byte aligned
 0x074   ``DST_STRIDE``   set     0x0000_0A00  bits 15:6 bytes between output rows, multiple of 64
 0x078   ``FILL``         set     0x0000_0000  bits 11:0 value of output pixels that no window writes
-0x07C   ``COMMIT``       WO      --           any write commits the set registers (section 6 of the specification)
+0x07C   ``COMMIT``       WO      --           any write commits the set registers (section 6 of the specification), reads as zero
 0x080   ``PLL_CFG``      RW      0x0000_0535  bits 6:0 ``FBDIV`` (53), bits 11:8 ``REFDIV`` (5), bit 16 ``BYPASS``
 ======  ===============  ======  ===========  ==================================================================
 
@@ -357,9 +373,14 @@ The set registers (marked "set") read back the last value written. Their reset v
 1,536 input scaled by 0.625 onto a 1,280 x 960 grid, destination 0, stride 2,560 bytes, fill 0. That set is also the
 committed copy after fabric reset. Coefficient fields are sign-extended on read.
 
-``BUSY`` is high from an accepted ``s_axis_tuser`` beat until the frame is done. ``COMMIT_PENDING`` and
-``PLL_PENDING`` are high while a transfer of that register is unacknowledged. ``PLL_LOCK`` is the synchronized lock.
-``CORE_READY`` is high when the core domain is out of reset and has cleared its slots.
+``BUSY`` is high from an accepted ``s_axis_tuser`` beat until the frame is done. It is also high while ``rst_n`` is
+asserted and while the core clears its slots after a reset, until ``CORE_READY`` is set. Between the release of a
+reset and the start of that clear, which waits for PLL lock, ``BUSY`` can read 0, so software waits for ``CORE_READY``
+after a reset. On ``gdc`` and ``gdc_eco1`` ``BUSY`` can read 0 for one or two fabric cycles after the last beat of a
+frame whose bands are all fill, before that frame is done, so software on these levels tells a frame done by
+``FRAME_COUNT`` or ``FRAME_DONE``. ``COMMIT_PENDING`` and ``PLL_PENDING`` are high while a transfer of that register
+is unacknowledged. ``PLL_LOCK`` is the synchronized lock. ``CORE_READY`` is high when the core domain is out of reset
+and has cleared its slots.
 
 ``irq`` is high while (``FRAME_DONE`` and ``IRQ_DONE_EN``) or (any of bits 5:1 of ``EVENT`` and ``IRQ_ERROR_EN``).
 Events from the core side (``BANK_CONFLICT``, ``STREAM_ERROR``, ``SLOT_MISS``) set their ``EVENT`` bit once for
@@ -368,16 +389,19 @@ event. Each kind is reported at most once per frame, a few fabric cycles after t
 either domain sets no core event bit.
 
 The block has two revisions, told apart by the version field of ``ID``, and two grades, told apart by its grade
-field. The reset values in the table above and the event behaviour above are those of version 2 (ECO 1) at the
-1.06 GHz grade. The grades differ in ``ID`` and in the reset value of ``PLL_CFG`` alone, as listed below.
+field. The reset values in the table above and the event behaviour above are those of version 2 at the 1.06 GHz
+grade. The levels differ in ``ID`` and in the reset value of ``PLL_CFG``, and in the repairs of sections 2, 3 and 5
+that ``gdc_1200`` and ``gdc_compact`` carry, as listed below. ``gdc_compact`` reads the ``ID`` of ``gdc_eco1``, so
+software cannot tell these two apart.
 
-============  ========  ==========  ============  ============  ===============================
-Level         Version   Core clock  ``ID``        ``PLL_CFG``   PLL setting after reset
-============  ========  ==========  ============  ============  ===============================
-``gdc``       1         1.06 GHz    0x4744_0104   0x0000_0535   100 MHz x 53 / 5 = 1,060 MHz
-``gdc_eco1``  2         1.06 GHz    0x4744_0204   0x0000_0535   100 MHz x 53 / 5 = 1,060 MHz
-``gdc_1200``  2         1.2 GHz     0x4744_0214   0x0000_053C   100 MHz x 60 / 5 = 1,200 MHz
-============  ========  ==========  ============  ============  ===============================
+===============  ========  ==========  ============  ============  ===============================  =======
+Level            Version   Core clock  ``ID``        ``PLL_CFG``   PLL setting after reset          Repairs
+===============  ========  ==========  ============  ============  ===============================  =======
+``gdc``          1         1.06 GHz    0x4744_0104   0x0000_0535   100 MHz x 53 / 5 = 1,060 MHz     no
+``gdc_eco1``     2         1.06 GHz    0x4744_0204   0x0000_0535   100 MHz x 53 / 5 = 1,060 MHz     no
+``gdc_1200``     2         1.2 GHz     0x4744_0214   0x0000_053C   100 MHz x 60 / 5 = 1,200 MHz     yes
+``gdc_compact``  2         1.06 GHz    0x4744_0204   0x0000_0535   100 MHz x 53 / 5 = 1,060 MHz     yes
+===============  ========  ==========  ============  ============  ===============================  =======
 
 On the 1.2 GHz grade the PLL pins hold 60/5 from the first reference edge through every reset, so the PLL locks once
 after power-on and never at 53/5. Each grade is timed only at the clock of its reset setting, so software must not
@@ -397,6 +421,7 @@ Case                                              Outcome
 ================================================  ==================================================================
 Write to ``COMMIT`` while a commit is pending     waits (``ahb_hreadyout`` low) until the acknowledge, then commits the set as it is then
 Write to ``PLL_CFG`` while its transfer pends     waits until the acknowledge, then starts a new transfer
+Write to ``COMMIT`` or ``PLL_CFG`` and ``rst_n``  a write while ``rst_n`` is asserted, or in the two fabric cycles after its release, completes at once and replaces the copy that is sent when the reset ends
 Write to a set register while a commit pends      completes at once; the committed copy in flight is not changed
 Commit during a frame                             acknowledged when the core holds it, except from a frame's ``s_axis_tuser`` to its settings switch; takes effect at the next frame
 Two commits before a frame starts                 the newer pending set replaces the older one; the frame uses the newer
@@ -405,7 +430,7 @@ Two lanes on one bank in one cycle                the lower lane is written, the
 Slot clear and lane write on one bank             the lane write goes first, the clear waits for a free cycle
 Line-buffer read and write in one cycle           different addresses (the write lags the read by one beat), except after a row of one beat, a ``STREAM_ERROR`` case, when the read of the next row's first beat returns undefined data
 ``s_axis_tuser`` in a frame's first row           the cut frame is dropped before its settings switch and written as fill after it (section 2), ``STREAM_ERROR`` set
-Lane write with no slot for its band              dropped, ``SLOT_MISS`` set
+Lane write with no slot for its band              dropped before the banks are assigned, ``SLOT_MISS`` set, no bank taken from another lane
 ``EVENT`` write-one-to-clear and a new event      the new event wins and the bit stays set
 AXI response SLVERR or DECERR                     ``AXI_ERROR`` set, the frame continues, no retry
 Access in the first cycle after a reset ends      AHB: served normally once ``ahb_hreadyout`` is high; stream: ``s_axis_tready`` stays low until slots are clear

@@ -126,7 +126,9 @@ column u from 0 to 32 ``OUT_TCOLS`` - 1 and row v from 0 to 4 ``OUT_BANDS`` - 1.
 -------------
 
 Software programs the forward map and its inverse, both derived from one transform by rounding each coefficient to
-nearest. The forward map is
+nearest. The transform range is a magnification of at most 0.70 with a rotation within +-2 degrees. The
+magnification is one factor for both axes, and the forward map is a rotation scaled by that factor, up to the
+rounding of its coefficients. The forward map is
 
     u = A x + B y + C,    v = D x + E y + F
 
@@ -145,8 +147,8 @@ P, Q, S, T          20       16              -8 to +8
 R, W                32       16              -32,768 to +32,768
 ==================  =======  ==============  ==============================
 
-A commit is refused (section 6.2) unless all of the following hold. These bounds are the envelope of magnification
-0.70 and rotation 2 degrees: 0.70 (cos 2 + sin 2) = 0.7240 and 0.70 sin 2 = 0.0244.
+A commit is refused (section 6.2) unless all of the following hold. These bounds are the envelope of the transform
+range: 0.70 (cos 2 + sin 2) = 0.7240 and 0.70 sin 2 = 0.0244.
 
 - A > 0 and E > 0
 - \|A\| + \|B\| <= 47,448 (0.7240) and \|D\| + \|E\| <= 47,448
@@ -155,8 +157,10 @@ A commit is refused (section 6.2) unless all of the following hold. These bounds
 - ``OUT_TCOLS`` is from 1 to 40, ``OUT_BANDS`` from 1 to 512
 - ``DST_STRIDE`` is at least 64 ``OUT_TCOLS``
 
-Offsets C, F, R and W are not checked. The accumulators wrap at 24 bits (section 3.3), so a transform that maps an
-input corner outside -2,048 to +2,048 gives undefined output positions but never breaks the block.
+The commit checks accept some sets outside this range. Their lane writes can miss their slots and are then dropped
+with ``SLOT_MISS`` (section 3.8). Offsets C, F, R and W are not checked. The accumulators wrap at 24 bits (section
+3.3), so a transform that maps an input corner outside -2,048 to +2,048 gives undefined output positions but never
+breaks the block.
 
 3.3 Corner accumulators
 -----------------------
@@ -255,7 +259,9 @@ which the line buffer carries in a register for both rows.
 
 The crossbar routes each lane's owned point to bank u mod 4 in two register stages (lane side and bank side) and a
 bank write register. If two lanes address one bank in a cycle, which the transform limits exclude, the lower lane is
-written, the other point is dropped and the sticky ``BANK_CONFLICT`` event is set.
+written, the other point is dropped and the sticky ``BANK_CONFLICT`` event is set. The lane side looks up each
+point's slot (section 3.8). A lane write that finds no slot is dropped before the banks are assigned, so it sets only
+``SLOT_MISS`` and takes no bank from another lane.
 
 Each of the four banks holds five macros, which together hold two slots for each of 40 store columns. A frame keeps
 the slots of tile column t in store column c = (t + offset) mod 40. The first frame after a reset has offset 0, and
@@ -296,8 +302,8 @@ from the exact inverse map at the four corners of the band in that column:
     first(t, r) = floor(min over corners of y') + 1,     corners u = 32t and 32t + 31, v = 4r
     last(t, r)  = floor(max over corners of y') + 1,     corners u = 32t and 32t + 31, v = 4r + 3
 
-Within the transform limits, first(t, r + 2) exceeds last(t, r) + 2, so the rows up to two ahead of any completion
-write only the two oldest open bands of a column.
+Within the transform range (section 3.2), first(t, r + 2) exceeds last(t, r) + 2, so the rows up to two ahead of any
+completion write only the two oldest open bands of a column.
 
 The tile controller keeps, for each tile column, the oldest open band r_t. It runs a pass over all tile columns each
 time the marker of the end of input row y leaves the lane pipeline, which is after every write of that row. In the
@@ -367,7 +373,9 @@ waits for the end of its pass. The drain hands over the done slots of short colu
 beats of a row, so the drain can settle the short columns ahead of rows 1 and 2.
 
 Lane writes look up the slot of band V div 4 among the filling slots of the store column of tile column U div 32. A
-write that finds no slot is dropped and sets the sticky ``SLOT_MISS`` event; the allocation rule above excludes it.
+write that finds no slot is dropped and sets the sticky ``SLOT_MISS`` event (section 3.7). Within the transform range
+the allocation rule above excludes such a miss, except after a frame cut at its switch on ``gdc`` and ``gdc_eco1``
+(section 6.1).
 
 A done slot is handed to the fabric side (section 3.9), which reads it and then releases it. The pass also marks a
 tile column as due when band r_t or r_t + 1 has no slot, its first row is at most y + 3, so that it needs a slot at
@@ -489,6 +497,9 @@ Clock              Source                                             func      
 ``clk_ref``        port ``clk_ref``                                   10 ns     10 ns       50, 10 ps
 =================  =================================================  ========  ==========  ==========
 
+``clk_fabric`` may run at any frequency up to 533 MHz. The throughput figures and the fabric conditions of the
+interface document, section 3, hold at 533 MHz.
+
 In ``shift`` mode ``scan_mode`` forces the PLL bypass, and ``clk_core`` is ``clk_ref`` passed through the PLL. The PLL's
 behavioral model gives an average period of 943.4 ps, so the throughput figure is that of 1.06 GHz.
 
@@ -523,16 +534,25 @@ request and acknowledge levels, so an end that leaves reset first holds its requ
 
 The outcome of each reset alone is as follows.
 
-- ``rst_n`` alone: the frame in progress is abandoned. The core side clears every slot (section 3.8), the PLL settings
-  return to their defaults and are then reloaded from ``PLL_CFG``, and the committed transform set is sent again. The
-  fabric side finishes any AXI burst it has started, drops the tiles it has not started, and counts no frame done for
-  the abandoned frame.
-- ``fabric_rst_n`` alone: the registers return to their reset values, the fabric side drops its pending tiles after
-  finishing any started burst, and the core side abandons its frame and clears every slot, since its tiles can no longer
-  be drained. The reset values of the transform set are sent to the core.
+- ``rst_n`` alone: every frame that is not yet done is abandoned, also an earlier frame whose tiles are still being
+  written. The core side clears every slot (section 3.8), the PLL settings return to their defaults and are then
+  reloaded from ``PLL_CFG``, and the committed transform set is sent again. The fabric side finishes each burst whose
+  address or first beat it has issued and waits for its response, drops every other burst, also the rest of a tile
+  that it has started, and counts none of these frames done.
+- ``fabric_rst_n`` alone: the registers return to their reset values, the fabric side drops every burst with its
+  valid outputs falling at once, and the core side abandons its frame and clears every slot, since its tiles can no
+  longer be drained. The reset values of the transform set are sent to the core.
 - After either reset, once both sides are ready and every slot is clear, ``s_axis_tready`` rises and the input
   discards beats until one carries ``s_axis_tuser``. That beat starts the next frame. The ISP need not restart its
   stream.
+
+At the link reset of ``rst_n`` alone the drain cuts its burst queue, and its queue pointers load a value computed
+from their own state. They take the cut from the link reset as sampled by one flip-flop at a ``clk_fabric`` edge, so
+their bits settle together, and the cut lands at the next edge. In the cycle between the two edges neither channel
+starts a burst, so no burst begins after the reset, and every burst whose address or first beat was issued completes
+with each valid held until its handshake. On ``gdc`` and ``gdc_eco1`` the pointers take the asynchronous link reset
+itself, and an ``rst_n`` that falls inside the setup window of a ``clk_fabric`` edge can corrupt them and hang the
+AXI port until a fabric reset.
 
 5.3 Crossings
 -------------
@@ -570,8 +590,15 @@ last write has left the pipeline, and the frame's descriptor goes with its tiles
 middle of a frame therefore applies to the next frame.
 
 A write to ``COMMIT`` while the previous commit is still unacknowledged waits with ``ahb_hreadyout`` low until the
-acknowledge. The core holds its acknowledge from an accepted ``s_axis_tuser`` beat until the switch, so the set in
-effect for a frame is the newest one acknowledged before that frame's ``s_axis_tuser`` beat.
+acknowledge, unless ``rst_n`` holds the hand-off in reset (interface document, section 6). The core holds its
+acknowledge from an accepted ``s_axis_tuser`` beat until the switch, so the set in effect for a frame is the newest
+one acknowledged before that frame's ``s_axis_tuser`` beat.
+
+A frame start decoded in the cycle in which the settings receiver would decide the armed frame's switch counts as a
+cut before that switch, so the cut frame is dropped and the next frame waits for its own switch. The tile controller
+also takes a frame start beside a switch as the newer frame's. On ``gdc`` and ``gdc_eco1`` a frame cut at its switch
+can let the next frame's rows 1 and 2 in before that frame's own switch, and their lane writes are dropped with
+``SLOT_MISS`` (interface document, section 2).
 
 6.2 Refused commits
 -------------------
@@ -583,11 +610,11 @@ committed copy as it was. The set registers keep the written values.
 ----------------
 
 ``PLL_CFG`` is held for its crossing to ``clk_ref``. A write while the previous one is unacknowledged waits with
-``ahb_hreadyout`` low. The ``pll_ctrl`` registers drive the PLL's configuration pins from ``clk_ref`` flip-flops, which
-meet the pins' 150 ps setup and 60 ps hold to the reference. After any reset the register's value is sent again, so the
-PLL and the register always agree once the transfer is done. A change of ``FBDIV`` or ``REFDIV`` makes the PLL relock,
-and ``clk_core`` stops until it has. The core is not reset by it, so software changes these fields only between frames,
-with the stream stopped.
+``ahb_hreadyout`` low, unless ``rst_n`` holds the hand-off in reset (interface document, section 6). The ``pll_ctrl``
+registers drive the PLL's configuration pins from ``clk_ref`` flip-flops, which meet the pins' 150 ps setup and 60 ps
+hold to the reference. After any reset the register's value is sent again, so the PLL and the register always agree
+once the transfer is done. A change of ``FBDIV`` or ``REFDIV`` makes the PLL relock, and ``clk_core`` stops until it
+has. The core is not reset by it, so software changes these fields only between frames, with the stream stopped.
 
 7 Test and power
 ================
@@ -992,16 +1019,18 @@ the core chains with the others.
 ====================
 
 The grade ``gdc_1200`` is the block for SoCs that run the camera path at 1.2 GHz. It has the version 2 function of
-ECO 1 at a core clock of 1.2 GHz, so its four lanes take 4,800 Mpixel/s. It drops into the place of the 1.06 GHz
-block: it has the same outline, ports, pin positions and pin order, and the same supply pins on the M8 and M9 straps.
-It is a full mask set, so the version 2 logic sits in its base layers rather than on spares, and every layer below
-M8 is new. It is built from the same checkout as release 1.3 and ECO 1, into ``build/gdc_1200/``.
+ECO 1 with the repairs of section 15 at a core clock of 1.2 GHz, so its four lanes take 4,800 Mpixel/s. It drops
+into the place of the 1.06 GHz block: it has the same outline, ports, pin positions and pin order, and the same
+supply pins on the M8 and M9 straps. It is a full mask set, so the version 2 logic sits in its base layers rather than
+on spares, and every layer below M8 is new. It is built from the same checkout as release 1.3 and ECO 1, into
+``build/gdc_1200/``.
 
 13.1 Sources
 ------------
 
-The grade's sources are the frozen RTL and benches with ECO 1's patch and then the grade's own, ``eco/gdc_1200.patch``,
-applied by make to a copy. The grade's patch changes what is listed below and nothing else.
+The grade's sources are the frozen RTL and benches with ECO 1's patch, the repairs (``eco/repair.patch``) and then the
+grade's own, ``eco/gdc_1200.patch``, applied by make to a copy. The repairs are those of section 15. The grade's
+patch changes what is listed below and nothing else.
 
 ==========================  ==============================================  ===============================================
 File                        Change                                          Reason
@@ -1128,18 +1157,19 @@ Level          Revision    Clock     ``ID``         PLL     ``LANES``       Mask
 =========================
 
 The derivative ``gdc_compact`` is the block for a second SoC that has room for it only in a smaller slot. It has the
-version 2 function of ECO 1 at 1.06 GHz, with every clock, mode, uncertainty and port budget of the 1.06 GHz block, on
-a die of at most 202.4 x 155.7 um and 31,500 um2, 13% less than release 1.3's 36,334.4 um2. The ISP is on the west
-edge, AXI and AHB on the east and the reference on the south by the PLL in the south-west corner, as in the block. It
-is a full mask set, built from the same checkout into ``build/gdc_compact/``.
+version 2 function of ECO 1 with the repairs of section 15 at 1.06 GHz, with every clock, mode, uncertainty and port
+budget of the 1.06 GHz block, on a die of at most 202.4 x 155.7 um and 31,500 um2, 13% less than release 1.3's
+36,334.4 um2. The ISP is on the west edge, AXI and AHB on the east and the reference on the south by the PLL in the
+south-west corner, as in the block. It is a full mask set, built from the same checkout into ``build/gdc_compact/``.
 
 14.1 Sources and constraints
 ----------------------------
 
-The sources are the frozen RTL and benches with ECO 1's patch, applied by make to a copy under
-``build/gdc_compact/src``. Make compares the copy with ECO 1's file for file and stops where they differ, so ``ID``
-reads version 2 (0x4744_0204) and the derivative's RTL runs are those of ECO 1's copy. The constraints are the block's
-of both modes, unchanged. Synthesis, scan, the clock tree and every later stage are run again for the new outline.
+The sources are the frozen RTL and benches with ECO 1's patch and the repairs (section 15), applied by make to a
+copy under ``build/gdc_compact/src``. Make compares the copy with ECO 1's file for file and stops unless they differ
+in exactly the files that the repairs change, so ``ID`` reads version 2 (0x4744_0204) as on ECO 1. The constraints are
+the block's of both modes, unchanged. Synthesis, scan, the clock tree and every later stage are run again for the new
+outline.
 
 14.2 Outline
 ------------
@@ -1282,3 +1312,37 @@ Level              Revision    Clock     ``ID``         PLL     Masks
 ``gdc_1200``       1.2 GHz     1.2 GHz   0x4744_0214    60/5    all but M8, M9 and V8, which are release 1.3's
 ``gdc_compact``    compact     1.06 GHz  0x4744_0204    53/5    all, on its own outline
 =================  ==========  ========  =============  ======  ==============================================
+
+15 Repairs of the version 2 function
+====================================
+
+The levels with base layers of their own, ``gdc_1200`` and ``gdc_compact``, carry three repairs of the version 2
+function, in ``eco/repair.patch``, which make applies after ECO 1's patch. ``gdc`` and ``gdc_eco1`` keep the frozen
+RTL and ECO 1's patch, since their base layers are released, and the integration notes, section 11, give the rule
+that software or the chip follows on them. The repairs change no register, port or ``ID`` value. They are listed
+below.
+
+==========================  ================================================  ============================================
+File                        Change                                            Fault mended
+==========================  ================================================  ============================================
+``rtl/tile_ctrl.sv``        the core's busy level also covers a frame end     ``BUSY`` read 0 for one or two fabric
+                            not yet applied and an open frame                 cycles before a frame of fill bands was done
+``rtl/tile_drain.sv``       the drain's done pulse counts as busy             ``BUSY`` fell one fabric cycle before
+                                                                              ``FRAME_COUNT`` counted the frame
+``rtl/settings_rx.sv``      no switch in a cycle that decodes a frame start   a frame cut in its switch cycle was switched,
+                                                                              and the next frame's rows 1 and 2 came in
+                                                                              before its own switch
+``rtl/tile_ctrl.sv``        a frame start beside a switch waits for its own   the row limit followed the cut frame's
+                            switch                                            passes
+``rtl/tile_drain.sv``       the queue cut of the link reset is taken from     an ``rst_n`` inside the setup window of a
+                            the reset as sampled at a ``clk_fabric`` edge,    ``clk_fabric`` edge could corrupt the queue
+                            and no burst starts in the cycle before the cut   pointers and hang the AXI port
+==========================  ================================================  ============================================
+
+The other registers that read an asynchronously asserted reset as data were checked for the same fault. Each of them
+either loads a constant under the reset, which the next edge makes whole since every reset stays asserted for at
+least two edges, or holds one bit. The clock-gate enables that include a reset turn their gates on, and the registers
+behind a gate that was off hold their own values at that edge.
+
+``make repair-bench`` runs one test of each fault (verification document, section 10) on the derivative's copy, where
+each must pass, and on ECO 1's copy, where each must fail.

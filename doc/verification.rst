@@ -734,7 +734,7 @@ interface document does not say to which frame it belongs.
 The grade is tested on the copy of the RTL and benches that make builds under ``build/gdc_1200/src/``, with ECO 1's
 patch and the grade's. The PLL resets to 60/5 there, so every run of the copy runs the core at 1.2 GHz (833.3 ps on
 average) against the fabric and reference clocks of the 1.06 GHz block. Nothing of the frozen bench is changed but
-what the grade's patch lists (specification, section 13.1), and every run of the design's bench passes at 1.2 GHz
+what the grade's patch lists (specification, section 15), and every run of the design's bench passes at 1.2 GHz
 unchanged. The sustained runs take the grade's fabric set of the interface document (section 3), and at 1.2 GHz
 they stall in the frames of changing size, as at 1.06 GHz, and in one run of one size with the loaded set, which
 is better than the grade's set in two conditions (run record ``40_sustained_gdc_1200``). Both are listed misses.
@@ -764,9 +764,10 @@ spare distances on the final database and failed on release 1.3's, where five ``
 ========================
 
 The derivative is tested on a copy of the RTL and benches that make builds under ``build/gdc_compact/src/`` with ECO
-1's patch and compares with ECO 1's copy file for file, so its RTL runs are those of ECO 1 (section 7), and its
-sustained runs are those of ``make eco-bench-sustained``. The layout is new, so every run on a netlist and every
-project check is made again on the derivative's final layout. The runs are listed below.
+1's patch and the repairs (specification, section 15). Make compares the copy with ECO 1's file for file, and they
+differ only in the files of the repairs. Its sustained runs are those of ``make compact-bench-sustained``. The layout
+is new, so every run on a netlist and every project check is made again on the derivative's final layout. The runs
+are listed below.
 
 ==============================  ====================================================  ================================
 Runs                            Checks                                                Target
@@ -787,3 +788,49 @@ The floorplan check with the derivative's settings failed on release 1.3's place
 167.670 um lies outside the slot (``make check-floorplan-slot``, which CI runs and which fails if the check passes
 there). It also failed on the derivative's first trial, where two ``isp_rx`` registers lay 23.27 and 23.81 um from a
 spare group against 20 um (run record ``45_compact_trial``).
+
+10 Repairs of the version 2 function
+====================================
+
+Each repair of the specification, section 15, has one test in ``tests/``, which the repairs' patch adds. ``make
+repair-bench`` runs each of them on the derivative's copy, where it must pass, and on ECO 1's copy, where it must
+fail, and fails if either outcome differs. CI runs it. The tests are listed below.
+
+=====================  ===========================================================  ==================================
+Test                   Checks                                                       Method
+=====================  ===========================================================  ==================================
+``busy_status_tb``     ``STATUS.BUSY`` stays 1 from the frame's accepted            ``STATUS`` read over AHB on every
+                       ``s_axis_tuser`` beat until ``FRAME_COUNT`` has counted      fabric cycle, ``FRAME_COUNT`` in
+                       it, also in the cycle in which ``BUSY`` reads 0, and every   the cycle after a 0, and the count
+                       frame is written bit-exact                                   register itself in the same cycle
+``cut_at_switch_tb``   frame E (256 x 6) with its set, a frame F of two beats       the frames of each offset after a
+                       behind it and a whole frame G whose ``s_axis_tuser`` beat    reset of its own, and an AXI slave
+                       follows F's by 10 to 30 core cycles: G is written            of the test's own, since F and G
+                       bit-exact with no ``SLOT_MISS``, and F is dropped or         may share their destination
+                       written whole as fill
+``reset_capture_tb``   after ``rst_n`` alone falls inside the setup window of a     two copies of ``gdc_top`` with
+                       ``clk_fabric`` edge, every burst whose address or first      ``rst_n`` falling 1 ps before and
+                       beat was issued completes, each valid and its payload        after the edge, and every mix of
+                       held until its handshake, with ``wlast`` on the fourth       the two copies' differing bits
+                       beat, no beat without its address and no burst of a          forced into the drain's 14
+                       dropped tile                                                 multi-bit queue registers
+=====================  ===========================================================  ==================================
+
+The first test sends the frame of the interface document's case (``IN_W`` 256, ``IN_H`` 2, every band fill) and then
+12 random 2-row frames. On ECO 1's copy it fails at the first frame: ``BUSY`` reads 0 at 1,152.9 ns, about 20 ns
+after the frame's last beat, with ``FRAME_COUNT`` still 0, and random frames 5, 7 and 11 fail the same way. It also
+failed on a copy with every repair but the drain's done pulse, where ``BUSY`` fell one fabric cycle before the count.
+
+The second test fails on ECO 1's copy at an offset of 17 core cycles, where F is switched at its cut and G's rows 1
+and 2 are written as fill with ``SLOT_MISS`` set. At offsets 10 to 16 F is dropped and at 18 to 30 it is written as
+fill on both copies, and on the repaired copy F is dropped at 17.
+
+The third test reaches two queue states by holding the slave's ready and response signals: address pointer 0, data
+pointer 0 and tail 2 with the address of entry 0 offered, and address pointer 0, data pointer 2 and tail 4 with two
+beats of entry 2 taken. On ECO 1's copy 3 and 6 bits differ between the copies, and 2 of 8 and 24 of 64 mixes break
+the AXI rules (``m_axi_awvalid`` falling before ``m_axi_awready``, beats without their address, a hung drain). On the
+repaired copy no bit differs. Its AXI checker was seen to fail once on a forced bad state, which the test runs last
+and requires to fail. The test reads the drain's register names, which both copies share, covers only these two
+states, and writes fill tiles only, so bank reads and slot releases are not exercised. A timing-annotated simulation
+of the netlist was not made.
+
