@@ -127,7 +127,7 @@ CORNERS      := FLOW_FAST_LIBS="$(FAST_LIBS)"
 .PHONY: all synth floorplan pdn power-sources scan_swap global_place_first scan_stitch global_place spares place cts global_route \
         detail_route eco fill gds views signoff ci ci-function \
         ci-flow ci-checks equivalence signoff-early check-floorplan check-floorplan-final own-checks check-reset check-latency \
-        check-shares check-scan check-clocks check-pll-drop check-power hold-buffers bench-sustained bench-cut images ir-map \
+        check-shares check-scan check-clocks check-pll-drop check-power hold-buffers bench-sustained bench-phases bench-cut images ir-map \
         region-cells \
         clean FORCE
 FORCE:
@@ -360,7 +360,7 @@ pin-table: $(VIEWS)/$(TOP).lef
 # three levels, then the flow through global placement with its own checks,
 # and the grade's constraints on its placed DEF
 ci: ci-function ci-function-eco ci-function-grade ci-function-compact ci-flow signoff-early-grade \
-    signoff-early-compact check-floorplan-slot repair-bench
+    signoff-early-compact check-floorplan-slot repair-bench grade-repair-bench
 
 # Lock, design description, every bench run and the mutants
 ci-function: tools-installed
@@ -637,6 +637,43 @@ bench-sustained:
 	    status=1; \
 	  fi; \
 	done < $(CHECKS)/sustained.jobs; \
+	exit $$status
+
+# Runs of three frames of one size at the combined set, at every phase of
+# the ready patterns against the frames: the patterns of the combined set
+# repeat every 6 fabric edges, and those of the grade's set every 12. Runs
+# that stall are the listed miss of the phases (signoff/pending).
+PHASES           ?= 6
+PHASE_FABRIC     ?= $(COMBINED_FABRIC)
+
+bench-phases: SIM_THREADS = 1
+bench-phases:
+	@mkdir -p $(CHECKS)
+	@for width in $(SWEEP_WIDTHS); do \
+	  for run in $(SWEEP_RUNS); do \
+	    phase=0; \
+	    while [ $$phase -lt $(PHASES) ]; do \
+	      echo "$$run.$$width.phase$$phase +test=$$run +in_w=$$width $(PHASE_FABRIC) +axi_phase=$$phase"; \
+	      phase=$$(( phase + 1 )); \
+	    done; \
+	  done; \
+	done | sed 's/  */ /g; s/ *$$//' > $(CHECKS)/phases.jobs
+	@while read name plusargs; do rm -f $(CHECKS)/$$name.log; done < $(CHECKS)/phases.jobs
+	@xargs -P $(SUSTAINED_JOBS) -L 1 \
+	  sh -c '$(call simulate,sustained_tb,$(SUSTAINED_FILES) +pll_lock_ns=200 "$$@",$(CHECKS)/$$0.log)' \
+	  < $(CHECKS)/phases.jobs || true
+	@status=0; stalled=0; \
+	while read name plusargs; do \
+	  log=$(CHECKS)/$$name.log; \
+	  if grep -q '^BENCH PASS' $$log 2> /dev/null; then continue; fi; \
+	  figures=$$(grep -h -e '^FIGURE throughput' -e '^FIGURE ready_drops' -e '^FIGURE .*spare' $$log 2> /dev/null \
+	             | awk '{ printf " %s %s", $$2, $$3 }'); \
+	  longest=$$(sed -n 's/^note: longest s_axis_tready drop \([0-9]*\).*/ longest_drop \1/p' $$log 2> /dev/null); \
+	  echo "$$name:$$figures$$longest BENCH FAIL"; \
+	  grep -h '^ERROR' $$log 2> /dev/null | grep -v 's_axis_tready' | head -n 3; \
+	  stalled=$$(( stalled + 1 )); status=1; \
+	done < $(CHECKS)/phases.jobs; \
+	echo "bench-phases: $$stalled of $$(wc -l < $(CHECKS)/phases.jobs) runs stalled or failed"; \
 	exit $$status
 
 # A frame cut in its first row after its settings switch, behind a frame that
@@ -927,7 +964,8 @@ GRADE_VARS       = DESIGN=$(GRADE) RTL_FILES="$(GRADE_RTL)" SDC_FUNC=constraints
 # Benches and tests of the grade's checks, from its patched copy
 GRADE_CHECK_VARS = CHECK_RTL="$(GRADE_RTL)" BENCH_DIR=$(GRADE_SRC)/tb TESTS_DIR=$(GRADE_SRC)/tests
 
-.PHONY: grade-source grade-gds grade-views grade-bench grade-signoff grade-images grade-bench-sustained \
+.PHONY: grade-source grade-gds grade-views grade-bench grade-signoff grade-images grade-bench-sustained grade-repair-bench \
+        grade-bench-phases \
         ci-function-grade signoff-early-grade
 
 # Patched copy, with a design description whose paths lead into it
@@ -998,6 +1036,15 @@ grade-bench-sustained: $(GRADE_BUILD)/design.json
 	  COMBINED_FABRIC="$(GRADE_COMBINED_FABRIC)" PAST_LATENCY="$(GRADE_PAST_LATENCY)" PAST_W="$(GRADE_PAST_W)" \
 	  LONG_SIZES="$(GRADE_LONG_SIZES)" LONG_PAST="$(GRADE_LONG_PAST)"
 
+# The repair tests on the grade's copy, at its PLL setting
+grade-repair-bench: $(GRADE_BUILD)/design.json $(ECO_BUILD)/design.json
+	$(MAKE) repair-bench REPAIR_SRC=$(GRADE_SRC) REPAIR_CHECKS=$(GRADE_CHECKS)/repair
+
+# The phase runs on the grade's sources, with the grade's set
+grade-bench-phases: $(GRADE_BUILD)/design.json
+	$(MAKE) bench-phases $(GRADE_VARS) $(GRADE_CHECK_VARS) CHECKS=$(GRADE_CHECKS)/phases PHASES=12 \
+	  PHASE_FABRIC="$(GRADE_COMBINED_FABRIC)"
+
 # The whole sign-off run of the grade, the reset run, and the project checks
 # on the grade's layout. The frozen table compares with the release 1.3
 # database, which the gdc level builds.
@@ -1005,6 +1052,7 @@ grade-signoff: grade-gds grade-views $(BUILD)/12_final.odb
 	status=0; \
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(GRADE) || status=1; \
 	$(MAKE) grade-bench || status=1; \
+	$(MAKE) grade-repair-bench || status=1; \
 	$(MAKE) -k own-checks check-floorplan-final hold-buffers $(GRADE_VARS) $(GRADE_CHECK_VARS) \
 	  SHARES_DB=$(GRADE_FINAL).odb SCAN_NETLIST=$(GRADE_FINAL).v IR_RESULTS=build/signoff/$(GRADE)/ir \
 	  SIGNOFF_OUT=build/signoff/$(GRADE) || status=1; \
@@ -1047,7 +1095,7 @@ COMPACT_VARS     = DESIGN=$(COMPACT) RTL_FILES="$(COMPACT_RTL)" FLOW_GRADE_SETTI
 COMPACT_CHECK_VARS = CHECK_RTL="$(COMPACT_RTL)" BENCH_DIR=$(COMPACT_SRC)/tb TESTS_DIR=$(COMPACT_SRC)/tests
 
 .PHONY: compact-source compact-gds compact-views compact-images compact-signoff compact-pins ci-function-compact \
-        signoff-early-compact check-floorplan-slot compact-bench-sustained
+        signoff-early-compact check-floorplan-slot compact-bench-sustained compact-bench-phases
 
 # Patched copy, with a design description whose paths lead into it. The
 # files that differ from ECO 1's copy must be those that the repairs name.
@@ -1078,6 +1126,11 @@ compact-bench-sustained: $(COMPACT_BUILD)/design.json
 	$(MAKE) bench-sustained RTL_FILES="$(COMPACT_RTL)" BENCH_DIR=$(COMPACT_SRC)/tb TESTS_DIR=$(COMPACT_SRC)/tests \
 	  CHECKS=$(COMPACT_CHECKS)/sustained
 
+# The phase runs on the derivative's sources
+compact-bench-phases: $(COMPACT_BUILD)/design.json
+	$(MAKE) bench-phases RTL_FILES="$(COMPACT_RTL)" BENCH_DIR=$(COMPACT_SRC)/tb TESTS_DIR=$(COMPACT_SRC)/tests \
+	  CHECKS=$(COMPACT_CHECKS)/phases
+
 # Synthesis to GDS on the new outline, with the pin order of release 1.3
 compact-gds: $(COMPACT_BUILD)/design.json $(BUILD)/12_final.odb
 	$(MAKE) gds $(COMPACT_VARS)
@@ -1098,6 +1151,7 @@ compact-images: $(COMPACT_FINAL).def
 compact-signoff: compact-gds compact-views $(BUILD)/12_final.odb
 	status=0; \
 	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(COMPACT) || status=1; \
+	$(MAKE) repair-bench || status=1; \
 	$(MAKE) -k own-checks check-floorplan-final hold-buffers $(COMPACT_VARS) $(COMPACT_CHECK_VARS) \
 	  SHARES_DB=$(COMPACT_FINAL).odb SCAN_NETLIST=$(COMPACT_FINAL).v IR_RESULTS=build/signoff/$(COMPACT)/ir \
 	  SIGNOFF_OUT=build/signoff/$(COMPACT) || status=1; \

@@ -9,6 +9,24 @@ module sustained_tb;
   gdc_tb bench ();
 
   // --------------------------------------------------------------------------
+  // Phase of the fabric ready patterns
+  // --------------------------------------------------------------------------
+
+  // +axi_phase=N advances the memory's awready and wready patterns together
+  // by N fabric edges against the frames. Both patterns and the response
+  // times read the memory's edge count, which runs from time 0 and is never
+  // reset, so N is added to it before the first fabric edge. The responses
+  // keep their latency, and a run without the plusarg is unchanged.
+  int axi_phase = 0;
+
+  initial begin
+    if ($value$plusargs("axi_phase=%d", axi_phase)) begin
+      bench.u_memory.edge_count += axi_phase;
+      $display("note: ready patterns advanced by %0d fabric edges", axi_phase);
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Row limit
   // --------------------------------------------------------------------------
 
@@ -228,6 +246,24 @@ module sustained_tb;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Ready drops
+  // --------------------------------------------------------------------------
+
+  // Longest run of edges at which an offered beat found s_axis_tready low,
+  // sampled at the falling edge as the stream source samples it
+  int drop_length  = 0;
+  int longest_drop = 0;
+
+  always @(negedge bench.isp_clk) begin
+    if (bench.u_isp.watch_ready && bench.s_axis_tvalid === 1'b1 && bench.s_axis_tready !== 1'b1) begin
+      drop_length++;
+      if (drop_length > longest_drop) longest_drop = drop_length;
+    end else begin
+      drop_length = 0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Core edges
   // --------------------------------------------------------------------------
 
@@ -244,6 +280,7 @@ module sustained_tb;
     $display("note: fewest spare cycles at a frame change in frame %0d, elsewhere at row %0d of frame %0d",
              frame_spare_at, row_spare_at, row_spare_frame);
     $display("note: fewest spare cycles at a frame change in row 1 %0d, in row 2 %0d", change_spare[1], change_spare[2]);
+    if (longest_drop != 0) $display("note: longest s_axis_tready drop %0d core cycles", longest_drop);
     $display("FIGURE frame_change_spare_cycles %0d", frame_spare);
     $display("FIGURE row_spare_cycles %0d", row_spare);
   end
