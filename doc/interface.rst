@@ -116,10 +116,11 @@ specification), which the drain frees one tile at a time. Rows 1 and 2 are admit
 tile columns of those passes (section 3.8 of the specification).
 
 For every accepted width and transform, ``s_axis_tready`` stayed high in runs of three frames of one size sent back
-to back, from an empty tile store, while the fabric met all of the conditions below at once. These conditions hold
-for short runs only, of three frames, or five of 2,048 pixels. Long runs need the long-run set given at the end of
-this section. The 1.2 GHz grade (specification, section 13) takes 4,800
-Mpixel/s against the same 533 MHz fabric clock, so its tiles come 13% faster and it needs a faster fabric. The
+to back, from an empty tile store, while the fabric met all of the conditions below at once, with its ready
+patterns at one phase against the frames. These conditions hold for short runs only, of three frames, or five of
+2,048 pixels, and not at every phase of the ready patterns, as given further below. Long runs need the long-run set
+given at the end of this section. The 1.2 GHz grade (specification, section 13) takes 4,800 Mpixel/s against the
+same 533 MHz fabric clock, so its tiles come 13% faster and it needs a faster fabric. The
 conditions of each grade are listed below. Those of the 1.2 GHz grade hold as a set, and the grade's input also
 stalled at some fabrics that are better than the set in one condition, as given further below.
 
@@ -189,6 +190,25 @@ The grade's set with 7 bursts in flight or no limit    +2 deg, 332 px      6    
 The grade's set with ``m_axi_awready`` on every edge   +2 deg, 332 px      6            -5 within frames
 The loaded set, latency 24 and 11 of 12 edges          +2 deg, 332 px      6            -5 within frames
 =====================================================  ==================  ===========  =======================
+
+The sets above hold at the phase of the ready patterns of those runs, both counted from the memory model's first
+fabric edge, and not at every phase. The same short runs at every phase of the patterns against the frames, 6 at
+1.06 GHz and 12 at 1.2 GHz (``make bench-phases``, ``make grade-bench-phases``, run record ``48_ready_phases``),
+stalled as listed below, and every other width and transform of the width set kept spare cycles. With the image at
+the grid's corner, placed on a copy of the bench, the stalls were longer. No data is lost in any of them.
+
+============================================  ===========  ==========================================
+Run, three frames of one size                 Grade        Phases that stall, longest stall
+============================================  ===========  ==========================================
+1,856 pixels, -2 degrees                      1.06 GHz     2 of 6, 1 core cycle
+1,860 pixels, -2 degrees                      1.06 GHz     1 of 6, 1 core cycle
+256 x 80 at the grid's corner, +2 degrees     1.06 GHz     6 of 6, 8 core cycles
+1,728 at the grid's corner, -2 degrees        1.06 GHz     3 of 6, 20 core cycles
+1,856 pixels, -2 degrees                      1.2 GHz      5 of 12, 30 core cycles
+1,860 pixels, -2 degrees                      1.2 GHz      2 of 12, 30 core cycles
+1,728 at the grid's corner, -2 degrees        1.2 GHz      12 of 12, 57 core cycles (85 in all)
+1,796 at the grid's corner, -2 degrees        1.2 GHz      4 of 12, 8 core cycles
+============================================  ===========  ==========================================
 
 The sets above hold for short runs, which start on an empty tile store. In a long run of frames of one size the
 drain must also write each frame's grid, on average, within the time that the frame's input takes. It writes the
