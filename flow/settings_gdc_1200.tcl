@@ -6,8 +6,10 @@
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Skew target at SS with margin to the specification's 41.7 ps (5% of 833 ps)
-set clock_max_skew     36
+# Skew target at SS with margin to the specification's 41.7 ps (5% of 833 ps).
+# The routed tree came out 5.2 ps over the target of 36 ps on the layout of
+# the repaired sources (41.2 ps), so the target leaves that much and more.
+set clock_max_skew     32
 
 # ----------------------------------------------------------------------------
 # Spare cells
@@ -36,6 +38,14 @@ set spare_cells {
 # Repair sized the free x2 spare flops down to x1, at placement or after
 # the clock tree, so they are held.
 set spare_flops_held    1
+
+# Control-unit registers out of reach of the grid's groups take groups of
+# their own this far inside the 20 um distance. On the layout of the
+# repaired sources a control-unit register's distance grew by up to 4.4 um
+# from the spares stage to the final layout (the input receiver's beat clock
+# gate, which the tree builder moves), and two ended 0.87 and 1.98 um beyond
+# it.
+set spare_unit_margin   5.0
 
 # ----------------------------------------------------------------------------
 # Placement
