@@ -1093,32 +1093,35 @@ netlist's connections.
 =========================  ==========  ==========  ======================================================================
 Setting                    gdc         gdc_1200    Reason
 =========================  ==========  ==========  ======================================================================
-Skew target of the tree    40 ps       36 ps       margin to the 41.7 ps limit; no useful skew
+Skew target of the tree    40 ps       32 ps       margin to the 41.7 ps limit; no useful skew; the routed tree came out
+                                                   5.2 ps over a target of 36 ps
 Setup margin of repair     0           20 ps       at zero the first layout signed off at +11.4 ps
 Spare gates                x1          x2          distance rule of section 13.4
 Spare flops held           no          yes         repair after the tree sized the x2 spare flops down
+Control-unit spare margin  none        5 um        a control-unit register moved 4.4 um from the spares stage to the end
 =========================  ==========  ==========  ======================================================================
 
 The plan expected the layout of release 1.3 to miss 833 ps by about 62 ps, with about 200 endpoints within 110 ps of
 the worst. Synthesized for the shorter period, the first layout met it with the settings of gdc but the skew target:
 sign-off gave +11.4 ps of setup at SS and +7.9 ps of hold at FF. The worst paths were the crossbar's side valid bits
 from the lanes' ``lane_u`` and the ``tile_ctrl`` slot state from the drain's release. The closure steps are in run
-record ``41_grade_closure``, and the grade's figures are listed below.
+record ``41_grade_closure``. The grade was laid out again from synthesis with the repairs of section 15 (run record
+``47_repairs``), and the figures of that final layout are listed below.
 
 =========================================  ==============  ==============  ==============  ==============
 Stage of the final layout                  Setup at SS     Hold at FF      SLVT share      Cells
 =========================================  ==============  ==============  ==============  ==============
-Synthesis, estimate                        -19 ps          n/a             n/a             76,652
-Placement, ideal clocks                    +41.3 ps        n/a             7.0%            n/a
-Clock tree                                 +27.3 ps        +9.8 ps         6.6%            n/a
-Global route                               +29.3 ps        +9.8 ps         10.4%           n/a
-Final, the flow's timer                    +20.0 ps        +8.2 ps         10.4%           85,313
-Final, sign-off                            +23.7 ps        +7.0 ps         10.4%           85,288
+Synthesis                                  n/a             n/a             n/a             76,747
+Placement, ideal clocks                    +36.6 ps        n/a             7.5%            n/a
+Clock tree                                 +10.2 ps        +9.7 ps         6.8%            n/a
+Global route                               +29.1 ps        +9.7 ps         8.3%            n/a
+Final, the flow's timer                    +26.3 ps        +6.7 ps         8.3%            86,368
+Final, sign-off                            +34.6 ps        +6.6 ps         8.3%            86,343
 =========================================  ==============  ==============  ==============  ==============
 
-The figures of the final layout are those of the record run of commit b44f909 (run record
-``42_signoff_b44f909``). ``clk_core`` has 37.0 ps of skew at SS and 22.0 ps at FF, against the limit of 41.7 ps,
-and the layout holds 660 hold buffers against 782 in release 1.3.
+The figures of the final layout are those of its record run (run record ``47_repairs``). ``clk_core`` has 35.7 ps of
+skew at SS and 32.0 ps at FF, against the limit of 41.7 ps, and the layout holds 847 hold buffers against 782 in
+release 1.3.
 
 13.4 Spare cells
 ----------------
@@ -1128,9 +1131,11 @@ loaded by one flip-flop input loads a spare with 6.2 fF. The x1 gates of the 1.0
 into that at SS, more than a tenth of the cycle (83 ps), and their x2 twins 51 to 58 ps (``SDFHx2`` and ``SDFLx2``
 68 ps). The grade's groups therefore hold ``NAND2x2``, ``NOR2x2``, ``AO21x2``, ``XOR2x2``, ``AO22x2``, ``SDFHx2``
 and ``SDFLx2`` in place of the x1 cells, and keep 30 um and 20 um for the control units. The set and reset flop has
-no x2 twin. It gives 81 ps at 20 um, so an ECO net from it that runs farther takes the group's buffer. Both distances
-are held on the final database by ``make check-floorplan-final``, which fails on release 1.3's final database at five
-``tile_ctrl`` registers (20.01 to 20.66 um).
+no x2 twin. It gives 81 ps at 20 um, so an ECO net from it that runs farther takes the group's buffer. A control-unit
+register that the grid's groups leave beyond 15 um takes a group of its own, since a register moved up to 4.4 um
+between the spares stage and the final layout. The grade has 128 groups (1,920 cells). Both distances are held on the
+final database by ``make check-floorplan-final`` (29.43 um and 15.12 um), which fails on release 1.3's final database
+at five ``tile_ctrl`` registers (20.01 to 20.66 um).
 
 13.5 Power
 ----------
@@ -1256,10 +1261,10 @@ and a control-unit register that the unit's grid leaves out of reach takes a gro
 column 4, which holds that column's launch and capture registers as the paired channels hold theirs, is kept free of
 groups as well: groups for registers out of reach had taken it from 78% to 90% of its rows at the spares stage, over
 its limit of 75% and the placement overflow. Placement put four registers inside the channel of columns 2 and 3
-beyond reach of any place outside it (an ``isp_rx`` event toggle, whose reader sits in the east strip, a crossbar
-register and two bank registers), so each of those got a group in that channel beside it, the only groups in a
-channel. The derivative has 102 groups of 15 cells (1,530 cells, 1.91% of the placed cells at the spares stage), and
-both distances are held on the final database by ``make check-floorplan-final``.
+beyond reach of any place outside it (three bank registers and a crossbar register), so each of those got a group
+in that channel beside it, the only groups in a channel. The derivative has 109 groups of 15 cells (1,635 cells,
+2.04% of the standard cells at the spares stage), and both distances are held on the final database by ``make
+check-floorplan-final`` (25.43 um and 16.85 um).
 
 14.7 Closure
 ------------
@@ -1283,21 +1288,21 @@ Clock-pin slew bound, SS   none        55 ps         sign-off's 60 ps at typical
 =========================  ==========  ============  ======================================================================
 
 The figures of the final layout by stage are listed below. The flow's figures are those of its own timer, and the
-last row is sign-off's.
+last row is sign-off's. The layout is that of the repaired sources (section 15), from synthesis on.
 
 =========================================  ==============  ==============  ==============  ==============
 Stage of the final layout                  Setup at SS     Hold at FF      SLVT share      Gcell edges
                                                                                            over capacity
 =========================================  ==============  ==============  ==============  ==============
-Placement, ideal clocks                    +21.9 ps        n/a             n/a             n/a
-Clock tree                                 +16.3 ps        +9.4 ps         n/a             n/a
-Global route                               +26.6 ps        +9.0 ps         7.3%            17 (11 in 1.3)
-Final, the flow's timer                    +39.6 ps        +8.3 ps         7.3%            n/a
-Final, sign-off                            +53.1 ps        +8.0 ps         7.3%            n/a
+Placement, ideal clocks                    +24.5 ps        n/a             n/a             n/a
+Clock tree                                 +15.5 ps        +9.6 ps         n/a             n/a
+Global route                               +25.0 ps        +10.0 ps        6.3%            39 (11 in 1.3)
+Final, the flow's timer                    +32.8 ps        +8.8 ps         6.3%            n/a
+Final, sign-off                            +39.6 ps        +7.3 ps         6.3%            n/a
 =========================================  ==============  ==============  ==============  ==============
 
-The routed core holds 20,530 um2 of cells and macros (68.6%). ``clk_core`` has 34.5 ps of skew at SS against the limit
-of 47.2 ps, and the layout holds 754 hold buffers against 782 in release 1.3.
+The routed core holds 20,532 um2 of cells and macros (68.6%). ``clk_core`` has 40.1 ps of skew at SS against the limit
+of 47.2 ps, and the layout holds 575 hold buffers against 782 in release 1.3. The routed repair split no clock net.
 
 14.8 Levels
 -----------
