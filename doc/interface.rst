@@ -104,7 +104,7 @@ corrupt the drain's queue pointers and hang the AXI port until a fabric reset. `
 with the rest of the fabric side, and its valid outputs fall at once. ``m_axi_bready`` is high whenever the fabric
 side is out of reset.
 
-The order of two frames' writes to one address is not defined. Where their sets differ, an older frame's image tile
+The order of two frames' writes to one address is free. Where their sets differ, an older frame's image tile
 can be written after a newer frame's fill tile at the same address. A frame whose output must replace an earlier
 frame's at the same addresses is started after ``FRAME_COUNT`` shows the earlier frame done, or given its own
 destination.

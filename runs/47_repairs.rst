@@ -138,7 +138,9 @@ Mutants, coverage                          90%, 95%; 100%, 100%        90%, 95%;
 
 The sustained runs were made again on both repaired copies. ``make compact-bench-sustained`` stalled in the same 283
 of 1,082 runs as ECO 1's copy, all back-to-back runs of changing size, with the same worst figures (-7,711 and
--18,753 spare cycles); the grade's sustained set on its repaired copy had not been run when the release commit was made. The input's behaviour in frames of one size is therefore unchanged by the
+-18,753 spare cycles); ``make grade-bench-sustained`` on the grade's repaired copy stalled in the same 315 of
+1,084 runs as before the repairs (314 back-to-back runs of changing size and 332 pixels at +2 degrees with the loaded
+set, 6 ready drops), with the same worst figures (-8,018 and -19,142 spare cycles, longest hold 22,927 core cycles). The input's behaviour in frames of one size is therefore unchanged by the
 repairs, as the phase runs of run record ``48_ready_phases`` also showed.
 
 Not run: a timing-annotated simulation of the netlists, the event runs outside sign-off (they ran as its extra
