@@ -60,8 +60,16 @@ SCAN_FLOPS   := SDF*
 # Design
 # ----------------------------------------------------------------------------
 
-RTL_FILES    := $(shell if [ -f rtl/files.f ]; then grep -v '^\s*\(\#\|//\|$$\)' rtl/files.f; \
+# The frozen RTL, by path from the top of a source tree
+RTL_NAMES    := $(shell if [ -f rtl/files.f ]; then grep -v '^\s*\(\#\|//\|$$\)' rtl/files.f; \
                   else python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; fi)
+
+# The gdc level is the frozen RTL with the repairs, in a patched copy (see
+# Repairs below). Other levels give their own copy's files.
+BASE_BUILD   := build/gdc
+BASE_SRC     := $(BASE_BUILD)/src
+BASE_RTL     := $(addprefix $(BASE_SRC)/,$(RTL_NAMES))
+RTL_FILES    := $(BASE_RTL)
 SDC_FUNC     := constraints/gdc_func.sdc
 SDC_SHIFT    := constraints/gdc_shift.sdc
 ASYNC_INPUTS := rst_n fabric_rst_n
@@ -87,10 +95,12 @@ export FLOW_SDC          := $(SDC_FUNC)
 export FLOW_SDC_SHIFT    := $(SDC_SHIFT)
 export FLOW_REPORTS      := $(REPORTS)
 
-# Settings file of a grade, read after flow/settings.tcl, and the DEF whose
-# signal pins it copies; neither for gdc
-export FLOW_GRADE_SETTINGS ?=
-export FLOW_PIN_SOURCE ?=
+# Settings file of a level, read after flow/settings.tcl, and the DEF whose
+# signal pins it copies. The gdc level copies those of release 1.3, which the
+# frozen RTL and scripts rebuild in build/release_1_3 (see Release 1.3 below).
+RELEASE_BUILD := build/release_1_3
+export FLOW_GRADE_SETTINGS ?= flow/settings_gdc.tcl
+export FLOW_PIN_SOURCE ?= $(RELEASE_BUILD)/12_final.def
 
 # Scripts that only a grade or a derivative runs
 FLOW_LEVEL_SCRIPTS ?=
@@ -127,12 +137,65 @@ CORNERS      := FLOW_FAST_LIBS="$(FAST_LIBS)"
 .PHONY: all synth floorplan pdn power-sources scan_swap global_place_first scan_stitch global_place spares place cts global_route \
         detail_route eco fill gds views signoff ci ci-function \
         ci-flow ci-checks equivalence signoff-early check-floorplan check-floorplan-final own-checks check-reset check-latency \
-        check-shares check-scan check-clocks check-pll-drop check-power hold-buffers bench-sustained bench-phases bench-cut images ir-map \
+        check-shares check-scan check-clocks check-pll-drop check-power hold-buffers bench-sustained bench-phases bench-corners \
+        bench-cut images ir-map \
         region-cells \
         clean FORCE
 FORCE:
 
 all: gds
+
+# ----------------------------------------------------------------------------
+# Sources of the gdc level
+# ----------------------------------------------------------------------------
+
+# The frozen RTL and benches with the repairs, applied to a copy. The copy's
+# signature stands in the level's own folder, so that the stages of another
+# folder, such as CI's, reuse the copy.
+REPAIR_PATCH := eco/repair.patch
+BASE_INPUTS  := $(REPAIR_PATCH) $(RTL_NAMES) $(wildcard tb/*.sv tb/*.f tests/*.sv) design.json
+
+# $(1) design description of a copy, $(2) its source folder, $(3) copy's own
+define describe_copy
+	python3 -c 'import json, sys; \
+	  design = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
+	  design["files"] = [prefix + name for name in design["files"]]; \
+	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+	  design["model"] = prefix + design["model"]; \
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(3) $(2) $(1)
+endef
+
+$(BASE_BUILD)/stamps/base_source.sig: $(BASE_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(BASE_INPUTS)) | cut -c1-64 | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "signature: base_source changed"; fi
+
+.PHONY: base-source release-1.3
+base-source: $(BASE_BUILD)/design.json
+$(BASE_BUILD)/design.json: $(BASE_BUILD)/stamps/base_source.sig
+	rm -rf $(BASE_SRC) && mkdir -p $(BASE_SRC)
+	cp -r rtl tb tests design.json $(BASE_SRC)/
+	patch -d $(BASE_SRC) -p1 --forward --no-backup-if-mismatch < $(REPAIR_PATCH)
+	$(call describe_copy,$@,$(BASE_SRC),$(BASE_SRC)/design.json)
+
+$(BASE_RTL): $(BASE_BUILD)/design.json ;
+
+# ----------------------------------------------------------------------------
+# Release 1.3
+# ----------------------------------------------------------------------------
+
+# The frozen RTL through the frozen scripts rebuilds the release 1.3 database
+# in a folder of its own. The gdc level and the grade copy its signal pins,
+# the derivative keeps their order, and the frozen tables of all three
+# compare with it. The make below starts without the variables that the make
+# calling it was given, since a level's make sets its own constraints and
+# settings, and command-line variables also reach a sub-make's environment.
+RELEASE_VARS  = BUILD=$(RELEASE_BUILD) RTL_FILES="$(RTL_NAMES)" FLOW_GRADE_SETTINGS= FLOW_PIN_SOURCE= THREADS=$(THREADS)
+CALLER_VARS   = $(foreach name,$(.VARIABLES),$(if $(filter command line,$(origin $(name))),$(name)))
+
+release-1.3: $(RELEASE_BUILD)/12_final.def
+$(RELEASE_BUILD)/12_final.def: FORCE
+	env -u MAKEFLAGS -u MFLAGS $(addprefix -u ,$(CALLER_VARS)) $(MAKE) fill $(RELEASE_VARS)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -274,7 +337,7 @@ VIEW_CORNERS := ss tt ff
 VIEW_MODES   := func shift
 VIEW_SDCS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).sdc))
 
-# Views of the three levels: release 1.3 in build/gdc/views, ECO 1 in
+# Views of the four levels: gdc in build/gdc/views, ECO 1 in
 # build/gdc_eco1/views and the 1.2 GHz grade in build/gdc_1200/views
 views: level-views eco-views grade-views compact-views
 
@@ -357,21 +420,27 @@ pin-table: $(VIEWS)/$(TOP).lef
 # ----------------------------------------------------------------------------
 
 # The test command of the README: the function checks of sign-off on the
-# three levels, then the flow through global placement with its own checks,
-# and the grade's constraints on its placed DEF
+# four levels, then the flow through global placement with its own checks,
+# the placed DEFs of the grade and the derivative, and the repair tests
 ci: ci-function ci-function-eco ci-function-grade ci-function-compact ci-flow signoff-early-grade \
-    signoff-early-compact check-floorplan-slot repair-bench grade-repair-bench
+    signoff-early-compact repair-bench eco-repair-bench grade-repair-bench
 
 # Lock, design description, every bench run and the mutants
-ci-function: tools-installed
+ci-function: tools-installed $(BASE_BUILD)/design.json
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff-function
 
 # Coverage joined at RTL freeze
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # The flow through global placement and the spare cells, its checks, the
-# proof against the RTL, the early sign-off and the floorplan rules
-ci-flow: ci-checks equivalence signoff-early check-floorplan
+# proof against the RTL, the early sign-off and the floorplan rules, with the
+# slot's rule seen to fail. CI builds no routed layout of release 1.3, so
+# this placement takes the tool's own pins, in a folder of its own.
+GDC_CI_BUILD := build/gdc_ci
+
+ci-flow: tools-installed $(BASE_BUILD)/design.json
+	$(MAKE) ci-checks equivalence signoff-early check-floorplan check-floorplan-slot BUILD=$(GDC_CI_BUILD) \
+	  FLOW_PIN_SOURCE=
 
 # Database, DEF and netlist that CI holds
 PLACED       := $(BUILD)/6_1_spares
@@ -414,8 +483,8 @@ CHECKS         ?= $(BUILD)/checks
 # RTL and benches of the checks; a revision's checks take those of its
 # patched copy. RTL_FILES itself stays, since the synthesis signature holds it.
 CHECK_RTL      ?= $(RTL_FILES)
-BENCH_DIR      ?= tb
-TESTS_DIR      ?= tests
+BENCH_DIR      ?= $(BASE_SRC)/tb
+TESTS_DIR      ?= $(BASE_SRC)/tests
 MODEL_FILES    := tb/pll_observe_pkg.sv models/pll_core.v tb/sram_observe_pkg.sv models/fakeregfile_128x64.v
 KIT_VERILOG    := $(PLATFORM_DIR)/verilog/stdcell
 # Kit cells that the RTL instantiates: the clock gate, and the inverter and
@@ -443,6 +512,10 @@ CLOCKS_DB      ?= $(FINAL).odb
 CLOCKS_SPEF    ?= $(FINAL).spef
 
 own-checks: check-reset check-latency check-shares check-scan check-clocks check-power check-pll-drop
+
+# The benches of the gdc level's checks stand in its copy
+check-reset check-latency check-scan check-power bench-sustained bench-phases bench-corners bench-cut: \
+  | $(BASE_BUILD)/design.json
 
 # Single-bit outputs from X through reset and the PLL lock time
 check-reset:
@@ -676,6 +749,94 @@ bench-phases:
 	echo "bench-phases: $$stalled of $$(wc -l < $(CHECKS)/phases.jobs) runs stalled or failed"; \
 	exit $$status
 
+# Runs of three frames of one size at the combined set with every image at
+# the corner of its output grid, at every phase of the ready patterns and at
+# several starts of the fabric clock. A case is given as angle.width.latency,
+# with the angle plus2 or minus2 for the runs of +2 or -2 degrees at 0.70 and
+# the response latency ahead of the set. There B is -1,601 and D is 1,601 in
+# 1/65,536 pixel, both negated at -2 degrees, so the image meets the grid's
+# corner at a u offset of 1,601 (rows - 1) at +2 degrees and at a v offset of
+# 1,601 (width - 1) at -2 degrees. These runs stall within the set, which is
+# the listed miss of the phases (signoff/pending). A run fails the target only
+# if it ends without a verdict or with any error but the stall.
+CORNER_CASES     ?= minus2.1728.27 minus2.1728.26 plus2.256.27 plus2.256.26
+CORNER_ROWS      ?= 80
+
+# +seed moves the fabric clock's start by 0.0173 ns a step, so these seeds
+# spread it over about one core period
+CORNER_SEEDS     ?= 1 15 28 42
+
+bench-corners: SIM_THREADS = 1
+bench-corners:
+	@mkdir -p $(CHECKS)
+	@for case in $(CORNER_CASES); do \
+	  angle=$${case%%.*}; rest=$${case#*.}; width=$${rest%.*}; latency=$${rest#*.}; \
+	  case $$angle in \
+	    plus2)  offset_u=$$(( 1601 * ($(CORNER_ROWS) - 1) )); offset_v=0;; \
+	    minus2) offset_u=0; offset_v=$$(( 1601 * (width - 1) ));; \
+	    *)      echo "bench-corners: unknown angle in case $$case" >&2; exit 1;; \
+	  esac; \
+	  offsets=$$(awk -v u=$$offset_u -v v=$$offset_v 'function pixels(fixed, text) { \
+	    text = sprintf("%.16f", fixed / 65536); sub(/0+$$/, "", text); sub(/\.$$/, "", text); return text } \
+	    BEGIN { printf "+offset_u=%s +offset_v=%s", pixels(u), pixels(v) }'); \
+	  for seed in $(CORNER_SEEDS); do \
+	    phase=0; \
+	    while [ $$phase -lt $(PHASES) ]; do \
+	      echo "$$case.phase$$phase.seed$$seed +test=sustained_$$angle +in_w=$$width +rows=$(CORNER_ROWS) $$offsets \
+	            +axi_b_latency=$$latency $(PHASE_FABRIC) +axi_phase=$$phase +seed=$$seed"; \
+	      phase=$$(( phase + 1 )); \
+	    done; \
+	  done; \
+	done > $(CHECKS)/corners.jobs
+	@sed -i 's/  */ /g; s/ *$$//' $(CHECKS)/corners.jobs
+	@test -s $(CHECKS)/corners.jobs || { echo "bench-corners: no runs"; exit 1; }
+	@while read name plusargs; do rm -f $(CHECKS)/$$name.log; done < $(CHECKS)/corners.jobs
+	@xargs -P $(SUSTAINED_JOBS) -L 1 \
+	  sh -c '$(call simulate,sustained_tb,$(SUSTAINED_FILES) +pll_lock_ns=200 "$$@",$(CHECKS)/$$0.log)' \
+	  < $(CHECKS)/corners.jobs || true
+	@rm -f $(CHECKS)/corners.results; \
+	while read name plusargs; do \
+	  log=$(CHECKS)/$$name.log; \
+	  errors=$$(sed -n 's/^summary: .*, \([0-9]*\) errors$$/\1/p' $$log 2> /dev/null); \
+	  stalls=$$(grep -c '^ERROR .*: input stalled within the stated fabric conditions$$' $$log 2> /dev/null); \
+	  drops=$$(sed -n 's/^FIGURE ready_drops //p' $$log 2> /dev/null); \
+	  throughput=$$(sed -n 's/^FIGURE throughput_mpix_s //p' $$log 2> /dev/null); \
+	  longest=$$(sed -n 's/^note: longest s_axis_tready drop \([0-9]*\).*/\1/p' $$log 2> /dev/null); \
+	  drop_runs=$$(sed -n 's/^note: s_axis_tready dropped on [0-9]* cycles in \([0-9]*\) runs.*/\1/p' $$log 2> /dev/null); \
+	  if [ -z "$$drops" ] || [ -z "$$throughput" ]; then verdict=fail; \
+	  elif grep -q '^BENCH PASS' $$log && [ "$$errors" = 0 ] && [ "$$drops" = 0 ]; then verdict=pass; \
+	  elif grep -q '^BENCH FAIL' $$log && [ "$$errors" = 1 ] && [ "$$stalls" = 1 ] && [ "$$drops" != 0 ] \
+	       && [ -n "$$longest" ]; then \
+	    verdict=stall; \
+	  else verdict=fail; fi; \
+	  echo "$$name $$verdict $${longest:-0} $${drops:--} $${drop_runs:-0} $${throughput:--}" >> $(CHECKS)/corners.results; \
+	  case $$verdict in \
+	    stall) echo "$$name: longest_drop $${longest:-0} ready_drops $$drops drop_runs $${drop_runs:-0}" \
+	                "throughput_mpix_s $$throughput";; \
+	    fail)  if grep -q -e '^BENCH PASS' -e '^BENCH FAIL' $$log 2> /dev/null; then echo "$$name: BENCH FAIL"; \
+	           else echo "$$name: no verdict in $$log"; fi; \
+	           grep -h '^ERROR' $$log 2> /dev/null | grep -v 'input stalled within' | head -n 3;; \
+	  esac; \
+	done < $(CHECKS)/corners.jobs
+	@awk '{ split($$1, part, ".phase"); key = part[1]; \
+	        if (!(key in runs)) order[++cases] = key; \
+	        runs[key]++; \
+	        if ($$2 == "stall") stalled[key]++; \
+	        if ($$2 == "fail") failed[key]++; \
+	        if ($$3 + 0 > longest[key]) longest[key] = $$3 + 0; \
+	        if ($$4 + 0 > drops[key]) drops[key] = $$4 + 0; \
+	        if ($$6 != "-") { \
+	          if (!(key in low) || $$6 + 0 < low[key]) low[key] = $$6 + 0; \
+	          if ($$6 + 0 > high[key]) high[key] = $$6 + 0; \
+	        } } \
+	      END { for (i = 1; i <= cases; i++) { key = order[i]; \
+	        printf "%s: %d of %d runs stalled, %d failed, longest drop %d, most ready drops %d, throughput %s to %s\n", \
+	          key, stalled[key], runs[key], failed[key], longest[key], drops[key], \
+	          (key in low) ? low[key] : "-", (key in low) ? high[key] : "-" } }' $(CHECKS)/corners.results
+	@stalled=$$(grep -c ' stall ' $(CHECKS)/corners.results); failed=$$(grep -c ' fail ' $(CHECKS)/corners.results); \
+	echo "bench-corners: $$stalled of $$(wc -l < $(CHECKS)/corners.jobs) runs stalled, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 # A frame cut in its first row after its settings switch, behind a frame that
 # leaves tile columns with two done slots. The bench watches the settings
 # switch, so no beat of row 1 of the next frame may be taken before it.
@@ -798,16 +959,15 @@ check-power: $(POWER_DB)
 # ECO 1
 # ----------------------------------------------------------------------------
 
-# The frozen RTL, benches and scripts stay as they are, so that the targets
-# above rebuild the release 1.3 database. The patch of RTL and benches is
-# applied to a copy, which is synthesized with the same script and settings
+# ECO 1's patch of RTL and benches and the repairs are applied to a copy of
+# the frozen sources, which is synthesized with the same script and settings
 # into the reference netlist of the ECO level. The ECO script rewires spares
-# of the release 1.3 database and routes the touched nets alone.
+# of the gdc level's database and routes the touched nets alone.
 ECO             := eco1
 ECO_PATCH       := eco/$(ECO).patch
 ECO_BUILD       := build/$(DESIGN)_$(ECO)
 ECO_SRC         := $(ECO_BUILD)/src
-ECO_RTL         := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_RTL         := $(addprefix $(ECO_SRC)/,$(RTL_NAMES))
 ECO_CONFIG      := signoff/$(DESIGN)_$(ECO).toml
 ECO_SIGNOFF_OUT := build/signoff/$(DESIGN)_$(ECO)
 ECO_FINAL       := $(ECO_BUILD)/12_final
@@ -816,18 +976,33 @@ ECO_FINAL       := $(ECO_BUILD)/12_final
         eco-images eco-signoff ci-function-eco
 
 # Patched copy, with a design description whose paths lead into it
-$(eval $(call signature,eco_source,$(ECO_PATCH) $(RTL_FILES) $(wildcard tb/*.sv tb/*.f tests/*.sv) design.json))
+$(eval $(call signature,eco_source,$(ECO_PATCH) $(REPAIR_PATCH) $(RTL_NAMES) $(wildcard tb/*.sv tb/*.f tests/*.sv) \
+  design.json))
 eco-source: $(ECO_BUILD)/design.json
 $(ECO_BUILD)/design.json: $(STAMPS)/eco_source.sig
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl tb tests design.json $(ECO_SRC)/
 	patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $(ECO_PATCH)
-	python3 -c 'import json, sys; \
-	  design = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
-	  design["files"] = [prefix + name for name in design["files"]]; \
-	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
-	  design["model"] = prefix + design["model"]; \
-	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(ECO_SRC)/design.json $(ECO_SRC) $@
+	patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $(REPAIR_PATCH)
+	$(call describe_copy,$@,$(ECO_SRC),$(ECO_SRC)/design.json)
+
+# Version 2 without the repairs, ECO 1's patch alone, on which the repair
+# tests of the version 2 levels must fail
+V2_BUILD        := build/version2
+V2_SRC          := $(V2_BUILD)/src
+V2_RTL          := $(addprefix $(V2_SRC)/,$(RTL_NAMES))
+V2_INPUTS       := $(ECO_PATCH) $(RTL_NAMES) $(wildcard tb/*.sv tb/*.f tests/*.sv) design.json
+
+$(V2_BUILD)/stamps/v2_source.sig: $(V2_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(V2_INPUTS)) | cut -c1-64 | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "signature: v2_source changed"; fi
+
+$(V2_BUILD)/design.json: $(V2_BUILD)/stamps/v2_source.sig
+	rm -rf $(V2_SRC) && mkdir -p $(V2_SRC)
+	cp -r rtl tb tests design.json $(V2_SRC)/
+	patch -d $(V2_SRC) -p1 --forward --no-backup-if-mismatch < $(ECO_PATCH)
+	$(call describe_copy,$@,$(V2_SRC),$(V2_SRC)/design.json)
 
 $(eval $(call signature,eco_synth,$(STAMPS)/eco_source.sig tools/synth.tcl $(SDC_ALL) $(SLOW_LIBS),$(TOP) $(DONT_USE) $(SCAN_FLOPS) $(SLOW_LIBS) $(SYNTH_SETTINGS)))
 eco-synth: $(ECO_BUILD)/synth/$(TOP).v
@@ -837,7 +1012,7 @@ $(ECO_BUILD)/synth/$(TOP).v: $(STAMPS)/eco_synth.sig $(ECO_BUILD)/design.json
 	$(call synthesize,$(ECO_BUILD)/synth,$(ECO_BUILD)/synth/files.f,$(SDC_FUNC))
 	@grep -E '^(cells|registers|area|worst slack)' $(ECO_BUILD)/synth/synth.log
 
-# Spares rewired on the release 1.3 database, written as the revision's
+# Spares rewired on the gdc level's database, written as the revision's
 # final database, DEF, netlist and SPEF, with the list of rerouted nets
 $(eval $(call signature,eco_layout,$(BUILD)/12_final.odb flow/eco1.tcl $(FLOW_ROUTE)))
 eco-layout: $(ECO_FINAL).odb
@@ -892,7 +1067,7 @@ eco-bench: $(ECO_BUILD)/design.json
 	  $(EVENT_BENCH),$(foreach item,$(EVENT_RUNS),$(firstword $(subst :, ,$(item)))))
 
 eco-bench-frozen: $(ECO_BUILD)/design.json
-	$(call event_runs,$(ECO_CHECKS)/frozen,$(MODEL_FILES) tb/gdc_model_pkg.sv $(RTL_FILES) $(CELL_MODELS) \
+	$(call event_runs,$(ECO_CHECKS)/frozen,$(MODEL_FILES) tb/gdc_model_pkg.sv $(RTL_NAMES) $(CELL_MODELS) \
 	  tb/gdc_tb_isp.sv tb/gdc_tb_axi_memory.sv tb/gdc_tb_ahb_master.sv $(EVENT_BENCH),$(EVENT_UNCHANGED))
 
 # The sustained runs of the block on the revision's sources
@@ -913,7 +1088,7 @@ eco-images: $(ECO_FINAL).odb
 eco-signoff: eco-gds eco-views eco-synth
 	status=0; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	$(MAKE) eco-bench eco-bench-frozen || status=1; \
+	$(MAKE) eco-bench eco-bench-frozen eco-repair-bench || status=1; \
 	$(MAKE) -k check-reset check-latency check-scan check-clocks check-power check-pll-drop \
 	  -o $(ECO_FINAL).odb -o $(BUILD)/6_global_place.odb CHECKS=$(ECO_CHECKS) CHECK_RTL="$(ECO_RTL)" \
 	  BENCH_DIR=$(ECO_SRC)/tb \
@@ -926,14 +1101,11 @@ eco-signoff: eco-gds eco-views eco-synth
 ci-function-eco: tools-installed $(ECO_BUILD)/design.json
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff-function-eco
 
-# ----------------------------------------------------------------------------
-# Repairs of the version 2 function
-# ----------------------------------------------------------------------------
-
-# The levels with base layers of their own, the grade and the derivative,
-# carry the repairs of the version 2 function after ECO 1's patch. The
-# release 1.3 layout and ECO 1 keep the frozen RTL and ECO 1's patch.
-REPAIR_PATCH    := eco/repair.patch
+# The repair tests on the revision's copy, against version 2 without them
+.PHONY: eco-repair-bench
+eco-repair-bench: $(ECO_BUILD)/design.json $(V2_BUILD)/design.json
+	$(MAKE) repair-bench REPAIR_SRC=$(ECO_SRC) PRIOR_RTL="$(V2_RTL)" PRIOR_BENCH=$(V2_SRC)/tb \
+	  REPAIR_CHECKS=$(ECO_CHECKS)/repair
 
 # ----------------------------------------------------------------------------
 # The 1.2 GHz grade
@@ -949,7 +1121,7 @@ GRADE           := gdc_1200
 GRADE_PATCH     := eco/$(GRADE).patch
 GRADE_BUILD     := build/$(GRADE)
 GRADE_SRC       := $(GRADE_BUILD)/src
-GRADE_RTL       := $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
+GRADE_RTL       := $(addprefix $(GRADE_SRC)/,$(RTL_NAMES))
 GRADE_CONFIG    := signoff/$(GRADE).toml
 GRADE_SDC_ALL   := constraints/$(GRADE)_func.sdc constraints/$(GRADE)_shift.sdc constraints/$(GRADE)_crossings.sdc \
                    constraints/gdc_clocks.sdc constraints/gdc_ports.sdc constraints/gdc_interfaces.sdc
@@ -958,18 +1130,18 @@ GRADE_CHECKS    := $(GRADE_BUILD)/checks
 
 GRADE_VARS       = DESIGN=$(GRADE) RTL_FILES="$(GRADE_RTL)" SDC_FUNC=constraints/$(GRADE)_func.sdc \
                    SDC_SHIFT=constraints/$(GRADE)_shift.sdc SDC_ALL="$(GRADE_SDC_ALL)" \
-                   FLOW_GRADE_SETTINGS=flow/settings_$(GRADE).tcl FLOW_PIN_SOURCE=$(BUILD)/12_final.def \
+                   FLOW_GRADE_SETTINGS=flow/settings_$(GRADE).tcl FLOW_PIN_SOURCE=$(RELEASE_BUILD)/12_final.def \
                    POWER_SOURCES=$(POWER_SOURCES)
 
 # Benches and tests of the grade's checks, from its patched copy
 GRADE_CHECK_VARS = CHECK_RTL="$(GRADE_RTL)" BENCH_DIR=$(GRADE_SRC)/tb TESTS_DIR=$(GRADE_SRC)/tests
 
 .PHONY: grade-source grade-gds grade-views grade-bench grade-signoff grade-images grade-bench-sustained grade-repair-bench \
-        grade-bench-phases \
+        grade-bench-phases grade-bench-corners \
         ci-function-grade signoff-early-grade
 
 # Patched copy, with a design description whose paths lead into it
-$(eval $(call signature,grade_source,$(ECO_PATCH) $(REPAIR_PATCH) $(GRADE_PATCH) $(RTL_FILES) \
+$(eval $(call signature,grade_source,$(ECO_PATCH) $(REPAIR_PATCH) $(GRADE_PATCH) $(RTL_NAMES) \
   $(wildcard tb/*.sv tb/*.f tests/*.sv) \
   design.json))
 grade-source: $(GRADE_BUILD)/design.json
@@ -988,7 +1160,7 @@ $(GRADE_BUILD)/design.json: $(STAMPS)/grade_source.sig
 	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(GRADE_SRC)/design.json $(GRADE_SRC) $@ constraints/$(GRADE)_func.sdc
 
 # Synthesis at the grade's period to GDS, with the pins of release 1.3
-grade-gds: $(GRADE_BUILD)/design.json $(BUILD)/12_final.odb
+grade-gds: $(GRADE_BUILD)/design.json $(RELEASE_BUILD)/12_final.def
 	$(MAKE) gds $(GRADE_VARS)
 
 grade-views: grade-gds
@@ -1037,18 +1209,26 @@ grade-bench-sustained: $(GRADE_BUILD)/design.json
 	  LONG_SIZES="$(GRADE_LONG_SIZES)" LONG_PAST="$(GRADE_LONG_PAST)"
 
 # The repair tests on the grade's copy, at its PLL setting
-grade-repair-bench: $(GRADE_BUILD)/design.json $(ECO_BUILD)/design.json
-	$(MAKE) repair-bench REPAIR_SRC=$(GRADE_SRC) REPAIR_CHECKS=$(GRADE_CHECKS)/repair
+grade-repair-bench: $(GRADE_BUILD)/design.json $(V2_BUILD)/design.json
+	$(MAKE) repair-bench REPAIR_SRC=$(GRADE_SRC) PRIOR_RTL="$(V2_RTL)" PRIOR_BENCH=$(V2_SRC)/tb \
+	  REPAIR_CHECKS=$(GRADE_CHECKS)/repair
 
 # The phase runs on the grade's sources, with the grade's set
 grade-bench-phases: $(GRADE_BUILD)/design.json
 	$(MAKE) bench-phases $(GRADE_VARS) $(GRADE_CHECK_VARS) CHECKS=$(GRADE_CHECKS)/phases PHASES=12 \
 	  PHASE_FABRIC="$(GRADE_COMBINED_FABRIC)"
 
+# The corner runs on the grade's sources, with the grade's set
+GRADE_CORNER_CASES ?= minus2.1728.24 minus2.1796.24 plus2.260.24
+
+grade-bench-corners: $(GRADE_BUILD)/design.json
+	$(MAKE) bench-corners $(GRADE_VARS) $(GRADE_CHECK_VARS) CHECKS=$(GRADE_CHECKS)/corners PHASES=12 \
+	  PHASE_FABRIC="$(GRADE_COMBINED_FABRIC)" CORNER_CASES="$(GRADE_CORNER_CASES)"
+
 # The whole sign-off run of the grade, the reset run, and the project checks
 # on the grade's layout. The frozen table compares with the release 1.3
-# database, which the gdc level builds.
-grade-signoff: grade-gds grade-views $(BUILD)/12_final.odb
+# database.
+grade-signoff: grade-gds grade-views $(RELEASE_BUILD)/12_final.def
 	status=0; \
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(GRADE) || status=1; \
 	$(MAKE) grade-bench || status=1; \
@@ -1078,28 +1258,29 @@ signoff-early-grade: tools-installed $(GRADE_BUILD)/design.json
 
 # The derivative is the version 2 function at 1.06 GHz in the smaller slot of
 # a second SoC. Its sources are ECO 1's patched copy with the repairs, made
-# in its own folder, and differ from ECO 1's copy in exactly the files that
-# the repairs name. Its layout runs the stages above in build/gdc_compact
-# with the block's constraints, its settings file, and the pin order of
-# release 1.3's final DEF on the new outline.
+# in its own folder and equal to ECO 1's copy file for file. Its layout runs
+# the stages above in build/gdc_compact with the block's constraints, its
+# settings file, and the pin order of release 1.3's final DEF on the new
+# outline.
 COMPACT         := gdc_compact
 COMPACT_BUILD   := build/$(COMPACT)
 COMPACT_SRC     := $(COMPACT_BUILD)/src
-COMPACT_RTL     := $(addprefix $(COMPACT_SRC)/,$(RTL_FILES))
+COMPACT_RTL     := $(addprefix $(COMPACT_SRC)/,$(RTL_NAMES))
 COMPACT_CONFIG  := signoff/$(COMPACT).toml
 COMPACT_FINAL   := $(COMPACT_BUILD)/12_final
 COMPACT_CHECKS  := $(COMPACT_BUILD)/checks
 
 COMPACT_VARS     = DESIGN=$(COMPACT) RTL_FILES="$(COMPACT_RTL)" FLOW_GRADE_SETTINGS=flow/settings_$(COMPACT).tcl \
-                   FLOW_PIN_SOURCE=$(BUILD)/12_final.def FLOW_LEVEL_SCRIPTS=flow/pins_in_order.tcl
+                   FLOW_PIN_SOURCE=$(RELEASE_BUILD)/12_final.def FLOW_LEVEL_SCRIPTS=flow/pins_in_order.tcl
 COMPACT_CHECK_VARS = CHECK_RTL="$(COMPACT_RTL)" BENCH_DIR=$(COMPACT_SRC)/tb TESTS_DIR=$(COMPACT_SRC)/tests
 
 .PHONY: compact-source compact-gds compact-views compact-images compact-signoff compact-pins ci-function-compact \
-        signoff-early-compact check-floorplan-slot compact-bench-sustained compact-bench-phases
+        signoff-early-compact check-floorplan-slot compact-bench-sustained compact-bench-phases compact-repair-bench \
+        compact-bench-corners
 
-# Patched copy, with a design description whose paths lead into it. The
-# files that differ from ECO 1's copy must be those that the repairs name.
-$(eval $(call signature,compact_source,$(ECO_PATCH) $(REPAIR_PATCH) $(RTL_FILES) $(wildcard tb/*.sv tb/*.f tests/*.sv) \
+# Patched copy, with a design description whose paths lead into it, which
+# must equal ECO 1's copy
+$(eval $(call signature,compact_source,$(ECO_PATCH) $(REPAIR_PATCH) $(RTL_NAMES) $(wildcard tb/*.sv tb/*.f tests/*.sv) \
   design.json))
 compact-source: $(COMPACT_BUILD)/design.json
 $(COMPACT_BUILD)/design.json: $(STAMPS)/compact_source.sig $(ECO_BUILD)/design.json
@@ -1107,18 +1288,9 @@ $(COMPACT_BUILD)/design.json: $(STAMPS)/compact_source.sig $(ECO_BUILD)/design.j
 	cp -r rtl tb tests design.json $(COMPACT_SRC)/
 	patch -d $(COMPACT_SRC) -p1 --forward --no-backup-if-mismatch < $(ECO_PATCH)
 	patch -d $(COMPACT_SRC) -p1 --forward --no-backup-if-mismatch < $(REPAIR_PATCH)
-	@named=$$(sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(REPAIR_PATCH) | sort); \
-	differ=$$(cd $(COMPACT_SRC) && find . -type f | sed 's|^\./||' | sort | while read -r name; do \
-	  cmp -s $$name $(CURDIR)/$(ECO_SRC)/$$name || echo $$name; done); \
-	test -n "$$named" && test "$$named" = "$$differ" \
-	  || { echo "compact-source: files that differ from $(ECO_SRC): $$differ; the repairs name: $$named"; exit 1; }
-	@echo "compact-source: $$(find $(COMPACT_SRC) -type f | wc -l) files, equal to $(ECO_SRC) but for the repairs' files"
-	python3 -c 'import json, sys; \
-	  design = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
-	  design["files"] = [prefix + name for name in design["files"]]; \
-	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
-	  design["model"] = prefix + design["model"]; \
-	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(COMPACT_SRC)/design.json $(COMPACT_SRC) $@
+	diff -r -q $(COMPACT_SRC) $(ECO_SRC) || { echo "compact-source: the copy differs from $(ECO_SRC)"; exit 1; }
+	@echo "compact-source: $$(find $(COMPACT_SRC) -type f | wc -l) files, equal to $(ECO_SRC)"
+	$(call describe_copy,$@,$(COMPACT_SRC),$(COMPACT_SRC)/design.json)
 
 # The sustained runs of the 1.06 GHz block on the derivative's sources,
 # which carry the repairs
@@ -1126,13 +1298,23 @@ compact-bench-sustained: $(COMPACT_BUILD)/design.json
 	$(MAKE) bench-sustained RTL_FILES="$(COMPACT_RTL)" BENCH_DIR=$(COMPACT_SRC)/tb TESTS_DIR=$(COMPACT_SRC)/tests \
 	  CHECKS=$(COMPACT_CHECKS)/sustained
 
+# The repair tests on the derivative's copy, against version 2 without them
+compact-repair-bench: $(COMPACT_BUILD)/design.json $(V2_BUILD)/design.json
+	$(MAKE) repair-bench REPAIR_SRC=$(COMPACT_SRC) PRIOR_RTL="$(V2_RTL)" PRIOR_BENCH=$(V2_SRC)/tb \
+	  REPAIR_CHECKS=$(COMPACT_CHECKS)/repair
+
 # The phase runs on the derivative's sources
 compact-bench-phases: $(COMPACT_BUILD)/design.json
 	$(MAKE) bench-phases RTL_FILES="$(COMPACT_RTL)" BENCH_DIR=$(COMPACT_SRC)/tb TESTS_DIR=$(COMPACT_SRC)/tests \
 	  CHECKS=$(COMPACT_CHECKS)/phases
 
+# The corner runs on the derivative's sources
+compact-bench-corners: $(COMPACT_BUILD)/design.json
+	$(MAKE) bench-corners RTL_FILES="$(COMPACT_RTL)" BENCH_DIR=$(COMPACT_SRC)/tb TESTS_DIR=$(COMPACT_SRC)/tests \
+	  CHECKS=$(COMPACT_CHECKS)/corners
+
 # Synthesis to GDS on the new outline, with the pin order of release 1.3
-compact-gds: $(COMPACT_BUILD)/design.json $(BUILD)/12_final.odb
+compact-gds: $(COMPACT_BUILD)/design.json $(RELEASE_BUILD)/12_final.def
 	$(MAKE) gds $(COMPACT_VARS)
 
 compact-views: compact-gds
@@ -1146,12 +1328,11 @@ compact-images: $(COMPACT_FINAL).def
 	@grep -h '^layout_image:' $(COMPACT_BUILD)/image_layout.log
 
 # The whole sign-off run of the derivative and the project checks on its
-# layout. The frozen table compares with the release 1.3 database, which the
-# gdc level builds.
-compact-signoff: compact-gds compact-views $(BUILD)/12_final.odb
+# layout. The frozen table compares with the release 1.3 database.
+compact-signoff: compact-gds compact-views $(RELEASE_BUILD)/12_final.def
 	status=0; \
 	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(COMPACT) || status=1; \
-	$(MAKE) repair-bench || status=1; \
+	$(MAKE) compact-repair-bench || status=1; \
 	$(MAKE) -k own-checks check-floorplan-final hold-buffers $(COMPACT_VARS) $(COMPACT_CHECK_VARS) \
 	  SHARES_DB=$(COMPACT_FINAL).odb SCAN_NETLIST=$(COMPACT_FINAL).v IR_RESULTS=build/signoff/$(COMPACT)/ir \
 	  SIGNOFF_OUT=build/signoff/$(COMPACT) || status=1; \
@@ -1175,7 +1356,7 @@ signoff-early-compact: tools-installed $(COMPACT_BUILD)/design.json
 	signoff run $(COMPACT_CONFIG) --early $(COMPACT_CI_BUILD)/6_1_spares.def --out build/signoff-early-compact
 	$(MAKE) check-floorplan $(COMPACT_VARS) BUILD=$(COMPACT_CI_BUILD) FLOW_PIN_SOURCE= -o $(COMPACT_CI_BUILD)/6_1_spares.odb
 
-# The floorplan check with the derivative's slot on release 1.3's placed
+# The floorplan check with the derivative's slot on the block's placed
 # layout, whose die lies outside the slot, must fail on the slot
 check-floorplan-slot: $(PLACED).odb
 	FLOW_IN_DB=$(PLACED).odb FLOW_GRADE_SETTINGS=flow/settings_$(COMPACT).tcl \
@@ -1187,21 +1368,22 @@ check-floorplan-slot: $(PLACED).odb
 # Repair tests
 # ----------------------------------------------------------------------------
 
-# Sources of the repaired copy, the derivative's, and of version 2 (ECO 1).
-# The tests stand in the repaired copy's tests folder and run unchanged on
-# both copies.
-REPAIR_SRC      ?= $(COMPACT_SRC)
-REPAIR_RTL      ?= $(addprefix $(REPAIR_SRC)/,$(RTL_FILES))
+# Sources of a level's repaired copy, the gdc level's by default, and of the
+# same function without the repairs, the frozen RTL by default. The tests
+# stand in the repaired copy's tests folder and run unchanged on both.
+REPAIR_SRC      ?= $(BASE_SRC)
+REPAIR_RTL      ?= $(addprefix $(REPAIR_SRC)/,$(RTL_NAMES))
 REPAIR_BENCH    ?= $(REPAIR_SRC)/tb
 REPAIR_TESTS    ?= $(REPAIR_SRC)/tests
-PRIOR_RTL       ?= $(ECO_RTL)
-PRIOR_BENCH     ?= $(ECO_SRC)/tb
-REPAIR_CHECKS   ?= $(COMPACT_CHECKS)/repair
+PRIOR_RTL       ?= $(RTL_NAMES)
+PRIOR_BENCH     ?= tb
+REPAIR_CHECKS   ?= $(BASE_BUILD)/checks/repair
 
 # One test a fault: STATUS.BUSY against FRAME_COUNT (interface document,
 # section 5), a frame cut in the cycle of its settings switch (section 2),
 # and the AXI master after rst_n within a setup window (specification,
-# section 5.2). Each must pass on the repaired copy and fail on version 2.
+# section 5.2). Each must pass on the repaired copy and fail without the
+# repairs.
 REPAIR_RUNS     := busy_status_tb cut_at_switch_tb reset_capture_tb
 
 # $(1) RTL, $(2) bench folder
@@ -1211,7 +1393,7 @@ repair_files     = $(MODEL_FILES) $(2)/gdc_model_pkg.sv $(1) $(CELL_MODELS) $(2)
 .PHONY: repair-bench
 
 # A run without a verdict line counts as unmet, whatever was expected
-repair-bench: $(COMPACT_BUILD)/design.json $(ECO_BUILD)/design.json
+repair-bench: $(BASE_BUILD)/design.json
 	@mkdir -p $(REPAIR_CHECKS)
 	@status=0; \
 	for test in $(REPAIR_RUNS); do \
@@ -1221,11 +1403,11 @@ repair-bench: $(COMPACT_BUILD)/design.json $(ECO_BUILD)/design.json
 	  else result="no verdict"; fi; \
 	  echo "$$test on the repaired copy: $$result, expected pass"; \
 	  test "$$result" = pass || { grep -h '^ERROR' $$log | head -n 3; grep -q '^BENCH' $$log || tail -n 3 $$log; status=1; }; \
-	  log=$(REPAIR_CHECKS)/$${test}_version2.log; \
+	  log=$(REPAIR_CHECKS)/$${test}_unrepaired.log; \
 	  $(call simulate,$$test,$(call repair_files,$(PRIOR_RTL),$(PRIOR_BENCH)) $(REPAIR_TESTS)/$$test.sv +pll_lock_ns=200,$$log); \
 	  if grep -q '^BENCH PASS' $$log; then result=pass; elif grep -q '^BENCH FAIL' $$log; then result=fail; \
 	  else result="no verdict"; fi; \
-	  echo "$$test on version 2: $$result, expected fail"; \
+	  echo "$$test without the repairs: $$result, expected fail"; \
 	  if [ "$$result" = fail ]; then grep -h '^ERROR' $$log | head -n 1; \
 	  else grep -q '^BENCH' $$log || tail -n 3 $$log; status=1; fi; \
 	done; \
@@ -1241,14 +1423,16 @@ SIGNOFF_JOBS ?= 8
 # Extra options of the sign-off command, such as --record or --release
 SIGNOFF_FLAGS ?=
 
-# The whole sign-off run on the final layout, then the project checks on the
-# same build, then the same for ECO 1 and for the 1.2 GHz grade. The checks
-# run whatever the verdict, and a miss of any fails the target.
+# The whole sign-off run on the final layout, then the repair tests and the
+# project checks on the same build, then the same for ECO 1, the 1.2 GHz grade
+# and the derivative. The checks run whatever the verdict, and a miss of any
+# fails the target.
 signoff: gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k own-checks SHARES_DB=$(BUILD)/12_final.odb SCAN_NETLIST=$(BUILD)/12_final.v \
-	  IR_RESULTS=$(SIGNOFF_OUT)/ir || status=1; \
+	$(MAKE) repair-bench || status=1; \
+	$(MAKE) -k own-checks check-floorplan-final hold-buffers SHARES_DB=$(BUILD)/12_final.odb \
+	  SCAN_NETLIST=$(BUILD)/12_final.v IR_RESULTS=$(SIGNOFF_OUT)/ir || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) grade-signoff || status=1; \
 	$(MAKE) compact-signoff || status=1; \
@@ -1295,4 +1479,4 @@ ir-map: $(BUILD)/12_final.odb
 	@grep -h '^ir_map:' $(BUILD)/ir_map.log
 
 clean:
-	rm -rf $(BUILD) build/signoff-early
+	rm -rf $(BUILD) $(RELEASE_BUILD) $(GDC_CI_BUILD) build/signoff-early

@@ -151,9 +151,40 @@ proc tree_net {root inverted place} {
   return $best
 }
 
+# Nets of a net's own polarity behind its buffers and pairs of inverters
+proc same_polarity {net} {
+  set same [list $net]
+  set items [list [list $net 0]]
+  while {[llength $items]} {
+    set next {}
+    foreach item $items {
+      lassign $item from polarity
+      foreach iterm [$from getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+          set turned $polarity
+        } elseif {[string match INV* $master]} {
+          set turned [expr {1 - $polarity}]
+        } else {
+          continue
+        }
+        set output [pin_net $inst Y]
+        if {$turned == 0} { lappend same $output }
+        lappend next [list $output $turned]
+      }
+    }
+    set items $next
+  }
+  return $same
+}
+
 # The input pin of the cone of a cell's input, within a few gates, that
-# reads a net
+# reads a net or a buffered copy of it of the same polarity. Repair buffers
+# of the layout and inverters that synthesis shares stand between them.
 proc cone_pin {sink pin net depth} {
+  set same  [same_polarity $net]
   set found {}
   set nets [list [pin_net $sink $pin]]
   for {set level 0} {$level < $depth} {incr level} {
@@ -163,7 +194,7 @@ proc cone_pin {sink pin net depth} {
       if {[is_sequential $inst]} continue
       foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        if {[$iterm getNet] eq $net} {
+        if {[$iterm getNet] in $same} {
           lappend found $iterm
         } else {
           lappend next [$iterm getNet]
@@ -172,7 +203,9 @@ proc cone_pin {sink pin net depth} {
     }
     set nets $next
   }
-  if {[llength $found] != 1} { error "eco1: [llength $found] pins read [$net getName] in the cone of [$sink getName]" }
+  if {[llength $found] != 1} {
+    error "eco1: [llength $found] pins read [$net getName] or its copies in the cone of [$sink getName]"
+  }
 
   # Every gate from the pin to the sink serves that sink alone
   set inst [[lindex $found 0] getInst]
@@ -245,8 +278,10 @@ foreach bit {0 1 2} {
   set next [drive $next_gate Y eco1_events_next_$bit]
   rewire $toggle D $next
 
-  # The status synchronizer reads the toggle where it read the level
-  set crossing [cone_pin $status D [pin_net $event QN] 4]
+  # The status synchronizer reads the toggle where it read the level. The
+  # layout's repair buffers stand in that cone, so the search goes six gates
+  # deep.
+  set crossing [cone_pin $status D [pin_net $event QN] 6]
   rewire [$crossing getInst] [[$crossing getMTerm] getName] $toggle_n
 }
 

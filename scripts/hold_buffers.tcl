@@ -146,6 +146,29 @@ if {[dict size $leakage] != [llength $names]} {
 }
 
 remove_buffers [get_cells $names]
+
+# The remover keeps buffers on nets that a case analysis holds constant,
+# such as the scan enable tree, so those are taken out here: their loads go
+# to the buffer's input net. The loads of the tree are held cells, which
+# this unsaved copy of the database frees for the move.
+foreach inst [$block getInsts] {
+  if {![regexp {^hold\d+$} [$inst getName]]} continue
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {[llength [$output getBTerms]]} { error "hold_buffers: [$inst getName] drives a port" }
+  foreach iterm [$output getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $inst} continue
+    set held [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $input
+    $load setDoNotTouch $held
+  }
+  puts "hold_buffers: [$inst getName] taken out by hand"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
 set left [llength [lmap inst [$block getInsts] {expr {[regexp {^hold\d+$} [$inst getName]] ? $inst : [continue]}}]]
 if {$left} { error "hold_buffers: $left hold buffers could not be taken out" }
 estimate_parasitics -placement

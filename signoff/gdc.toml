@@ -4,8 +4,10 @@
 
 # The locked limits, and the feed points that the power grid stage writes
 include = ["signoff/gdc.limits.toml", "signoff/gdc_power.toml"]
-design  = "design.json"
+design  = "build/gdc/design.json"
 
+# The frozen RTL and benches with the repairs, synthesized and laid out with
+# the signal pins of release 1.3
 [files]
 synth = "build/gdc/synth/gdc_top.v"
 def   = "build/gdc/12_final.def"
@@ -215,8 +217,9 @@ load_ff = 10
 # RTL and the flat netlist of the mutant check both hold
 [[extra_bench]]
 top       = "clock_gate_tb"
-files     = ["tb/gdc_model_pkg.sv", "tb/gdc_tb_isp.sv", "tb/gdc_tb_axi_memory.sv", "tb/gdc_tb_ahb_master.sv",
-             "tb/gdc_tb.sv", "tests/clock_gate_tb.sv"]
+files     = ["build/gdc/src/tb/gdc_model_pkg.sv", "build/gdc/src/tb/gdc_tb_isp.sv",
+             "build/gdc/src/tb/gdc_tb_axi_memory.sv", "build/gdc/src/tb/gdc_tb_ahb_master.sv",
+             "build/gdc/src/tb/gdc_tb.sv", "build/gdc/src/tests/clock_gate_tb.sv"]
 plusargs  = ["+test=gates +pll_lock_ns=200"]
 timescale = "1ns/1ps"
 

@@ -22,7 +22,7 @@ gds   = "build/gdc_1200/gdc_top.gds"
 # new, and the top lands its bumps on the M8 and M9 straps, so those stay
 # with their vias between them.
 [frozen]
-start  = "build/gdc/12_final.def"
+start  = "build/release_1_3/12_final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "M9", "V8"]
 reason = "new base layers on the outline, pins and supply straps of release 1.3"

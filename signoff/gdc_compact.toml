@@ -21,7 +21,7 @@ gds   = "build/gdc_compact/gdc_top.gds"
 # The derivative has the ports of release 1.3 in the same order along each
 # edge. Its outline, pin places and supply straps are new.
 [frozen]
-start  = "build/gdc/12_final.def"
+start  = "build/release_1_3/12_final.def"
 keep   = ["ports", "pin_order"]
 reason = "new outline in the second SoC's slot, with the ports and pin order of release 1.3"
 

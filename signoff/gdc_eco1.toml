@@ -6,8 +6,8 @@
 include = ["signoff/gdc.limits.toml", "signoff/gdc_power.toml"]
 design  = "build/gdc_eco1/design.json"
 
-# The patched copy of the frozen RTL and benches, its synthesis, and the
-# release 1.3 layout with the spares rewired
+# The frozen RTL and benches with ECO 1's patch and the repairs, their
+# synthesis, and the gdc level's layout with the spares rewired
 [files]
 synth = "build/gdc_eco1/synth/gdc_top.v"
 def   = "build/gdc_eco1/12_final.def"
@@ -17,14 +17,14 @@ gds   = "build/gdc_eco1/gdc_top.gds"
 # Frozen base layers
 # ----------------------------------------------------------------------------
 
-# A metal-only revision of release 1.3: every cell stays as it is, and the
+# A metal-only revision of the gdc level: every cell stays as it is, and the
 # revision's masks are M1 to M7 and V1 to V6 (specification, section 12), so
 # the layers above them are held
 [frozen]
 start  = "build/gdc/12_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "base_layers"]
 layers = ["M8", "M9", "V7", "V8"]
-reason = "metal-only revision of release 1.3 on its spare cells"
+reason = "metal-only revision of the gdc level's base layers on their spare cells"
 
 [[goal]]
 figure = "cells_added"
@@ -42,11 +42,11 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# 20 nets of the spares' outputs, 10 tie nets and 26 nets that the change
+# 20 nets of the spares' outputs, 10 tie nets and 31 nets that the change
 # reads or rewires (specification, section 12.2)
 [[goal]]
 figure = "nets_rerouted"
-max    = 56
+max    = 61
 
 # ----------------------------------------------------------------------------
 # Macros
