@@ -6,6 +6,8 @@
 
 module sustained_tb;
 
+  import gdc_model_pkg::*;
+
   gdc_tb bench ();
 
   // --------------------------------------------------------------------------
@@ -23,6 +25,105 @@ module sustained_tb;
     if ($value$plusargs("axi_phase=%d", axi_phase)) begin
       bench.u_memory.edge_count += axi_phase;
       $display("note: ready patterns advanced by %0d fabric edges", axi_phase);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Image at given offsets
+  // --------------------------------------------------------------------------
+
+  // +offset_u and +offset_v (pixels) place the image of every frame at those
+  // offsets in its output grid, which the bench's own run cannot do. The
+  // frames are then sent from here in the steps of that run, all with one
+  // transform and each with its own destination. The bench's runner must not
+  // start as well, so its test is renamed by a nonblocking write at time 0,
+  // which lands after the bench has checked the name and before its runners
+  // read it at 1 ps. A run without these plusargs is unchanged.
+  real   offset_u    = 0.0;
+  real   offset_v    = 0.0;
+  bit    placed      = 0;
+  string placed_test = "workload";
+
+  task automatic test_placed(input real magnification, input real rotation, input int default_rows);
+    gdc_set_t   set[$];
+    gdc_image_t image[$];
+    int         index[$];
+    int         frames, rows, width;
+    bit         expect_stall;
+    real        throughput;
+    string      order;
+    frames       = 3;
+    rows         = default_rows;
+    width        = 2048;
+    expect_stall = 0;
+    order        = "";
+    void'($value$plusargs("sequence=%s", order));
+    void'($value$plusargs("frames=%d", frames));
+    void'($value$plusargs("rows=%d", rows));
+    void'($value$plusargs("in_w=%d", width));
+    void'($value$plusargs("expect_stall=%d", expect_stall));
+    void'($value$plusargs("magnification=%f", magnification));
+    void'($value$plusargs("rotation=%f", rotation));
+    if (order != "") bench.fail($sformatf("sustained: sequence %s takes no image offsets", order));
+    if (frames < 3) frames = 3;
+
+    for (int i = 0; i < frames; i++) begin
+      set.push_back(bench.build_set(width, rows, magnification, rotation, offset_u, offset_v, 4095, 0));
+      image.push_back(bench.build_image(rows, 4094));
+      index.push_back(0);
+    end
+    $display("note: %0d frames of %0dx%0d at magnification %0.4f and %0.1f degrees, %0dx%0d tile grid",
+             frames, width, rows, magnification, rotation, set[0].out_tcols, set[0].out_bands);
+    $display("note: set 0 %s %s %s",
+             $sformatf("A %0d B %0d C %0d D %0d E %0d F %0d", set[0].a, set[0].b, set[0].c, set[0].d, set[0].e, set[0].f),
+             $sformatf("P %0d Q %0d R %0d S %0d T %0d W %0d", set[0].p, set[0].q, set[0].r, set[0].s, set[0].t, set[0].w),
+             $sformatf("OUT_TCOLS %0d OUT_BANDS %0d DST_STRIDE %0d DST_BASE %h", set[0].out_tcols, set[0].out_bands,
+                       set[0].dst_stride, set[0].dst_base));
+    $display("note: fabric response latency %0d, awready %0d of %0d, wready %0d of %0d, bursts in flight %0d (0: no limit)",
+             bench.u_memory.b_latency, bench.u_memory.aw_high, bench.u_memory.aw_period, bench.u_memory.w_high,
+             bench.u_memory.w_period, bench.u_memory.in_flight_most);
+
+    // Frames back to back, each set committed in the frame before
+    bench.power_on_reset();
+    bench.apply_set(set[0], "sustained set 0");
+    bench.wait_input_ready();
+    bench.u_isp.watch_ready = 1;
+    for (int i = 0; i < frames; i++) bench.send_frame(set[i], image[i], index[i]);
+    for (int i = 1; i < frames; i++) begin
+      bench.commit_for_next(set[i], bench.frame_ordinal[index[i - 1]], $sformatf("sustained set %0d", i));
+    end
+    bench.wait_source_idle();
+
+    // Verdict on the input
+    throughput = real'(bench.u_isp.beats_accepted) * LANES * 1000.0 / bench.u_isp.valid_time;
+    if (bench.u_isp.ready_drops != 0) begin
+      $display("note: s_axis_tready dropped on %0d cycles in %0d runs, first at %0.3f ns in frame %0d row %0d",
+               bench.u_isp.ready_drops, bench.u_isp.drop_runs, bench.u_isp.first_drop, bench.u_isp.first_drop_frame,
+               bench.u_isp.first_drop_row);
+    end
+    if (expect_stall && bench.u_isp.ready_drops == 0) bench.fail("input never stalled beyond the stated fabric conditions");
+    if (!expect_stall && bench.u_isp.ready_drops != 0) bench.fail("input stalled within the stated fabric conditions");
+
+    // Output
+    bench.wait_frames_done(frames, 400_000.0 * frames, "sustained");
+    $display("note: at most %0d bursts outstanding", bench.u_memory.most_pending);
+    $display("FIGURE throughput_mpix_s %0d", $rtoi(throughput + 0.5));
+    $display("FIGURE ready_drops %0d", bench.u_isp.ready_drops);
+    bench.check_all_frames();
+  endtask
+
+  initial begin
+    if ($value$plusargs("offset_u=%f", offset_u)) placed = 1;
+    if ($value$plusargs("offset_v=%f", offset_v)) placed = 1;
+    if (placed) begin
+      void'($value$plusargs("test=%s", placed_test));
+      bench.test_name <= {placed_test, "_placed"};
+      #(0.001);
+      if (placed_test == "sustained_plus2")       test_placed(0.70, 2.0, 80);
+      else if (placed_test == "sustained_minus2") test_placed(0.70, -2.0, 80);
+      else if (placed_test == "sustained_small")  test_placed(0.1251, 0.0, 256);
+      else bench.fail($sformatf("sustained: test %s takes no image offsets", placed_test));
+      bench.end_run();
     end
   end
 
