@@ -85,9 +85,6 @@ beat accepted within 16 core cycles of its own, right behind another frame, is a
 rows the switch can also wait for the drain to send the end of the frame before that one (section 6.1 of the
 specification), and a later cut can then drop the frame as well. ``STREAM_ERROR`` is set in either case.
 
-On ``gdc`` and ``gdc_eco1`` a frame cut at its switch can let the next frame's rows 1 and 2 in before that frame's
-own switch. Their lane writes are then dropped with ``SLOT_MISS``, and the pixels that they own are written as fill.
-
 3 AXI4 write master
 ===================
 
@@ -99,10 +96,8 @@ are outstanding. Responses return in order, since all bursts share one ID. A res
 After ``rst_n`` alone the master completes the address and data of each burst whose address or first beat it has
 issued, with each valid held until its handshake, and waits for its response. It drops every other burst, also the
 rest of a tile that it has started, and counts none of the frames that the reset abandons (specification, section
-5.2). On ``gdc`` and ``gdc_eco1`` an ``rst_n`` that falls inside the setup window of a ``clk_fabric`` edge can
-corrupt the drain's queue pointers and hang the AXI port until a fabric reset. ``fabric_rst_n`` resets the master
-with the rest of the fabric side, and its valid outputs fall at once. ``m_axi_bready`` is high whenever the fabric
-side is out of reset.
+5.2). ``fabric_rst_n`` resets the master with the rest of the fabric side, and its valid outputs fall at once.
+``m_axi_bready`` is high whenever the fabric side is out of reset.
 
 The order of two frames' writes to one address is free. Where their sets differ, an older frame's image tile
 can be written after a newer frame's fill tile at the same address. A frame whose output must replace an earlier
@@ -191,24 +186,31 @@ The grade's set with ``m_axi_awready`` on every edge   +2 deg, 332 px      6    
 The loaded set, latency 24 and 11 of 12 edges          +2 deg, 332 px      6            -5 within frames
 =====================================================  ==================  ===========  =======================
 
-The sets above hold at the phase of the ready patterns of those runs, both counted from the memory model's first
-fabric edge, and not at every phase. The same short runs at every phase of the patterns against the frames, 6 at
-1.06 GHz and 12 at 1.2 GHz (``make bench-phases``, ``make grade-bench-phases``, run record ``48_ready_phases``),
-stalled as listed below, and every other width and transform of the width set kept spare cycles. With the image at
-the grid's corner, placed on a copy of the bench, the stalls were longer. No data is lost in any of them.
+The sets above hold at the phase of the ready patterns and at the start of the fabric clock of those runs, and not at
+every phase or start. The same short runs at every phase of the patterns against the frames, 6 at 1.06 GHz and 12 at
+1.2 GHz (``make bench-phases``, ``make grade-bench-phases``), and runs with the image at the grid's corner at every
+phase and at many starts of the fabric clock 0.0173 ns apart (``make bench-corners``, ``make grade-bench-corners``)
+stalled as listed below (run records ``48_ready_phases`` and ``51_corner_runs``). Every other width and transform of
+the width set kept spare cycles. The phases and clock starts that were run do not bound the stall, so a longer one
+can occur within the sets. No data is lost in any of them, and the throughput stays at 4,238 Mpixel/s or more (4,796
+for the grade).
 
-============================================  ===========  ==========================================
-Run, three frames of one size                 Grade        Phases that stall, longest stall
-============================================  ===========  ==========================================
-1,856 pixels, -2 degrees                      1.06 GHz     2 of 6, 1 core cycle
-1,860 pixels, -2 degrees                      1.06 GHz     1 of 6, 1 core cycle
-256 x 80 at the grid's corner, +2 degrees     1.06 GHz     6 of 6, 8 core cycles
-1,728 at the grid's corner, -2 degrees        1.06 GHz     3 of 6, 20 core cycles
-1,856 pixels, -2 degrees                      1.2 GHz      5 of 12, 30 core cycles
-1,860 pixels, -2 degrees                      1.2 GHz      2 of 12, 30 core cycles
-1,728 at the grid's corner, -2 degrees        1.2 GHz      12 of 12, 57 core cycles (85 in all)
-1,796 at the grid's corner, -2 degrees        1.2 GHz      4 of 12, 8 core cycles
-============================================  ===========  ==========================================
+=============================================  ========  =======  ===============  =============  =============
+Run, three frames of one size                  Grade     Latency  Runs that stall  Longest stall  Drop cycles
+                                                                                   (core cycles)  in a run
+=============================================  ========  =======  ===============  =============  =============
+1,856 pixels, -2 degrees                       1.06 GHz  27       2 of 6           1              1
+1,860 pixels, -2 degrees                       1.06 GHz  27       1 of 6           1              1
+1,728 at the grid's corner, -2 degrees         1.06 GHz  27       260 of 582       44             50
+1,728 at the grid's corner, -2 degrees         1.06 GHz  26       541 of 582       44             44
+256 x 80 at the grid's corner, +2 degrees      1.06 GHz  27       518 of 582       8              8
+256 x 80 at the grid's corner, +2 degrees      1.06 GHz  26       291 of 582       8              8
+1,856 pixels, -2 degrees                       1.2 GHz   24       5 of 12          30             30
+1,860 pixels, -2 degrees                       1.2 GHz   24       2 of 12          30             30
+1,728 at the grid's corner, -2 degrees         1.2 GHz   24       1,164 of 1,164   57             85
+1,796 at the grid's corner, -2 degrees         1.2 GHz   24       107 of 288       8              8
+260 x 80 at the grid's corner, +2 degrees      1.2 GHz   24       26 of 288        9              9
+=============================================  ========  =======  ===============  =============  =============
 
 The sets above hold for short runs, which start on an empty tile store. In a long run of frames of one size the
 drain must also write each frame's grid, on average, within the time that the frame's input takes. It writes the
@@ -396,11 +398,9 @@ committed copy after fabric reset. Coefficient fields are sign-extended on read.
 ``BUSY`` is high from an accepted ``s_axis_tuser`` beat until the frame is done. It is also high while ``rst_n`` is
 asserted and while the core clears its slots after a reset, until ``CORE_READY`` is set. Between the release of a
 reset and the start of that clear, which waits for PLL lock, ``BUSY`` can read 0, so software waits for ``CORE_READY``
-after a reset. On ``gdc`` and ``gdc_eco1`` ``BUSY`` can read 0 for one or two fabric cycles after the last beat of a
-frame whose bands are all fill, before that frame is done, so software on these levels tells a frame done by
-``FRAME_COUNT`` or ``FRAME_DONE``. ``COMMIT_PENDING`` and ``PLL_PENDING`` are high while a transfer of that register
-is unacknowledged. ``PLL_LOCK`` is the synchronized lock. ``CORE_READY`` is high when the core domain is out of reset
-and has cleared its slots.
+after a reset. ``COMMIT_PENDING`` and ``PLL_PENDING`` are high while a transfer of that register is unacknowledged.
+``PLL_LOCK`` is the synchronized lock. ``CORE_READY`` is high when the core domain is out of reset and has cleared its
+slots.
 
 ``irq`` is high while (``FRAME_DONE`` and ``IRQ_DONE_EN``) or (any of bits 5:1 of ``EVENT`` and ``IRQ_ERROR_EN``).
 Events from the core side (``BANK_CONFLICT``, ``STREAM_ERROR``, ``SLOT_MISS``) set their ``EVENT`` bit once for
@@ -410,24 +410,23 @@ either domain sets no core event bit.
 
 The block has two revisions, told apart by the version field of ``ID``, and two grades, told apart by its grade
 field. The reset values in the table above and the event behaviour above are those of version 2 at the 1.06 GHz
-grade. The levels differ in ``ID`` and in the reset value of ``PLL_CFG``, and in the repairs of sections 2, 3 and 5
-that ``gdc_1200`` and ``gdc_compact`` carry, as listed below. ``gdc_compact`` reads the ``ID`` of ``gdc_eco1``, so
-software cannot tell these two apart.
+grade. The levels differ in ``ID`` and in the reset value of ``PLL_CFG``, as listed below. Every level carries
+the repairs of the specification, section 15.
 
-===============  ========  ==========  ============  ============  ===============================  =======
-Level            Version   Core clock  ``ID``        ``PLL_CFG``   PLL setting after reset          Repairs
-===============  ========  ==========  ============  ============  ===============================  =======
-``gdc``          1         1.06 GHz    0x4744_0104   0x0000_0535   100 MHz x 53 / 5 = 1,060 MHz     no
-``gdc_eco1``     2         1.06 GHz    0x4744_0204   0x0000_0535   100 MHz x 53 / 5 = 1,060 MHz     no
-``gdc_1200``     2         1.2 GHz     0x4744_0214   0x0000_053C   100 MHz x 60 / 5 = 1,200 MHz     yes
-``gdc_compact``  2         1.06 GHz    0x4744_0204   0x0000_0535   100 MHz x 53 / 5 = 1,060 MHz     yes
-===============  ========  ==========  ============  ============  ===============================  =======
+===============  ========  ==========  ============  ============  ===============================
+Level            Version   Core clock  ``ID``        ``PLL_CFG``   PLL setting after reset
+===============  ========  ==========  ============  ============  ===============================
+``gdc``          1         1.06 GHz    0x4744_0104   0x0000_0535   100 MHz x 53 / 5 = 1,060 MHz
+``gdc_eco1``     2         1.06 GHz    0x4744_0204   0x0000_0535   100 MHz x 53 / 5 = 1,060 MHz
+``gdc_1200``     2         1.2 GHz     0x4744_0214   0x0000_053C   100 MHz x 60 / 5 = 1,200 MHz
+``gdc_compact``  2         1.06 GHz    0x4744_0204   0x0000_0535   100 MHz x 53 / 5 = 1,060 MHz
+===============  ========  ==========  ============  ============  ===============================
 
 On the 1.2 GHz grade the PLL pins hold 60/5 from the first reference edge through every reset, so the PLL locks once
 after power-on and never at 53/5. Each grade is timed only at the clock of its reset setting, so software must not
 program a faster one.
 
-Version 1 (release 1.3, and releases 1.0 to 1.2) reads 0x4744_0104, and reports a core event on the rising edge of a
+Version 1 (``gdc``, and releases 1.0 to 1.3) reads 0x4744_0104, and reports a core event on the rising edge of a
 level that stays high until the next accepted ``s_axis_tuser`` beat. When that beat raises the event that the frame before had raised, the level does not fall, so
 version 1 does not report that frame's event, whether or not software cleared the bit in between.
 

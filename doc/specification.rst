@@ -19,8 +19,8 @@ changes: the forward map is stepped by accumulators instead of multipliers, and 
 point with a guard band, while the inverse map alone decides which window owns it (section 3.4).
 
 The block is one flat ASAP7 level, ``gdc``, with top module ``gdc_top``. It holds 24 SRAM macros
-(``fakeregfile_128x64``), one PLL macro (``pll_core``, instance ``u_pll``) and 75,068 standard cells after synthesis
-(section 2.1).
+(``fakeregfile_128x64``), one PLL macro (``pll_core``, instance ``u_pll``) and 75,361 standard cells after synthesis
+of its sources with the repairs of section 15. Section 2.1 lists the cells of the frozen RTL by unit.
 
 The main figures are listed below.
 
@@ -374,8 +374,7 @@ beats of a row, so the drain can settle the short columns ahead of rows 1 and 2.
 
 Lane writes look up the slot of band V div 4 among the filling slots of the store column of tile column U div 32. A
 write that finds no slot is dropped and sets the sticky ``SLOT_MISS`` event (section 3.7). Within the transform range
-the allocation rule above excludes such a miss, except after a frame cut at its switch on ``gdc`` and ``gdc_eco1``
-(section 6.1).
+the allocation rule above excludes such a miss.
 
 A done slot is handed to the fabric side (section 3.9), which reads it and then releases it. The pass also marks a
 tile column as due when band r_t or r_t + 1 has no slot, its first row is at most y + 3, so that it needs a slot at
@@ -550,9 +549,7 @@ At the link reset of ``rst_n`` alone the drain cuts its burst queue, and its que
 from their own state. They take the cut from the link reset as sampled by one flip-flop at a ``clk_fabric`` edge, so
 their bits settle together, and the cut lands at the next edge. In the cycle between the two edges neither channel
 starts a burst, so no burst begins after the reset, and every burst whose address or first beat was issued completes
-with each valid held until its handshake. On ``gdc`` and ``gdc_eco1`` the pointers take the asynchronous link reset
-itself, and an ``rst_n`` that falls inside the setup window of a ``clk_fabric`` edge can corrupt them and hang the
-AXI port until a fabric reset.
+with each valid held until its handshake.
 
 5.3 Crossings
 -------------
@@ -596,9 +593,7 @@ one acknowledged before that frame's ``s_axis_tuser`` beat.
 
 A frame start decoded in the cycle in which the settings receiver would decide the armed frame's switch counts as a
 cut before that switch, so the cut frame is dropped and the next frame waits for its own switch. The tile controller
-also takes a frame start beside a switch as the newer frame's. On ``gdc`` and ``gdc_eco1`` a frame cut at its switch
-can let the next frame's rows 1 and 2 in before that frame's own switch, and their lane writes are dropped with
-``SLOT_MISS`` (interface document, section 2).
+also takes a frame start beside a switch as the newer frame's.
 
 6.2 Refused commits
 -------------------
@@ -698,12 +693,13 @@ macros over the core. The floorplan script derives it from the synthesized cell 
 
     core area = (cell area + 24 x 280.9 um2 + 484 um2) / 0.52,    width = sqrt(1.3 x core area)
 
-The first estimate of 8,000 um2 of cells gives about 195 x 150 um. The synthesized netlist of the RTL first frozen
-had 10,804 um2 of standard cells and 7,225 um2 of macros at the floorplan, which gives the outline below. It is fixed
-in the floorplan settings from RTL freeze on, and sign-off holds the die area to it. The RTL frozen again (commit
+The first estimate of 8,000 um2 of cells gives about 195 x 150 um. The synthesized netlist of the RTL first frozen had
+10,804 um2 of standard cells and 7,225 um2 of macros at the floorplan, which gives the outline below. It is fixed in
+the floorplan settings from RTL freeze on, and sign-off holds the die area to it. The RTL frozen again (commit
 45dfc2d) has 10,999 um2 of standard cells at the floorplan, so the block keeps the outline and starts at 52.5%
-utilization instead of 52.0%. The floorplan check in CI holds the core to the frozen outline, holds the outline to
-52% of the cell area that it was derived from, and prints the starting utilization of the current netlist beside it.
+utilization instead of 52.0%. With the repairs of section 15 the netlist of ``gdc`` has 11,019 um2 and starts at
+52.6%. The floorplan check in CI holds the core to the frozen outline, holds the outline to 52% of the cell area that
+it was derived from, and prints the starting utilization of the current netlist beside it.
 
 ==================  ==============  ==============  ================
 Outline             Width (um)      Height (um)     Area (um2)
@@ -721,7 +717,8 @@ section 3.8), the same runs with rows narrower than 1,888 pixels, which still st
 3.7, row 2 admitted beat by beat), and six runs of ``make bench-sustained`` that still stalled after a frame change at
 384 to 576 and 1,792 pixels (the hand-off order of section 3.8). Each change was reviewed first (design review,
 sections 4 to 7). The RTL is frozen again as of commit 45dfc2d, the first that holds all four. The outline did not
-change. A later change needs a reason from a sign-off or project report, a review or a failing test.
+change. A later change needs a reason from a sign-off or project report, a review or a failing test, and goes into a
+patch that make applies to a copy of the frozen RTL and benches (section 15). Every level is built from its own copy.
 
 8.2 Placement of blocks
 -----------------------
@@ -793,23 +790,31 @@ registers of the control units ``ahb_regs``, ``isp_rx``, ``tile_ctrl`` and ``til
 at the spares stage, where a spare's slew stays under 70 ps and the wire adds 24 ps. A group goes into no keep-out,
 no macro halo and neither of the two channels between paired bank columns, which hold the banks' launch and capture
 registers. A grid point that falls there moves to the nearest allowed place, and a register still out of reach gets
-a group at the nearest allowed place, planned 1.5 um inside the distance to allow for legalization. Groups in the
-east strip join its fence.
+a group at the nearest allowed place, planned 1.5 um inside the distance to allow for legalization. A control-unit
+register that the groups leave beyond 15 um gets a group of its own, planned 5 um inside the 20 um distance
+(``flow/settings_gdc.tcl``), because the control-unit registers of release 1.3 moved by up to 3.2 um from the spares
+stage to the routed block and the worst ended 0.66 um beyond the distance. Groups in the east strip join its fence.
 
 The floorplan check of CI holds the count of each kind, the ties of every input, the placement, the prefix and both
-distances on the database of the spares stage. The layout of release 1.3 has the figures below (run record
-``35_spare_cells``).
+distances on the database of the spares stage, and ``make check-floorplan-final`` holds both distances on the final
+database. The figures of the layout of release 1.3, planned without that margin (run record ``35_spare_cells``), and
+of the layout of ``gdc`` are listed below. The distance limits are 30 um for every register and 20 um for the
+registers of the control units.
 
-=========================================  ====================
-Figure                                     Value
-=========================================  ====================
-Groups                                     110 (40 on the grid, 47 over the control units, 23 for registers out of reach)
-Spare cells                                1,650, 1.97% of the 83,959 placed cells
-Worst register distance, spares stage      28.48 um (limit 30)
-Worst register distance, routed            29.16 um
-Worst control-unit distance, spares stage  19.93 um (limit 20)
-Worst control-unit distance, routed        20.66 um, after legalization
-=========================================  ====================
+=========================================  ================  ================
+Figure                                     Release 1.3       ``gdc``
+=========================================  ================  ================
+Groups                                     110               126
+Groups on the grid                         40                40
+Groups over the control units              47                63
+Groups for registers out of reach          23                23
+Spare cells                                1,650             1,890
+Share of the placed cells                  1.97% of 83,959   2.23% of 84,710
+Worst register distance, spares stage      28.48 um          28.46 um
+Worst register distance, routed            29.16 um          29.62 um
+Worst control-unit distance, spares stage  19.93 um          14.96 um
+Worst control-unit distance, routed        20.66 um          18.33 um
+=========================================  ================  ================
 
 9 Memories
 ==========
@@ -925,15 +930,25 @@ stand alone (integration notes, section 4.3). The constraints in ``constraints/`
 12 Revisions
 ============
 
-The block has the two revisions listed below. Both are built from one checkout: the base layers and every mask of
-release 1.3 from the frozen RTL, and ECO 1 from the release 1.3 database by a metal change on its spare cells.
+The block has the two revisions listed below, built from one checkout. Both carry the repairs of section 15.
 
-=============  ========  ============  ==================================================================================
-Revision       Version   ``ID``        Masks
-=============  ========  ============  ==================================================================================
-Release 1.3    1         0x4744_0104   all
-ECO 1          2         0x4744_0204   M1 to M7 and V1 to V6 of release 1.3 changed; base layers, M8, M9, V7 and V8 kept
-=============  ========  ============  ==================================================================================
+============  ============  ========  ============  =====================================================================
+Revision      Level         Version   ``ID``        Masks
+============  ============  ========  ============  =====================================================================
+Release 1.6   ``gdc``       1         0x4744_0104   all
+ECO 1         ``gdc_eco1``  2         0x4744_0204   M1 to M7 and V1 to V6 of ``gdc`` changed; base layers, M8, M9, V7
+                                                    and V8 unchanged
+============  ============  ========  ============  =====================================================================
+
+``gdc`` is the version 1 function on the base layers of release 1.6. Make applies the repairs to a copy of the frozen
+RTL and benches in ``build/gdc/src``, and the block's flow synthesizes the copy and lays it out from synthesis, with
+the settings file ``flow/settings_gdc.tcl`` (section 8.4) and the signal pins copied from release 1.3's final DEF.
+The outline, ports, pins, pin order and supply straps are those of release 1.3. ECO 1 is a metal change of the
+``gdc`` database on its spare cells.
+
+Make still rebuilds the database of release 1.3 from the frozen RTL and the frozen scripts, in ``build/release_1_3``.
+That layout is no sign-off level. It gives ``gdc`` and the grade their signal pins and the derivative its pin order,
+and the frozen tables of the grade and the derivative compare with it.
 
 12.1 Changes of ECO 1
 ---------------------
@@ -957,10 +972,12 @@ holds zero.
 12.2 Implementation
 -------------------
 
-The patch of the RTL and benches is ``eco/eco1.patch``. make applies it to a copy of ``rtl/``, ``tb/``, ``tests/``
-and the design description, and synthesizes the copy with the same script and settings. That netlist is the
-reference of the ECO level's equivalence check. The ECO script ``flow/eco1.tcl`` finds the nets of the changed logic
-by query in the release 1.3 database and takes the nearest free spares of the kinds needed, as listed below.
+The patch of the RTL and benches is ``eco/eco1.patch``. Make applies it and then the repairs (``eco/repair.patch``)
+to a copy of ``rtl/``, ``tb/``, ``tests/`` and the design description in ``build/gdc_eco1/src``, and synthesizes the
+copy with the same script and settings. The copy equals the derivative's file for file (section 14.1). Its netlist
+is the reference of the ECO level's equivalence check. The ECO script ``flow/eco1.tcl`` finds the nets of the changed
+logic by query in the final database of ``gdc`` and takes the nearest free spares of the kinds needed, as listed
+below.
 
 ===================  ========================================================  ====================  ======
 Function             Cells                                                     Spares                Count
@@ -979,31 +996,38 @@ Event change         XOR of the synchronized and seen QN, and NAND of the      `
 Total                                                                                                20
 ===================  ========================================================  ====================  ======
 
-No cell is added, removed, moved or resized, and the fill stays. The nets whose pins change are routed again, 56 of
-them: the 20 new nets of the spares' outputs, the low tie nets of the 8 groups that the spares come from, two high
-tie nets (the AND-OR's input and the read data gate's), and 26 nets that the change reads or rewires. The router would move
-the wires of other nets too, so the script holds every other routed net as a special net with its own shapes while
-the touched nets are routed, and gives each its wires back after. The touched nets use M2 to M7 and, through the
-vias to the cells' pins, M1, so the revision's masks are M1 to M7 and V1 to V6. The ECO level's sign-off configuration
-holds the base layers, M8, M9, V7 and V8, the ports, pins and outline against the release 1.3 database, and sets its
-own goals: no cell added, removed, moved or resized, and at most 56 nets routed again.
+The synchronizer input is found backwards from stage 1 of the core status synchronizer. In the cone of that
+flip-flop's input the script takes the one pin, at most six gates deep, that reads the event register's QN or a copy
+of it of the same polarity behind buffers or pairs of inverters, and every gate from that pin to the flip-flop must
+serve the flip-flop alone. On the ``gdc`` netlist repair buffers of the layout and an inverter that synthesis shares
+with the event logic stand in that cone.
+
+No cell is added, removed, moved or resized, and the fill stays. The nets whose pins change are routed again, 61 of
+them: the 20 new nets of the spares' outputs, 10 tie nets (the low tie nets of the groups that the spares come from,
+and the high tie nets of the AND-OR's input and of the read data gate), and 31 nets that the change reads or rewires.
+The router would move the wires of other nets too, so the script holds every other routed net as a special net with
+its own shapes while the touched nets are routed, and gives each its wires back after. The touched nets use M2 to M7
+and, through the vias to the cells' pins, M1, so the revision's masks are M1 to M7 and V1 to V6. The ECO level's
+sign-off configuration holds the base layers, M8, M9, V7 and V8, the ports, pins and outline against the final
+database of ``gdc``, and sets its own goals: no cell added, removed, moved or resized, and at most 61 nets routed
+again.
 
 12.3 Scan
 ---------
 
 The three toggles sit on spare ``SDFHx1`` flip-flops, whose scan input and scan enable stay on their group's low tie,
 so they are on no chain (section 7.1). The ECO 1 layout therefore has 3 functional flip-flops outside the scan chains
-besides the 10 of the reset synchronizers. They are listed below. The 327 spare flip-flops left unused keep their tied
+besides the 10 of the reset synchronizers. They are listed below. The 375 spare flip-flops left unused keep their tied
 clocks and hold no state of the design.
 
 =====================  =====================  ====================================================================
 Instance               Toggle of              Feeds
 =====================  =====================  ====================================================================
-``spare_g022_sdfh_1``  ``BANK_CONFLICT``      its own next-value XOR, and stage 1 of bit 0 of the core status
+``spare_g028_sdfh_1``  ``BANK_CONFLICT``      its own next-value XOR, and stage 1 of bit 0 of the core status
                                               synchronizer, which sets ``EVENT`` bit 3
-``spare_g027_sdfh_1``  ``STREAM_ERROR``       its own next-value XOR, and stage 1 of bit 1, which sets ``EVENT``
+``spare_g053_sdfh_1``  ``STREAM_ERROR``       its own next-value XOR, and stage 1 of bit 1, which sets ``EVENT``
                                               bit 4
-``spare_g097_sdfh_1``  ``SLOT_MISS``          its own next-value XOR, and stage 1 of bit 2, which sets ``EVENT``
+``spare_g023_sdfh_1``  ``SLOT_MISS``          its own next-value XOR, and stage 1 of bit 2, which sets ``EVENT``
                                               bit 5
 =====================  =====================  ====================================================================
 
@@ -1012,17 +1036,17 @@ flip-flops, the ten spare gates of their next value (the frame-start NOR, and th
 reset NOR of each kind), and the gate through which each toggle reaches its synchronizer. The fabric side's XOR and
 NAND gates and the AND-OR of ``ID`` bit 9 lie between scan flip-flops and ports, as the rest of the logic does. Only
 the revision's event runs test the toggles. A full-mask revision synthesizes the patched RTL, in which the toggles
-are registers of ``isp_rx`` (17,798 registers against 17,795) that are swapped for scan flip-flops and stitched into
+are registers of ``isp_rx`` (17,801 registers against 17,798) that are swapped for scan flip-flops and stitched into
 the core chains with the others.
 
 13 The 1.2 GHz grade
 ====================
 
 The grade ``gdc_1200`` is the block for SoCs that run the camera path at 1.2 GHz. It has the version 2 function of
-ECO 1 with the repairs of section 15 at a core clock of 1.2 GHz, so its four lanes take 4,800 Mpixel/s. It drops
+ECO 1, with the repairs of section 15, at a core clock of 1.2 GHz, so its four lanes take 4,800 Mpixel/s. It drops
 into the place of the 1.06 GHz block: it has the same outline, ports, pin positions and pin order, and the same
 supply pins on the M8 and M9 straps. It is a full mask set, so the version 2 logic sits in its base layers rather than
-on spares, and every layer below M8 is new. It is built from the same checkout as release 1.3 and ECO 1, into
+on spares, and every layer below M8 is new. It is built from the same checkout as ``gdc`` and ``gdc_eco1``, into
 ``build/gdc_1200/``.
 
 13.1 Sources
@@ -1098,7 +1122,7 @@ Skew target of the tree    40 ps       32 ps       margin to the 41.7 ps limit; 
 Setup margin of repair     0           20 ps       at zero the first layout signed off at +11.4 ps
 Spare gates                x1          x2          distance rule of section 13.4
 Spare flops held           no          yes         repair after the tree sized the x2 spare flops down
-Control-unit spare margin  none        5 um        a control-unit register moved 4.4 um from the spares stage to the end
+Control-unit spare margin  5 um        5 um        a control-unit register moved 4.4 um from the spares stage to the end
 =========================  ==========  ==========  ======================================================================
 
 The plan expected the layout of release 1.3 to miss 833 ps by about 62 ps, with about 200 endpoints within 110 ps of
@@ -1153,8 +1177,8 @@ The three levels are listed below. Each builds from one checkout.
 =============  ==========  ========  =============  ======  ==============  ==============================================
 Level          Revision    Clock     ``ID``         PLL     ``LANES``       Masks
 =============  ==========  ========  =============  ======  ==============  ==============================================
-``gdc``        1.3         1.06 GHz  0x4744_0104    53/5    4               all
-``gdc_eco1``   ECO 1       1.06 GHz  0x4744_0204    53/5    4               M1 to M7 and V1 to V6 of release 1.3 changed
+``gdc``        1.6         1.06 GHz  0x4744_0104    53/5    4               all
+``gdc_eco1``   ECO 1       1.06 GHz  0x4744_0204    53/5    4               M1 to M7 and V1 to V6 of ``gdc`` changed
 ``gdc_1200``   1.2 GHz     1.2 GHz   0x4744_0214    60/5    4               all but M8, M9 and V8, which are release 1.3's
 =============  ==========  ========  =============  ======  ==============  ==============================================
 
@@ -1162,7 +1186,7 @@ Level          Revision    Clock     ``ID``         PLL     ``LANES``       Mask
 =========================
 
 The derivative ``gdc_compact`` is the block for a second SoC that has room for it only in a smaller slot. It has the
-version 2 function of ECO 1 with the repairs of section 15 at 1.06 GHz, with every clock, mode, uncertainty and port
+version 2 function of ECO 1, with the repairs of section 15, at 1.06 GHz, with every clock, mode, uncertainty and port
 budget of the 1.06 GHz block, on a die of at most 202.4 x 155.7 um and 31,500 um2, 13% less than release 1.3's
 36,334.4 um2. The ISP is on the west edge, AXI and AHB on the east and the reference on the south by the PLL in the
 south-west corner, as in the block. It is a full mask set, built from the same checkout into ``build/gdc_compact/``.
@@ -1170,11 +1194,10 @@ south-west corner, as in the block. It is a full mask set, built from the same c
 14.1 Sources and constraints
 ----------------------------
 
-The sources are the frozen RTL and benches with ECO 1's patch and the repairs (section 15), applied by make to a
-copy under ``build/gdc_compact/src``. Make compares the copy with ECO 1's file for file and stops unless they differ
-in exactly the files that the repairs change, so ``ID`` reads version 2 (0x4744_0204) as on ECO 1. The constraints are
-the block's of both modes, unchanged. Synthesis, scan, the clock tree and every later stage are run again for the new
-outline.
+The sources are the frozen RTL and benches with ECO 1's patch and the repairs (section 15), applied by make to a copy
+under ``build/gdc_compact/src``. Make compares the copy with ECO 1's file for file and stops unless they are equal, so
+``ID`` reads version 2 (0x4744_0204) as on ECO 1. The constraints are the block's of both modes, unchanged. Synthesis,
+scan, the clock tree and every later stage are run again for the new outline.
 
 14.2 Outline
 ------------
@@ -1197,8 +1220,8 @@ Die (2.16 um edge)  202.392         155.520         31,476.0
 ==================  ==============  ==============  ================
 
 Sign-off holds the die area to at most 31,500 um2. The floorplan check holds the die's width and height to the slot
-and the core to the rule above, and fails on an outline outside the slot (``make check-floorplan-slot`` runs it on
-release 1.3's layout and must see it fail).
+and the core to the rule above, and fails on an outline outside the slot (``make check-floorplan-slot`` runs it on the
+placed layout of ``gdc`` and must see it fail).
 
 14.3 Pins
 ---------
@@ -1272,20 +1295,20 @@ check-floorplan-final`` (25.43 um and 16.85 um).
 The derivative was closed by implementation alone, with the settings of the 1.06 GHz block but those listed below
 (``flow/settings_gdc_compact.tcl``). The repair margins and the clock structure are the block's.
 
-=========================  ==========  ============  ======================================================================
-Setting                    gdc         gdc_compact   Reason
-=========================  ==========  ============  ======================================================================
-Outline                    frozen      slot          section 14.2
-Pins                       placed      in order      release 1.3's order on the new edges, section 14.3
-East fence density         60%         70%           region budget, section 14.4
-Channel density            60%         70%           region budget, section 14.4
-Limits: west, channels,    70, 70, 70  75, 75, 80    the placer reads a limit as the region's capacity
+=========================  ============  ============  ======================================================================
+Setting                    gdc           gdc_compact   Reason
+=========================  ============  ============  ======================================================================
+Outline                    frozen        slot          section 14.2
+Pins                       copied        in order      release 1.3's order on the new edges, section 14.3
+East fence density         60%           70%           region budget, section 14.4
+Channel density            60%           70%           region budget, section 14.4
+Limits: west, channels,    70, 70, 70    75, 75, 80    the placer reads a limit as the region's capacity
 east
-Spare margins              1.5 um      5.0, 3.5 um   movement measured at the derivative's density, section 14.6
-Channels free of spares    paired      all           section 14.6
-Skew target of the tree    40 ps       30 ps         routing added 43 ps to the tree's estimate on the second layout
-Clock-pin slew bound, SS   none        55 ps         sign-off's 60 ps at typical, run record ``46_compact_closure``
-=========================  ==========  ============  ======================================================================
+Spare margins              1.5, 5.0 um   5.0, 3.5 um   movement measured at the derivative's density, section 14.6
+Channels free of spares    paired        all           section 14.6
+Skew target of the tree    40 ps         30 ps         routing added 43 ps to the tree's estimate on the second layout
+Clock-pin slew bound, SS   none          55 ps         sign-off's 60 ps at typical, run record ``46_compact_closure``
+=========================  ============  ============  ======================================================================
 
 The figures of the final layout by stage are listed below. The flow's figures are those of its own timer, and the
 last row is sign-off's. The layout is that of the repaired sources (section 15), from synthesis on.
@@ -1312,20 +1335,32 @@ The four levels are listed below. Each builds from one checkout.
 =================  ==========  ========  =============  ======  ==============================================
 Level              Revision    Clock     ``ID``         PLL     Masks
 =================  ==========  ========  =============  ======  ==============================================
-``gdc``            1.3         1.06 GHz  0x4744_0104    53/5    all
-``gdc_eco1``       ECO 1       1.06 GHz  0x4744_0204    53/5    M1 to M7 and V1 to V6 of release 1.3 changed
+``gdc``            1.6         1.06 GHz  0x4744_0104    53/5    all
+``gdc_eco1``       ECO 1       1.06 GHz  0x4744_0204    53/5    M1 to M7 and V1 to V6 of ``gdc`` changed
 ``gdc_1200``       1.2 GHz     1.2 GHz   0x4744_0214    60/5    all but M8, M9 and V8, which are release 1.3's
 ``gdc_compact``    compact     1.06 GHz  0x4744_0204    53/5    all, on its own outline
 =================  ==========  ========  =============  ======  ==============================================
 
-15 Repairs of the version 2 function
-====================================
+15 Repairs
+==========
 
-The levels with base layers of their own, ``gdc_1200`` and ``gdc_compact``, carry three repairs of the version 2
-function, in ``eco/repair.patch``, which make applies after ECO 1's patch. ``gdc`` and ``gdc_eco1`` keep the frozen
-RTL and ECO 1's patch, since their base layers are released, and the integration notes, section 11, give the rule
-that software or the chip follows on them. The repairs change no register, port or ``ID`` value. They are listed
-below.
+Every level carries the repairs of three faults of the frozen RTL, in ``eco/repair.patch``. The patch changes
+``settings_rx``, ``tile_ctrl`` and ``tile_drain`` and adds one test for each fault. It applies to the frozen RTL
+directly and after ECO 1's patch alike. Make applies the patches of each level to a copy of the frozen RTL and
+benches in the order listed below.
+
+=================  ==========================================================  ==========================
+Level              Patches, in order                                           Copy
+=================  ==========================================================  ==========================
+``gdc``            ``eco/repair.patch``                                        ``build/gdc/src``
+``gdc_eco1``       ``eco/eco1.patch``, ``eco/repair.patch``                    ``build/gdc_eco1/src``
+``gdc_1200``       ``eco/eco1.patch``, ``eco/repair.patch``,                   ``build/gdc_1200/src``
+                   ``eco/gdc_1200.patch``
+``gdc_compact``    ``eco/eco1.patch``, ``eco/repair.patch``                    ``build/gdc_compact/src``
+=================  ==========================================================  ==========================
+
+On ``gdc_eco1`` the repairs lie in the base layers of ``gdc``, which the metal change leaves as they are. The
+repairs change no register, port or ``ID`` value. They are listed below.
 
 ==========================  ================================================  ============================================
 File                        Change                                            Fault mended
@@ -1349,5 +1384,5 @@ either loads a constant under the reset, which the next edge makes whole since e
 least two edges, or holds one bit. The clock-gate enables that include a reset turn their gates on, and the registers
 behind a gate that was off hold their own values at that edge.
 
-``make repair-bench`` runs one test of each fault (verification document, section 10) on the derivative's copy, where
-each must pass, and on ECO 1's copy, where each must fail.
+Each fault has one test, which must pass on the copy of every level and fail on the same function without the
+repairs (verification document, section 10).

@@ -10,7 +10,9 @@ from the RTL. It instantiates ``gdc_top`` once as ``dut``, with its PLL model an
 as the SoC would. Stimulus is generated in the testbench, so no run reads a vector file. Each run ends with the line
 ``BENCH PASS`` or ``BENCH FAIL``, after a summary of bursts, beats and errors.
 
-The testbench is built from the following files, listed in order in ``tb/files.f``.
+Every level runs the testbench and the tests from its own copy of the sources, in which make has applied that level's
+patches (specification, section 15). The copy of ``gdc`` is ``build/gdc/src``. The testbench is built from the
+following files, listed in order in ``tb/files.f``.
 
 =================================  ==================================================================
 File                               Contents
@@ -561,8 +563,8 @@ In version 1 the core's level of an event stays high when it is set at a frame s
 ``STREAM_ERROR`` on an ``s_axis_tuser`` beat therefore sends a frame without stream errors before it. ECO 1 reports
 every frame's events (section 7).
 
-The coverage check of sign-off reaches every line and every branch of the RTL (1,587 lines and 682 branches),
-with one exclusion. The default arm of the pass cursor's state case in ``tile_ctrl`` is excluded, because the cursor
+The coverage check of sign-off reaches every line and every branch of the RTL (1,632 lines and 705 branches on the
+copy of ``gdc``, 1,637 and 707 on ECO 1's), with one exclusion. The default arm of the pass cursor's state case in ``tile_ctrl`` is excluded, because the cursor
 is loaded only with the codes that the case lists. The last branch reached is the frame end that ``tile_ctrl`` takes
 while no frame is open, which the ``settings`` run reaches with a frame cut within its first row before its switch.
 
@@ -580,8 +582,9 @@ miss. Held until the block reports the frames before done, as the interface docu
 frames keep spare cycles at every width and fabric set that was run.
 
 The mutant check of sign-off catches 27 of 30 mutants over all modules and 19 of 20 in control logic with the runs
-of section 3 and the bench of section 3.1, in the draw of the sign-off run of record ``31_signoff_3606846``. The
-runs of section 3 alone, which a release run counts, catch 26 and 19 (record ``32_release_598cede``). The check
+of section 3 and the bench of section 3.1, in the draw of the sign-off runs of ``gdc`` and ECO 1 of record
+``50_gdc_repairs``, as in that of record ``31_signoff_3606846``. The runs of section 3 alone, which a release run
+counts, catch 26 and 18 there. The check
 that every drained slot holds a written pixel (section 3) catches a bank's write report inverted for one slot, which
 survived the draw before it, in the ``r1_minus2`` run.
 Only ``clock_gate_tb`` catches the table clock hold stuck high, by its root gate counts. It also catches the
@@ -690,11 +693,11 @@ copies of those models, made in the build folder at run time.
 7 ECO 1
 =======
 
-ECO 1 is tested on the patched copy of the RTL and benches that make builds under ``build/gdc_eco1/src/``. The
-design's bench and the clock gate bench run there unchanged but for the ``ID`` value of the model package, and every
-run passes. The patch adds the bench ``event_tb``, which checks at the ports alone, with its own watchdog, and whose
-runs are listed below. Each takes ``+seed``, which draws the fabric clock's phase, the transform, the fill, the
-gaps, the share of AXI ready cycles, and the row and length of a reset.
+ECO 1 is tested on the patched copy of the RTL and benches that make builds under ``build/gdc_eco1/src/``, with ECO
+1's patch and the repairs. The design's bench and the clock gate bench run there unchanged but for the ``ID`` value of
+the model package, and every run passes. The patch adds the bench ``event_tb``, which checks at the ports alone, with
+its own watchdog, and whose runs are listed below. Each takes ``+seed``, which draws the fabric clock's phase, the
+transform, the fill, the gaps, the share of AXI ready cycles, and the row and length of a reset.
 
 ==================  ==================================================================================  ============
 Run                 Checks                                                                              Frozen RTL
@@ -720,25 +723,25 @@ Run                 Checks                                                      
                     two frames in turn
 ==================  ==================================================================================  ============
 
-``make eco-bench`` runs the eight runs on the patched copy with the four-state simulator, and each must pass.
-``make eco-bench-frozen`` runs them on the frozen RTL and benches, where each must fail but for ``bank_conflict`` and
+``make eco-bench`` runs the eight runs on the patched copy with the four-state simulator, and each must pass. ``make
+eco-bench-frozen`` runs them on the frozen RTL and benches, where each must fail but for ``bank_conflict`` and
 ``slot_miss``, whose events come from lane writes and never from an ``s_axis_tuser`` beat, so version 1 reports them
-too. Both targets are part of ``make signoff``. The sign-off configuration of the ECO level holds the same runs as an
-extra bench, which counts for coverage and mutants but not at a release. The event runs compare no pixel values.
-An event raised by a frame's last lane writes after the next frame's ``s_axis_tuser`` beat was not run, since the
-interface document does not say to which frame it belongs.
+too. Both targets are part of ``make signoff``, with ``make eco-repair-bench`` (section 10). The sign-off
+configuration of the ECO level holds the same runs as an extra bench, which counts for coverage and mutants but not at
+a release. The event runs compare no pixel values. An event raised by a frame's last lane writes after the next
+frame's ``s_axis_tuser`` beat was not run, since the interface document does not say to which frame it belongs.
 
 8 The 1.2 GHz grade
 ===================
 
 The grade is tested on the copy of the RTL and benches that make builds under ``build/gdc_1200/src/``, with ECO 1's
-patch and the grade's. The PLL resets to 60/5 there, so every run of the copy runs the core at 1.2 GHz (833.3 ps on
-average) against the fabric and reference clocks of the 1.06 GHz block. Nothing of the frozen bench is changed but
-what the grade's patch lists (specification, section 15), and every run of the design's bench passes at 1.2 GHz
-unchanged. The sustained runs take the grade's fabric set of the interface document (section 3), and at 1.2 GHz
-they stall in the frames of changing size, as at 1.06 GHz, and in one run of one size with the loaded set, which
-is better than the grade's set in two conditions (run record ``40_sustained_gdc_1200``). Both are listed misses.
-The runs are listed below.
+patch, the repairs and the grade's patch. The PLL resets to 60/5 there, so every run of the copy runs the core at 1.2
+GHz (833.3 ps on average) against the fabric and reference clocks of the 1.06 GHz block. Nothing of the frozen bench
+is changed but what the repairs and the grade's patch list (specification, sections 15 and 13.1), and every run of the
+design's bench passes at 1.2 GHz unchanged. The sustained runs take the grade's fabric set of the interface document
+(section 3), and at 1.2 GHz they stall in the frames of changing size, as at 1.06 GHz, and in one run of one size with
+the loaded set, which is better than the grade's set in two conditions (run record ``40_sustained_gdc_1200``). Both
+are listed misses. The runs are listed below.
 
 ==============================  ====================================================  ================================
 Runs                            Checks                                                Target
@@ -753,21 +756,19 @@ sustained runs                  as in section 3.2, at 1.2 GHz                   
 project checks                  as in section 6, on the grade's final layout          ``make grade-signoff``
 ==============================  ====================================================  ================================
 
-``make grade-bench`` runs ``pll_reset_tb`` on the grade, where it must pass, and on ECO 1's copy, where the PLL
-pins hold 53/5 and it must fail. It also failed on a copy with only the ``PLL_CFG`` reset value changed, where the
-pins showed 53/5 through the hold of ``rst_n``, changed to 60/5 when the register's value was sent after the
-release, and the PLL locked three times. The grade's layout adds ``make check-floorplan-final``, which holds the
-spare distances on the final database and failed on release 1.3's, where five ``tile_ctrl`` registers lie 20.01 to
-20.66 um from a group against 20 um.
+``make grade-bench`` runs ``pll_reset_tb`` on the grade, where it must pass, and on ECO 1's copy, where the PLL pins
+hold 53/5 and it must fail. It also failed on a copy with only the ``PLL_CFG`` reset value changed, where the pins
+showed 53/5 through the hold of ``rst_n``, changed to 60/5 when the register's value was sent after the release, and
+the PLL locked three times. ``make check-floorplan-final`` holds the spare distances on the grade's final database. It
+failed on release 1.3's, where five ``tile_ctrl`` registers lie 20.01 to 20.66 um from a group against 20 um.
 
 9 The compact derivative
 ========================
 
 The derivative is tested on a copy of the RTL and benches that make builds under ``build/gdc_compact/src/`` with ECO
-1's patch and the repairs (specification, section 15). Make compares the copy with ECO 1's file for file, and they
-differ only in the files of the repairs. Its sustained runs are those of ``make compact-bench-sustained``. The layout
-is new, so every run on a netlist and every project check is made again on the derivative's final layout. The runs
-are listed below.
+1's patch and the repairs (specification, section 15). Make compares the copy with ECO 1's file for file and stops
+unless they are equal. Its sustained runs are those of ``make compact-bench-sustained``. The layout is new, so every
+run on a netlist and every project check is made again on the derivative's final layout. The runs are listed below.
 
 ==============================  ====================================================  ================================
 Runs                            Checks                                                Target
@@ -780,21 +781,34 @@ gate-level runs                 the bench on the derivative's routed netlist    
 project checks                  as in section 6, on the derivative's final layout     ``make compact-signoff``
 floorplan with the slot         die inside 202.4 x 155.7 um and 31,500 um2, core      ``make check-floorplan``,
                                 from the die, regions, pins, chains, spares           ``check-floorplan-final``
-slot check seen to fail         the floorplan check on release 1.3's layout with the  ``make check-floorplan-slot``
-                                derivative's slot must fail on the slot
+slot check seen to fail         the floorplan check on the placed layout of ``gdc``   ``make check-floorplan-slot``
+                                with the derivative's slot must fail on the slot
 ==============================  ====================================================  ================================
 
-The floorplan check with the derivative's settings failed on release 1.3's placed layout, whose die of 216.702 x
-167.670 um lies outside the slot (``make check-floorplan-slot``, which CI runs and which fails if the check passes
-there). It also failed on the derivative's first trial, where two ``isp_rx`` registers lay 23.27 and 23.81 um from a
-spare group against 20 um (run record ``45_compact_trial``).
+``make check-floorplan-slot`` runs the floorplan check with the derivative's settings on the placed layout of ``gdc``,
+whose die of 216.702 x 167.670 um lies outside the slot, and fails if the check passes there. CI runs it on a
+placement of its own. The check also failed on the derivative's first trial, where two ``isp_rx`` registers lay 23.27
+and 23.81 um from a spare group against 20 um (run record ``45_compact_trial``).
 
-10 Repairs of the version 2 function
-====================================
+10 Repairs
+==========
 
-Each repair of the specification, section 15, has one test in ``tests/``, which the repairs' patch adds. ``make
-repair-bench`` runs each of them on the derivative's copy, where it must pass, and on ECO 1's copy, where it must
-fail, and fails if either outcome differs. CI runs it. The tests are listed below.
+Each fault that the repairs of the specification, section 15, mend has one test in ``tests/``, which the repairs'
+patch adds. Each make target below runs the three tests on the copy of a level, where each must pass, and on the
+same function without the repairs, where each must fail, and fails if any outcome differs. Version 2 without the
+repairs is a copy with ECO 1's patch alone, which make builds in ``build/version2``.
+
+========================  ===============  ========================================  ===============================
+Target                    Level            Copy that must pass                       Sources that must fail
+========================  ===============  ========================================  ===============================
+``repair-bench``          ``gdc``          ``build/gdc/src``                         the frozen RTL and benches
+``eco-repair-bench``      ``gdc_eco1``     ``build/gdc_eco1/src``                    ``build/version2/src``
+``compact-repair-bench``  ``gdc_compact``  ``build/gdc_compact/src``                 ``build/version2/src``
+``grade-repair-bench``    ``gdc_1200``     ``build/gdc_1200/src``                    ``build/version2/src``
+========================  ===============  ========================================  ===============================
+
+CI runs ``repair-bench``, ``eco-repair-bench`` and ``grade-repair-bench``, and ``make signoff`` runs each level's
+target after its sign-off run. The tests are listed below.
 
 =====================  ===========================================================  ==================================
 Test                   Checks                                                       Method
@@ -817,20 +831,20 @@ Test                   Checks                                                   
 =====================  ===========================================================  ==================================
 
 The first test sends the frame of the interface document's case (``IN_W`` 256, ``IN_H`` 2, every band fill) and then
-12 random 2-row frames. On ECO 1's copy it fails at the first frame: ``BUSY`` reads 0 at 1,152.9 ns, about 20 ns
-after the frame's last beat, with ``FRAME_COUNT`` still 0, and random frames 5, 7 and 11 fail the same way. It also
-failed on a copy with every repair but the drain's done pulse, where ``BUSY`` fell one fabric cycle before the count.
+12 random 2-row frames. On version 2 without the repairs it fails at the first frame: ``BUSY`` reads 0 at 1,152.9 ns,
+about 20 ns after the frame's last beat, with ``FRAME_COUNT`` still 0, and random frames 5, 7 and 11 fail the same
+way. It also failed on a copy with every repair but the drain's done pulse, where ``BUSY`` fell one fabric cycle
+before the count.
 
-The second test fails on ECO 1's copy at an offset of 17 core cycles, where F is switched at its cut and G's rows 1
-and 2 are written as fill with ``SLOT_MISS`` set. At offsets 10 to 16 F is dropped and at 18 to 30 it is written as
-fill on both copies, and on the repaired copy F is dropped at 17.
+The second test fails on version 2 without the repairs at an offset of 17 core cycles, where F is switched at its cut
+and G's rows 1 and 2 are written as fill with ``SLOT_MISS`` set. At offsets 10 to 16 F is dropped and at 18 to 30 it
+is written as fill on both copies, and on the derivative's copy, which equals ECO 1's, F is dropped at 17.
 
 The third test reaches two queue states by holding the slave's ready and response signals: address pointer 0, data
 pointer 0 and tail 2 with the address of entry 0 offered, and address pointer 0, data pointer 2 and tail 4 with two
-beats of entry 2 taken. On ECO 1's copy 3 and 6 bits differ between the copies, and 2 of 8 and 24 of 64 mixes break
-the AXI rules (``m_axi_awvalid`` falling before ``m_axi_awready``, beats without their address, a hung drain). On the
-repaired copy no bit differs. Its AXI checker was seen to fail once on a forced bad state, which the test runs last
-and requires to fail. The test reads the drain's register names, which both copies share, covers only these two
-states, and writes fill tiles only, so bank reads and slot releases are not exercised. A timing-annotated simulation
-of the netlist was not made.
-
+beats of entry 2 taken. On version 2 without the repairs 3 and 6 bits differ between the two copies of ``gdc_top``,
+and 2 of 8 and 24 of 64 mixes break the AXI rules (``m_axi_awvalid`` falling before ``m_axi_awready``, beats without
+their address, a hung drain). On the derivative's copy no bit differs. Its AXI checker was seen to fail once on a
+forced bad state, which the test runs last and requires to fail. The test reads the drain's register names, which the
+sources with and without the repairs share, covers only these two states, and writes fill tiles only, so bank reads
+and slot releases are not exercised. A timing-annotated simulation of the netlist was not made.
