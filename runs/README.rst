@@ -59,6 +59,8 @@ Record                        Stage reached     WNS       TNS     Hold      Over
 47_repairs                    sign-off          +34.6 ps  0       +6.6 ps   7         0       20,762 um2
 48_ready_phases               testbench         n/a       n/a     n/a       n/a       n/a     n/a
 49_release_fe57d40            release           +34.6 ps  0       +6.6 ps   7         0       20,762 um2
+50_gdc_repairs                sign-off          +50.6 ps  0       +6.8 ps   8         0       20,638 um2
+51_corner_runs                testbench         n/a       n/a     n/a       n/a       n/a     n/a
 ============================  ================  ========  ======  ========  ========  ======  ==========
 
 Synthesis slacks are the synthesis tool's estimate of the layout. Up to
@@ -72,9 +74,9 @@ in the last rows. DRC is the router's own count of violations up to record
 records 15, 16, 18, 25 to 27, 29, 31, 32 and 34. The slacks of records 16, 18, 19, 26, 27,
 29, 31, 32 and 34 are sign-off's (the flow's own timer read +33.9 ps for the layout of records 16
 and 18, +32.3 ps for that of record 19 and +12.8 ps for that of record 26);
-the others are the flow's. The slacks of records 42, 43, 46, 47 and 49 are sign-off's, and the overflow of records 46
-and 47 is that of their global route. Record 47's and 49's rows are the grade's final layout of the repaired sources; the
-derivative's (+39.6 ps, +7.3 ps, 39 edges, 20,532 um2) is in the record. Records 22 to 24, 28, 30, 33, 39, 40, 44 and 48 ran checks or
+the others are the flow's. The slacks of records 42, 43, 46, 47, 49 and 50 are sign-off's, and the overflow of records 46,
+47 and 50 is that of their global route. Record 50's row is ``gdc``'s new layout; ECO 1 on it has the same slacks. Record 47's and 49's rows are the grade's final layout of the repaired sources; the
+derivative's (+39.6 ps, +7.3 ps, 39 edges, 20,532 um2) is in the record. Records 22 to 24, 28, 30, 33, 39, 40, 44, 48 and 51 ran checks or
 benches alone and have no layout figures of their own. Record 41 gives sign-off's
 slacks of the grade's final layout from a run of the ``slack`` check alone, and the
 router's own DRC count. Record 31 kept no global route
@@ -82,28 +84,29 @@ log, and records 32 and 34 rebuilt the same layout, whose global route left 18 g
 edges over the capacity after the router's layer adjustments, all with free
 tracks.
 
-The pictures show the layout of release 1.3, which the runs of records 37
-and 38 built alike from commits ffd4aaf and a098557. The layout picture
-(``layout_final.png``, and ``layout_final_small.png`` for the README) is drawn
-from the DEF of a build of that layout, with the spare cells in a class of
-their own. ``layout_eco1.png`` is drawn from the DEF of ECO 1 built on it, and
-marks the 20 spares that the revision rewired. ``layout_gdc_1200.png`` is drawn
-from the grade's final DEF, which the record run of record 42 built alike.
-``layout_gdc_compact.png`` is drawn, by ``make compact-images``, from the
-derivative's final DEF of record 46. The
-drop map
-(``ir_drop_final.png``) comes from the voltage files of sign-off's ``ir``
-check in the run of record 37, and the congestion map after global routing
+The pictures show the layout of ``gdc`` that the record runs of record 50
+built. The layout picture (``layout_final.png``, and ``layout_final_small.png``
+for the README) is drawn from its final DEF, with the spare cells in a class
+of their own. ``layout_eco1.png`` is drawn from the DEF of ECO 1 built on it,
+and marks the 20 spares that the revision rewired. ``layout_gdc_1200.png`` is
+drawn from the grade's final DEF, which the record run of record 47 built
+alike. ``layout_gdc_compact.png`` is drawn, by ``make compact-images``, from
+the derivative's final DEF of record 47. The drop map (``ir_drop_final.png``)
+comes from the voltage files of sign-off's ``ir`` check of ``gdc`` in record
+50, and the congestion map after global routing
 (``congestion_global_route.png``, red and magenta where the routes fill the
-gcells) from the global route of the same layout. ``make images`` draws the
-release 1.3 pictures, ``make eco-images`` that of ECO 1 and ``make
-grade-images`` that of the grade with
+gcells) is the one that the global route stage of the same layout drew.
+``make images`` draws the ``gdc`` pictures, ``make eco-images`` that of ECO 1
+and ``make grade-images`` that of the grade with
 ``scripts/layout_image.py``, and ``make ir-map`` draws the drop map with
-``scripts/ir_map.py``. Each PNG names its generator in a text chunk.
+``scripts/ir_map.py``. Each of those PNGs names its generator in a text chunk;
+the congestion map, which ``scripts/congestion_image.py`` draws in the global
+route stage, has none.
 
-``signoff.csv`` holds the main figures of the four levels: those of ``gdc``,
-``gdc_eco1`` and ``gdc_1200`` from the recording run of record 42 (those of
-``gdc`` and ``gdc_eco1`` unchanged since record 37), written by ``make
-signoff SIGNOFF_FLAGS=--record``, and those of ``gdc_compact`` from its own
-recording run, ``signoff run signoff/gdc_compact.toml --record``, of record
-46. Sign-off's ``record`` check compares every later run with it.
+``signoff.csv`` holds the main figures of the four levels: those of ``gdc``
+and ``gdc_eco1`` from the recording runs of record 50, ``signoff run
+signoff/gdc.toml --record`` and ``make eco-signoff SIGNOFF_FLAGS=--record``,
+those of ``gdc_1200`` from the recording run of record 42, and those of
+``gdc_compact`` from its own recording run, ``signoff run
+signoff/gdc_compact.toml --record``, of record 46. Sign-off's ``record``
+check compares every later run with it.

@@ -5,19 +5,19 @@ gdc,bench_idle_start_ns,15959
 gdc,bench_load_end_ns,24188
 gdc,bench_load_start_ns,1003
 gdc,bench_throughput_mpix_s,4240
-gdc,cell_area_um2,13291.9
+gdc,cell_area_um2,13412.4
 gdc,core_area_um2,34692.6
 gdc,die_area_um2,36334.4
-gdc,excepted_endpoints,9339
+gdc,excepted_endpoints,9334
 gdc,exceptions,23
-gdc,hold_slack_ns,0.002422
+gdc,hold_slack_ns,0.006754
 gdc,max_delays_ns,6.085
 gdc,period_ns,10
-gdc,power_mw,87.3538
-gdc,setup_slack_ns,0.04799
-gdc,synth_cells,75068
-gdc,timed_endpoints,76764
-gdc,wire_length_um,634653
+gdc,power_mw,87.7175
+gdc,setup_slack_ns,0.050586
+gdc,synth_cells,75361
+gdc,timed_endpoints,76776
+gdc,wire_length_um,657541
 gdc_1200,bench_cycles,26421
 gdc_1200,bench_idle_end_ns,17481
 gdc_1200,bench_idle_start_ns,14981
@@ -62,16 +62,16 @@ gdc_eco1,bench_idle_start_ns,15959
 gdc_eco1,bench_load_end_ns,24188
 gdc_eco1,bench_load_start_ns,1003
 gdc_eco1,bench_throughput_mpix_s,4240
-gdc_eco1,cell_area_um2,13291.9
+gdc_eco1,cell_area_um2,13412.4
 gdc_eco1,core_area_um2,34692.6
 gdc_eco1,die_area_um2,36334.4
-gdc_eco1,excepted_endpoints,9351
+gdc_eco1,excepted_endpoints,9346
 gdc_eco1,exceptions,23
-gdc_eco1,hold_slack_ns,0.002196
+gdc_eco1,hold_slack_ns,0.006788
 gdc_eco1,max_delays_ns,6.085
 gdc_eco1,period_ns,10
-gdc_eco1,power_mw,87.3607
-gdc_eco1,setup_slack_ns,0.04799
-gdc_eco1,synth_cells,75129
-gdc_eco1,timed_endpoints,76770
-gdc_eco1,wire_length_um,634947
+gdc_eco1,power_mw,87.725
+gdc_eco1,setup_slack_ns,0.050592
+gdc_eco1,synth_cells,75251
+gdc_eco1,timed_endpoints,76782
+gdc_eco1,wire_length_um,657967
