@@ -61,6 +61,7 @@ Record                        Stage reached     WNS       TNS     Hold      Over
 49_release_fe57d40            release           +34.6 ps  0       +6.6 ps   7         0       20,762 um2
 50_gdc_repairs                sign-off          +50.6 ps  0       +6.8 ps   8         0       20,638 um2
 51_corner_runs                testbench         n/a       n/a     n/a       n/a       n/a     n/a
+52_release_578534b            release           +50.6 ps  0       +6.8 ps   8         0       20,638 um2
 ============================  ================  ========  ======  ========  ========  ======  ==========
 
 Synthesis slacks are the synthesis tool's estimate of the layout. Up to
@@ -74,8 +75,9 @@ in the last rows. DRC is the router's own count of violations up to record
 records 15, 16, 18, 25 to 27, 29, 31, 32 and 34. The slacks of records 16, 18, 19, 26, 27,
 29, 31, 32 and 34 are sign-off's (the flow's own timer read +33.9 ps for the layout of records 16
 and 18, +32.3 ps for that of record 19 and +12.8 ps for that of record 26);
-the others are the flow's. The slacks of records 42, 43, 46, 47, 49 and 50 are sign-off's, and the overflow of records 46,
-47 and 50 is that of their global route. Record 50's row is ``gdc``'s new layout; ECO 1 on it has the same slacks. Record 47's and 49's rows are the grade's final layout of the repaired sources; the
+the others are the flow's. The slacks of records 42, 43, 46, 47, 49, 50 and 52 are sign-off's, and the overflow of records 46,
+47, 50 and 52 is that of their global route. The rows of records 50 and 52 are ``gdc``'s new layout; ECO 1 on it has
+the same slacks. Record 47's and 49's rows are the grade's final layout of the repaired sources; the
 derivative's (+39.6 ps, +7.3 ps, 39 edges, 20,532 um2) is in the record. Records 22 to 24, 28, 30, 33, 39, 40, 44, 48 and 51 ran checks or
 benches alone and have no layout figures of their own. Record 41 gives sign-off's
 slacks of the grade's final layout from a run of the ``slack`` check alone, and the
